@@ -1,0 +1,150 @@
+Quartz-VSB design review
+========================
+
+The plan was reviewed twice before design work, by reading it against the requirements,
+recomputing its budgets and working concrete cases through it. Each row below is a fault that
+held, with its failing case, the fix now in the plan, and the run or check that covers it. Bench
+runs are named as in the verification plan of ``plan.rst`` until the bench fixes their names.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 28 24
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Cover
+   * - R1
+     - With axi_wready captured in a pin flop, the manager learns of a transfer one cycle late, so
+       the only legal pattern is a W beat every other cycle. That is 64 Gb/s against 76.8 Gb/s of
+       live data, and the ring overflows after about 27.5 us with no stall.
+     - high
+     - The three ready inputs drive the load enables of a two-entry output skid directly, within
+       1.14 ns. They are the only unregistered inputs.
+     - planned: workload (live_words_per_cycle = 1.0), subsample with ready toggling at random,
+       AXI protocol assertions in the bench
+   * - R2
+     - vid_rst_n alone clears the line FIFO write pointer while the read pointer stays at 200, so
+       the core stages 56 stale words. emu_rst_n alone leaves about 400 stale pixels in the replay
+       path, and a request pair reset on one side raises a phantom request.
+     - high
+     - Every crossing is cleared as one unit by either side's reset, and both ports stay closed
+       until both sides are out. The stage writer then discards to the next frame start and the
+       pixel output sends fill to the next emulated frame.
+     - planned: reset_alone, reset_min
+   * - R3
+     - sys_rst_n falls 0.3 ns after a fab edge with awvalid and rready high. Scan flops have no
+       reset pin, so the fabric completes an AW and an R beat, and every later W burst is one
+       burst off.
+     - high
+     - The five AXI valid and ready outputs are cleared asynchronously by sys_rst_n, which must be
+       asserted with the fabric's reset.
+     - planned: axi_reset, with an assertion that no handshake completes while sys_rst_n is low
+   * - R4
+     - A change from 1920x1080 to 3840x2160 lands at the emulated boundary before the next live
+       frame start, so a frame written at 240 words a line is replayed at 480. A 40-bit base
+       written as three words can be taken half old and half new.
+     - high
+     - Configuration is committed as a whole set with a generation, applied only at a live frame
+       start and carried with the frame to the replay.
+     - planned: config
+   * - R5
+     - emu_clk stops for 10 ms before a boundary, so the measured emulated period is 10 ms and a
+       frame with 50 lines written is chosen, underrunning from line 165. A dropped link or an
+       unscaled live period with vertical subsample 4 has the same effect, and a saturated period
+       overflows the reference divider.
+     - high
+     - Periods are measured per stored line, a stop is discarded, and the divider keeps a 21-bit
+       remainder. Since R12 the projection no longer admits a frame at all.
+     - planned: emu_stop, dropout, subsample, slow_clocks (divider at both ends of its range),
+       protocol models
+   * - R6
+     - Banks filled in order put the drain right behind the writer in one bank, which is asked for
+       1.2 accesses a cycle. The line FIFO overflows within one 8K line, or the absorbed stall
+       drops to 4.35 us.
+     - high
+     - Consecutive ring words go to consecutive banks. The replay region is the top four rows of
+       every bank.
+     - planned: workload with no lost word and the conflict counters in the run record
+   * - R7
+     - The budget assumed an empty ring. A drain that gathers 32 beats before issuing holds up to
+       32 words when a stall starts, giving 4.48 us against 4.5 us.
+     - medium
+     - Bursts of at most 16 beats, started at 8 staged beats, and the budget counts 8 standing
+       words: 4.60 us at 10 banks.
+     - planned: stall (absorbed_stall_ns, staging_banks)
+   * - R8
+     - In shift scan_clk drives all four trees. Core sinks at 270 to 350 ps and fab sinks at 230 to
+       310 ps give 120 ps of skew, and the vid and emu trees had no target.
+     - high
+     - All four trees are built to one 300 ps target with at most 40 ps of skew each.
+     - planned: skew and insertion script, both modes, every corner, every clock
+   * - R9
+     - Obstructions on the reserved M7 tracks in the abstract leave the fabric bus no track, and
+       with M6 and M7 full the top feeds power only at the edges, dropping about 16% at the centre
+       (estimate).
+     - high
+     - Our routing keeps off the reserved tracks by blockages, the abstract obstructs M7 only
+       under our wires, and the supply pins are narrow M7 straps between reserved tracks.
+     - planned: reserved-track script on the routed layout and the abstract, seen to fail once,
+       IR check of sign-off
+   * - R10
+     - Five pairs of 16.72 + 8 + 16.72 um make 207.2 um against 207 um between the strips, before
+       any halo.
+     - medium
+     - The line FIFO macros move to the south band, the strips narrow, pair backs abut, and the
+       row is checked against the outline first (17.3 um spare at 10 banks).
+     - floorplan run (bank row check in the floorplan script), CI floorplan check
+   * - R11
+     - A flow that reads a shift SDC with scan_en held at 1 sees every gated register unclocked,
+       so they get no hold repair, and a TT hold script reports them as unclocked, not failing.
+     - medium
+     - The flow's SDC leaves scan_en and test_mode free. The TT hold script fails on any
+       unclocked register.
+     - TT hold script (``tests/tt_hold.tcl``), to be seen failing once on such an SDC
+   * - R12
+     - Live 1080p subsampled by 4 commits a line every 60 us. The projection at 1 MHz admits the
+       frame being written, then emu_clk rises to 50 MHz and nearly every line is sent as fill
+       while a complete frame waits in another buffer.
+     - high
+     - Only a complete frame is replayed, else the last one is repeated, else fill. The projection
+       only rules frames out and is reported in status.
+     - planned: dropout (slow live, emu_clk from 1 to 50 MHz), protocol models
+   * - R13
+     - vid_rst_n falls just before a core edge while the stage writer takes a word, and the read
+       side changes its flags inside the setup window of running core flops.
+     - high
+     - Each side latches the far reset and passes it through a local synchronizer before it
+       clears or closes anything. A side reopens only after it has seen the far side clear.
+     - planned: reset_alone (far clock stopped too), reset_min, CDC check of sign-off
+   * - R14
+     - A 10 us fabric stall at full 8K rate drops about 1,600 words with their line markers, so the
+       drain joins parts of different lines, and a lost frame start lets a frame run past its
+       buffer.
+     - high
+     - At the first dropped word the ingest drops input to the next frame start and marks the
+       frame broken. The drain pads its open burst and the buffer never becomes complete.
+     - planned: stall (recovery part)
+   * - R15
+     - Commit A waits for acknowledgement while packets write 960 of a new 1920x1080. The staged
+       copy moves to the held set as 960x1080, which nobody committed.
+     - high
+     - A commit copies the staged copy into a separate pending set, which only a later commit
+       replaces.
+     - planned: config (two commits while one is pending, writes after a commit)
+   * - R16
+     - vid_rst_n alone clears the ingest's settings and nothing resends them. Pulsed after a
+       commit, it clears the request pair, the acknowledgement never comes, and every later commit
+       waits.
+     - high
+     - After a reset of either side the held set is sent again, the ingest keeps its port closed
+       until it has it, and a pending commit waits for that transfer.
+     - planned: reset_alone (vid_rst_n between a commit and the next frame start)
+   * - R17
+     - The shift sign-off SDC holds scan_en at 1, so scan_clk reaches no gated register, and a hold
+       miss between two gated scan flops is never reported.
+     - high
+     - The shift sign-off SDC sets case values on the scan flops' SE pins and the scan mux
+       selects, and leaves the ICG SE pins free.
+     - shift hold at SS and FF in sign-off, scan shift simulation on the final netlist

@@ -1,0 +1,836 @@
+Quartz-VSB plan
+===============
+
+Quartz-VSB is the video speed bridge of the emulator interface chip. Live video arrives from the
+link layer on vid_clk, at up to 300 MHz and eight 30-bit pixels a cycle. We subsample it, stage it
+in ten SRAM banks and write it through a 256-bit AXI4 manager into three frame buffers in DRAM. On
+the other side we read a complete frame back through the same banks and drive the emulator one
+pixel per emu_clk, at 1 to 50 MHz, with blanking regenerated from configured timing. The emulator
+configures the bridge with packets on its 16-bit command channel and reads registers back in
+vertical blanking.
+
+The block is flat (one level, ``quartz_vsb``) in ASAP7 with the platform's fakeram macros. It is
+signed off at 1.0 GHz core_clk at SS (0.63 V, 100 C) in two modes, ``func`` and ``shift``, against
+the specification's limits in ``signoff/quartz_vsb.limits.toml``. This plan is the specification
+of the block. Ports, registers, packet and memory formats, and the outcome wherever two requests
+meet, are given in ``interface.rst``.
+
+
+Data path
+---------
+
+::
+
+   west                     core_clk                                   north (fab_clk)
+   vid_* -> ingest -> line FIFO ==> stage writer -> bank crossbar -> drain ==> AXI manager -> axi_*
+            (vid)    4 x 128x64                     10 x 256x128     refill <==             <- axi_*
+                     two-clock                            |
+                                        replay reader -> replay FIFO ==> pixel output -> emu_pix_*
+                                                          2 x 64x64      (emu_clk)         (east)
+                                        emu_cmd_* -> command parser, registers (emu_clk)
+
+Every pixel is stored in a 32-bit slot, pixel in bits 29:0 and two spare bits above it. A live
+word is 256 bits (8 slots), a bank word 128 bits (4 slots). The spare bits of slot 0 carry the word
+type through the staging path: pixel word, first word of a line, or frame header.
+
+**Live side.** The ingest registers the video pins, keeps every pixel, every second or every
+fourth pixel of a line and likewise of the lines of a frame, and packs the kept pixels eight to a
+word. A stored line always has ``width_words = ceil(width_px / 8)`` words. At each live frame start
+the ingest writes a frame header word that carries everything the frame needs downstream:
+geometry, stride, the three buffer bases, the replay blanking and the configuration generation.
+Words go into the line FIFO, 128 entries of 256 bits in four two-clock 128x64 macros with Gray
+pointers.
+
+**Staging.** The stage writer reads the line FIFO and writes each word as two bank words into the
+staging ring, which is rows 0 to 251 of every bank. Ring word i lies in bank i mod STAGE_BANKS, so
+consecutive words go to consecutive banks. On a header it asks the frame manager for a buffer and
+passes what the drain needs (buffer, base, stride, width, height) through the ring in order. The
+drain reads staged words in ring order, forms 256-bit beats and writes each 16-word (512 B)
+segment of a line as one burst of at most 16 beats, ending at the next 512 B boundary or at the
+line end. A burst starts once half of its beats (8 for a full burst) or the rest of the line are
+staged, and its other beats follow as they are staged. A line is committed when the B response of its last burst
+returns.
+
+**Replay side.** At each emulated frame boundary the frame manager picks a frame (see below). The
+refill reads its lines with AXI read bursts into the replay region, which is rows 252 to 255 of
+every bank (40 bank words at ten banks), interleaved across the banks like the ring. It issues a
+burst only when the region has room for all of its beats, counting the bursts still in flight, and
+keeps at most two in flight. The replay reader
+moves the region into the replay FIFO (64 entries of 128 bits in two two-clock 64x64 macros) as a
+stream that starts with a header word for the frame, followed by each line. The pixel output runs
+the emulated timing without pause and sends one pixel per active emu_clk cycle.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 14 64
+
+   * - Unit
+     - Clock
+     - Job
+   * - ``vsb_ingest``
+     - vid
+     - pin registers, horizontal and vertical subsampling, packing, frame header, line FIFO write
+       side, overflow detection
+   * - ``vsb_line_fifo``
+     - vid to core
+     - 128 x 256 FIFO in four ``fakeregfile_128x64``
+   * - ``vsb_stage_writer``
+     - core
+     - line FIFO to staging ring, buffer request per frame
+   * - ``vsb_bank_xbar``
+     - core
+     - STAGE_BANKS ``fakeram_256x128`` behind four requesters, one arbiter slice per bank
+   * - ``vsb_drain``
+     - core
+     - staged lines to write bursts, line commits, frame ends
+   * - ``vsb_axi_mgr``
+     - fab
+     - AXI4 manager (AW, W, B, AR, R) and the core/fab crossing registers
+   * - ``vsb_refill``
+     - core
+     - read bursts for the chosen frame into the replay region
+   * - ``vsb_replay_reader``
+     - core
+     - replay region to the replay stream
+   * - ``vsb_replay_fifo``
+     - core to emu
+     - 64 x 128 FIFO in two ``fakeregfile_64x64``
+   * - ``vsb_pixel_out``
+     - emu
+     - emulated timing, pixels, fill, readback words
+   * - ``vsb_cmd``
+     - emu
+     - packet parser, staged, pending and held configuration, registers, readback queue
+   * - ``vsb_cfg_sync``
+     - emu, vid, core
+     - held set to the vid domain, status snapshot to the emu domain, core status counters
+   * - ``vsb_frame_mgr``
+     - core
+     - buffer ownership and replay choice
+   * - ``vsb_rate_tracker``
+     - core
+     - line periods and fill projection, with ``vsb_divider``
+
+Every SRAM, clock gate, clock mux and synchronizer sits behind a wrapper (``vsb_sram_*``,
+``vsb_clk_gate``, ``vsb_clk_mux``, ``vsb_sync``, ``vsb_rst_sync``, ``vsb_xreset``,
+``vsb_toggle_sync``, ``vsb_req_ack``, ``vsb_crossing_gate``).
+
+
+Frame buffers and replay choice
+-------------------------------
+
+The frame manager keeps, for each of the three buffers, a state (EMPTY, FILLING or COMPLETE), a
+sequence number, the count of committed lines and the frame header that the buffer was written
+with. It also keeps R, the buffer being replayed (or none), and the newest complete buffer.
+
+At a live frame start the stage writer is granted:
+
+1. a buffer that is not R, not FILLING and not the newest complete one, or else
+2. a buffer that is not R and not FILLING (the newest complete frame is then overwritten and its
+   buffer becomes FILLING), or else
+3. no buffer, and the frame is dropped up to the next header.
+
+A FILLING buffer becomes COMPLETE when its committed-line count reaches the stored height. If its
+frame ends first (a new header, a broken frame, or a crossing reset of the line FIFO), the buffer
+becomes EMPTY and the frame counts as broken.
+
+At each emulated frame boundary the frame manager replays the newest COMPLETE frame if it is newer
+than R's frame. Otherwise it repeats R, and if nothing has been replayed since reset it sends a
+fill frame. A frame is complete when every line has been committed by a B response before the
+frame manager acts on the boundary. An unfinished frame is never chosen, so the refill only ever
+reads committed lines and no line of a replayed frame can be missing. R stays reserved from one
+choice to the next, so a repeat is always possible and the stage writer never gets R.
+
+The protocol models (``protocol_model.rst``) check these rules at the smallest size where requests
+collide: the writer never writes R, only complete frames are replayed, a replayed frame is never
+older than the previous one, and nothing deadlocks.
+
+
+Rate tracker
+------------
+
+The rate tracker measures both line periods in core cycles and projects, at every boundary, where
+the replay would overtake the frame being written. Because only complete frames are replayed, the
+projection can only rule frames out and never admits one. It does not change the choice and is
+reported in the status registers for the emulator's software.
+
+- Live period per stored line, P_l: the core cycles between stored line starts (the live line
+  period times the vertical factor), or the time since the last committed line if that is longer,
+  plus the drain's latency from a line's last word to its commit.
+- Emulated period, P_e: the shortest of the last four emulated line periods. A period of 2^20
+  cycles or more is taken to contain a stop of emu_clk and is discarded, so a stop never makes the
+  emulator look slower than it can run.
+- Both counters saturate at 2^20 - 1 cycles. Note that an emulated line longer than 1.05 ms (at
+  1 MHz, any line of more than about 1,000 cycles) is therefore never measured.
+- Projection: the first stored line that the replay would reach before the writer commits it.
+  At the boundary the writer has committed lines 0 to c - 1 and commits one more every P_l. A
+  replay starting now reaches line y after ``V_b * P_e + y * P_e``, where V_b is the number of
+  vertical blanking lines (v_front + v_sync + v_back). Line y is missed when
+  ``y * (P_l - P_e) > (c - 1) * P_l + V_b * P_e``, so the projection is
+  ``max(c, floor(((c - 1) * P_l + V_b * P_e) / (P_l - P_e)) + 1)``, saturated to 0xFFFF. It is
+  0xFFFF when P_l <= P_e, when no emulated period has been measured, or when no frame is being
+  written.
+
+The division is the restoring algorithm of *Division Discussion D 11.3* (the slides "Division
+8-bit/4-bit = 4:4" and the generic divider "divg"), folded in time to one quotient bit per core
+cycle. The dividend is kept whole in 35 bits (a 13-bit and a 14-bit line count, each times a
+20-bit period), the divisor has 20 bits and the quotient 16. If the dividend is negative (c = 0
+with no blanking lead), the projection is c. Like divg we keep the partial remainder one bit wider
+than the divisor (21 bits). The stage of the *Unsigned Pipelined Divider core* (its description
+and the divpipe unit) keeps only as many remainder bits as the divisor has, and so accepts
+divisors only up to half its range, which a saturated period would overflow. A quotient that
+cannot fit in 16 bits is found before the loop by the overflow test of the slides (bits 34:16 of
+the dividend not smaller than the divisor), and the result is 0xFFFF. Note that the test must count
+equality as an overflow too, which the slides' wording leaves out. The products and the 16 steps
+must finish within 100 core cycles, far less than a line.
+
+
+Configuration
+-------------
+
+Packets on the command channel write a staged copy of the configuration at any time. A COMMIT
+packet copies the staged copy into a separate pending set, replacing any pending set whole, so
+later writes never change a committed value. When the transfer of the held set to the vid domain
+has been acknowledged, the pending set becomes the held set with the next generation number (4
+bits, wrapping) and its transfer starts.
+
+Only the vid domain takes the held set. The ingest applies the newest set it holds at a live frame
+start and writes it into the frame header. Nothing downstream keeps configuration of its own. The
+frame manager keeps each buffer's header, the replay stream carries it to the pixel output, and the
+pixel output switches geometry and blanking only with the first frame of a new generation. Every
+frame is therefore written and replayed with one configuration. Fill frames take their timing from
+the emu domain's copy of the held set.
+
+After any reset that clears the configuration pair (vid_rst_n or emu_rst_n), the emu side sends
+the held set again, and the ingest keeps its port closed until it has a set. A commit made
+meanwhile stays pending until that transfer is acknowledged. The rules at the ports, including
+which frame a commit lands in, are in ``interface.rst``.
+
+
+Staging overflow
+----------------
+
+Live video cannot be stalled. At the first live word that cannot enter the line FIFO, the ingest
+drops all input up to the next frame start and marks the next frame header "previous frame
+broken". The stage writer then ends the open frame as broken, the drain pads any burst already
+announced on AW with WSTRB = 0 beats, and the frame manager returns the buffer to EMPTY without
+ever marking it complete. Line markers lost with the dropped words therefore never join parts of
+different lines, and a lost frame start never lets a frame run past the end of its buffer.
+
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 14 18 54
+
+   * - Clock
+     - Period
+     - Source
+     - Relation and logic
+   * - core_clk
+     - 1.000 ns
+     - chip PLL
+     - reference: staging, crossbar, drain, refill, replay reader, frame manager, rate tracker
+   * - fab_clk
+     - 2.000 ns
+     - chip PLL
+     - synchronous, 2:1, rising edges aligned with core_clk: AXI manager
+   * - vid_clk
+     - 3.333 to 40 ns
+     - link layer
+     - asynchronous: ingest, line FIFO write side
+   * - emu_clk
+     - 20 ns to 1 us
+     - emulator cable
+     - asynchronous, stops without notice: pixel output, command unit, replay FIFO read side
+   * - scan_clk
+     - 10 ns
+     - tester
+     - every flop in ``shift``
+
+Setup uncertainty is 3% of each period (30, 60, 100, 600 and 300 ps) and hold uncertainty 10 ps.
+Each functional clock passes a ``vsb_clk_mux`` at its root, and ``test_mode`` selects scan_clk for
+all four trees.
+
+Data from core_clk to fab_clk and back crosses in one core period with no FIFO and no multicycle
+path. The core side learns the fab phase from a fab_clk toggle flop sampled on core_clk, and
+changes its crossing registers only in the core cycle that ends on a fab edge. The timer sees the
+crossing as single-cycle paths of 1 ns in both directions.
+
+The two asynchronous pairs (vid to core, core to emu) cross only through the two FIFOs, the
+request and acknowledge pairs (``vsb_req_ack``) and event toggles (``vsb_toggle_sync``). Paths into
+a synchronizer's first stage or a held word are bounded to one core period, the shortest of the
+four, so the bits of a Gray pointer arrive within one cycle of either clock. Only their hold checks
+are dropped, each with a written reason, and there is no blanket false path.
+
+
+Resets
+------
+
+There are three resets, active low: ``sys_rst_n`` (core_clk and fab_clk), ``vid_rst_n`` (vid_clk)
+and ``emu_rst_n`` (emu_clk). Each is asserted asynchronously and released through a two-flop
+``vsb_rst_sync`` in each domain it clears. Functional flops use the synchronized reset as a
+synchronous reset, because the ASAP7 scan flop has no reset pin. Only the reset synchronizers, the
+far-reset latches and the five AXI handshake outputs (axi_awvalid, axi_wvalid, axi_arvalid,
+axi_bready, axi_rready) have an asynchronous clear. Every control flop is reset and wide data
+registers are not. ``sys_rst_n`` must be asserted together with the fabric's reset (see
+``integration.rst``).
+
+**Crossing reset.** Each crossing (both FIFOs, the configuration pair, the two status pairs and
+every event toggle) is cleared as one unit by the reset of either side, and no domain that keeps
+running ever sees another domain's reset asynchronously. In each domain a ``vsb_xreset`` latches the far
+reset in an asynchronous-set flop, so that a short pulse or a stopped local clock never loses it,
+and passes it through a two-flop synchronizer before it clears anything or closes a port. The far
+side therefore clears its half of the crossing at the third edge of its own clock after the reset
+is asserted, or after its clock restarts.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 40 40
+
+   * - Domain
+     - Far-reset signals
+     - Crossings cleared with them
+   * - core and fab
+     - x_vid, x_emu
+     - line FIFO read side, replay FIFO write side, core status pair source, toggles from vid and
+       emu
+   * - vid
+     - x_sys, x_emu
+     - line FIFO write side, configuration pair destination, vid status pair source, toggles to
+       core
+   * - emu
+     - x_sys, x_vid
+     - replay FIFO read side, configuration pair source, both status pair destinations
+
+A side of a crossing (``vsb_crossing_gate``) opens only when its own reset and its far-reset signal
+are clear and it has seen the far side clearing since its own clear began. The last condition
+matters when the far clock is stopped through the reset. Without it the near side would reopen on
+the far side's stale pointers or toggles, which the far side only clears once its clock runs
+again. After a crossing reset the stage writer discards words up to the next frame header, and the
+pixel output sends fill pixels up to the next emulated frame.
+
+**A reset of one domain alone.**
+
+- ``sys_rst_n`` clears the core and fab logic and forgets every frame buffer. The AXI valid and
+  ready outputs fall at once. Both FIFOs and every core crossing are cleared on both sides. The
+  ingest drops input up to the next live frame start. The pixel output keeps its timing and sends
+  fill frames until a frame has been stored and chosen. Configuration is kept.
+- ``vid_rst_n`` clears the ingest and the line FIFO on both sides. The stage writer ends the open
+  frame as broken and waits for the next header, so the replay is not disturbed. The emu side
+  sends the held set again, and the ingest takes no video until it has it.
+- ``emu_rst_n`` clears the command unit, returns the staged, pending and held sets to their reset
+  values with generation 0 (and sends that set to the vid domain), and clears the pixel output and
+  the replay FIFO on both sides. The refill and the replay reader abandon their frame (R data of
+  bursts in flight is still accepted and discarded), R is released, and a new choice is made at
+  the next boundary. Since CTRL resets to 0, the ingest stops storing from the first live frame
+  start after the reset set reaches it.
+
+**Minimum length.** A reset must stay low until every domain it touches has cleared its logic and
+its half of every crossing. The local domain clears at its first edge, since every control flop
+takes the synchronous reset. A far domain clears at its third edge (latch and two synchronizer
+flops), and the fourth edge covers the phase of the assertion. Each reset is therefore held low
+for at least four periods of the slowest clock whose logic or crossing it clears, at that clock's
+actual frequency, and for at least 16 core cycles. Each of the three resets has a crossing with
+both vid_clk and emu_clk, so the same rule holds for all three:
+
+``t_reset >= max(4 * T_emu, 4 * T_vid, 16 ns)``
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 30 40
+
+   * - emu_clk
+     - vid_clk
+     - Minimum length of each reset
+   * - 50 MHz
+     - 300 MHz
+     - 80 ns
+   * - 50 MHz
+     - 25 MHz
+     - 160 ns
+   * - 1 MHz
+     - any
+     - 4 us
+
+A system that does not know the emulator's clock holds every reset for 4 us. A reset asserted while
+emu_clk or vid_clk is stopped is still taken by that domain when its clock restarts, and no side
+of a shared crossing reopens before then.
+
+
+Modes and test structures
+-------------------------
+
+The block has two modes. In ``func`` the four functional clocks run as above. In ``shift``,
+``test_mode`` and ``scan_en`` are high, every clock mux selects scan_clk and the reset synchronizers
+and far-reset latches are bypassed to the raw reset pins, so that scan controls every flop.
+
+- Sixteen scan chains, balanced within 10%. At the planned size that is roughly 470 flops a chain,
+  and the first synthesis fixes the figure.
+- Flops are swapped to ``SDFHx1`` by an odb script after the floorplan and stitched by placement
+  after global placement. A chain that crosses clock trees gets a lockup latch at each crossing.
+  No chain ends on a synchronizer's first stage.
+- Flops with an asynchronous clear (reset synchronizers, far-reset latches, AXI handshake outputs)
+  have no scan twin. Each gets a scan mux in front of D.
+- Clock gates are ``ICGx1`` behind ``vsb_clk_gate``, with SE driven by scan_en.
+- Scan ports stand in the RTL with scan_out tied low and are listed as inserted in the sign-off
+  configuration.
+- The flow's SDC leaves scan_en and test_mode free, because OpenSTA passes no clock edge through an
+  ICG whose SE is held at 1 and would leave gated registers without hold repair. The sign-off SDC
+  of ``shift`` sets case values on the scan flops' SE pins and the scan mux selects and leaves the
+  ICG SE pins free, so scan_clk reaches every flop and sign-off times every one of them. Our TT
+  hold script fails on any unclocked register.
+
+
+Memories and sizing
+-------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 10 16 24 28
+
+   * - Macro
+     - Count
+     - Size (um)
+     - Clocks
+     - Use
+   * - ``fakeram_256x128``
+     - 10
+     - 16.72 x 84.0
+     - core_clk
+     - staging ring and replay region
+   * - ``fakeregfile_128x64``
+     - 4
+     - 8.36 x 33.6
+     - write vid_clk, read core_clk
+     - line FIFO
+   * - ``fakeregfile_64x64``
+     - 2
+     - 8.36 x 28.0
+     - write core_clk, read emu_clk
+     - replay FIFO
+
+The macro views are typical only, so they carry a 10% derate at every corner, and every figure
+below that rests on their timing is an estimate. The fakeregfile simulation models that the
+platform ships have other ports than their views, so we write our own (``rtl/models``). The kit's
+fakeram model ORs writes into the array, and our wrapper model is a plain RAM.
+
+``STAGE_BANKS`` is the sizing parameter, 10 as planned. The requirement accepts 8 to 12. The
+backpressure budget holds from 8 to 11 banks and the bank row fits the outline from 8 to 11, so 12
+is out (see below). At the first synthesis we count cells and keep the value that comes nearest the
+planned 50,000 cells and 16 SRAMs.
+
+
+Budgets
+-------
+
+Live rate
+~~~~~~~~~
+
+A live word is 8 slots of 32 bits, so at 300 MHz the bridge must stage 76.8 Gb/s (72 Gb/s of pixel
+bits). Each live word is two bank words, which is 0.6 bank writes per core cycle. An 8K line of 7680
+pixels is 960 words, or 3.2 us at 300 MHz.
+
+AXI rate
+~~~~~~~~
+
+256 bits at 500 MHz give 128 Gb/s in each direction, 1.67 times the live rate. The drain reads one
+bank word per core cycle, which is one W beat per fab cycle. A beat every fab cycle needs
+axi_awready, axi_wready and axi_arready to act in the cycle they arrive. A registered ready would
+let the manager learn of a transfer one cycle late, and the only legal pattern would then be a
+beat every other cycle (64 Gb/s, below the live rate). The three ready inputs therefore drive the
+load enables of a two-entry output skid directly, within ``2.0 - 0.8 - 0.06 = 1.14 ns``. They are
+the only inputs not registered at the pin.
+
+Bank load
+~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 20 50
+
+   * - Requester (priority)
+     - Bank accesses per core cycle
+     - Note
+   * - stage writer (1)
+     - 0.6
+     - 300 MHz, subsample 1
+   * - drain (2)
+     - 0.6 average, 1.0 in a burst
+     - 1.67 times the live rate available
+   * - refill (3)
+     - 0.0125 average, 1.0 in a burst
+     - 50 Mpixel/s at 4 pixels a bank word
+   * - replay reader (4)
+     - 0.0125 average
+     - limited by the replay FIFO
+
+At most four of the ten banks are asked for in one cycle, about 0.12 accesses per bank per cycle on
+average. Because the ring is interleaved, the writer and the drain meet on a bank only for single
+cycles, never for the length of a bank. A requester that loses holds its request, and since each of
+the others moves to the next bank after every access, a request waits at most three cycles. The
+bench reports the conflict counters per requester.
+
+Backpressure
+~~~~~~~~~~~~
+
+Staging capacity is the ring (252 rows of STAGE_BANKS bank words) plus the line FIFO (128 x 256 =
+32,768 bits). The drain starts a burst once 8 beats are staged, so at most 8 live words (2,048
+bits) stand in the ring when a fabric stall starts. The time to fill the rest at 76.8 Gb/s is the
+stall the bridge absorbs at full rate:
+
+``t_absorb = (252 * STAGE_BANKS * 128 + 32768 - 2048) / 76.8 Gb/s``
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 24 20 20 20
+
+   * - Banks
+     - Ring and line FIFO less standing words (bits)
+     - Absorbed
+     - Required
+     - Margin
+   * - 8
+     - 288,768
+     - 3.76 us
+     - 3.60 us
+     - 160 ns
+   * - 9
+     - 321,024
+     - 4.18 us
+     - 4.05 us
+     - 130 ns
+   * - 10
+     - 353,280
+     - 4.60 us
+     - 4.50 us
+     - 100 ns
+   * - 11
+     - 385,536
+     - 5.02 us
+     - 5.00 us
+     - 20 ns
+   * - 12
+     - 417,792
+     - 5.44 us
+     - 5.50 us
+     - -60 ns
+
+The required values interpolate the specification's 3.6 us at 8 banks, 4.5 us at 10 and 5.5 us at
+12. This layout serves 8 to 11 banks. The two output registers of the line FIFO and the ingest's
+three-word queue hold five more words, which we leave out as margin. The bench measures ``FIGURE absorbed_stall_ns``, from the start of a
+long fabric stall at full live rate, at the worst phase of the burst cycle, to the first live word
+that does not reach the frame buffer, and prints ``FIGURE staging_banks``.
+
+Replay path
+~~~~~~~~~~~
+
+At 50 MHz the pixel output takes 50 Mpixel/s, or 1.6 Gb/s of slots. The replay FIFO holds 256
+pixels (5.12 us at 50 MHz) and the replay region 160 pixels. The refill can issue a 16-beat burst
+(32 bank words) once no more than 8 bank words remain in the region, so at that moment 288 pixels
+are buffered. The fabric's read latency must stay below 5.76 us at 50 MHz to avoid an underrun in
+mid-frame. At a frame start the first line must arrive within the vertical blanking, which is
+81.6 us with the reset timing (6 blanking lines of 680 cycles) at 50 MHz.
+
+Throughput
+~~~~~~~~~~
+
+The sustained workload prints ``FIGURE live_words_per_cycle`` (live words that reach the frame
+buffer over vid_clk cycles with a valid word, at 300 MHz) and ``FIGURE emu_pixels_per_cycle``
+(pixels delivered over active emu_clk cycles, at 50 MHz). Both must be 1.0.
+
+Ports
+~~~~~
+
+Port delays count from the mean clock arrival at the registers. Every port but the three AXI ready
+inputs is registered next to its pin.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 14 18 20 20
+
+   * - Interface
+     - Period
+     - Outside the block
+     - Inside the block
+     - After uncertainty
+   * - AXI inputs
+     - 2.0 ns
+     - 0.8 ns
+     - 1.2 ns
+     - 1.14 ns
+   * - AXI outputs
+     - 2.0 ns
+     - 1.0 ns
+     - 1.0 ns
+     - 0.94 ns
+   * - video inputs
+     - 3.333 ns
+     - 1.5 ns
+     - 1.833 ns
+     - 1.733 ns
+   * - emulator inputs and outputs
+     - 20 ns
+     - 11 ns
+     - 9.0 ns
+     - 8.4 ns
+
+Bank request path
+~~~~~~~~~~~~~~~~~
+
+Drain and refill issue back to back, so the arbiter slice drives address, enable and write data to
+the macro in the request cycle. Requests come from flops, the slice sits in the bank's pin
+channel, and the loser holds its request. The budget at SS (estimate, typical-only macro view):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 70 30
+
+   * - Item
+     - ps
+   * - core period
+     - 1000
+   * - setup uncertainty
+     - -30
+   * - macro setup (50 ps, derated 10%)
+     - -55
+   * - request flop clock to Q (SDFHx1 at SS)
+     - -85
+   * - clock skew between request flop and macro
+     - -40
+   * - hold buffers, five at about 35 ps each at SS
+     - -175
+   * - 5% OCV on the data path
+     - -30
+   * - left for the request wire and the arbiter slice
+     - 585
+
+The macro needs 55 ps of hold at every corner, since its view has no fast corner. At FF the short
+path (SDFHx1 clock to Q of about 38 ps, one AO gate and a short wire) arrives after about 50 ps
+against 55 ps hold, 10 ps uncertainty and up to 20 ps of local skew, so it needs about 35 ps more.
+That is two to three HB1xp67 at about 15 ps each at FF. The channel leaves room for five a pin,
+and the slice must stay shallow enough to pay for them at SS. The read side has the macro's access
+of 240 ps (218 ps derated by 10%), which leaves about 650 ps for the read multiplexer and the wire
+to the drain or replay reader.
+
+Clock insertion and skew
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Every clock must meet 80 ps of skew and 350 ps of insertion, scan_clk in ``shift`` included, and
+core_clk and fab_clk insertion must match within 40 ps. In ``shift`` scan_clk drives all four
+trees, so the trees must line up with one another, not only within themselves.
+
+- All four functional trees are built to one common insertion target of 300 ps, with every sink
+  between 280 and 320 ps from its clock pin. That is 40 ps of skew a tree, and the core/fab match
+  follows.
+- The four clock muxes sit together at the south centre. The scan_clk branches to them match
+  within 20 ps and add at most 30 ps.
+- In ``shift`` the skew is then at most 40 + 20 = 60 ps and the insertion at most 320 + 30 =
+  350 ps.
+- The core tree is the heaviest and sets the target. The fab, vid and emu trees are padded to it
+  at their roots.
+
+Our script measures skew and insertion per clock in both modes at every corner, with the core/fab
+match.
+
+Hold buffers
+~~~~~~~~~~~~
+
+Hold buffers must stay under 10% of standard-cell area, reported per clock pair and for ``shift``.
+At about 7,000 um2 of cells that is about 700 um2, or some 12,000 HB1xp67 (0.058 um2 each). The
+main sources are the macro inputs, whose 55 ps hold applies at every corner (estimate):
+
+- 10 banks x 138 inputs (8 address, 128 write data, enable, write enable) = 1,380 pins
+- line FIFO 4 x 80 and replay FIFO 2 x 78 inputs = 476 pins, on two unrelated trees each
+- at three buffers a pin about 325 um2 (4.6%), at five about 540 um2 (7.7%)
+
+The core/fab crossing adds a few, since the light fab tree is matched to the heavy core tree within
+40 ps. Scan chains that cross trees get lockup latches rather than buffers. The report lists
+core/core, core/fab, fab/core, fab/fab, vid/vid, emu/emu, the macro pins by clock, and scan_clk in
+``shift``.
+
+SLVT
+~~~~
+
+SLVT cells stay at most 25% of cells. Synthesis maps to LVT and RVT only, and timing repair may add
+SLVT where those cannot meet. We expect it on the bank request path, the AXI ready to skid enable
+path, the core/fab crossing registers and the divider step. Our script counts SLVT over every
+standard cell.
+
+IR drop
+~~~~~~~
+
+The static check runs at the typical corner (0.7 V) with the workload's activity and feeds the block
+at its M7 power pins, so 3% is 21 mV on each rail. The macros draw 10 x 3 + 4 x 1.5 + 2 x 0.8 =
+37.6 mW. The densest load is the bank row, 3 mW over 1,404 um2 of macro, about 3.1 uA/um2. An M6
+strap (0.288 um, 5.4 um pitch per net, about 1.3 ohm/um from the platform's RC) collects 5.4 um of
+that width and is fed by an M7 pin every 10.752 um. Its drop between two pins is about
+``j * r * L^2 / 8 = 16.5 uA/um * 1.3 ohm/um * (10.75 um)^2 / 8``, or 0.3 mV (estimate). The budget
+is therefore left to the via stacks, the M5 straps and the rails, and the standard-cell power comes
+from the workload run, so the IR figure is an estimate until that run exists.
+
+
+Floorplan
+---------
+
+Outline
+~~~~~~~
+
+The core is a 1.5:1 rectangle with the long side north, sized for 52% starting utilization (cells,
+taps and macros over the core area, flops counted at their scan twin's area). Its height is a whole
+number of 2.16 um (eight rows) and its width of 1.728 um (32 sites, nine M7 tracks), so the M7
+reservation repeats evenly. The die adds a 2.16 um margin on each side.
+
+With about 7,000 um2 of cells (the pre-synthesis estimate) and 15,636.5 um2 of macros:
+
+``core area = (7,000 + 15,636.5) / 0.52 = 43,532 um2``, so the core is 257.472 x 170.64 um and the
+die 261.792 x 174.96 um. The first synthesis fixes the figure.
+
+Bank row
+~~~~~~~~
+
+The bank row is the widest object, so its width is checked against the outline before anything
+else is placed. The banks stand in mirrored pairs, each pair's pins facing a shared channel of 8 um
+(7.992 um on the 0.054 um site grid), and the backs of neighbouring pairs abut. The room is the core
+width less the west strip (16 um), the east strip (15 um) and a 1 um halo at each end.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 28 28 28
+
+   * - Banks
+     - Row width (um)
+     - Room (um)
+     - Spare (um)
+   * - 8
+     - 165.73
+     - 207.19
+     - 41.46
+   * - 10
+     - 207.16
+     - 224.47
+     - 17.31
+   * - 11
+     - 231.87
+     - 233.11
+     - 1.24
+   * - 12
+     - 248.59
+     - 240.02
+     - does not fit
+
+Regions
+~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 28 54
+
+   * - Region
+     - Place (core coordinates)
+     - Contents
+   * - West strip
+     - x 0 to 16 um
+     - ingest logic next to the ``vid_*`` pins
+   * - Bank row
+     - middle band, y about 43 to 127 um
+     - ten banks in five mirrored pairs, each channel holding the arbiter slices and hold buffers
+       of its two banks
+   * - North band
+     - above the bank row
+     - drain, refill and AXI manager under the ``axi_*`` pins, W data over the drain in the west
+       half and R data over the refill in the east half, core/fab crossing flops side by side
+   * - South band
+     - below the bank row, about 43 um
+     - The line FIFO macros stand at the west end in two mirrored pairs, with the ingest's write
+       side and the stage writer in their channels. The replay FIFO macros stand at the east end
+       with their pins facing east. The rate tracker, frame manager, configuration capture, reset
+       synchronizers, clock muxes and clock entry are at the centre.
+   * - East strip
+     - last 15 um
+     - pixel output and command logic next to the ``emu_*`` pins
+
+Macros keep N, FN, FS or S orientation on the manufacturing grid. Soft blockages 4 um deep keep
+general logic out of the mouths of the bank and FIFO channels, where the pin wires leave.
+
+Pins
+~~~~
+
+- North (M5): the AXI write channel over the west half, the read channel over the east half.
+- West (M4): ``vid_*`` along the edge.
+- East (M4): ``emu_*`` on the lower half of the edge, near the replay FIFO.
+- South (M5): core_clk and fab_clk side by side at the centre, scan_in, scan_en, test_mode,
+  scan_clk and sys_rst_n west of them, scan_out east of them, vid_clk and vid_rst_n at the west end
+  and emu_clk and emu_rst_n at the east end. vid_clk and emu_clk run from their pins to their muxes
+  at the centre.
+
+Pins sit on routing tracks, and buses keep their bit order along the edge.
+
+M7 reservation and power pins
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Routing uses M1 to M7. Every third M7 track (vertical, at x = 0.016 + 0.192 k um from the die
+origin) is kept free over the whole block for the chip's fabric bus, 1,364 tracks at the planned
+die width. During our own routing a blockage one wire wide sits on each reserved track, so our wires
+can still use the two tracks between. The LEF abstract obstructs M7 only where the block has wires,
+so every reserved track is open from edge to edge for the top, and a script checks that on the
+routed layout and on the abstract.
+
+The power grid has M1 and M2 rails, M5 and M6 straps at 5.4 um pitch as in the platform's grid, and
+denser M5 straps over the macros to reach their M4 supply bars. The block's supply pins are M7
+straps of the minimum width (0.032 um, the only width that fits between two reserved tracks) on the
+first free track after a reserved one. VDD pins repeat every 10.752 um and VSS pins lie half a pitch
+from them, about 24 of each. Each pin crosses every M6 strap of its net and connects to it, and the
+top drops its grid onto them.
+
+
+Verification
+------------
+
+The testbench is self-checking against the reference model and is limited to twelve runs of under
+40 seconds together. The planned runs (names to be confirmed by the bench):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Run
+     - Covers
+   * - workload
+     - 300 MHz live, 50 MHz emulator, subsample 1, axi_wready high every cycle, the two throughput
+       figures and the conflict counters
+   * - stall
+     - long fabric stall at the worst burst phase, ``absorbed_stall_ns`` and ``staging_banks``,
+       then overflow recovery with the broken frame never replayed
+   * - subsample
+     - factors 1, 2 and 4 in each direction, vertical 4 with a fast emulator, ready inputs toggling
+       at random
+   * - emu_stop
+     - emu_clk stopping and restarting at random points, including the last line before a
+       boundary, no pixel lost or doubled
+   * - config
+     - commits at every phase against the live frame start and the emulated boundary, two commits
+       while one is pending, multi-word registers across a frame boundary
+   * - readback
+     - reads inside and outside vertical blanking, queue overflow, bad packets
+   * - reset_alone
+     - each reset alone in mid-traffic, with the far clock running and stopped, an access in the
+       first cycle after each reset, vid_rst_n between a commit and the next frame start
+   * - reset_min
+     - every reset at its minimum length, alone and together, from a random start state, in each
+       cycle of a transfer between clocks
+   * - axi_reset
+     - sys_rst_n with the subordinate's reset in mid-burst, no handshake while it is low, correct
+       frames after it
+   * - dropout
+     - live link stopping mid-frame, slow live with emu_clk rising from 1 to 50 MHz, an unfinished
+       frame never chosen
+   * - slow_clocks
+     - vid_clk at 25 MHz and emu_clk at 1 MHz, divider at both ends of its range
+
+Our own scripts cover the scan shift simulation through every chain, a four-state Icarus run in
+which no control output is unknown after reset, TT hold in both modes, the hold-buffer and SLVT
+shares, utilization, skew and insertion per clock, the open M7 tracks, and the floorplan and scan
+rules that CI holds the placed design to.

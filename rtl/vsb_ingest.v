@@ -1,0 +1,393 @@
+// Live video ingest: subsample, pack into 256-bit words and write the line FIFO.
+module vsb_ingest (
+  input  wire         clk,
+  input  wire         rst_n,
+  input  wire         scan_en,
+
+  input  wire         vid_valid,
+  input  wire         vid_sof,
+  input  wire         vid_sol,
+  input  wire         vid_eol,
+  input  wire [239:0] vid_data,
+
+  output wire         fifo_wr_en,
+  output wire [255:0] fifo_wr_data,
+  input  wire         fifo_wr_full,
+  input  wire         fifo_wr_open,
+
+  input  wire         cfg_valid,
+  input  wire [202:0] cfg_data,
+  output reg  [3:0]   cfg_gen_taken,
+
+  output reg          st_drop_word,
+  output reg          live_line
+);
+
+  // PIN REGISTERS
+  reg         pin_valid;
+  reg         pin_sof;
+  reg         pin_sol;
+  reg         pin_eol;
+  reg [239:0] pin_data;
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      pin_valid <= 1'b0;
+      pin_sof   <= 1'b0;
+      pin_sol   <= 1'b0;
+      pin_eol   <= 1'b0;
+    end else begin
+      pin_valid <= vid_valid;
+      pin_sof   <= vid_sof;
+      pin_sol   <= vid_sol;
+      pin_eol   <= vid_eol;
+    end
+  end
+
+  always @(posedge clk) begin
+    pin_data <= vid_data;
+  end
+
+  wire frame_start = pin_valid & pin_sof;
+  wire line_start  = pin_valid & (pin_sol | pin_sof);
+  wire line_end    = pin_valid & pin_eol;
+
+  // CONFIGURATION FIELDS
+  wire        cfg_enable      = cfg_data[0];
+  wire [1:0]  cfg_hsub        = cfg_data[2:1];
+  wire [1:0]  cfg_vsub        = cfg_data[4:3];
+  wire [12:0] cfg_live_width  = cfg_data[17:5];
+  wire [12:0] cfg_live_height = cfg_data[30:18];
+  wire [11:0] cfg_stride      = cfg_data[42:31];
+  wire [27:0] cfg_base0       = cfg_data[70:43];
+  wire [27:0] cfg_base1       = cfg_data[98:71];
+  wire [27:0] cfg_base2       = cfg_data[126:99];
+  wire [71:0] cfg_blanking    = cfg_data[198:127];
+  wire [3:0]  cfg_gen         = cfg_data[202:199];
+
+  wire [12:0] new_width_px    = cfg_live_width >> cfg_hsub;
+  wire [12:0] new_height      = cfg_live_height >> cfg_vsub;
+  wire [9:0]  new_width_words = new_width_px[12:3] + {9'd0, new_width_px[2:0] != 3'd0};
+
+  // FRAME HEADER
+  // The previous frame is also broken when its last line is still open.
+  reg  broken;
+  reg  storing;
+  reg  line_on;
+  reg  [9:0] pad_left;
+  wire prev_broken = broken | (storing & (line_on | (pad_left != 10'd0)));
+
+  wire [255:0] header_word = {
+    4'd0,
+    cfg_blanking,
+    cfg_base2,
+    cfg_base1,
+    cfg_base0,
+    29'd0,
+    cfg_stride,
+    new_height,
+    new_width_words,
+    2'b10,
+    8'd0,
+    new_width_px,
+    cfg_vsub,
+    cfg_hsub,
+    prev_broken,
+    cfg_gen
+  };
+
+  // FRAME AND LINE CONTROL
+  reg        dropping;
+  reg [1:0]  hsub;
+  reg [1:0]  vsub;
+  reg [9:0]  width_words;
+  reg [12:0] height;
+  reg [7:0]  last_mask;
+  reg [1:0]  vphase;
+  reg [12:0] stored_lines;
+  reg [1:0]  hphase;
+  reg [9:0]  words_done;
+
+  wire frame_ok   = fifo_wr_open & cfg_valid & cfg_enable;
+  wire start_new  = frame_start & frame_ok;
+
+  // Geometry in force for the line that starts in this cycle
+  wire [1:0]  line_vsub    = frame_start ? cfg_vsub : vsub;
+  wire [12:0] line_height  = frame_start ? new_height : height;
+  wire [1:0]  line_vphase  = frame_start ? 2'd0 : vphase;
+  wire [12:0] line_count   = frame_start ? 13'd0 : stored_lines;
+  wire        line_storing = frame_start ? start_new : storing;
+  wire        line_select  = line_start & line_storing & (line_vphase == 2'd0) & (line_count < line_height);
+
+  wire [1:0]  vphase_last  = {line_vsub[1], line_vsub[1] | line_vsub[0]};
+  wire [1:0]  vphase_next  = (line_vphase == vphase_last) ? 2'd0 : line_vphase + 2'd1;
+
+  wire [1:0]  line_hsub    = frame_start ? cfg_hsub : hsub;
+  wire [9:0]  line_words   = frame_start ? new_width_words : width_words;
+  wire [1:0]  hphase_last  = {line_hsub[1], line_hsub[1] | line_hsub[0]};
+
+  // Pixel cycle of a stored line
+  wire        take         = pin_valid & (line_select ? (line_words != 10'd0) : (line_on & ~line_start));
+  wire [1:0]  take_phase   = line_select ? 2'd0 : hphase;
+  wire [9:0]  take_done    = line_select ? 10'd0 : words_done;
+  wire        word_full    = take & (take_phase == hphase_last);
+  wire        word_forced  = take & line_end & ~word_full;
+  wire        word_out     = word_full | word_forced;
+  wire [9:0]  done_next    = take_done + 10'd1;
+  wire        line_filled  = word_out & (done_next == line_words);
+  wire [9:0]  pad_next     = line_words - done_next;
+
+  // A line shorter than its stored width is padded with zero words
+  wire        pad_start    = word_out & line_end & ~line_filled;
+  wire        padding      = (pad_left != 10'd0);
+  wire        pad_clash    = padding & line_start;
+  wire        line_cut     = line_on & line_start;
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      storing      <= 1'b0;
+      hsub         <= 2'd0;
+      vsub         <= 2'd0;
+      width_words  <= 10'd0;
+      height       <= 13'd0;
+      last_mask    <= 8'hFF;
+      vphase       <= 2'd0;
+      stored_lines <= 13'd0;
+      line_on      <= 1'b0;
+      hphase       <= 2'd0;
+      words_done   <= 10'd0;
+    end else begin
+      if (frame_start) begin
+        storing <= start_new;
+      end else if (~fifo_wr_open) begin
+        storing <= 1'b0;
+      end
+
+      if (frame_start) begin
+        hsub        <= cfg_hsub;
+        vsub        <= cfg_vsub;
+        width_words <= new_width_words;
+        height      <= new_height;
+        last_mask   <= (new_width_px[2:0] == 3'd0) ? 8'hFF : ~(8'hFF << new_width_px[2:0]);
+      end
+
+      if (line_start) begin
+        vphase <= vphase_next;
+      end
+
+      if (line_select) begin
+        stored_lines <= line_count + 13'd1;
+      end else if (frame_start) begin
+        stored_lines <= 13'd0;
+      end
+
+      if (line_select) begin
+        line_on <= ~line_filled & ~line_end & (line_words != 10'd0);
+      end else if (line_start | line_end | line_filled) begin
+        line_on <= 1'b0;
+      end
+
+      if (word_out) begin
+        hphase <= 2'd0;
+      end else if (take) begin
+        hphase <= take_phase + 2'd1;
+      end else if (line_select) begin
+        hphase <= 2'd0;
+      end
+
+      if (word_out) begin
+        words_done <= done_next;
+      end else if (line_select) begin
+        words_done <= 10'd0;
+      end
+    end
+  end
+
+  always @(posedge clk) begin
+    if (!rst_n)
+      pad_left <= 10'd0;
+    else if (frame_start | pad_clash)
+      pad_left <= 10'd0;
+    else if (pad_start)
+      pad_left <= pad_next;
+    else if (padding)
+      pad_left <= pad_left - 10'd1;
+  end
+
+  always @(posedge clk) begin
+    if (!rst_n)
+      live_line <= 1'b0;
+    else if (line_select)
+      live_line <= ~live_line;
+  end
+
+  always @(posedge clk) begin
+    if (!rst_n)
+      cfg_gen_taken <= 4'd0;
+    else if (frame_start & cfg_valid)
+      cfg_gen_taken <= cfg_gen;
+  end
+
+  // PACKING REGISTER
+  // Slot pair k takes pixels in input cycle k of a word at subsample 4,
+  // in cycle k/2 at subsample 2 and in every cycle at subsample 1.
+  wire [239:0] pack_data;
+  wire [239:0] pack_q;
+
+  genvar slot;
+  generate
+    for (slot = 0; slot < 8; slot = slot + 1) begin : g_slot
+      wire [29:0] pixel_by1 = pin_data[30*slot +: 30];
+      wire [29:0] pixel_by2 = pin_data[60*(slot % 4) +: 30];
+      wire [29:0] pixel_by4 = pin_data[120*(slot % 2) +: 30];
+      assign pack_data[30*slot +: 30] = line_hsub[1] ? pixel_by4 : (line_hsub[0] ? pixel_by2 : pixel_by1);
+    end
+
+    for (slot = 0; slot < 4; slot = slot + 1) begin : g_pair
+      wire pair_by2 = line_hsub[0] & ~line_hsub[1] & (take_phase[0] == slot[1]);
+      wire pair_by4 = line_hsub[1] & (take_phase == slot[1:0]);
+      wire pair_en  = take & ((line_hsub == 2'd0) | pair_by2 | pair_by4);
+      wire pair_clk;
+      reg  [59:0] pair_q;
+
+      vsb_clk_gate u_pack_gate (
+        .clk     (clk),
+        .en      (pair_en),
+        .scan_en (scan_en),
+        .gclk    (pair_clk)
+      );
+
+      always @(posedge pair_clk) begin
+        pair_q <= pack_data[60*slot +: 60];
+      end
+
+      assign pack_q[60*slot +: 60] = pair_q;
+    end
+  endgenerate
+
+  // WORD EMISSION
+  // Slots filled so far in a word that eol closes early
+  wire [7:0] fill_by2  = take_phase[0] ? 8'hFF : 8'h0F;
+  wire [7:0] fill_by4  = ~(8'hFC << {take_phase, 1'b0});
+  wire [7:0] fill_mask = line_hsub[1] ? fill_by4 : (line_hsub[0] ? fill_by2 : 8'hFF);
+  wire [7:0] line_last_mask = frame_start ? ((new_width_px[2:0] == 3'd0) ? 8'hFF : ~(8'hFF << new_width_px[2:0])) : last_mask;
+
+  reg       emit;
+  reg       emit_first;
+  reg [7:0] emit_mask;
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      emit       <= 1'b0;
+      emit_first <= 1'b0;
+      emit_mask  <= 8'h00;
+    end else if (word_out) begin
+      emit       <= 1'b1;
+      emit_first <= (take_done == 10'd0);
+      emit_mask  <= fill_mask & (line_filled ? line_last_mask : 8'hFF);
+    end else if (padding & ~pad_clash & ~frame_start) begin
+      emit       <= 1'b1;
+      emit_first <= 1'b0;
+      emit_mask  <= 8'h00;
+    end else begin
+      emit       <= 1'b0;
+      emit_first <= 1'b0;
+      emit_mask  <= 8'h00;
+    end
+  end
+
+  wire [255:0] emit_word;
+
+  generate
+    for (slot = 0; slot < 8; slot = slot + 1) begin : g_emit
+      wire [1:0] slot_type = (slot == 0) ? {1'b0, emit_first} : 2'b00;
+      assign emit_word[32*slot +: 32] = {slot_type, pack_q[30*slot +: 30] & {30{emit_mask[slot]}}};
+    end
+  endgenerate
+
+  // OUTPUT QUEUE
+  // Three entries, because the header of a frame can be queued in the same
+  // cycle as the last word of the frame before it.
+  reg  [1:0]   queue_count;
+  wire [767:0] queue_data;
+
+  wire         queue_pop   = (queue_count != 2'd0) & fifo_wr_open & ~fifo_wr_full;
+  wire [1:0]   queue_base  = queue_count - {1'b0, queue_pop};
+  wire         word_push   = emit & ~dropping & fifo_wr_open;
+  wire         word_fits   = (queue_base != 2'd3);
+  wire         word_in     = word_push & word_fits;
+  wire [2:0]   header_slot = {1'b0, queue_base} + {2'd0, word_in};
+  wire         header_in   = start_new & (header_slot != 3'd3);
+  wire         overflow    = word_push & ~word_fits;
+  wire [1:0]   new_count   = word_in ? 2'd1 : 2'd0;
+  wire [255:0] first_new   = word_in ? emit_word : header_word;
+
+  always @(posedge clk) begin
+    if (!rst_n | ~fifo_wr_open)
+      queue_count <= 2'd0;
+    else
+      queue_count <= header_slot[1:0] + {1'b0, header_in};
+  end
+
+  generate
+    for (slot = 0; slot < 3; slot = slot + 1) begin : g_queue
+      wire from_next   = queue_pop & (slot < queue_base);
+      wire from_first  = (slot == queue_base) & (word_in | header_in);
+      wire from_header = (slot == queue_base + {1'b0, new_count}) & word_in & header_in;
+      wire entry_clk;
+      reg  [255:0] entry_q;
+
+      vsb_clk_gate u_queue_gate (
+        .clk     (clk),
+        .en      (from_next | from_first | from_header),
+        .scan_en (scan_en),
+        .gclk    (entry_clk)
+      );
+
+      if (slot < 2) begin : g_shift
+        always @(posedge entry_clk) begin
+          entry_q <= from_next ? queue_data[256*(slot+1) +: 256] : (from_first ? first_new : header_word);
+        end
+      end else begin : g_tail
+        always @(posedge entry_clk) begin
+          entry_q <= from_first ? first_new : header_word;
+        end
+      end
+
+      assign queue_data[256*slot +: 256] = entry_q;
+    end
+  endgenerate
+
+  assign fifo_wr_en   = (queue_count != 2'd0);
+  assign fifo_wr_data = queue_data[255:0];
+
+  // DROP TO THE NEXT FRAME
+  wire lost_frame  = storing & (overflow | pad_clash | line_cut | ~fifo_wr_open);
+  wire header_lost = start_new & ~header_in;
+
+  always @(posedge clk) begin
+    if (!rst_n)
+      dropping <= 1'b0;
+    else if (frame_start)
+      dropping <= start_new & ~header_in;
+    else if (lost_frame)
+      dropping <= 1'b1;
+  end
+
+  always @(posedge clk) begin
+    if (!rst_n)
+      broken <= 1'b0;
+    else if (header_in)
+      broken <= 1'b0;
+    else if (lost_frame | header_lost)
+      broken <= 1'b1;
+  end
+
+  always @(posedge clk) begin
+    if (!rst_n)
+      st_drop_word <= 1'b0;
+    else
+      st_drop_word <= emit & (dropping | overflow | ~fifo_wr_open);
+  end
+
+endmodule

@@ -1,0 +1,260 @@
+// Emulator pixel output: one pixel per emu_clk with regenerated blanking and readback.
+module vsb_pixel_out (
+  input  wire         clk,
+  input  wire         rst_n,
+  input  wire         scan_en,
+
+  input  wire         fifo_rd_valid,
+  input  wire [125:0] fifo_rd_data,
+  output wire         fifo_rd_ready,
+  input  wire         fifo_rd_open,
+
+  input  wire [1:0]   held_hsub,
+  input  wire [1:0]   held_vsub,
+  input  wire [12:0]  held_live_width,
+  input  wire [12:0]  held_live_height,
+  input  wire [71:0]  held_blanking,
+
+  input  wire         rb_valid,
+  input  wire [7:0]   rb_addr,
+  input  wire [15:0]  rb_data,
+  output wire         rb_pop,
+
+  output reg  [29:0]  emu_pix_data,
+  output reg          emu_pix_de,
+  output reg          emu_pix_hsync,
+  output reg          emu_pix_vsync,
+  output reg          emu_rb_valid,
+
+  output reg          emu_boundary,
+  output reg          emu_line,
+  output reg  [15:0]  underruns
+);
+
+  // FILL TIMING FROM THE HELD SET
+  wire [12:0] held_width  = held_live_width >> held_hsub;
+  wire [12:0] held_height = held_live_height >> held_vsub;
+  wire [97:0] held_timing = {held_blanking, held_height, held_width};
+
+  // STREAM HEAD
+  wire [1:0]  head_type   = fifo_rd_data[31:30];
+  wire        head_header = fifo_rd_valid & (head_type == 2'b10);
+  wire        head_line   = fifo_rd_valid & (head_type == 2'b01);
+  wire        head_more   = fifo_rd_valid & (head_type == 2'b00);
+  wire [97:0] head_timing = {
+    fifo_rd_data[104:93],
+    fifo_rd_data[92:81],
+    fifo_rd_data[80:69],
+    fifo_rd_data[68:57],
+    fifo_rd_data[56:45],
+    fifo_rd_data[29:18],
+    fifo_rd_data[44:32],
+    fifo_rd_data[17:5]
+  };
+
+  // FRAME TIMING
+  wire [97:0] timing;
+  wire [12:0] width   = timing[12:0];
+  wire [12:0] height  = timing[25:13];
+  wire [11:0] h_front = timing[37:26];
+  wire [11:0] h_sync  = timing[49:38];
+  wire [11:0] h_back  = timing[61:50];
+  wire [11:0] v_front = timing[73:62];
+  wire [11:0] v_sync  = timing[85:74];
+  wire [11:0] v_back  = timing[97:86];
+
+  wire [14:0] h_sync_start = {2'd0, width} + {3'd0, h_front};
+  wire [14:0] h_sync_end   = h_sync_start + {3'd0, h_sync};
+  wire [14:0] h_total      = h_sync_end + {3'd0, h_back};
+  wire [14:0] v_sync_start = {2'd0, height} + {3'd0, v_front};
+  wire [14:0] v_sync_end   = v_sync_start + {3'd0, v_sync};
+  wire [14:0] v_total      = v_sync_end + {3'd0, v_back};
+
+  reg  [14:0] h_count;
+  reg  [14:0] v_count;
+
+  wire [14:0] h_count_next = h_count + 15'd1;
+  wire [14:0] v_count_next = v_count + 15'd1;
+  wire        line_end     = (h_count_next >= h_total);
+  wire        frame_end    = line_end & (v_count_next >= v_total);
+  wire        active_line  = (v_count < {2'd0, height});
+  wire        active       = active_line & (h_count < {2'd0, width});
+  wire        last_active  = line_end & (v_count_next == {2'd0, height});
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      h_count <= 15'd0;
+      v_count <= 15'd0;
+    end else if (line_end) begin
+      h_count <= 15'd0;
+      v_count <= frame_end ? 15'd0 : v_count_next;
+    end else begin
+      h_count <= h_count_next;
+    end
+  end
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      emu_line     <= 1'b0;
+      emu_boundary <= 1'b0;
+    end else begin
+      emu_line     <= emu_line ^ line_end;
+      emu_boundary <= emu_boundary ^ last_active;
+    end
+  end
+
+  // NEXT FRAME HEADER
+  // Taken in vertical blanking, after any words left over from a frame
+  // that was abandoned have been dropped.
+  reg         next_valid;
+  reg         next_fill;
+  reg  [97:0] next_timing;
+  wire        next_clk;
+  wire        take_header = ~active_line & ~next_valid & head_header & fifo_rd_open;
+
+  vsb_clk_gate u_next_gate (
+    .clk     (clk),
+    .en      (take_header),
+    .scan_en (scan_en),
+    .gclk    (next_clk)
+  );
+
+  always @(posedge next_clk) begin
+    next_timing <= head_timing;
+  end
+
+  always @(posedge clk) begin
+    if (!rst_n | ~fifo_rd_open) begin
+      next_valid <= 1'b0;
+      next_fill  <= 1'b0;
+    end else if (frame_end) begin
+      next_valid <= 1'b0;
+      next_fill  <= 1'b0;
+    end else if (take_header) begin
+      next_valid <= 1'b1;
+      next_fill  <= fifo_rd_data[4];
+    end
+  end
+
+  // Timing of the frame in progress, from its header or the held set
+  reg         playing;
+  reg         discard;
+  wire        play_next   = next_valid & ~next_fill & fifo_rd_open;
+  wire        frame_miss  = frame_end & ~next_valid;
+  wire        timing_clk;
+  reg  [97:0] timing_q;
+
+  vsb_clk_gate u_timing_gate (
+    .clk     (clk),
+    .en      (frame_end | ~rst_n),
+    .scan_en (scan_en),
+    .gclk    (timing_clk)
+  );
+
+  always @(posedge timing_clk) begin
+    timing_q <= play_next ? next_timing : held_timing;
+  end
+
+  assign timing = timing_q;
+
+  // The frame after a reset is a fill frame that drops stray words.
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      playing <= 1'b0;
+      discard <= 1'b1;
+    end else if (frame_end) begin
+      playing <= play_next;
+      discard <= ~next_valid;
+    end else if (~fifo_rd_open) begin
+      playing <= 1'b0;
+    end
+  end
+
+  // LINE DATA
+  reg          line_ok;
+  reg          line_drop;
+  reg  [89:0]  word_q;
+  wire [1:0]   slot       = h_count[1:0];
+  wire         want_word  = active & playing & line_ok & (slot == 2'd0);
+  wire         word_hit   = want_word & ((h_count == 15'd0) ? head_line : head_more);
+  wire         word_miss  = want_word & ~word_hit;
+  wire         drop_more  = line_drop & ~want_word & head_more;
+  wire         drop_stray = ~active_line & ~next_valid & fifo_rd_valid & ~head_header;
+  wire         drop_all   = active_line & discard & fifo_rd_valid;
+  wire         word_clk;
+
+  always @(posedge clk) begin
+    if (!rst_n | ~fifo_rd_open) begin
+      line_ok   <= 1'b1;
+      line_drop <= 1'b0;
+    end else begin
+      if (line_end)
+        line_ok <= 1'b1;
+      else if (word_miss)
+        line_ok <= 1'b0;
+
+      if (word_miss)
+        line_drop <= 1'b1;
+      else if (~want_word & (head_line | head_header))
+        line_drop <= 1'b0;
+    end
+  end
+
+  vsb_clk_gate u_word_gate (
+    .clk     (clk),
+    .en      (word_hit),
+    .scan_en (scan_en),
+    .gclk    (word_clk)
+  );
+
+  always @(posedge word_clk) begin
+    word_q <= {fifo_rd_data[125:96], fifo_rd_data[93:64], fifo_rd_data[61:32]};
+  end
+
+  assign fifo_rd_ready = fifo_rd_open & (word_hit | drop_more | drop_stray | drop_all | take_header);
+
+  reg [29:0] pixel;
+
+  always @(*) begin
+    if (word_hit)
+      pixel = fifo_rd_data[29:0];
+    else if (active & playing & line_ok & (slot == 2'd1))
+      pixel = word_q[29:0];
+    else if (active & playing & line_ok & (slot == 2'd2))
+      pixel = word_q[59:30];
+    else if (active & playing & line_ok & (slot == 2'd3))
+      pixel = word_q[89:60];
+    else
+      pixel = 30'd0;
+  end
+
+  // UNDERRUNS
+  always @(posedge clk) begin
+    if (!rst_n)
+      underruns <= 16'd0;
+    else if ((word_miss | (frame_miss & fifo_rd_open)) & (underruns != 16'hFFFF))
+      underruns <= underruns + 16'd1;
+  end
+
+  // OUTPUT REGISTERS
+  wire readback = ~active_line & rb_valid;
+
+  assign rb_pop = readback;
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      emu_pix_data  <= 30'd0;
+      emu_pix_de    <= 1'b0;
+      emu_pix_hsync <= 1'b0;
+      emu_pix_vsync <= 1'b0;
+      emu_rb_valid  <= 1'b0;
+    end else begin
+      emu_pix_data  <= readback ? {6'd0, rb_addr, rb_data} : pixel;
+      emu_pix_de    <= active;
+      emu_pix_hsync <= (h_count >= h_sync_start) & (h_count < h_sync_end);
+      emu_pix_vsync <= (v_count >= v_sync_start) & (v_count < v_sync_end);
+      emu_rb_valid  <= readback;
+    end
+  end
+
+endmodule

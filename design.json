@@ -1,0 +1,129 @@
+{
+  "top": "quartz_vsb",
+  "files": [
+    "rtl/vsb_axi_mgr.v",
+    "rtl/vsb_axi_skid.v",
+    "rtl/vsb_bank_slice.v",
+    "rtl/vsb_bank_xbar.v",
+    "rtl/vsb_burst_addr.v",
+    "rtl/vsb_cfg_sync.v",
+    "rtl/vsb_clk_gate.v",
+    "rtl/vsb_clk_mux.v",
+    "rtl/vsb_cmd.v",
+    "rtl/vsb_crossing_gate.v",
+    "rtl/vsb_divider.v",
+    "rtl/vsb_drain.v",
+    "rtl/vsb_frame_mgr.v",
+    "rtl/vsb_ingest.v",
+    "rtl/vsb_line_fifo.v",
+    "rtl/vsb_pixel_out.v",
+    "rtl/vsb_rate_tracker.v",
+    "rtl/vsb_refill.v",
+    "rtl/vsb_replay_fifo.v",
+    "rtl/vsb_replay_reader.v",
+    "rtl/vsb_req_ack.v",
+    "rtl/vsb_rst_sync.v",
+    "rtl/vsb_sram_256x128.v",
+    "rtl/vsb_sram_rf128x64.v",
+    "rtl/vsb_sram_rf64x64.v",
+    "rtl/vsb_stage_writer.v",
+    "rtl/vsb_sync.v",
+    "rtl/vsb_toggle_sync.v",
+    "rtl/vsb_xreset.v",
+    "rtl/quartz_vsb.v"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "core_clk",
+      "period_ns": 1.0,
+      "target_ns": 1.0
+    },
+    {
+      "port": "fab_clk",
+      "period_ns": 2.0,
+      "target_ns": 2.0
+    },
+    {
+      "port": "vid_clk",
+      "period_ns": 3.333,
+      "target_ns": 3.333
+    },
+    {
+      "port": "emu_clk",
+      "period_ns": 20.0,
+      "target_ns": 20.0
+    },
+    {
+      "port": "scan_clk",
+      "period_ns": 10.0,
+      "target_ns": 10.0
+    }
+  ],
+  "reset": {
+    "port": "sys_rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "vid_rst_n",
+      "active": "low",
+      "sync": false
+    },
+    {
+      "port": "emu_rst_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
+  "bench": {
+    "top": "quartz_vsb_tb",
+    "files": [
+      "tb/vsb_tb_pkg.sv",
+      "tb/vsb_tb_axi.sv",
+      "tb/vsb_tb_live.sv",
+      "tb/vsb_tb_emu.sv",
+      "tb/vsb_tb_cmd.sv",
+      "tb/quartz_vsb_tb.sv"
+    ],
+    "inc": [],
+    "data": [
+      "tests/cases"
+    ],
+    "timescale": "1ns/1ps",
+    "seconds": 40,
+    "plusargs": [
+      "+test=workload",
+      "+test=stall",
+      "+test=subsample",
+      "+test=emu_stop +seed=2",
+      "+test=commit +seed=3",
+      "+test=replay_choice +seed=4",
+      "+test=reset_alone",
+      "+test=reset_min +seed=1",
+      "+test=reset_min +seed=2",
+      "+test=reset_transfer",
+      "+test=axi_random +seed=5"
+    ]
+  },
+  "spec": "doc/plan.rst",
+  "model": "model/vsb_model.py",
+  "macros": [
+    "fakeram_256x128",
+    "fakeregfile_128x64",
+    "fakeregfile_64x64"
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": "flow/settings.mk",
+    "sdc": [
+      "constraints/quartz_vsb_flow.sdc"
+    ]
+  },
+  "goal": null,
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}

@@ -1,0 +1,161 @@
+# MACRO LEGALITY
+# Every block instance lies inside the core, on the manufacturing grid, in N, FN, FS or S, fixed,
+# with its M4 pins centred on M4 tracks, and overlaps no other block.
+proc check_macros {} {
+  set block [ord::get_db_block]
+  set grid [expr {round([[ord::get_db_tech] getManufacturingGrid])}]
+  if {$grid < 1} {
+    set grid 1
+  }
+  set m4 [[ord::get_db_tech] findLayer M4]
+  set m4_grid [[$block findTrackGrid $m4] getGridY]
+  set m4_first [lindex $m4_grid 0]
+  set m4_pitch [expr {[lindex $m4_grid 1] - $m4_first}]
+  set core [$block getCoreArea]
+  set macros {}
+  set faults {}
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+      continue
+    }
+    lappend macros $inst
+    set name [$inst getName]
+    set box [$inst getBBox]
+    if {[$inst getPlacementStatus] ni {FIRM LOCKED COVER}} {
+      lappend faults "$name is not fixed ([$inst getPlacementStatus])"
+    }
+    if {[$inst getOrient] ni {R0 MY MX R180}} {
+      lappend faults "$name has orientation [$inst getOrient]"
+    }
+    if {[$box xMin] % $grid || [$box yMin] % $grid} {
+      lappend faults "$name is off the manufacturing grid"
+    }
+    set off_track 0
+    foreach iterm [$inst getITerms] {
+      if {[$iterm getSigType] in {POWER GROUND}} {
+        continue
+      }
+      set pin [$iterm getBBox]
+      set centre [expr {([$pin yMin] + [$pin yMax]) / 2}]
+      if {($centre - $m4_first) % $m4_pitch} {
+        incr off_track
+      }
+    }
+    if {$off_track} {
+      lappend faults "$name has $off_track pins off the M4 tracks"
+    }
+    if {[$box xMin] < [$core xMin] || [$box yMin] < [$core yMin] ||
+        [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]} {
+      lappend faults "$name lies outside the core"
+    }
+  }
+  set count [llength $macros]
+  for {set i 0} {$i < $count} {incr i} {
+    set a [[lindex $macros $i] getBBox]
+    for {set j [expr {$i + 1}]} {$j < $count} {incr j} {
+      set b [[lindex $macros $j] getBBox]
+      if {[$a xMin] < [$b xMax] && [$b xMin] < [$a xMax] &&
+          [$a yMin] < [$b yMax] && [$b yMin] < [$a yMax]} {
+        lappend faults "[[lindex $macros $i] getName] overlaps [[lindex $macros $j] getName]"
+      }
+    }
+  }
+  foreach fault $faults {
+    puts "MACRO: $fault"
+  }
+  if {[llength $faults]} {
+    error "[llength $faults] illegal macro placements"
+  }
+  puts "MACRO: $count macros legal"
+}
+
+# SUPPLY CONNECTIONS
+# Every supply pin of every instance is on a net, and each supply net reaches its block pins.
+# Before placement the grid check leaves the unplaced cells out.
+proc check_supplies {args} {
+  set block [ord::get_db_block]
+  set open 0
+  foreach inst [$block getInsts] {
+    foreach iterm [$inst getITerms] {
+      if {[$iterm getSigType] ni {POWER GROUND}} {
+        continue
+      }
+      if {[$iterm getNet] eq "NULL"} {
+        incr open
+        if {$open <= 20} {
+          puts "SUPPLY: [$inst getName]/[[$iterm getMTerm] getName] is unconnected"
+        }
+      }
+    }
+  }
+  if {$open} {
+    error "$open supply pins unconnected"
+  }
+  foreach net {VDD VSS} {
+    check_power_grid -net $net {*}$args
+  }
+  puts "SUPPLY: every supply pin connected"
+}
+
+# FLOW CONSTRAINTS
+# The SDC is read with its messages captured, and a name that matches nothing stops the run.
+proc read_flow_sdc {path} {
+  utl::redirectStringBegin
+  set failed [catch {read_sdc $path} message]
+  set text [utl::redirectStringEnd]
+  puts -nonewline $text
+  if {$failed} {
+    error "SDC $path: $message"
+  }
+  set unmatched [regexp -all -line -inline {^.*(not found|matched nothing|matches nothing).*$} $text]
+  if {[llength $unmatched]} {
+    error "[llength $unmatched] constraints in $path match nothing"
+  }
+}
+
+# Every endpoint has a constraint.
+proc check_constrained {} {
+  utl::redirectStringBegin
+  check_setup -verbose -unconstrained_endpoints
+  set text [utl::redirectStringEnd]
+  puts -nonewline $text
+  if {[regexp -line {unconstrained endpoints} $text]} {
+    error "unconstrained endpoints"
+  }
+  puts "SDC: every endpoint constrained"
+}
+
+# RESERVED M7 TRACKS
+# No supply shape on M7 may touch a reserved track (every third one from the first), whose wire
+# would be 0.032 um wide.
+proc check_reserved_tracks {} {
+  set block [ord::get_db_block]
+  set grid [[$block findTrackGrid [[ord::get_db_tech] findLayer M7]] getGridX]
+  set first [lindex $grid 0]
+  set pitch [expr {[lindex $grid 1] - $first}]
+  set shapes 0
+  set faults 0
+  foreach net [$block getNets] {
+    foreach swire [$net getSWires] {
+      foreach box [$swire getWires] {
+        if {[$box getTechLayer] eq "NULL" || [[$box getTechLayer] getName] ne "M7"} {
+          continue
+        }
+        incr shapes
+        set low [expr {([$box xMin] - $first + $pitch / 2) / (3 * $pitch)}]
+        set high [expr {([$box xMax] - $first - $pitch / 2) / (3 * $pitch) + 1}]
+        for {set k $low} {$k <= $high} {incr k} {
+          set track [expr {$first + 3 * $pitch * $k}]
+          if {[$box xMin] < $track + 16 && [$box xMax] > $track - 16} {
+            incr faults
+            puts "M7: [$net getName] shape at x [expr {[$box xMin] / 1000.0}] covers reserved track [expr {$track / 1000.0}]"
+          }
+        }
+      }
+    }
+  }
+  if {$faults} {
+    error "$faults M7 supply shapes on reserved tracks"
+  }
+  puts "M7: $shapes supply shapes clear of the reserved tracks"
+}

@@ -1,0 +1,196 @@
+# SCAN CHAINS BY PLACEMENT
+# Flops are taken clock by clock, each clock's flops along horizontal bands in alternating
+# directions, and the sequence is cut into equal chains. A chain that passes from one clock tree
+# to the next gets a lockup latch, open while the launching clock is low, at the crossing.
+
+set block [ord::get_db_block]
+set db [ord::get_db]
+set dbu [$block getDbUnitsPerMicron]
+set chain_count $::env(SCAN_CHAINS)
+set vt_tag [string map {VT ""} [lindex $::env(VT_LIST) 0]]
+
+# FLOPS BY CLOCK
+set domains {}
+foreach clock [all_clocks] {
+  if {[get_name $clock] ne $::env(SCAN_CLOCK)} {
+    dict set domains [get_name $clock] {}
+  }
+}
+# Timing-driven placement may have resized some twins, so every drive strength counts.
+set twin_family [regsub {x\d+$} $::env(SCAN_TWIN) x]
+foreach cell [get_cells -filter "ref_name =~ $twin_family*"] {
+  set domain ""
+  foreach clock [get_property [get_pins -of_objects $cell -filter "name == CLK"] clocks] {
+    if {[get_name $clock] ne $::env(SCAN_CLOCK)} {
+      set domain [get_name $clock]
+      break
+    }
+  }
+  if {$domain eq ""} {
+    error "scan flop [get_full_name $cell] has no functional clock"
+  }
+  set inst [sta::sta_to_db_inst $cell]
+  lassign [$inst getLocation] x y
+  dict lappend domains $domain [list $inst $x $y]
+}
+
+# ORDER ALONG BANDS
+set flop_count 0
+dict for {domain flops} $domains {
+  incr flop_count [llength $flops]
+}
+set core [$block getCoreArea]
+set band [expr {round(2.0 * sqrt([$core dx] * double([$core dy]) / max($flop_count, 1)))}]
+set sequence {}
+dict for {domain flops} $domains {
+  set keyed {}
+  foreach flop $flops {
+    lassign $flop inst x y
+    set row [expr {($y - [$core yMin]) / $band}]
+    set along [expr {$row % 2 ? -$x : $x}]
+    lappend keyed [list $row $along $inst $domain]
+  }
+  foreach entry [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] {
+    lappend sequence [lrange $entry 2 3]
+  }
+}
+
+# CUT INTO CHAINS
+# A chain never ends on the first stage of a synchronizer (registers named stage1), because its
+# scan output would then follow an unsynchronized capture. Such a flop trades places with the one
+# before it.
+proc first_stage {inst} {
+  return [regexp {\.stage1(\\?\[\d+\\?\])?(\$|$)} [$inst getName]]
+}
+set chains {}
+set start 0
+for {set chain 0} {$chain < $chain_count} {incr chain} {
+  set end [expr {($chain + 1) * $flop_count / $chain_count}]
+  set members [lrange $sequence $start [expr {$end - 1}]]
+  set last [expr {[llength $members] - 1}]
+  while {$last > 0 && [first_stage [lindex $members $last 0]]} {
+    set moved [lindex $members $last]
+    lset members $last [lindex $members [expr {$last - 1}]]
+    lset members [expr {$last - 1}] $moved
+    incr last -1
+  }
+  lappend chains $members
+  set start $end
+}
+
+# STITCH
+proc output_net {inst pin} {
+  set iterm [$inst findITerm $pin]
+  set net [$iterm getNet]
+  if {$net eq "NULL"} {
+    set net [odb::dbNet_create [ord::get_db_block] "[string map {\\ ""} [$inst getName]]_$pin"]
+    $iterm connect $net
+  }
+  return $net
+}
+
+proc port_net {name} {
+  set bterm [[ord::get_db_block] findBTerm $name]
+  if {$bterm eq "NULL"} {
+    error "no port $name"
+  }
+  set net [$bterm getNet]
+  if {$net eq "NULL"} {
+    set net [odb::dbNet_create [ord::get_db_block] $name]
+    $bterm connect $net
+  }
+  return $net
+}
+
+# The RTL ties scan_out low, so the tie and any buffer behind it go once the port is moved.
+proc remove_dead_drivers {net} {
+  while {$net ne "NULL" && [llength [$net getBTerms]] == 0} {
+    set driver ""
+    set loads 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      } else {
+        incr loads
+      }
+    }
+    if {$loads || $driver eq "" || ![regexp {^(TIE|BUF)} [[$driver getMaster] getName]]} {
+      return
+    }
+    set input "NULL"
+    foreach iterm [$driver getITerms] {
+      if {[$iterm isInputSignal]} {
+        set input [$iterm getNet]
+      }
+    }
+    odb::dbInst_destroy $driver
+    odb::dbNet_destroy $net
+    set net $input
+  }
+}
+
+set shift_low [$block findNet scan_si_low]
+$shift_low setDoNotTouch 0
+set latch_master [$db findMaster DLLx1_ASAP7_75t_$vt_tag]
+set lockups 0
+set report [open $::env(RESULTS)/reports/4_scan_chains.rpt w]
+set listing [open $::env(RESULTS)/4_scan_chains.txt w]
+puts $report [format "%-6s %6s %8s  %s" chain flops lockups clocks]
+for {set chain 0} {$chain < $chain_count} {incr chain} {
+  set members [lindex $chains $chain]
+  set previous [port_net $::env(SCAN_IN_PORT)\[$chain\]]
+  set previous_domain ""
+  set previous_inst ""
+  set chain_lockups 0
+  set clocks {}
+  puts $listing "chain $chain $::env(SCAN_IN_PORT)\[$chain\] $::env(SCAN_OUT_PORT)\[$chain\]"
+  foreach member $members {
+    lassign $member inst domain
+    if {$previous_domain ne "" && $domain ne $previous_domain} {
+      set name "scan_lockup_${chain}_$chain_lockups"
+      set latch [odb::dbInst_create $block $latch_master $name]
+      [$latch findITerm D] connect $previous
+      [$latch findITerm CLK] connect [[$previous_inst findITerm CLK] getNet]
+      set previous [odb::dbNet_create $block "${name}_q"]
+      [$latch findITerm Q] connect $previous
+      lassign [$previous_inst getLocation] x y
+      $latch setLocation $x $y
+      $latch setPlacementStatus PLACED
+      puts $listing "  lockup $name"
+      incr chain_lockups
+    }
+    set si [$inst findITerm SI]
+    $si disconnect
+    $si connect $previous
+    set previous [output_net $inst QN]
+    if {$domain ni $clocks} {
+      lappend clocks $domain
+    }
+    set previous_domain $domain
+    set previous_inst $inst
+    puts $listing "  [string map {\\ ""} [$inst getName]]"
+  }
+  set out_port [$block findBTerm $::env(SCAN_OUT_PORT)\[$chain\]]
+  set old [$out_port getNet]
+  if {$old ne "NULL"} {
+    $out_port disconnect
+    remove_dead_drivers $old
+  }
+  $out_port connect $previous
+  incr lockups $chain_lockups
+  puts $report [format "%-6d %6d %8d  %s" $chain [llength $members] $chain_lockups $clocks]
+}
+close $listing
+
+set tie [$block findInst scan_si_tie]
+$tie setDoNotTouch 0
+if {[llength [$shift_low getITerms]] > 1} {
+  error "scan flops left on the shift input tie"
+}
+odb::dbInst_destroy $tie
+odb::dbNet_destroy $shift_low
+global_connect
+
+puts $report [format "%-6s %6d %8d" total $flop_count $lockups]
+close $report
+puts [exec cat $::env(RESULTS)/reports/4_scan_chains.rpt]

@@ -1,0 +1,65 @@
+# DESIGN
+export DESIGN       ?= quartz_vsb
+export DESIGN_JSON  ?= design.json
+export FLOW_SDC     ?= constraints/quartz_vsb_flow.sdc
+export RESULTS      ?= build/$(DESIGN)
+export THREADS      ?= 8
+
+# PLATFORM
+export PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
+export LIB_DIR      := $(PLATFORM_DIR)/lib/NLDM
+export LEF_DIR      := $(PLATFORM_DIR)/lef
+export TECH_LEF     := $(LEF_DIR)/asap7_tech_1x_201209.lef
+export MACROS       := fakeram_256x128 fakeregfile_128x64 fakeregfile_64x64
+
+# The first flavour gives the flops, ties and taps. SLVT is left out at synthesis to stay under
+# the 25% share, and placement may only add it by repair.
+export VT_LIST      ?= LVT RVT
+export SETUP_CORNER := SS
+export HOLD_CORNER  := FF
+export CORNERS      := $(SETUP_CORNER) $(HOLD_CORNER)
+
+# SYNTHESIS
+export CLOCK_PERIOD_PS := 1000
+export ABC_DRIVER      := BUFx2
+export ABC_LOAD_FF     := 3.9
+export SYNTH_DONT_USE  := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQ* DFFHQNx2* DFFHQNx3* DHL* DLL*
+
+# FLOORPLAN
+export CORE_UTILIZATION := 52
+export ASPECT_RATIO     := 1.5
+export CORE_MARGIN      := 2.16
+export BANK_CHANNEL     := 8.0
+export FIFO_CHANNEL     := 8.0
+export WEST_STRIP       := 16.0
+export EAST_STRIP       := 15.0
+export MACRO_HALO_X     := 1.0
+export MACRO_HALO_Y     := 1.08
+export MOUTH_DEPTH      := 4.0
+export TAP_DISTANCE     := 25
+export PIN_LAYER_HOR    := M4
+export PIN_LAYER_VER    := M5
+
+# POWER GRID
+export M5_STRAP_PITCH   := 5.4
+export M6_STRAP_PITCH   := 5.4
+export M7_PIN_PITCH     := 10.752
+
+# ROUTING LAYERS
+export MIN_ROUTING_LAYER     := M2
+export MIN_CLK_ROUTING_LAYER := M4
+export MAX_ROUTING_LAYER     := M7
+
+# SCAN
+export SCAN_FLOP      := DFFHQNx1
+export SCAN_TWIN      := SDFHx1
+export SCAN_ENABLE    := scan_en
+export SCAN_CLOCK     := scan_clk
+export SCAN_IN_PORT   := scan_in
+export SCAN_OUT_PORT  := scan_out
+export SCAN_CHAINS    := 16
+
+# PLACEMENT
+# The SDC carries the 5% derates and the 10% on the macros.
+export PLACE_DENSITY       := 0.62
+export PLACE_DONT_USE      := *x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4* DFFLQ* SDFL*

@@ -1,0 +1,1535 @@
+`timescale 1ns/1ps
+
+module quartz_vsb_tb;
+  import vsb_tb_pkg::*;
+
+  localparam real SKEW = 0.1;
+  localparam int  KIND_SYS = 0;
+  localparam int  KIND_VID = 1;
+  localparam int  KIND_EMU = 2;
+
+  // CLOCKS
+  real  core_period = 1.0;
+  real  vid_period = 5.0;
+  real  emu_period = 20.0;
+  real  scan_period = 10.0;
+  real  emu_fill_period = 0.05;       // fill frames at the reset geometry carry no data, so they are run fast
+  real  emu_blank_period = 1.0;       // their blanking leaves the refill a few microseconds for the next header
+  real  emu_skew = 0.1;
+  bit   emu_stop = 1'b0;
+  bit   vid_stop = 1'b0;
+  logic emu_stop_level = 1'b0;
+  logic core_clk = 1'b0;
+  logic fab_clk = 1'b0;
+  logic vid_clk = 1'b0;
+  logic emu_clk = 1'b0;
+  logic scan_clk = 1'b0;
+
+  // RESETS
+  logic sys_rst_n = 1'b0;
+  logic vid_rst_n = 1'b0;
+  logic emu_rst_n = 1'b0;
+  int   reset_kind [$];
+  real  reset_from [$];
+  real  reset_to [$];                 // 0 while the reset is held
+
+  // DUT PORTS
+  logic         test_mode = 1'b0;
+  logic         scan_en = 1'b0;
+  logic [15:0]  scan_in = '0;
+  wire  [15:0]  scan_out;
+  wire          axi_awvalid, axi_awready, axi_wvalid, axi_wready, axi_wlast, axi_bvalid, axi_bready;
+  wire  [3:0]   axi_awid, axi_awcache, axi_bid, axi_arid, axi_arcache, axi_rid;
+  wire  [39:0]  axi_awaddr, axi_araddr;
+  wire  [7:0]   axi_awlen, axi_arlen;
+  wire  [2:0]   axi_awsize, axi_awprot, axi_arsize, axi_arprot;
+  wire  [1:0]   axi_awburst, axi_bresp, axi_arburst, axi_rresp;
+  wire  [255:0] axi_wdata, axi_rdata;
+  wire  [31:0]  axi_wstrb;
+  wire          axi_arvalid, axi_arready, axi_rvalid, axi_rready, axi_rlast;
+  wire          vid_valid, vid_sof, vid_sol, vid_eol;
+  wire  [239:0] vid_data;
+  wire  [29:0]  emu_pix_data;
+  wire          emu_pix_de, emu_pix_hsync, emu_pix_vsync, emu_rb_valid;
+  wire          emu_cmd_valid;
+  wire  [15:0]  emu_cmd_data;
+
+  quartz_vsb dut (
+    .core_clk      (core_clk),
+    .fab_clk       (fab_clk),
+    .vid_clk       (vid_clk),
+    .emu_clk       (emu_clk),
+    .scan_clk      (scan_clk),
+    .sys_rst_n     (sys_rst_n),
+    .vid_rst_n     (vid_rst_n),
+    .emu_rst_n     (emu_rst_n),
+    .test_mode     (test_mode),
+    .scan_en       (scan_en),
+    .scan_in       (scan_in),
+    .scan_out      (scan_out),
+    .axi_awvalid   (axi_awvalid),
+    .axi_awready   (axi_awready),
+    .axi_awid      (axi_awid),
+    .axi_awaddr    (axi_awaddr),
+    .axi_awlen     (axi_awlen),
+    .axi_awsize    (axi_awsize),
+    .axi_awburst   (axi_awburst),
+    .axi_awcache   (axi_awcache),
+    .axi_awprot    (axi_awprot),
+    .axi_wvalid    (axi_wvalid),
+    .axi_wready    (axi_wready),
+    .axi_wdata     (axi_wdata),
+    .axi_wstrb     (axi_wstrb),
+    .axi_wlast     (axi_wlast),
+    .axi_bvalid    (axi_bvalid),
+    .axi_bready    (axi_bready),
+    .axi_bid       (axi_bid),
+    .axi_bresp     (axi_bresp),
+    .axi_arvalid   (axi_arvalid),
+    .axi_arready   (axi_arready),
+    .axi_arid      (axi_arid),
+    .axi_araddr    (axi_araddr),
+    .axi_arlen     (axi_arlen),
+    .axi_arsize    (axi_arsize),
+    .axi_arburst   (axi_arburst),
+    .axi_arcache   (axi_arcache),
+    .axi_arprot    (axi_arprot),
+    .axi_rvalid    (axi_rvalid),
+    .axi_rready    (axi_rready),
+    .axi_rid       (axi_rid),
+    .axi_rdata     (axi_rdata),
+    .axi_rresp     (axi_rresp),
+    .axi_rlast     (axi_rlast),
+    .vid_valid     (vid_valid),
+    .vid_sof       (vid_sof),
+    .vid_sol       (vid_sol),
+    .vid_eol       (vid_eol),
+    .vid_data      (vid_data),
+    .emu_pix_data  (emu_pix_data),
+    .emu_pix_de    (emu_pix_de),
+    .emu_pix_hsync (emu_pix_hsync),
+    .emu_pix_vsync (emu_pix_vsync),
+    .emu_rb_valid  (emu_rb_valid),
+    .emu_cmd_valid (emu_cmd_valid),
+    .emu_cmd_data  (emu_cmd_data)
+  );
+
+  vsb_tb_axi u_axi (
+    .fab_clk   (fab_clk),
+    .sys_rst_n (sys_rst_n),
+    .awvalid   (axi_awvalid),
+    .awready   (axi_awready),
+    .awid      (axi_awid),
+    .awaddr    (axi_awaddr),
+    .awlen     (axi_awlen),
+    .awsize    (axi_awsize),
+    .awburst   (axi_awburst),
+    .awcache   (axi_awcache),
+    .awprot    (axi_awprot),
+    .wvalid    (axi_wvalid),
+    .wready    (axi_wready),
+    .wdata     (axi_wdata),
+    .wstrb     (axi_wstrb),
+    .wlast     (axi_wlast),
+    .bvalid    (axi_bvalid),
+    .bready    (axi_bready),
+    .bid       (axi_bid),
+    .bresp     (axi_bresp),
+    .arvalid   (axi_arvalid),
+    .arready   (axi_arready),
+    .arid      (axi_arid),
+    .araddr    (axi_araddr),
+    .arlen     (axi_arlen),
+    .arsize    (axi_arsize),
+    .arburst   (axi_arburst),
+    .arcache   (axi_arcache),
+    .arprot    (axi_arprot),
+    .rvalid    (axi_rvalid),
+    .rready    (axi_rready),
+    .rid       (axi_rid),
+    .rdata     (axi_rdata),
+    .rresp     (axi_rresp),
+    .rlast     (axi_rlast)
+  );
+
+  vsb_tb_live u_live (
+    .vid_clk   (vid_clk),
+    .vid_valid (vid_valid),
+    .vid_sof   (vid_sof),
+    .vid_sol   (vid_sol),
+    .vid_eol   (vid_eol),
+    .vid_data  (vid_data)
+  );
+
+  vsb_tb_emu u_emu (
+    .emu_clk       (emu_clk),
+    .emu_rst_n     (emu_rst_n),
+    .emu_pix_data  (emu_pix_data),
+    .emu_pix_de    (emu_pix_de),
+    .emu_pix_hsync (emu_pix_hsync),
+    .emu_pix_vsync (emu_pix_vsync),
+    .emu_rb_valid  (emu_rb_valid)
+  );
+
+  vsb_tb_cmd u_cmd (
+    .emu_clk       (emu_clk),
+    .emu_rst_n     (emu_rst_n),
+    .emu_cmd_valid (emu_cmd_valid),
+    .emu_cmd_data  (emu_cmd_data)
+  );
+
+  // CONFIGURATIONS
+  // Every committed configuration is kept, so that any stored or shown frame can be matched to one.
+  vsb_config_t configs [0:MAX_CONFIGS-1];
+  int          config_count = 0;
+  logic [15:0] staged [0:63];
+
+  // RUN STATE
+  string test_name = "workload";
+  int    seed = 1;
+  string step = "start";
+  bit    failed = 1'b0;
+  real   watchdog_us = 1000.0;
+
+  function automatic void fail(string message);
+    if (failed)
+      return;
+    failed = 1'b1;
+    $display("ERROR at %0.3f ns in %s, %s: %s", $realtime, test_name, step, message);
+    $display("BENCH FAIL %s", message);
+    $finish;
+  endfunction
+
+  function automatic void note(string message);
+    $display("%10.3f us  %s", $realtime / 1000.0, message);
+  endfunction
+
+  // CLOCK GENERATORS
+  task automatic run_core_clocks();
+    forever begin
+      #(core_period / 2.0);
+      core_clk = 1'b1;
+      fab_clk = ~fab_clk;
+      #(core_period / 2.0);
+      core_clk = 1'b0;
+    end
+  endtask
+
+  task automatic run_vid_clock(real phase);
+    #(phase);
+    forever begin
+      #(vid_period / 2.0);
+      vid_clk = ~vid_clk;
+      if (vid_stop && !vid_clk)
+        wait (!vid_stop);
+    end
+  endtask
+
+  // emu_clk stops at the level asked for and restarts with a full half period. The emulator
+  // side samples and drives a quarter period after each edge when the clock is fast.
+  task automatic run_emu_clock(real phase);
+    real half;
+    #(phase);
+    forever begin
+      half = (u_emu.fast_fill ? emu_fill_period : u_emu.fill_blanking && emu_period > emu_blank_period ? emu_blank_period : emu_period) / 2.0;
+      emu_skew = half < 0.4 ? half / 2.0 : 0.1;
+      #(half);
+      emu_clk = ~emu_clk;
+      if (emu_stop && emu_clk == emu_stop_level)
+        wait (!emu_stop);
+    end
+  endtask
+
+  task automatic run_scan_clock();
+    forever begin
+      #(scan_period / 2.0);
+      scan_clk = ~scan_clk;
+    end
+  endtask
+
+  // RESETS
+  function automatic real slowest_period();
+    real slowest;
+    slowest = 2.0 * core_period;
+    if (vid_period > slowest)
+      slowest = vid_period;
+    if (emu_period > slowest)
+      slowest = emu_period;
+    return slowest;
+  endfunction
+
+  // Each reset is held for four periods of the slowest clock it or its crossings clear, and for
+  // at least 16 core cycles.
+  function automatic real min_reset_ns();
+    real length;
+    length = 4.0 * slowest_period();
+    if (length < 16.0 * core_period)
+      length = 16.0 * core_period;
+    return length;
+  endfunction
+
+  task automatic assert_reset(int kind);
+    if (kind == KIND_SYS)
+      sys_rst_n = 1'b0;
+    else if (kind == KIND_VID)
+      vid_rst_n = 1'b0;
+    else begin
+      emu_rst_n = 1'b0;
+      reset_registers();
+    end
+    reset_kind.push_back(kind);
+    reset_from.push_back($realtime);
+    reset_to.push_back(0.0);
+  endtask
+
+  task automatic release_reset(int kind);
+    if (kind == KIND_SYS)
+      sys_rst_n = 1'b1;
+    else if (kind == KIND_VID)
+      vid_rst_n = 1'b1;
+    else
+      emu_rst_n = 1'b1;
+    for (int index = 0; index < reset_kind.size(); index++)
+      if (reset_kind[index] == kind && reset_to[index] == 0.0)
+        reset_to[index] = $realtime;
+  endtask
+
+  task automatic pulse_reset(int kind, real length_ns);
+    assert_reset(kind);
+    #(length_ns);
+    release_reset(kind);
+  endtask
+
+  function automatic bit reset_during(real from_ns, real to_ns, bit with_vid);
+    for (int index = 0; index < reset_kind.size(); index++)
+      if ((reset_kind[index] != KIND_VID || with_vid) && reset_from[index] <= to_ns
+          && (reset_to[index] == 0.0 || reset_to[index] >= from_ns))
+        return 1'b1;
+    return 1'b0;
+  endfunction
+
+  function automatic real last_sys_release(real before_ns);
+    real last;
+    last = 0.0;
+    for (int index = 0; index < reset_kind.size(); index++)
+      if (reset_kind[index] == KIND_SYS && reset_to[index] != 0.0 && reset_to[index] <= before_ns && reset_to[index] > last)
+        last = reset_to[index];
+    return last;
+  endfunction
+
+  // A frame shown across a reset of the core or emu side may stop early and end in fill.
+  function automatic bit excused(int shown_index);
+    if (shown_index == 0 || u_emu.cut[shown_index - 1])
+      return 1'b1;
+    return reset_during(u_emu.start_ns[shown_index - 1], u_emu.now_ns, 1'b0);
+  endfunction
+
+  // REGISTER MODEL
+  task automatic reset_registers();
+    vsb_config_t reset_value;
+    reset_value = reset_config();
+    for (int address = 0; address < 64; address++)
+      staged[address] = register_value(reset_value, address);
+  endtask
+
+  function automatic int add_config(vsb_config_t config_value);
+    for (int index = 0; index < config_count; index++)
+      if (configs[index] == config_value)
+        return index;
+    if (config_count == MAX_CONFIGS)
+      fail("too many configurations for the record");
+    configs[config_count] = config_value;
+    config_count++;
+    return config_count - 1;
+  endfunction
+
+  task automatic write_register(int address, int value);
+    u_cmd.send({OPCODE_WRITE, 4'h0, address[7:0]});
+    u_cmd.send(value[15:0]);
+    staged[address] = value[15:0];
+  endtask
+
+  // Configuration that the staged registers describe.
+  function automatic vsb_config_t staged_config();
+    vsb_config_t config_value;
+    config_value = '0;
+    config_value.enable = staged[REG_CTRL][0];
+    config_value.hsub = 3'(subsample_factor(staged[REG_CTRL][2:1]));
+    config_value.vsub = 3'(subsample_factor(staged[REG_CTRL][4:3]));
+    config_value.live_width = staged[REG_LIVE_WIDTH];
+    config_value.live_height = staged[REG_LIVE_HEIGHT];
+    config_value.stride = staged[REG_STRIDE];
+    config_value.base0 = {staged['h05][11:0], staged['h04], 12'h000};
+    config_value.base1 = {staged['h07][11:0], staged['h06], 12'h000};
+    config_value.base2 = {staged['h09][11:0], staged['h08], 12'h000};
+    config_value.h_front = staged[REG_H_FRONT][11:0];
+    config_value.h_sync = staged[REG_H_SYNC][11:0];
+    config_value.h_back = staged[REG_H_BACK][11:0];
+    config_value.v_front = staged[REG_V_FRONT][11:0];
+    config_value.v_sync = staged[REG_V_SYNC][11:0];
+    config_value.v_back = staged[REG_V_BACK][11:0];
+    return config_value;
+  endfunction
+
+  task automatic commit();
+    int index;
+    u_cmd.send({OPCODE_COMMIT, 12'h000});
+    index = add_config(staged_config());
+  endtask
+
+  task automatic stage(vsb_config_t config_value);
+    for (int address = 0; address < 64; address++)
+      if (is_config_register(address) && register_value(config_value, address) != staged[address])
+        write_register(address, register_value(config_value, address));
+  endtask
+
+  task automatic apply_config(vsb_config_t config_value);
+    stage(config_value);
+    commit();
+  endtask
+
+  // A READ returns the staged copy of a configuration register.
+  task automatic read_register(int address);
+    if (address == REG_INFO)
+      u_cmd.send_read(address, 'h0100, 'hFF00);
+    else if (is_config_register(address))
+      u_cmd.send_read(address, staged[address], 'hFFFF);
+    else if (address >= REG_GEN && address <= 'h30)
+      u_cmd.send_read(address, 0, 0);
+    else
+      u_cmd.send_read(address, 0, 'hFFFF);
+  endtask
+
+  // WAITS
+  task automatic wait_commands(real timeout_ns);
+    real deadline;
+    deadline = $realtime + timeout_ns;
+    while (!u_cmd.idle()) begin
+      if ($realtime > deadline)
+        fail("watchdog: command words not sent");
+      #(50.0);
+    end
+  endtask
+
+  task automatic wait_new_frames(int count, real timeout_us);
+    int target;
+    real deadline;
+    target = u_emu.new_frames + count;
+    deadline = $realtime + 1000.0 * timeout_us;
+    while (u_emu.new_frames < target) begin
+      if ($realtime > deadline)
+        fail($sformatf("watchdog: %0d newer frames not replayed within %0.0f us", count, timeout_us));
+      #(100.0);
+    end
+  endtask
+
+  // Wait until a frame that the source started after frame is replayed.
+  task automatic wait_replayed_after(int frame, real timeout_us);
+    real deadline;
+    deadline = $realtime + 1000.0 * timeout_us;
+    while (u_emu.latest_tag <= frame) begin
+      if ($realtime > deadline)
+        fail($sformatf("watchdog: no frame after frame %0d replayed within %0.0f us", frame, timeout_us));
+      #(100.0);
+    end
+  endtask
+
+  task automatic wait_shown(int count, real timeout_us);
+    int target;
+    real deadline;
+    target = u_emu.shown + count;
+    deadline = $realtime + 1000.0 * timeout_us;
+    while (u_emu.shown < target) begin
+      if ($realtime > deadline)
+        fail($sformatf("watchdog: %0d emulated frames not shown within %0.0f us", count, timeout_us));
+      #(100.0);
+    end
+  endtask
+
+  task automatic wait_live_frame_end();
+    while (u_live.in_frame)
+      @(posedge vid_clk);
+  endtask
+
+  task automatic wait_emu_position(int target_line, int target_column);
+    while (!(u_emu.synced && u_emu.resolved && u_emu.line == target_line && u_emu.column == target_column))
+      @(posedge emu_clk);
+  endtask
+
+  task automatic set_live(vsb_config_t config_value, int line_gap, int frame_gap);
+    u_live.words_per_line = int'(config_value.live_width) / 8;
+    u_live.lines_per_frame = config_value.live_height;
+    u_live.line_gap = line_gap;
+    u_live.frame_gap = frame_gap;
+  endtask
+
+  // Stop the source at a frame end, commit, and restart once the held set has reached the ingest.
+  task automatic switch_config(vsb_config_t config_value, int line_gap, int frame_gap);
+    u_live.running = 1'b0;
+    wait_live_frame_end();
+    apply_config(config_value);
+    wait_commands(20000.0);
+    #(2000.0);
+    set_live(config_value, line_gap, frame_gap);
+    u_live.running = 1'b1;
+  endtask
+
+  // BOOT
+  task automatic boot(vsb_config_t config_value, int line_gap, int frame_gap);
+    reset_registers();
+    config_count = 0;
+    if (add_config(reset_config()) != 0)
+      fail("the reset configuration is not the first");
+    reset_kind.push_back(KIND_SYS);
+    reset_from.push_back(0.0);
+    reset_to.push_back(0.0);
+    reset_kind.push_back(KIND_VID);
+    reset_from.push_back(0.0);
+    reset_to.push_back(0.0);
+    reset_kind.push_back(KIND_EMU);
+    reset_from.push_back(0.0);
+    reset_to.push_back(0.0);
+    #(min_reset_ns() + 10.0 + ($urandom % 100));
+    release_reset(KIND_SYS);
+    #($urandom % 30);
+    release_reset(KIND_VID);
+    #($urandom % 30);
+    release_reset(KIND_EMU);
+    repeat (4)
+      @(posedge emu_clk);
+    step = "programming";
+    apply_config(config_value);
+    wait_commands(20000.0);
+    #(1000.0);
+    set_live(config_value, line_gap, frame_gap);
+    u_live.running = 1'b1;
+    step = "running";
+  endtask
+
+  // STORED FRAME AGAINST THE MODEL
+  // The vector gives every word of one stored frame with frame number 0; the frame's own number is
+  // added to the slots that hold pixels.
+  logic [295:0] vector [0:4095];
+
+  task automatic compare_stored(string name, int frame);
+    vsb_config_t config_value;
+    logic [255:0] expected;
+    logic [255:0] actual;
+    longint base;
+    int words;
+    if (u_axi.frame_config[frame] < 0 || u_axi.complete_ns[frame] == 0.0) begin
+      fail($sformatf("frame %0d is not stored, so it can't be compared with %s", frame, name));
+      return;
+    end
+    for (int index = 0; index < 4096; index++)
+      vector[index] = '0;
+    $readmemh({"tests/cases/", name, ".hex"}, vector);
+    config_value = configs[u_axi.frame_config[frame]];
+    words = int'(vector[0][31:0]);
+    if (vector[0][295:280] != config_value.live_width || vector[0][279:264] != config_value.live_height
+        || vector[0][263:260] != 4'(config_value.hsub) || vector[0][259:256] != 4'(config_value.vsub)
+        || vector[0][255:240] != config_value.stride || words != height(config_value) * width_words(config_value)) begin
+      fail($sformatf("%s describes another configuration than frame %0d was stored with", name, frame));
+      return;
+    end
+    base = buffer_base(config_value, u_axi.frame_buffer[frame]);
+    for (int index = 1; index <= words; index++) begin
+      expected = vector[index][255:0];
+      for (int slot = 0; slot < 8; slot++)
+        if (vector[index][288 + slot])
+          expected[32 * slot + 18 +: 12] = frame[11:0];
+      actual = pixel_bits(u_axi.read_word(40'(base + longint'(vector[index][287:256]))));
+      if (actual != expected) begin
+        fail($sformatf("frame %0d word at offset %0h differs from %s", frame, vector[index][287:256], name));
+        return;
+      end
+    end
+    note($sformatf("frame %0d in buffer %0d matches %s (%0d words)", frame, u_axi.frame_buffer[frame], name, words));
+  endtask
+
+  // END OF RUN CHECKS
+  function automatic int newest_available(real early_ns, real late_ns);
+    int newest;
+    real released;
+    newest = 0;
+    released = last_sys_release(early_ns);
+    for (int frame = 1; frame <= u_live.frame; frame++)
+      if (u_axi.complete_ns[frame] > 0.0 && u_axi.complete_ns[frame] <= early_ns
+          && (u_axi.invalid_ns[frame] == 0.0 || u_axi.invalid_ns[frame] > late_ns) && u_live.sof_ns[frame] > released)
+        newest = frame;
+    return newest;
+  endfunction
+
+  // Replay choice at each emulated boundary: the newest complete frame, else the last one again,
+  // else fill. A frame completed within the boundary's uncertainty may go either way.
+  task automatic check_choices();
+    real early_ns;
+    real late_ns;
+    int choice;
+    int previous;
+    int newest;
+    int repeats;
+    int fills;
+    int checked;
+    repeats = 0;
+    fills = 0;
+    checked = 0;
+    // The frame in progress at the end counts once its first pixel has named its frame.
+    for (int index = 1; index <= u_emu.shown; index++) begin
+      if (index == u_emu.shown && !(u_emu.synced && u_emu.current_tag != 0))
+        continue;
+      if (index < u_emu.shown && u_emu.cut[index] || u_emu.cut[index - 1] || u_emu.blank_ns[index - 1] == 0.0
+          || reset_during(u_emu.start_ns[index - 1] - 2000.0, index < u_emu.shown ? u_emu.end_ns[index] : $realtime, 1'b0))
+        continue;
+      early_ns = u_emu.last_pixel_ns[index - 1] - 50.0;
+      late_ns = u_emu.blank_ns[index - 1] + 60.0;
+      choice = index < u_emu.shown ? u_emu.tag[index] : u_emu.current_tag;
+      previous = u_emu.tag[index - 1];
+      newest = newest_available(early_ns, late_ns);
+      checked++;
+      if (choice == 0) begin
+        fills++;
+        if (newest != 0)
+          fail($sformatf("emulated frame %0d is fill although frame %0d was complete at its boundary", index, newest));
+        if (previous != 0)
+          fail($sformatf("emulated frame %0d is fill instead of a repeat of frame %0d", index, previous));
+      end else begin
+        if (choice == previous)
+          repeats++;
+        if (u_axi.complete_ns[choice] == 0.0 || u_axi.complete_ns[choice] > late_ns)
+          fail($sformatf("emulated frame %0d replays frame %0d, which was not complete at the boundary", index, choice));
+        if (choice < previous)
+          fail($sformatf("emulated frame %0d replays frame %0d after frame %0d", index, choice, previous));
+        if (newest > choice)
+          fail($sformatf("emulated frame %0d replays frame %0d although frame %0d was complete", index, choice, newest));
+        if (choice != previous && u_axi.invalid_ns[choice] != 0.0 && u_axi.invalid_ns[choice] < early_ns - 200.0)
+          fail($sformatf("emulated frame %0d replays frame %0d after its buffer was given to a newer frame", index, choice));
+      end
+    end
+    note($sformatf("%0d replay choices checked: %0d new, %0d repeats, %0d fill", checked, checked - repeats - fills, repeats, fills));
+  endtask
+
+  // Only a frame sent whole, with no reset of its path while it was sent or drained, is complete.
+  task automatic check_stored();
+    int complete;
+    complete = 0;
+    for (int frame = 1; frame <= u_live.frame; frame++) begin
+      if (u_axi.complete_ns[frame] == 0.0)
+        continue;
+      complete++;
+      if (!u_live.whole[frame])
+        fail($sformatf("frame %0d is complete in DRAM but was cut short at the source", frame));
+      if (reset_during_kind(KIND_SYS, u_live.sof_ns[frame], u_live.done_ns[frame])
+          || reset_during_kind(KIND_VID, u_live.sof_ns[frame], u_live.done_ns[frame]))
+        fail($sformatf("frame %0d is complete in DRAM although a reset hit it while it was sent", frame));
+      if (reset_during_kind(KIND_SYS, u_live.sof_ns[frame], u_axi.complete_ns[frame]))
+        fail($sformatf("frame %0d is complete in DRAM although sys_rst_n hit it previous it was", frame));
+    end
+    note($sformatf("%0d live frames sent, %0d stored whole, %0d emulated frames shown, %0d readback words",
+                   u_live.frame, complete, u_emu.shown, u_emu.readback_words));
+  endtask
+
+  function automatic bit reset_during_kind(int kind, real from_ns, real to_ns);
+    for (int index = 0; index < reset_kind.size(); index++)
+      if (reset_kind[index] == kind && reset_from[index] <= to_ns && (reset_to[index] == 0.0 || reset_to[index] >= from_ns))
+        return 1'b1;
+    return 1'b0;
+  endfunction
+
+  task automatic finish_run();
+    step = "final checks";
+    check_stored();
+    check_choices();
+    if (!failed) begin
+      $display("BENCH PASS");
+      $finish;
+    end
+  endtask
+
+  // CONFIGURATIONS OF THE RUNS
+  // Those with a stored frame vector equal the model's configuration of the same name.
+  function automatic vsb_config_t workload_config();
+    return make_config(64, 16, 1, 1, 1, 40'h100000, 40'h180000, 40'h200000, 4, 4, 4, 1, 1, 1);
+  endfunction
+
+  function automatic vsb_config_t compact_config();
+    return make_config(128, 32, 4, 4, 1, 40'h700000, 40'h740000, 40'h780000, 2, 2, 2, 1, 1, 1);
+  endfunction
+
+  // RUN HELPERS
+  task automatic start_clocks(real vid_ns, real emu_ns);
+    real value;
+    vid_period = vid_ns;
+    emu_period = emu_ns;
+    if ($value$plusargs("vid_ns=%f", value))
+      vid_period = value;
+    if ($value$plusargs("emu_ns=%f", value))
+      emu_period = value;
+    note($sformatf("vid_clk %0.3f ns, emu_clk %0.3f ns", vid_period, emu_period));
+    fork
+      run_vid_clock(0.2 + real'($urandom % 1000) / 1000.0 * vid_period);
+      run_emu_clock(0.3 + real'($urandom % 1000) / 1000.0 * emu_period);
+    join_none
+  endtask
+
+  function automatic real random_ns(real low, real high);
+    return low + real'($urandom % 10000) / 10000.0 * (high - low);
+  endfunction
+
+  task automatic stop_emulator(real length_ns);
+    emu_stop_level = $urandom % 2;
+    emu_stop = 1'b1;
+    #(length_ns);
+    emu_stop = 1'b0;
+  endtask
+
+  task automatic wait_complete(int frame, real timeout_us);
+    real deadline;
+    deadline = $realtime + 1000.0 * timeout_us;
+    while (u_axi.complete_ns[frame] == 0.0) begin
+      if ($realtime > deadline)
+        fail($sformatf("watchdog: frame %0d not stored within %0.0f us", frame, timeout_us));
+      #(100.0);
+    end
+  endtask
+
+  // Wait until the frame shown is one stored with the given configuration.
+  task automatic wait_showing(vsb_config_t config_value, real timeout_us);
+    real deadline;
+    int index;
+    index = add_config(config_value);
+    deadline = $realtime + 1000.0 * timeout_us;
+    while (u_emu.current_tag == 0 || u_axi.frame_config[u_emu.current_tag] != index) begin
+      if ($realtime > deadline)
+        fail($sformatf("watchdog: no frame of configuration %0d shown within %0.0f us", index, timeout_us));
+      #(100.0);
+    end
+  endtask
+
+  // The frame being shown is the one held for replay, so its buffer can't change under it.
+  task automatic wait_shown_frame(output int frame, input real timeout_us);
+    real deadline;
+    deadline = $realtime + 1000.0 * timeout_us;
+    while (u_emu.current_tag == 0) begin
+      if ($realtime > deadline)
+        fail($sformatf("watchdog: no stored frame shown within %0.0f us", timeout_us));
+      #(100.0);
+    end
+    frame = u_emu.current_tag;
+  endtask
+
+  task automatic wait_readback(int words, real timeout_us);
+    real deadline;
+    deadline = $realtime + 1000.0 * timeout_us;
+    while (u_emu.readback_words < words) begin
+      if ($realtime > deadline)
+        fail($sformatf("watchdog: readback word %0d not received within %0.0f us", words, timeout_us));
+      #(100.0);
+    end
+  endtask
+
+  // Read registers four at a time, the depth of the readback queue, and wait for their words.
+  task automatic read_status(int first, int last);
+    int target;
+    for (int group = first; group <= last; group += 4) begin
+      target = u_emu.readback_words;
+      for (int address = group; address <= last && address < group + 4; address++) begin
+        read_register(address);
+        target++;
+      end
+      wait_readback(target, 200.0);
+    end
+  endtask
+
+  task automatic expect_status(int address, int value, string name);
+    if (u_emu.readback_value[address] != value[15:0])
+      fail($sformatf("%s reads %0d, expected %0d", name, u_emu.readback_value[address], value));
+  endtask
+
+  // Release a reset at a clock edge, so that the port sees traffic in its first cycle after it.
+  task automatic release_at_edge(int kind);
+    if (kind == KIND_EMU) begin
+      @(posedge emu_clk);
+      #(emu_skew / 2.0);
+    end else begin
+      @(posedge vid_clk);
+      #(SKEW / 2.0);
+    end
+    release_reset(kind);
+  endtask
+
+  // Send time of the first live word after start_ns that did not reach DRAM.
+  function automatic real first_missing(real start_ns);
+    real line_ns;
+    real word_ns;
+    for (int frame = (u_live.frame > 6 ? u_live.frame - 6 : 1); frame <= u_live.frame; frame++)
+      for (int line = 0; line < u_live.frame_lines[frame]; line++) begin
+        line_ns = u_live.line_start_ns[(frame % 8) * 256 + line];
+        if (line_ns < u_live.sof_ns[frame])
+          break;
+        for (int word = 0; word < u_live.frame_words[frame]; word++) begin
+          word_ns = line_ns + word * u_live.period_ns;
+          if (word_ns >= start_ns && (u_axi.reached_tag[frame % 8] != frame || !u_axi.reached_mask[(frame % 8) * 256 + line][word]))
+            return word_ns;
+        end
+      end
+    return 0.0;
+  endfunction
+
+  // TESTS
+  // Sustained 300 MHz live video and a 50 MHz emulator, with every ready input high.
+  task automatic test_workload();
+    int frame;
+    int live_first;
+    int live_last;
+    int shown_first;
+    longint sent;
+    longint reached;
+    longint active_cycles;
+    longint pattern_pixels;
+    watchdog_us = 400.0;
+    start_clocks(3.333, 20.0);
+    boot(workload_config(), 2, 4);
+    step = "first replay";
+    wait_new_frames(1, 150.0);
+    wait_shown_frame(frame, 50.0);
+    compare_stored("stored_workload", frame);
+
+    step = "measurement";
+    live_first = u_live.frame + 1;
+    shown_first = u_emu.shown + 1;
+    wait_shown(5, 200.0);
+    live_last = u_live.frame - 1;
+    u_live.running = 1'b0;
+    #(3000.0);
+    sent = 0;
+    reached = 0;
+    for (int frame = live_first; frame <= live_last; frame++) begin
+      sent += u_live.frame_words[frame] * u_live.frame_lines[frame];
+      reached += u_axi.words_written[frame];
+    end
+    active_cycles = 0;
+    pattern_pixels = 0;
+    for (int index = shown_first; index < shown_first + 4; index++) begin
+      active_cycles += u_emu.active[index];
+      pattern_pixels += u_emu.pixels[index];
+    end
+    note($sformatf("%0d live words sent in frames %0d to %0d, %0d reached DRAM", sent, live_first, live_last, reached));
+    note($sformatf("%0d active emulated cycles in frames %0d to %0d, %0d with frame pixels",
+                   active_cycles, shown_first, shown_first + 3, pattern_pixels));
+    if (sent == 0 || active_cycles == 0)
+      fail("the measurement window holds no traffic");
+
+    step = "status";
+    read_status(REG_GEN, 'h30);
+    read_status(REG_INFO, REG_INFO);
+    for (int address = REG_GEN; address <= 'h30; address++)
+      note($sformatf("register %02h reads %04h", address, u_emu.readback_value[address]));
+    expect_status('h25, 0, "BROKEN_FRAMES");
+    expect_status('h26, 0, "DROPPED_WORDS");
+    expect_status('h27, 0, "UNDERRUNS");
+    expect_status('h28, 0, "BAD_PACKETS");
+    expect_status('h29, 0, "CONFLICTS_0");
+    expect_status('h2F, 'hFFFF, "PROJECTION");
+    if (u_emu.readback_value['h21] == 0 || u_emu.readback_value['h22] == 0)
+      fail("FRAMES_STORED or FRAMES_REPLAYED reads 0 after frames were replayed");
+    $display("FIGURE live_words_per_cycle %0.4f", real'(reached) / real'(sent));
+    $display("FIGURE emu_pixels_per_cycle %0.4f", real'(pattern_pixels) / real'(active_cycles));
+  endtask
+
+  // Write stall past the staging capacity, then the absorbed stall at several burst phases.
+  task automatic test_stall();
+    vsb_config_t compact;
+    vsb_config_t tall;
+    vsb_config_t wide;
+    int first_tall;
+    int broken;
+    int banks;
+    int frame;
+    int bursts;
+    real absorbed;
+    real best;
+    watchdog_us = 600.0;
+    compact = compact_config();
+    tall = make_config(128, 64, 1, 1, 1, 40'h800000, 40'h880000, 40'h900000, 2, 2, 2, 1, 1, 1);
+    wide = make_config(1024, 16, 1, 1, 8, 40'hA00000, 40'hA10000, 40'hA20000, 2, 2, 2, 1, 1, 1);
+    start_clocks(3.333, 20.0);
+    boot(compact, 1, 2);
+    wait_new_frames(1, 100.0);
+
+    // Two frames of 1,024 words stand behind a 10 us write stall while compact frames are still
+    // shown, so boundaries fall while the broken frame is being written.
+    step = "overflow";
+    switch_config(tall, 0, 2);
+    first_tall = u_live.frame + 1;
+    wait (u_live.frame == first_tall);
+    repeat (60)
+      @(posedge vid_clk);
+    u_axi.write_stall = 1'b1;
+    #(8000.0);
+    read_register('h26);
+    read_register(REG_INFO);
+    #(2000.0);
+    u_axi.write_stall = 1'b0;
+    wait_complete(first_tall + 4, 60.0);
+    broken = 0;
+    for (frame = first_tall; frame < first_tall + 4; frame++)
+      if (u_live.whole[frame] && u_axi.complete_ns[frame] == 0.0)
+        broken++;
+    note($sformatf("%0d of the frames sent during the stall were not stored whole", broken));
+    if (broken == 0)
+      fail("the stall did not overflow the staging banks");
+    while (u_emu.current_tag < first_tall) begin
+      if ($realtime > u_axi.complete_ns[first_tall + 4] + 60000.0)
+        fail("watchdog: no frame stored after the stall is shown");
+      #(100.0);
+    end
+    if (!u_emu.readback_seen['h26] || !u_emu.readback_seen[REG_INFO])
+      fail("reads made during the stall were not answered");
+    note($sformatf("DROPPED_WORDS read %0d late in the stall", u_emu.readback_value['h26]));
+    if (u_emu.readback_value['h26] == 0)
+      fail("the overflow was not counted in DROPPED_WORDS");
+    banks = u_emu.readback_value[REG_INFO][3:0];
+
+    // Absorbed stall with the emulator stopped, a stall starting 0 to 12 fab cycles after a burst
+    step = "absorbed stall";
+    u_live.running = 1'b0;
+    wait_live_frame_end();
+    apply_config(wide);
+    wait_commands(20000.0);
+    #(1000.0);
+    emu_stop_level = 1'b0;
+    emu_stop = 1'b1;
+    #(1000.0);
+    set_live(wide, 0, 2);
+    u_axi.track_words = 1'b1;
+    u_live.running = 1'b1;
+    best = 1.0e9;
+    for (int phase = 0; phase < 5; phase++) begin
+      frame = u_live.frame;
+      wait (u_live.frame == frame + 1);
+      repeat (400)
+        @(posedge vid_clk);
+      bursts = u_axi.aw_count;
+      wait (u_axi.aw_count != bursts);
+      repeat (3 * phase)
+        @(posedge fab_clk);
+      u_axi.write_stall = 1'b1;
+      #(6000.0);
+      u_axi.write_stall = 1'b0;
+      frame = u_live.frame;
+      wait_complete(frame + 1, 40.0);
+      absorbed = first_missing(u_axi.stall_start_ns) - u_axi.stall_start_ns;
+      if (absorbed <= 0.0)
+        fail("a 6 us stall lost no live word");
+      note($sformatf("stall %0d fab cycles after a burst start absorbed %0.1f ns", 3 * phase, absorbed));
+      if (absorbed < best)
+        best = absorbed;
+    end
+    u_live.running = 1'b0;
+    emu_stop = 1'b0;
+    $display("FIGURE absorbed_stall_ns %0.1f", best);
+    $display("FIGURE staging_banks %0d", banks);
+  endtask
+
+  // Factors 1, 2 and 4 each way against the model's stored frames, with ready inputs at random.
+  task automatic test_subsample();
+    vsb_config_t steps [0:3];
+    string names [0:3];
+    watchdog_us = 700.0;
+    steps[0] = make_config(80, 16, 2, 1, 1, 40'h300000, 40'h340000, 40'h380000, 3, 2, 3, 1, 1, 1);
+    steps[1] = make_config(128, 32, 4, 2, 1, 40'h400000, 40'h440000, 40'h480000, 2, 2, 2, 1, 2, 1);
+    steps[2] = make_config(24, 64, 1, 4, 1, 40'h500000, 40'h540000, 40'h580000, 4, 3, 2, 2, 1, 1);
+    steps[3] = make_config(120, 32, 4, 4, 1, 40'h600000, 40'h640000, 40'h680000, 2, 2, 2, 1, 1, 1);
+    names[0] = "stored_h2v1";
+    names[1] = "stored_h4v2";
+    names[2] = "stored_h1v4";
+    names[3] = "stored_h4v4";
+    u_axi.aw_mode = 1;
+    u_axi.w_mode = 1;
+    u_axi.ar_mode = 1;
+    u_axi.r_mode = 1;
+    u_axi.ready_percent = 60;
+    u_axi.b_latency_min = 2;
+    u_axi.b_latency_max = 40;
+    u_axi.r_latency_min = 4;
+    u_axi.r_latency_max = 40;
+    start_clocks(6.667, 20.0);
+    boot(steps[0], 2, 4);
+    for (int index = 0; index < 4; index++) begin
+      step = names[index];
+      if (index > 0)
+        switch_config(steps[index], 2, 4);
+      if (index == 2)
+        u_axi.w_mode = 2;
+      wait_showing(steps[index], 150.0);
+      compare_stored(names[index], u_emu.current_tag);
+      wait_shown(2, 100.0);
+    end
+  endtask
+
+  // Stops of emu_clk at random points and levels, and changes of its rate.
+  task automatic test_emu_stop();
+    vsb_config_t compact;
+    int kind;
+    real lengths [0:4];
+    watchdog_us = 600.0;
+    compact = compact_config();
+    lengths[0] = 30.0;
+    lengths[1] = 250.0;
+    lengths[2] = 1500.0;
+    lengths[3] = 6000.0;
+    lengths[4] = 20000.0;
+    start_clocks(5.0, 20.0);
+    boot(compact, 1, 2);
+    wait_new_frames(1, 100.0);
+
+    step = "stops";
+    for (int index = 0; index < 20; index++) begin
+      #(random_ns(300.0, 3000.0));
+      kind = $urandom % 6;
+      if (kind == 0)
+        wait_emu_position(height(compact) - 1, width_px(compact) - 2);
+      else if (kind == 1)
+        wait_emu_position(0, 0);
+      else if (kind == 2)
+        wait (emu_pix_vsync);
+      else if (kind == 3) begin
+        read_register(REG_INFO);
+        wait (emu_rb_valid);
+      end
+      stop_emulator(lengths[$urandom % (kind == 0 ? 5 : 4)]);
+    end
+
+    step = "rates";
+    emu_period = 1000.0;
+    repeat (25)
+      @(posedge emu_clk);
+    emu_period = 100.0;
+    repeat (100)
+      @(posedge emu_clk);
+    emu_period = 20.0;
+    wait_new_frames(2, 100.0);
+  endtask
+
+  // Commits at every phase against both frame boundaries, commits while one is pending, and a
+  // base written in two words across both boundaries.
+  task automatic test_config();
+    vsb_config_t first;
+    vsb_config_t second;
+    vsb_config_t third;
+    vsb_config_t narrow;
+    vsb_config_t moved;
+    vsb_config_t choice;
+    int frame;
+    real frame_ns;
+    watchdog_us = 900.0;
+    first = make_config(96, 32, 4, 4, 1, 40'hC00000, 40'hC40000, 40'hC80000, 2, 2, 2, 1, 1, 1);
+    second = make_config(96, 32, 2, 4, 1, 40'hD00000, 40'hD40000, 40'hD80000, 3, 2, 3, 1, 2, 1);
+    third = make_config(96, 32, 1, 4, 1, 40'hE00000, 40'hE40000, 40'hE80000, 2, 3, 2, 2, 1, 1);
+    start_clocks(5.0, 20.0);
+    boot(first, 1, 4);
+    wait_new_frames(1, 100.0);
+    frame_ns = 420.0 * vid_period;
+
+    step = "commit against live frame start";
+    for (int index = 0; index < 8; index++) begin
+      choice = index % 2 == 0 ? second : first;
+      stage(choice);
+      wait_commands(20000.0);
+      frame = u_live.frame;
+      wait (u_live.frame != frame);
+      #(index * frame_ns / 8.0 + random_ns(0.0, 20.0));
+      commit();
+      #(random_ns(3000.0, 6000.0));
+    end
+    wait_showing(choice, 100.0);
+
+    step = "commit against emulated boundary";
+    for (int index = 0; index < 6; index++) begin
+      choice = index % 3 == 0 ? third : index % 3 == 1 ? second : first;
+      stage(choice);
+      wait_commands(20000.0);
+      wait_emu_position(u_emu.lines - 1, u_emu.width - 3 + index);
+      commit();
+      wait_shown(1, 100.0);
+    end
+    wait_showing(choice, 150.0);
+
+    // A write after two quick commits must reach no set
+    step = "commits while pending";
+    narrow = first;
+    narrow.hsub = 3'd2;
+    stage(first);
+    wait_commands(20000.0);
+    commit();
+    write_register(REG_CTRL, register_value(narrow, REG_CTRL));
+    commit();
+    write_register(REG_H_FRONT, 7);
+    u_cmd.send_read(REG_GEN, 0, 0);
+    wait_commands(20000.0);
+    wait_showing(narrow, 150.0);
+    note($sformatf("GEN read %04h just after the second commit", u_emu.readback_value[REG_GEN]));
+
+    step = "base across boundaries";
+    moved = narrow;
+    moved.base1 = 40'h84_5600_0000;
+    write_register('h06, register_value(moved, 'h06));
+    frame = u_live.frame;
+    wait (u_live.frame != frame);
+    wait_shown(1, 100.0);
+    write_register('h07, register_value(moved, 'h07));
+    write_register(REG_H_FRONT, register_value(moved, REG_H_FRONT));
+    commit();
+    wait_commands(20000.0);
+    frame = u_live.frame;
+    wait_replayed_after(frame + 3, 200.0);
+    read_status(REG_GEN, REG_GEN);
+    note($sformatf("GEN reads %04h at the end", u_emu.readback_value[REG_GEN]));
+    if (u_emu.readback_value[REG_GEN][8] || u_emu.readback_value[REG_GEN][3:0] != u_emu.readback_value[REG_GEN][7:4])
+      fail("the last commit is not held and applied long after it");
+  endtask
+
+  // Reads inside and outside vertical blanking, a full queue, adjusted writes and bad packets.
+  task automatic test_readback();
+    vsb_config_t compact;
+    int words;
+    int skipped;
+    watchdog_us = 500.0;
+    compact = compact_config();
+    start_clocks(5.0, 20.0);
+    boot(compact, 1, 2);
+    wait_new_frames(1, 100.0);
+
+    step = "generation";
+    read_status(REG_GEN, REG_GEN);
+    expect_status(REG_GEN, 'h0011, "GEN after one commit and a stored frame");
+
+    step = "reads in active lines";
+    wait_emu_position(2, 3);
+    read_status(REG_LIVE_WIDTH, REG_V_BACK);
+    read_status(REG_INFO, REG_INFO);
+
+    step = "reads in vertical blanking";
+    wait_emu_position(height(compact) + 1, 0);
+    read_register(REG_STRIDE);
+    read_register('h3A);
+    wait_readback(u_emu.readback_words + 2, 100.0);
+    expect_status('h3A, 0, "an address without a register");
+
+    // Six reads before one blanking period leave the newest four
+    step = "readback queue";
+    wait_emu_position(1, 0);
+    words = u_emu.readback_words;
+    skipped = u_emu.readback_skipped;
+    for (int address = REG_LIVE_WIDTH; address <= REG_LIVE_WIDTH + 5; address++)
+      read_register(address);
+    wait_shown(1, 100.0);
+    if (u_emu.readback_words - words != 4 || u_emu.readback_skipped - skipped != 2)
+      fail($sformatf("six reads in one frame gave %0d words with %0d dropped; expected the newest four",
+                     u_emu.readback_words - words, u_emu.readback_skipped - skipped));
+    read_status('h30, 'h30);
+    expect_status('h30, 2, "RB_DROPPED");
+
+    // A WRITE takes the next word as data whatever it holds; values are adjusted as stored
+    step = "packets";
+    u_cmd.send({OPCODE_WRITE, 4'h0, 8'(REG_H_BACK)});
+    u_cmd.send({OPCODE_COMMIT, 12'h005});
+    staged[REG_H_BACK] = 16'h0005;
+    u_cmd.send({OPCODE_WRITE, 4'h0, 8'(REG_CTRL)});
+    u_cmd.send(16'h0007);
+    staged[REG_CTRL] = 16'h0005;
+    u_cmd.send({OPCODE_WRITE, 4'h0, 8'(REG_LIVE_WIDTH)});
+    u_cmd.send(16'd9000);
+    staged[REG_LIVE_WIDTH] = 16'd7680;
+    read_status(REG_H_BACK, REG_H_BACK);
+    read_status(REG_CTRL, REG_LIVE_WIDTH);
+    u_cmd.send(16'h0000);
+    u_cmd.send(16'h5A5A);
+    u_cmd.send(16'hF001);
+    u_cmd.send({OPCODE_WRITE, 4'h0, 8'h3F});
+    u_cmd.send(16'h1234);
+    u_cmd.send({OPCODE_WRITE, 4'h0, 8'h16});
+    u_cmd.send(16'h1234);
+    read_status('h28, 'h28);
+    expect_status('h28, 5, "BAD_PACKETS");
+    read_status(REG_GEN, REG_GEN);
+    expect_status(REG_GEN, 'h0011, "GEN after packets that commit nothing");
+
+    step = "restore";
+    stage(compact);
+    read_status(REG_H_BACK, REG_H_BACK);
+    wait_new_frames(1, 100.0);
+  endtask
+
+  // Each reset alone in mid-traffic with the far clocks running and stopped, an access in the
+  // first cycle after each, and vid_rst_n between a commit and the next frame start.
+  task automatic test_reset_alone();
+    vsb_config_t compact;
+    vsb_config_t moved;
+    int frame;
+    int words;
+    int stored;
+    watchdog_us = 1200.0;
+    compact = compact_config();
+    moved = compact;
+    moved.base0 = 40'h740_0000;
+    moved.base1 = 40'h744_0000;
+    moved.base2 = 40'h748_0000;
+    start_clocks(5.0, 20.0);
+    boot(compact, 1, 2);
+    wait_new_frames(1, 100.0);
+
+    step = "vid_rst_n alone";
+    wait (u_live.in_frame && u_live.line == 10);
+    assert_reset(KIND_VID);
+    #(2.0 * min_reset_ns());
+    release_at_edge(KIND_VID);
+    u_live.restart_request = 1'b1;
+    frame = u_live.frame;
+    wait_replayed_after(frame, 150.0);
+
+    step = "vid_rst_n with emu_clk stopped";
+    emu_stop_level = 1'b1;
+    emu_stop = 1'b1;
+    #(500.0);
+    pulse_reset(KIND_VID, min_reset_ns());
+    frame = u_live.frame;
+    #(8000.0);
+    for (int index = frame + 1; index <= u_live.frame; index++)
+      if (u_axi.frame_config[index] >= 0)
+        fail($sformatf("frame %0d was stored after vid_rst_n while emu_clk was stopped", index));
+    emu_stop = 1'b0;
+    wait_replayed_after(u_live.frame, 150.0);
+
+    step = "sys_rst_n alone in a burst";
+    while (!(u_axi.burst_open && u_axi.burst_beat >= 1))
+      @(posedge fab_clk);
+    @(posedge fab_clk);
+    #(0.3);
+    assert_reset(KIND_SYS);
+    #(2.0 * min_reset_ns());
+    release_at_edge(KIND_SYS);
+    u_live.restart_request = 1'b1;
+    frame = u_live.frame;
+    wait_replayed_after(frame, 200.0);
+
+    step = "sys_rst_n with emu_clk stopped";
+    wait_emu_position(4, 6);
+    emu_stop_level = 1'b0;
+    emu_stop = 1'b1;
+    #(300.0);
+    pulse_reset(KIND_SYS, min_reset_ns());
+    #(3000.0);
+    emu_stop = 1'b0;
+    wait_replayed_after(u_live.frame, 200.0);
+
+    step = "vid_rst_n between a commit and a frame start";
+    u_live.running = 1'b0;
+    wait_live_frame_end();
+    apply_config(moved);
+    wait_commands(20000.0);
+    pulse_reset(KIND_VID, min_reset_ns());
+    #(1000.0);
+    u_live.running = 1'b1;
+    wait_showing(moved, 200.0);
+
+    // Words at the first and second edges are ignored, the fourth and fifth are taken
+    step = "emu_rst_n alone";
+    wait_emu_position(3, 10);
+    assert_reset(KIND_EMU);
+    #(2.0 * min_reset_ns());
+    release_at_edge(KIND_EMU);
+    words = u_emu.readback_words;
+    u_emu.readback_seen[REG_H_FRONT] = 1'b0;
+    u_emu.readback_seen[REG_INFO] = 1'b0;
+    u_cmd.send_read(REG_LIVE_WIDTH, 640, 'hFFFF);
+    u_cmd.send_read(REG_LIVE_HEIGHT, 480, 'hFFFF);
+    u_cmd.send_read(REG_STRIDE, 5, 'hFFFF);
+    u_cmd.send_read(REG_H_FRONT, 16, 'hFFFF);
+    u_cmd.send_read(REG_INFO, 'h0100, 'hFF00);
+    apply_config(compact);
+    wait_readback(words + 2, 800.0);
+    note($sformatf("%0d of five reads at the first edges after emu_rst_n were answered", u_emu.readback_words - words));
+    if (u_emu.readback_words - words > 3 || !u_emu.readback_seen[REG_H_FRONT] || !u_emu.readback_seen[REG_INFO])
+      fail("reads in the first cycles after emu_rst_n were not dropped and taken as specified");
+    wait_replayed_after(u_live.frame, 800.0);
+
+    step = "emu_rst_n with vid_clk stopped";
+    stored = u_live.frame;
+    wait_live_frame_end();
+    vid_stop = 1'b1;
+    pulse_reset(KIND_EMU, min_reset_ns());
+    apply_config(compact);
+    #(3000.0);
+    vid_stop = 1'b0;
+    wait_replayed_after(stored, 800.0);
+  endtask
+
+  // Every set of resets at its minimum length, from a random start, in an order of the seed's choosing.
+  task automatic test_reset_min();
+    vsb_config_t compact;
+    int sets [0:6];
+    int other;
+    int keep;
+    bit emu_hit;
+    real length;
+    watchdog_us = 1200.0;
+    compact = compact_config();
+    start_clocks(5.0, 20.0);
+    boot(compact, 1, 2);
+    wait_new_frames(1, 100.0);
+    #(random_ns(0.0, 8000.0));
+
+    sets[0] = 1;
+    sets[1] = 2;
+    sets[2] = 4;
+    sets[3] = 3;
+    sets[4] = 6;
+    sets[5] = 5;
+    sets[6] = 7;
+    for (int index = 6; index > 0; index--) begin
+      other = $urandom % (index + 1);
+      keep = sets[index];
+      sets[index] = sets[other];
+      sets[other] = keep;
+    end
+    emu_hit = 1'b0;
+    length = min_reset_ns();
+    for (int index = 0; index < 7; index++) begin
+      step = $sformatf("reset set %0d (sys %0d vid %0d emu %0d)", index, sets[index] & 1, sets[index] >> 1 & 1, sets[index] >> 2 & 1);
+      #(random_ns(300.0, 3000.0));
+      for (int kind = 0; kind < 3; kind++)
+        if (sets[index] >> kind & 1)
+          assert_reset(kind);
+      #(length);
+      for (int kind = 0; kind < 3; kind++)
+        if (sets[index] >> kind & 1)
+          release_reset(kind);
+      if (sets[index] >> 2 & 1)
+        emu_hit = 1'b1;
+    end
+    step = "recovery";
+    #(200.0);
+    if (emu_hit)
+      apply_config(compact);
+    wait_replayed_after(u_live.frame, 800.0);
+  endtask
+
+  // Minimum-length resets in each cycle of the transfers between clocks.
+  task automatic test_reset_transfer();
+    vsb_config_t compact;
+    real length;
+    watchdog_us = 1200.0;
+    compact = compact_config();
+    start_clocks(5.0, 20.0);
+    boot(compact, 1, 2);
+    wait_new_frames(1, 100.0);
+    length = min_reset_ns();
+
+    // Held set, emu to vid: vid_rst_n in each emu cycle after a commit
+    for (int index = 0; index < 6; index++) begin
+      step = $sformatf("vid_rst_n %0d emu cycles after a commit", index);
+      commit();
+      wait_commands(20000.0);
+      repeat (index)
+        @(posedge emu_clk);
+      #(random_ns(0.0, emu_period));
+      pulse_reset(KIND_VID, length);
+      #(2000.0);
+    end
+
+    // Line FIFO, vid to core: vid_rst_n in each core cycle of a vid cycle
+    for (int index = 0; index < 5; index++) begin
+      step = $sformatf("vid_rst_n %0d core cycles into a vid cycle", index);
+      wait (u_live.in_frame);
+      @(posedge vid_clk);
+      #(index * core_period + 0.3);
+      pulse_reset(KIND_VID, length);
+      #(1500.0);
+    end
+    wait_replayed_after(u_live.frame, 200.0);
+
+    // Replay FIFO, core to emu: emu_rst_n at core steps across an emu cycle, in active pixels
+    for (int index = 0; index < 4; index++) begin
+      step = $sformatf("emu_rst_n %0d core cycles into an emu cycle", 5 * index);
+      wait_emu_position(2, 5);
+      @(posedge emu_clk);
+      #(5 * index * core_period + 0.3);
+      pulse_reset(KIND_EMU, length);
+      #(200.0);
+      apply_config(compact);
+      wait_replayed_after(u_live.frame, 400.0);
+    end
+
+    // Held set again, with emu_rst_n in each emu cycle after a commit
+    for (int index = 0; index < 4; index++) begin
+      step = $sformatf("emu_rst_n %0d emu cycles after a commit", index);
+      apply_config(compact);
+      wait_commands(20000.0);
+      repeat (index)
+        @(posedge emu_clk);
+      pulse_reset(KIND_EMU, length);
+      #(1500.0);
+    end
+
+    step = "recovery";
+    apply_config(compact);
+    wait_replayed_after(u_live.frame, 800.0);
+  endtask
+
+  // sys_rst_n, with the subordinate's reset, in every state of the AXI channels.
+  task automatic test_axi_reset();
+    vsb_config_t config_value;
+    int frame;
+    watchdog_us = 900.0;
+    config_value = workload_config();
+    start_clocks(3.333, 20.0);
+    boot(config_value, 2, 4);
+    wait_new_frames(1, 150.0);
+    for (int index = 0; index < 6; index++) begin
+      step = $sformatf("sys_rst_n in AXI state %0d", index);
+      if (index == 0 || index == 3)
+        while (!(u_axi.burst_open && u_axi.burst_beat >= 1 + index))
+          @(posedge fab_clk);
+      else if (index == 1) begin
+        u_axi.aw_mode = 1;
+        u_axi.ready_percent = 10;
+        while (!axi_awvalid)
+          @(posedge fab_clk);
+      end else if (index == 2 || index == 5)
+        while (!axi_rvalid)
+          @(posedge fab_clk);
+      else begin
+        u_axi.b_latency_min = 30;
+        u_axi.b_latency_max = 30;
+        while (!(u_axi.b_address.size() > 0 && !u_axi.burst_open))
+          @(posedge fab_clk);
+      end
+      @(posedge fab_clk);
+      #(0.3 + 0.25 * index);
+      pulse_reset(KIND_SYS, min_reset_ns() * (index == 5 ? 1.0 : 2.0));
+      u_axi.aw_mode = 0;
+      u_axi.b_latency_min = 6;
+      u_axi.b_latency_max = 6;
+      frame = u_live.frame;
+      if (index % 2 == 1)
+        wait_replayed_after(frame, 200.0);
+      else
+        #(random_ns(2000.0, 6000.0));
+    end
+    wait_replayed_after(u_live.frame, 200.0);
+  endtask
+
+  // A slow writer with vertical subsample 4 against a fast emulator, emu_clk stopped before a
+  // boundary, the live link stopping in mid-frame, and the emulator rising from 1 to 50 MHz.
+  task automatic test_dropout();
+    vsb_config_t tall;
+    watchdog_us = 900.0;
+    tall = make_config(64, 32, 1, 4, 1, 40'hF00000, 40'hF40000, 40'hF80000, 2, 2, 2, 1, 1, 1);
+    start_clocks(40.0, 20.0);
+    boot(tall, 8, 16);
+    step = "slow writer";
+    wait_new_frames(1, 200.0);
+    wait_shown(3, 100.0);
+
+    step = "stop before boundary";
+    wait_emu_position(height(tall) - 1, width_px(tall) - 3);
+    stop_emulator(15000.0);
+    wait_shown(2, 100.0);
+
+    step = "live dropout";
+    u_live.dropout_ns = 30000.0;
+    u_live.dropout_line = 13;
+    wait (u_live.dropout_line == -1);
+    wait_shown(3, 150.0);
+
+    step = "1 MHz across the boundary, then 50 MHz";
+    wait_emu_position(height(tall) - 1, width_px(tall) - 5);
+    emu_period = 1000.0;
+    wait_emu_position(height(tall), 6);
+    emu_period = 20.0;
+    wait_new_frames(1, 200.0);
+    read_status('h2D, 'h2F);
+    note($sformatf("LIVE_PERIOD %0d, EMU_PERIOD %0d, PROJECTION %0d (units of 16 core cycles, lines)",
+                   u_emu.readback_value['h2D], u_emu.readback_value['h2E], u_emu.readback_value['h2F]));
+    if (u_emu.readback_value['h2E] < 85 || u_emu.readback_value['h2E] > 90)
+      fail("EMU_PERIOD does not read the 1,400-cycle emulated line");
+    if (u_emu.readback_value['h2D] < 160 || u_emu.readback_value['h2D] > 260)
+      fail("LIVE_PERIOD does not read the 2,560-cycle stored line and the drain latency");
+  endtask
+
+  // vid_clk at 25 MHz and emu_clk at 1 MHz, with a reset at its 4 us minimum.
+  task automatic test_slow_clocks();
+    vsb_config_t tiny;
+    watchdog_us = 900.0;
+    tiny = make_config(32, 8, 4, 4, 1, 40'h1000000, 40'h1040000, 40'h1080000, 1, 1, 1, 1, 1, 1);
+    start_clocks(40.0, 1000.0);
+    boot(tiny, 2, 4);
+    step = "slow clocks";
+    wait_new_frames(1, 400.0);
+    read_status('h2D, 'h2F);
+    note($sformatf("LIVE_PERIOD %0d, EMU_PERIOD %0d, PROJECTION %0d", u_emu.readback_value['h2D],
+                   u_emu.readback_value['h2E], u_emu.readback_value['h2F]));
+    if (u_emu.readback_value['h2E] < 686 || u_emu.readback_value['h2E] > 689)
+      fail("EMU_PERIOD does not read the 11,000-cycle emulated line");
+    expect_status('h2F, 'hFFFF, "PROJECTION with a slower emulator");
+
+    step = "sys_rst_n at 4 us";
+    pulse_reset(KIND_SYS, min_reset_ns());
+    wait_replayed_after(u_live.frame, 400.0);
+  endtask
+
+  // MAIN
+  initial begin
+    real value;
+    if ($value$plusargs("test=%s", test_name))
+      ;
+    if ($value$plusargs("seed=%d", seed))
+      ;
+    if ($value$plusargs("period_ns=%f", value))
+      core_period = value;
+    void'($urandom(seed));
+    reset_registers();
+    note($sformatf("test %s, seed %0d, core_clk %0.3f ns", test_name, seed, core_period));
+
+    fork
+      run_core_clocks();
+      run_scan_clock();
+      begin
+        while ($realtime < watchdog_us * 1000.0)
+          #(1000.0);
+        fail($sformatf("watchdog: the run took more than %0.0f us", watchdog_us));
+      end
+    join_none
+
+    if (test_name == "workload")
+      test_workload();
+    else if (test_name == "stall")
+      test_stall();
+    else if (test_name == "subsample")
+      test_subsample();
+    else if (test_name == "emu_stop")
+      test_emu_stop();
+    else if (test_name == "config")
+      test_config();
+    else if (test_name == "readback")
+      test_readback();
+    else if (test_name == "reset_alone")
+      test_reset_alone();
+    else if (test_name == "reset_min")
+      test_reset_min();
+    else if (test_name == "reset_transfer")
+      test_reset_transfer();
+    else if (test_name == "axi_reset")
+      test_axi_reset();
+    else if (test_name == "dropout")
+      test_dropout();
+    else if (test_name == "slow_clocks")
+      test_slow_clocks();
+    else
+      fail($sformatf("no test named %s", test_name));
+    finish_run();
+  end
+
+endmodule

@@ -1,0 +1,562 @@
+`timescale 1ns/1ps
+
+module vsb_tb_axi
+  import vsb_tb_pkg::*;
+(
+  input  logic         fab_clk,
+  input  logic         sys_rst_n,
+
+  input  logic         awvalid,
+  output logic         awready,
+  input  logic [3:0]   awid,
+  input  logic [39:0]  awaddr,
+  input  logic [7:0]   awlen,
+  input  logic [2:0]   awsize,
+  input  logic [1:0]   awburst,
+  input  logic [3:0]   awcache,
+  input  logic [2:0]   awprot,
+  input  logic         wvalid,
+  output logic         wready,
+  input  logic [255:0] wdata,
+  input  logic [31:0]  wstrb,
+  input  logic         wlast,
+  output logic         bvalid,
+  input  logic         bready,
+  output logic [3:0]   bid,
+  output logic [1:0]   bresp,
+
+  input  logic         arvalid,
+  output logic         arready,
+  input  logic [3:0]   arid,
+  input  logic [39:0]  araddr,
+  input  logic [7:0]   arlen,
+  input  logic [2:0]   arsize,
+  input  logic [1:0]   arburst,
+  input  logic [3:0]   arcache,
+  input  logic [2:0]   arprot,
+  output logic         rvalid,
+  input  logic         rready,
+  output logic [3:0]   rid,
+  output logic [255:0] rdata,
+  output logic [1:0]   rresp,
+  output logic         rlast
+);
+
+  localparam real SKEW = 0.1;
+  localparam int PAGES = 1024;
+  localparam int READY_ALWAYS = 0;
+  localparam int READY_RANDOM = 1;
+  localparam int READY_TOGGLE = 2;
+
+  // BACKPRESSURE CONTROLS
+  int  aw_mode = READY_ALWAYS;
+  int  w_mode = READY_ALWAYS;
+  int  ar_mode = READY_ALWAYS;
+  int  r_mode = READY_ALWAYS;
+  int  ready_percent = 50;
+  int  b_latency_min = 6;
+  int  b_latency_max = 6;
+  int  r_latency_min = 8;
+  int  r_latency_max = 8;
+  bit  write_stall = 1'b0;            // AW and W not ready, B held
+  bit  read_stall = 1'b0;             // AR not ready, R held
+  bit  track_words = 1'b0;            // per-word record for the stall measurement
+
+  // OBSERVED ACTIVITY
+  longint cycle = 0;
+  int     aw_count = 0;
+  int     ar_count = 0;
+  int     w_beats = 0;
+  bit     burst_open = 1'b0;
+  int     burst_beat = 0;
+  int     burst_len = 0;
+  real    stall_start_ns = 0.0;
+
+  // DRAM
+  logic [27:0]  page_tag [0:PAGES-1];
+  bit           page_used [0:PAGES-1];
+  bit [255:0]   dram [0:PAGES*128-1];
+  bit [11:0]    word_frame [0:PAGES*128-1];
+  bit           word_in_flight [0:PAGES*128-1];
+  int           pages_in_use = 0;
+
+  // FRAME RECORD
+  real complete_ns [0:MAX_FRAMES-1];
+  real first_write_ns [0:MAX_FRAMES-1];
+  real invalid_ns [0:MAX_FRAMES-1];
+  int  words_written [0:MAX_FRAMES-1];
+  int  words_acked [0:MAX_FRAMES-1];
+  int  frame_config [0:MAX_FRAMES-1];
+  int  frame_buffer [0:MAX_FRAMES-1];
+  int  occupant [0:2];
+  bit [127:0] reached_mask [0:2047];
+  int  reached_tag [0:7];
+
+  // CHANNEL STATE
+  logic [39:0] aw_address [$];
+  logic [7:0]  aw_length [$];
+  logic [255:0] w_data_queue [$];
+  logic [31:0]  w_strobe_queue [$];
+  logic         w_last_queue [$];
+  logic [39:0] b_address [$];
+  logic [7:0]  b_length [$];
+  longint      b_due [$];
+  logic [39:0] r_address [$];
+  logic [7:0]  r_length [$];
+  longint      r_due [$];
+  int          r_beat = 0;
+  logic [39:0] burst_address;
+  bit          reset_seen = 1'b0;
+  bit          toggle_phase = 1'b0;
+  bit          stall_before = 1'b0;
+
+  // Values of the previous cycle, for handshakes and stability checks
+  logic        seen_awvalid, seen_wvalid, seen_arvalid, seen_bready, seen_rready;
+  logic [39:0] seen_awaddr, seen_araddr;
+  logic [7:0]  seen_awlen, seen_arlen;
+  logic [255:0] seen_wdata;
+  logic [31:0] seen_wstrb;
+  logic        seen_wlast;
+
+  initial begin
+    for (int index = 0; index < MAX_FRAMES; index++) begin
+      complete_ns[index] = 0.0;
+      first_write_ns[index] = 0.0;
+      invalid_ns[index] = 0.0;
+      words_written[index] = 0;
+      words_acked[index] = 0;
+      frame_config[index] = -1;
+      frame_buffer[index] = -1;
+    end
+    for (int index = 0; index < PAGES; index++)
+      page_used[index] = 1'b0;
+    for (int index = 0; index < 3; index++)
+      occupant[index] = 0;
+    for (int index = 0; index < 8; index++)
+      reached_tag[index] = 0;
+    drive_idle();
+    clear_seen();
+  end
+
+  task automatic drive_idle();
+    awready = 1'b0;
+    wready = 1'b0;
+    arready = 1'b0;
+    bvalid = 1'b0;
+    bid = 4'd0;
+    bresp = 2'd0;
+    rvalid = 1'b0;
+    rid = 4'd0;
+    rdata = '0;
+    rresp = 2'd0;
+    rlast = 1'b0;
+  endtask
+
+  task automatic clear_seen();
+    seen_awvalid = 1'b0;
+    seen_wvalid = 1'b0;
+    seen_arvalid = 1'b0;
+    seen_bready = 1'b0;
+    seen_rready = 1'b0;
+  endtask
+
+  function automatic string hex40(logic [39:0] value);
+    return $sformatf("0x%010h", value);
+  endfunction
+
+  // DRAM PAGES
+  function automatic int page_slot(logic [39:0] address, bit create);
+    logic [27:0] page;
+    int start;
+    int slot;
+    page = address[39:12];
+    start = int'((page ^ (page >> 9) ^ (page >> 19)) % PAGES);
+    for (int probe = 0; probe < PAGES; probe++) begin
+      slot = (start + probe) % PAGES;
+      if (page_used[slot] && page_tag[slot] == page)
+        return slot;
+      if (!page_used[slot]) begin
+        if (!create)
+          return -1;
+        page_used[slot] = 1'b1;
+        page_tag[slot] = page;
+        pages_in_use++;
+        for (int word = 0; word < 128; word++) begin
+          dram[slot * 128 + word] = '0;
+          word_frame[slot * 128 + word] = '0;
+          word_in_flight[slot * 128 + word] = 1'b0;
+        end
+        return slot;
+      end
+    end
+    quartz_vsb_tb.fail("the DRAM model is full");
+    return -1;
+  endfunction
+
+  function automatic int word_slot(logic [39:0] address, bit create);
+    int slot;
+    slot = page_slot(address, create);
+    return slot < 0 ? -1 : slot * 128 + int'(address[11:5]);
+  endfunction
+
+  function automatic logic [255:0] read_word(logic [39:0] address);
+    int slot;
+    slot = word_slot(address, 1'b0);
+    return slot < 0 ? '0 : dram[slot];
+  endfunction
+
+  // STORED FRAME DECODE
+  // A written word fits a configuration and buffer when its address lies in that buffer and its
+  // pixels are exactly the stored pixels of that line and word of the frame named in its first slot.
+  function automatic bit word_fits(int config_index, int buffer, logic [39:0] address, logic [255:0] data, int frame);
+    vsb_config_t config_value;
+    longint offset;
+    longint line;
+    longint word;
+    config_value = quartz_vsb_tb.configs[config_index];
+    offset = longint'(address) - buffer_base(config_value, buffer);
+    if (offset < 0 || offset >= longint'(height(config_value)) * line_bytes(config_value))
+      return 1'b0;
+    line = offset / line_bytes(config_value);
+    word = (offset % line_bytes(config_value)) / WORD_BYTES;
+    if (word >= width_words(config_value))
+      return 1'b0;
+    return pixel_bits(data) == stored_word(config_value, frame, int'(line), int'(word));
+  endfunction
+
+  task automatic take_write(logic [39:0] address, logic [255:0] data, logic [31:0] strobe);
+    int frame;
+    int slot;
+    int found;
+    int shown;
+    int line;
+    int word;
+    longint offset;
+    vsb_config_t config_value;
+    if (strobe == '0)
+      return;
+    if (strobe != '1) begin
+      quartz_vsb_tb.fail($sformatf("partial WSTRB %08h at %s", strobe, hex40(address)));
+      return;
+    end
+    slot = word_slot(address, 1'b1);
+    dram[slot] = data;
+    frame = pixel_frame(data[29:0]);
+    if (data[29:0] == '0 || frame == 0) begin
+      quartz_vsb_tb.fail($sformatf("write of a word with no pixel in slot 0 at %s", hex40(address)));
+      return;
+    end
+
+    if (frame_config[frame] < 0) begin
+      found = 0;
+      for (int index = quartz_vsb_tb.config_count - 1; index >= 0 && !found; index--) begin
+        config_value = quartz_vsb_tb.configs[index];
+        for (int buffer = 0; buffer < 3 && !found; buffer++)
+          if (config_value.enable && word_fits(index, buffer, address, data, frame)) begin
+            frame_config[frame] = index;
+            frame_buffer[frame] = buffer;
+            found = 1;
+          end
+      end
+      if (!found) begin
+        quartz_vsb_tb.fail($sformatf("stray write at %s: frame %0d line %0d pixel %0d fits no committed configuration",
+                                     hex40(address), frame, pixel_line(data[29:0]), pixel_column(data[29:0])));
+        return;
+      end
+      first_write_ns[frame] = $realtime;
+      shown = quartz_vsb_tb.u_emu.current_tag;
+      if (shown != 0 && shown != frame && frame_buffer[shown] == frame_buffer[frame] && quartz_vsb_tb.u_emu.before_boundary()
+          && !quartz_vsb_tb.reset_during_kind(0, quartz_vsb_tb.u_emu.start_ns[quartz_vsb_tb.u_emu.shown] - 100000.0, $realtime))
+        quartz_vsb_tb.fail($sformatf("frame %0d is written into buffer %0d while frame %0d is replayed from it",
+                                     frame, frame_buffer[frame], shown));
+      if (occupant[frame_buffer[frame]] != 0 && invalid_ns[occupant[frame_buffer[frame]]] == 0.0)
+        invalid_ns[occupant[frame_buffer[frame]]] = quartz_vsb_tb.u_live.sof_ns[frame];
+      occupant[frame_buffer[frame]] = frame;
+    end else if (!word_fits(frame_config[frame], frame_buffer[frame], address, data, frame)) begin
+      quartz_vsb_tb.fail($sformatf("frame %0d wrote %s outside its buffer %0d or with wrong pixels (line %0d pixel %0d)",
+                                   frame, hex40(address), frame_buffer[frame], pixel_line(data[29:0]), pixel_column(data[29:0])));
+      return;
+    end
+
+    if (word_frame[slot] == frame[11:0]) begin
+      quartz_vsb_tb.fail($sformatf("frame %0d wrote %s twice", frame, hex40(address)));
+      return;
+    end
+    word_frame[slot] = frame[11:0];
+    word_in_flight[slot] = 1'b1;
+    words_written[frame]++;
+
+    if (track_words) begin
+      config_value = quartz_vsb_tb.configs[frame_config[frame]];
+      offset = longint'(address) - buffer_base(config_value, frame_buffer[frame]);
+      line = int'(offset / line_bytes(config_value));
+      word = int'((offset % line_bytes(config_value)) / WORD_BYTES);
+      if (reached_tag[frame % 8] != frame) begin
+        reached_tag[frame % 8] = frame;
+        for (int index = 0; index < 256; index++)
+          reached_mask[(frame % 8) * 256 + index] = '0;
+      end
+      reached_mask[(frame % 8) * 256 + line][word] = 1'b1;
+    end
+  endtask
+
+  task automatic take_response(logic [39:0] address, logic [7:0] length);
+    int slot;
+    int frame;
+    int expected;
+    vsb_config_t config_value;
+    for (int beat = 0; beat <= int'(length); beat++) begin
+      slot = word_slot(address + 40'(32 * beat), 1'b0);
+      if (slot < 0 || !word_in_flight[slot])
+        continue;
+      word_in_flight[slot] = 1'b0;
+      frame = word_frame[slot];
+      words_acked[frame]++;
+      config_value = quartz_vsb_tb.configs[frame_config[frame]];
+      expected = height(config_value) * width_words(config_value);
+      if (words_acked[frame] == expected)
+        complete_ns[frame] = $realtime;
+      else if (words_acked[frame] > expected)
+        quartz_vsb_tb.fail($sformatf("frame %0d has more words acknowledged than it stores", frame));
+    end
+  endtask
+
+  // Responses still owed are dropped by a fabric reset, so their words stay uncommitted.
+  task automatic drop_in_flight(logic [39:0] address, logic [7:0] length);
+    int slot;
+    for (int beat = 0; beat <= int'(length); beat++) begin
+      slot = word_slot(address + 40'(32 * beat), 1'b0);
+      if (slot >= 0)
+        word_in_flight[slot] = 1'b0;
+    end
+  endtask
+
+  // A burst covers one 16-word segment of a stored line: min(16, width_words - 16 s) beats.
+  task automatic check_segment(string channel, logic [39:0] address, int length, int frame);
+    vsb_config_t config_value;
+    longint offset;
+    int word;
+    int beats;
+    if (frame <= 0 || frame_config[frame] < 0)
+      return;
+    config_value = quartz_vsb_tb.configs[frame_config[frame]];
+    offset = longint'(address) - buffer_base(config_value, frame_buffer[frame]);
+    word = int'((offset % line_bytes(config_value)) / WORD_BYTES);
+    beats = width_words(config_value) - word < 16 ? width_words(config_value) - word : 16;
+    if (length + 1 != beats)
+      quartz_vsb_tb.fail($sformatf("%s burst at %s of frame %0d has %0d beats, its segment %0d", channel, hex40(address),
+                                   frame, length + 1, beats));
+  endtask
+
+  // CHANNEL CHECKS
+  task automatic check_request(string channel, logic [39:0] address, logic [7:0] length, logic [3:0] id,
+                               logic [2:0] size, logic [1:0] burst, logic [3:0] cache, logic [2:0] protection);
+    if (id != 4'd0 || size != 3'd5 || burst != 2'b01 || cache != 4'b0011 || protection != 3'b000)
+      quartz_vsb_tb.fail($sformatf("%s fields id %0d size %0d burst %0d cache %0h prot %0h", channel, id, size, burst, cache, protection));
+    if (address[8:0] != 9'd0)
+      quartz_vsb_tb.fail($sformatf("%s address %s does not start a 512 B segment", channel, hex40(address)));
+    if (length > 8'd15)
+      quartz_vsb_tb.fail($sformatf("%s burst of %0d beats", channel, length + 1));
+    if (int'(address[11:0]) + 32 * (int'(length) + 1) > 4096)
+      quartz_vsb_tb.fail($sformatf("%s burst at %s of %0d beats crosses 4 KiB", channel, hex40(address), length + 1));
+  endtask
+
+  function automatic bit ready_policy(int mode);
+    if (mode == READY_RANDOM)
+      return ($urandom % 100) < ready_percent;
+    if (mode == READY_TOGGLE)
+      return toggle_phase;
+    return 1'b1;
+  endfunction
+
+  function automatic longint latency(int low, int high);
+    return longint'(low + (high > low ? $urandom % (high - low + 1) : 0));
+  endfunction
+
+  // RESET
+  // The fabric is reset with sys_rst_n: its valid and ready outputs drop at once.
+  always @(negedge sys_rst_n) begin
+    reset_seen = 1'b1;
+    drive_idle();
+    #(SKEW / 2.0);
+    if (awvalid !== 1'b0 || wvalid !== 1'b0 || arvalid !== 1'b0 || bready !== 1'b0 || rready !== 1'b0)
+      quartz_vsb_tb.fail("AXI valid or ready outputs were not cleared at once by sys_rst_n");
+  end
+
+  task automatic reset_channels();
+    for (int index = 0; index < b_address.size(); index++)
+      drop_in_flight(b_address[index], b_length[index]);
+    if (burst_open)
+      drop_in_flight(burst_address, 8'(burst_beat));
+    aw_address.delete();
+    aw_length.delete();
+    w_data_queue.delete();
+    w_strobe_queue.delete();
+    w_last_queue.delete();
+    b_address.delete();
+    b_length.delete();
+    b_due.delete();
+    r_address.delete();
+    r_length.delete();
+    r_due.delete();
+    r_beat = 0;
+    burst_open = 1'b0;
+    burst_beat = 0;
+    drive_idle();
+    clear_seen();
+  endtask
+
+  // CHANNEL PROCESS
+  // Everything happens just after each fab_clk edge: the handshakes of the edge are taken from the
+  // values of the cycle before it, then the outputs are sampled and the next inputs driven.
+  always begin
+    @(posedge fab_clk);
+    #(SKEW);
+    cycle++;
+    toggle_phase = ~toggle_phase;
+
+    if (reset_seen || !sys_rst_n) begin
+      reset_seen = 1'b0;
+      reset_channels();
+    end
+    if (!sys_rst_n) begin
+      if (awvalid !== 1'b0 || wvalid !== 1'b0 || arvalid !== 1'b0 || bready !== 1'b0 || rready !== 1'b0)
+        quartz_vsb_tb.fail("an AXI valid or ready output is high while sys_rst_n is low");
+    end else
+      channel_cycle();
+  end
+
+  task automatic channel_cycle();
+    bit hs_aw, hs_w, hs_ar, hs_b, hs_r;
+    logic [255:0] beat_data;
+    logic [31:0] beat_strobe;
+    logic beat_last;
+
+    // Handshakes at this edge
+    hs_aw = seen_awvalid && awready;
+    hs_w = seen_wvalid && wready;
+    hs_ar = seen_arvalid && arready;
+    hs_b = bvalid && seen_bready;
+    hs_r = rvalid && seen_rready;
+
+    if (hs_aw) begin
+      aw_address.push_back(seen_awaddr);
+      aw_length.push_back(seen_awlen);
+      aw_count++;
+    end
+    if (hs_w) begin
+      w_data_queue.push_back(seen_wdata);
+      w_strobe_queue.push_back(seen_wstrb);
+      w_last_queue.push_back(seen_wlast);
+      w_beats++;
+    end
+    if (hs_ar) begin
+      for (int beat = 0; beat <= int'(seen_arlen); beat++) begin
+        int slot;
+        slot = word_slot(seen_araddr + 40'(32 * beat), 1'b0);
+        if (slot >= 0 && word_in_flight[slot])
+          quartz_vsb_tb.fail($sformatf("read of %s before its write was acknowledged", hex40(seen_araddr + 40'(32 * beat))));
+      end
+      begin
+        int slot;
+        slot = word_slot(seen_araddr, 1'b0);
+        if (slot >= 0)
+          check_segment("AR", seen_araddr, int'(seen_arlen), word_frame[slot]);
+      end
+      r_address.push_back(seen_araddr);
+      r_length.push_back(seen_arlen);
+      r_due.push_back(cycle + latency(r_latency_min, r_latency_max));
+      ar_count++;
+    end
+    if (hs_b) begin
+      take_response(b_address[0], b_length[0]);
+      void'(b_address.pop_front());
+      void'(b_length.pop_front());
+      void'(b_due.pop_front());
+    end
+    if (hs_r) begin
+      r_beat++;
+      if (r_beat > int'(r_length[0])) begin
+        r_beat = 0;
+        void'(r_address.pop_front());
+        void'(r_length.pop_front());
+        void'(r_due.pop_front());
+      end
+    end
+
+    // Beats meet their bursts in order; W may lead AW
+    while (w_data_queue.size() > 0 && (burst_open || aw_address.size() > 0)) begin
+      if (!burst_open) begin
+        burst_open = 1'b1;
+        burst_address = aw_address.pop_front();
+        burst_len = int'(aw_length.pop_front());
+        burst_beat = 0;
+      end
+      beat_data = w_data_queue.pop_front();
+      beat_strobe = w_strobe_queue.pop_front();
+      beat_last = w_last_queue.pop_front();
+      if (beat_last != (burst_beat == burst_len))
+        quartz_vsb_tb.fail($sformatf("WLAST is %0d on beat %0d of a %0d-beat burst at %s",
+                                     beat_last, burst_beat + 1, burst_len + 1, hex40(burst_address)));
+      take_write(burst_address + 40'(32 * burst_beat), beat_data, beat_strobe);
+      if (burst_beat == 0 && beat_strobe != '0)
+        check_segment("AW", burst_address, burst_len, pixel_frame(beat_data[29:0]));
+      burst_beat++;
+      if (burst_beat > burst_len) begin
+        b_address.push_back(burst_address);
+        b_length.push_back(8'(burst_len));
+        b_due.push_back(cycle + latency(b_latency_min, b_latency_max));
+        burst_open = 1'b0;
+        burst_beat = 0;
+      end
+    end
+
+    // Valid held until ready, payload stable while waiting
+    if (seen_awvalid && !hs_aw && (!awvalid || awaddr != seen_awaddr || awlen != seen_awlen))
+      quartz_vsb_tb.fail("AW changed or dropped before AWREADY");
+    if (seen_wvalid && !hs_w && (!wvalid || wdata != seen_wdata || wstrb != seen_wstrb || wlast != seen_wlast))
+      quartz_vsb_tb.fail("W changed or dropped before WREADY");
+    if (seen_arvalid && !hs_ar && (!arvalid || araddr != seen_araddr || arlen != seen_arlen))
+      quartz_vsb_tb.fail("AR changed or dropped before ARREADY");
+    if (awvalid && (!seen_awvalid || hs_aw))
+      check_request("AW", awaddr, awlen, awid, awsize, awburst, awcache, awprot);
+    if (arvalid && (!seen_arvalid || hs_ar))
+      check_request("AR", araddr, arlen, arid, arsize, arburst, arcache, arprot);
+    if ($isunknown({awvalid, wvalid, arvalid, bready, rready}))
+      quartz_vsb_tb.fail("an AXI valid or ready output is unknown after reset");
+
+    seen_awvalid = awvalid;
+    seen_wvalid = wvalid;
+    seen_arvalid = arvalid;
+    seen_bready = bready;
+    seen_rready = rready;
+    seen_awaddr = awaddr;
+    seen_awlen = awlen;
+    seen_araddr = araddr;
+    seen_arlen = arlen;
+    seen_wdata = wdata;
+    seen_wstrb = wstrb;
+    seen_wlast = wlast;
+
+    // Next cycle's inputs
+    if (write_stall && !stall_before)
+      stall_start_ns = $realtime;
+    stall_before = write_stall;
+    awready = !write_stall && ready_policy(aw_mode);
+    wready = !write_stall && ready_policy(w_mode);
+    arready = !read_stall && ready_policy(ar_mode);
+    if (!bvalid || hs_b)
+      bvalid = b_address.size() > 0 && b_due[0] <= cycle && !write_stall;
+    if (!rvalid || hs_r) begin
+      rvalid = r_address.size() > 0 && r_due[0] <= cycle && !read_stall && ready_policy(r_mode);
+      if (rvalid) begin
+        rdata = read_word(r_address[0] + 40'(32 * r_beat));
+        rlast = r_beat == int'(r_length[0]);
+      end else begin
+        rdata = '0;
+        rlast = 1'b0;
+      end
+    end
+  endtask
+
+endmodule

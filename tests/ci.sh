@@ -1,0 +1,68 @@
+#!/usr/bin/env bash
+set -uo pipefail
+
+config=signoff/quartz_vsb.toml
+results=${RESULTS:-build/quartz_vsb}
+placed=$results/4_place.odb
+floorplan=$results/2_floorplan.odb
+logs=build/ci
+function_checks=lock,design,bench
+rm -rf "$logs"
+mkdir -p "$logs"
+
+passed=0
+failed=0
+failures=()
+
+# Each step runs under a time limit with its output in build/ci/NAME.log. A step that times out
+# or cannot start counts as failed.
+run_step() {
+  local name=$1
+  local limit=$2
+  shift 2
+  local start
+  start=$(date +%s)
+  echo "== $name: $*"
+  timeout --kill-after=30 "$limit" "$@" > "$logs/$name.log" 2>&1
+  local status=$?
+  tail -n 12 "$logs/$name.log"
+  local seconds=$(( $(date +%s) - start ))
+  if [ "$status" -eq 0 ]; then
+    passed=$((passed + 1))
+    echo "PASS $name ($seconds s)"
+  else
+    failed=$((failed + 1))
+    failures+=("$name")
+    if [ "$status" -eq 124 ]; then
+      echo "FAIL $name: timed out after $limit s"
+    else
+      echo "FAIL $name: exit $status after $seconds s, log in $logs/$name.log"
+    fi
+  fi
+}
+
+# FUNCTION
+run_step function 900 signoff run "$config" --only "$function_checks" --out "$logs/signoff_function"
+
+# FLOW THROUGH GLOBAL PLACEMENT
+run_step flow 1500 make ci-flow
+
+# CONSTRAINTS ON THE PLACED DATABASE
+run_step early 900 signoff run "$config" --early "$placed" --out "$logs/signoff_early"
+
+# FLOORPLAN AND SCAN TARGETS
+run_step floorplan 300 env PLACED="$placed" FLOORPLAN="$floorplan" \
+  openroad -exit -no_init -no_splash tests/floorplan_check.tcl
+run_step floorplan_rotated 300 env PLACED="$placed" FLOORPLAN="$floorplan" bash tests/floorplan_check_rotated.sh
+
+# CLOCKED REGISTERS AND TT HOLD
+run_step tt_hold_func 600 env DB="$placed" MODE=func openroad -exit -no_init -no_splash tests/tt_hold.tcl
+run_step tt_hold_shift 600 env DB="$placed" MODE=shift openroad -exit -no_init -no_splash tests/tt_hold.tcl
+run_step tt_hold_scan_en_held 600 env PLACED="$placed" bash tests/tt_hold_scan_en_held.sh
+
+# SUMMARY
+if [ "$failed" -gt 0 ]; then
+  echo "failed: ${failures[*]}"
+fi
+echo "$passed passed, $failed failed" | tee "$logs/summary.txt"
+[ "$failed" -eq 0 ]

@@ -535,11 +535,11 @@ is stored as 2, LIVE_WIDTH above 7680 is stored as 7680 and LIVE_HEIGHT above 43
      - buffer 0 address bits 27:12 and [11:0] bits 39:28
    * - 0x06, 0x07
      - BASE1_LO, BASE1_HI
-     - 0x0100, 0x000
+     - 0x0200, 0x000
      - buffer 1 address
    * - 0x08, 0x09
      - BASE2_LO, BASE2_HI
-     - 0x0200, 0x000
+     - 0x0400, 0x000
      - buffer 2 address
    * - 0x10
      - H_FRONT
@@ -566,8 +566,8 @@ is stored as 2, LIVE_WIDTH above 7680 is stored as 7680 and LIVE_HEIGHT above 43
      - 2
      - [11:0] vertical back porch, lines
 
-Note that the reset bases lie 1 MiB apart, less than the 1,228,800 B that the reset geometry
-(480 lines at a 2,560 B stride) needs, so software must set the bases before it sets CTRL[0].
+The reset bases lie 2 MiB apart, which holds the reset geometry (480 lines at a 2,560 B stride,
+1,228,800 B) in each buffer.
 
 Status registers are read only. Counters are 16 bits and saturate at 0xFFFF. The core and vid
 counters reach the emu domain as snapshots, refreshed continuously, so a READ returns values a few

@@ -657,7 +657,6 @@ module quartz_vsb #(
   // FRAME MANAGER AND RATE TRACKER
   wire [12:0] fill_lines;
   wire [12:0] fill_height;
-  wire [1:0]  fill_vsub;
 
   vsb_frame_mgr u_frame_mgr (
     .clk               (core_clk_root),
@@ -685,8 +684,7 @@ module quartz_vsb #(
     .st_fill_frame     (st_fill_frame),
     .st_frame_broken   (st_frame_broken),
     .fill_lines        (fill_lines),
-    .fill_height       (fill_height),
-    .fill_vsub         (fill_vsub)
+    .fill_height       (fill_height)
   );
 
   vsb_rate_tracker u_rate_tracker (
@@ -698,7 +696,6 @@ module quartz_vsb #(
     .line_commit    (fm_commit),
     .fill_lines     (fill_lines),
     .fill_height    (fill_height),
-    .fill_vsub      (fill_vsub),
     .st_live_period (st_live_period),
     .st_emu_period  (st_emu_period),
     .st_projection  (st_projection)

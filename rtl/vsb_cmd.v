@@ -106,9 +106,9 @@ module vsb_cmd #(
       stride      <= 12'd5;
       base0_lo    <= 16'h0000;
       base0_hi    <= 12'h000;
-      base1_lo    <= 16'h0100;
+      base1_lo    <= 16'h0200;
       base1_hi    <= 12'h000;
-      base2_lo    <= 16'h0200;
+      base2_lo    <= 16'h0400;
       base2_hi    <= 12'h000;
       h_front     <= 12'd16;
       h_sync      <= 12'd8;

@@ -37,8 +37,7 @@ module vsb_frame_mgr (
 
   // RATE TRACKER
   output reg  [12:0]  fill_lines,
-  output reg  [12:0]  fill_height,
-  output reg  [1:0]   fill_vsub
+  output reg  [12:0]  fill_height
 );
 
   // HEADER RECORD LAYOUT
@@ -99,7 +98,8 @@ module vsb_frame_mgr (
   assign pick_fill = ~(|pick);
 
   // GRANT
-  // A choice takes priority, and the request waits a cycle, because both may take the newest complete buffer.
+  // A choice takes priority and the request waits a cycle, because both may take the newest
+  // complete buffer.
   wire       try_grant;
   wire [2:0] free;
   wire [2:0] preferred;
@@ -193,7 +193,8 @@ module vsb_frame_mgr (
   assign record_common[39:27] = fm_sof_hdr[54:42];
   assign record_common[51:40] = fm_sof_hdr[66:55];
   assign record_common[123:52] = fm_sof_hdr[251:180];
-  assign unused_header = &{fm_sof_hdr[255:252], fm_sof_hdr[95:67], fm_sof_hdr[31:22], fm_sof_hdr[6:4]};
+  assign unused_header = &{fm_sof_hdr[255:252], fm_sof_hdr[95:67],
+                           fm_sof_hdr[31:22], fm_sof_hdr[6:4]};
 
   vsb_clk_gate u_record_gate_0 (
     .clk     (clk),
@@ -229,7 +230,8 @@ module vsb_frame_mgr (
   end
 
   // PLAYED HEADER
-  // The select is the reading mask, so the header is valid with fm_play and held until fm_play_done.
+  // The select is the reading mask, so the header is valid with fm_play and held until
+  // fm_play_done.
   wire [RECORD_W-1:0] played;
 
   assign played = ({RECORD_W{reading[0]}} & record_0)
@@ -295,12 +297,10 @@ module vsb_frame_mgr (
       write_select <= 3'b000;
       fill_lines <= 13'd0;
       fill_height <= 13'd0;
-      fill_vsub <= 2'd0;
     end else if (granting) begin
       write_select <= grant_pick;
       fill_lines <= 13'd0;
       fill_height <= fm_sof_hdr[54:42];
-      fill_vsub <= fm_sof_hdr[8:7];
     end else if (|(counting & write_select)) begin
       fill_lines <= fill_lines + 13'd1;
     end

@@ -10,7 +10,6 @@ module vsb_rate_tracker #(
   input  wire        line_commit,
   input  wire [12:0] fill_lines,
   input  wire [12:0] fill_height,
-  input  wire [1:0]  fill_vsub,
   output reg  [15:0] st_live_period,
   output reg  [15:0] st_emu_period,
   output reg  [15:0] st_projection
@@ -49,18 +48,13 @@ module vsb_rate_tracker #(
     end
   end
 
-  // vertical factor 1, 2 or 4, saturating
+  // The ingest marks each stored line, so the period is already per stored line.
   always @(posedge clk) begin
     if (!rst_n) begin
       live_scaled <= 16'd0;
       live_longer <= 16'd0;
     end else begin
-      if (fill_vsub[1])
-        live_scaled <= (|live_period[19:18]) ? 16'hFFFF : live_period[17:2];
-      else if (fill_vsub[0])
-        live_scaled <= live_period[19] ? 16'hFFFF : live_period[18:3];
-      else
-        live_scaled <= live_period[19:4];
+      live_scaled <= live_period[19:4];
 
       live_longer <= (commit_age[19:4] > live_scaled) ? commit_age[19:4] : live_scaled;
     end

@@ -90,8 +90,12 @@ module vsb_refill #(
   wire [6:0] promised    = {1'b0, reserved} + {1'b0, burst_words};
   wire       room        = (promised <= {1'b0, REGION_WORDS});
 
-  assign issue = active & ~flush & ~ar_valid & (lines_issued != height) &
-                 (outstanding != 2'd2) & addr_ready & room;
+  // The region count takes the request before the flush term, which only
+  // selects its clear, to keep the wide wr_open fanout off the adder.
+  wire issue_ready = active & ~ar_valid & (lines_issued != height) &
+                     (outstanding != 2'd2) & addr_ready & room;
+
+  assign issue = issue_ready & ~flush;
 
   wire pop       = r_valid & r_ready;
   wire pop_last  = pop & r_last;
@@ -129,7 +133,7 @@ module vsb_refill #(
       if (flush)
         reserved <= 6'd0;
       else
-        reserved <= reserved + (issue ? burst_words : 6'd0) - {5'd0, replay_free};
+        reserved <= reserved + (issue_ready ? burst_words : 6'd0) - {5'd0, replay_free};
 
       if (fm_play) begin
         active       <= 1'b1;

@@ -44,8 +44,9 @@ module vsb_replay_reader #(
   // FRAME
   reg         active;
   reg         header_pending;
-  reg  [10:0] send_words;   // stream words of a line, ceil(width_px / 4)
-  reg  [10:0] ring_words;   // region words of a line, two a DRAM beat
+  reg  [10:0] send_last;    // last stream word of a line, ceil(width_px / 4) - 1
+  reg  [10:0] ring_last;    // last region word of a line, two a DRAM beat
+  reg         word_sent;    // word_index still within the stream words
   reg  [12:0] height;
   reg  [12:0] line_count;
   reg  [10:0] word_index;
@@ -56,13 +57,13 @@ module vsb_replay_reader #(
   wire flush      = fm_play | ~wr_open;
   wire space      = (wr_free > FIFO_MARGIN);
   wire streaming  = active & ~header_pending & (line_count != height) & (avail != 6'd0);
-  wire word_sent  = (word_index < send_words);
   wire requesting = |rr_req;
   wire can_read   = ~flush & streaming & ~requesting & word_sent & space;
   wire skip_now   = ~flush & streaming & ~requesting & ~word_sent;
   wire read_now   = rr_gnt;
   wire consume    = read_now | skip_now;
-  wire line_end   = (word_index == ring_words - 11'd1);
+  wire line_end   = (word_index == ring_last);
+  wire send_end   = (word_index == send_last);
   wire send_header = ~flush & active & header_pending & space;
 
   reg  [STAGE_BANKS-1:0] bank_at;
@@ -78,8 +79,9 @@ module vsb_replay_reader #(
     if (!rst_n) begin
       active         <= 1'b0;
       header_pending <= 1'b0;
-      send_words     <= 11'd0;
-      ring_words     <= 11'd0;
+      send_last      <= 11'd0;
+      ring_last      <= 11'd0;
+      word_sent      <= 1'b0;
       height         <= 13'd0;
       line_count     <= 13'd0;
       word_index     <= 11'd0;
@@ -109,8 +111,9 @@ module vsb_replay_reader #(
       if (fm_play) begin
         active         <= wr_open;
         header_pending <= 1'b1;
-        send_words     <= play_quads[12:2];
-        ring_words     <= {fm_play_hdr[41:32], 1'b0};
+        send_last      <= play_quads[12:2] - 11'd1;
+        ring_last      <= {fm_play_hdr[41:32], 1'b1} - 11'd2;
+        word_sent      <= (play_quads[12:2] != 11'd0);
         height         <= (fm_play_fill | (fm_play_hdr[41:32] == 10'd0)) ? 13'd0 : fm_play_hdr[54:42];
         line_count     <= 13'd0;
         word_index     <= 11'd0;
@@ -126,9 +129,12 @@ module vsb_replay_reader #(
         if (consume) begin
           if (line_end) begin
             word_index <= 11'd0;
+            word_sent  <= (send_last != 11'h7ff);
             line_count <= line_count + 13'd1;
           end else begin
             word_index <= word_index + 11'd1;
+            if (send_end)
+              word_sent <= 1'b0;
           end
           bank_at <= {bank_at[STAGE_BANKS-2:0], bank_at[STAGE_BANKS-1]};
           if (bank_at[STAGE_BANKS-1])

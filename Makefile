@@ -9,6 +9,7 @@ export RTL_INC   := $(call read_design,inc)
 
 YOSYS    := TMPDIR=/tmp yosys -c
 OPENROAD := openroad -no_init -no_splash -threads $(THREADS) -exit
+CHECKER  := openroad -no_init -no_splash -threads $(CHECK_THREADS) -exit
 PICTURE  := QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -threads $(THREADS) -gui
 
 # CONTENT-HASHED STAGES
@@ -59,12 +60,25 @@ place: scan
 # Through placement, then the placed database is held again to its constraints, macros and
 # supplies, and each of those checks must fail once on a spoiled copy of the floorplan.
 ci-flow: place test-flow-checks
-	$(OPENROAD) flow/check_flow.tcl > $(RESULTS)/logs/check_flow.log 2>&1 || { tail -n 30 $(RESULTS)/logs/check_flow.log; exit 1; }
+	$(CHECKER) flow/check_flow.tcl > $(RESULTS)/logs/check_flow.log 2>&1 || { tail -n 30 $(RESULTS)/logs/check_flow.log; exit 1; }
 	@grep -E "^(SDC|MACRO|SUPPLY):" $(RESULTS)/logs/check_flow.log
 
 test-flow-checks: floorplan
-	$(OPENROAD) flow/test_checks.tcl > $(RESULTS)/logs/test_checks.log 2>&1 || { tail -n 30 $(RESULTS)/logs/test_checks.log; exit 1; }
+	$(CHECKER) flow/test_checks.tcl > $(RESULTS)/logs/test_checks.log 2>&1 || { tail -n 30 $(RESULTS)/logs/test_checks.log; exit 1; }
 	@grep "^CHECK TEST" $(RESULTS)/logs/test_checks.log
 
 clean-flow:
 	rm -rf $(RESULTS)
+
+# MODELS AND CI
+# The Murphi models need rumur (Debian) and run outside CI.
+.PHONY: model model-check ci
+
+model:
+	$(MAKE) -C model BUILD=$(CURDIR)/build/model
+
+model-check:
+	$(MAKE) -f model/vsb_model.mk check
+
+ci:
+	bash tests/ci.sh

@@ -56,7 +56,7 @@
     },
     {
       "port": "scan_clk",
-      "period_ns": 10.0,
+      "period_ns": null,
       "target_ns": 10.0
     }
   ],
@@ -98,13 +98,14 @@
       "+test=stall",
       "+test=subsample",
       "+test=emu_stop +seed=2",
-      "+test=commit +seed=3",
-      "+test=replay_choice +seed=4",
+      "+test=config +seed=3",
+      "+test=readback",
       "+test=reset_alone",
-      "+test=reset_min +seed=1",
-      "+test=reset_min +seed=2",
+      "+test=reset_min +seed=4",
       "+test=reset_transfer",
-      "+test=axi_random +seed=5"
+      "+test=axi_reset",
+      "+test=dropout",
+      "+test=slow_clocks"
     ]
   },
   "spec": "doc/plan.rst",

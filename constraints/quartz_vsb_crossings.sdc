@@ -12,7 +12,10 @@ set_false_path -hold -from $resets -to $clears
 # vid_clk, emu_clk and the core/fab pair are asynchronous to each other. Every path between them
 # ends at the first stage of a two-flop synchronizer or at a held word.
 set clocks [get_clocks {core_clk fab_clk vid_clk emu_clk}]
-set first_stages [get_pins -of_objects [get_cells *_sync.stage1*] -filter "direction == input && name == D"]
+# The reset synchronizers' first stages sample a constant and take the scan chain through a mux in
+# shift, so they are no crossing.
+set first_stages [get_pins -of_objects [get_cells -filter "ref_name !~ DFFASR*" *_sync.stage1*] \
+  -filter "direction == input && name == D"]
 # Gray pointers, requests, acknowledges, busy levels and event toggles into a first stage are
 # bounded by the core period, the shortest of the four, so that the bits of a Gray pointer arrive
 # within one cycle of either clock.

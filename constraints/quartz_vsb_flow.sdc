@@ -15,3 +15,19 @@ source $constraints/quartz_vsb_common.sdc
 source $constraints/quartz_vsb_ports.sdc
 source $constraints/quartz_vsb_crossings.sdc
 source $constraints/quartz_vsb_scan.sdc
+
+# SCAN DATA
+# SI is captured only with scan_en at 1, which the sign-off modes give only with scan_clk, so paths
+# into SI and through the scan muxes' B1 pins from the functional clocks are bounded by the core
+# period and left out of hold repair. scan_clk keeps its own setup and hold checks on all of them.
+set scan_data [get_pins -quiet -of_objects [get_cells -quiet -filter "ref_name =~ SDFH*"] -filter "name == SI"]
+set scan_mux_data [get_pins -quiet *_scan_mux/B1]
+set functional [get_clocks {core_clk fab_clk vid_clk emu_clk}]
+if {[llength $scan_data]} {
+  set_max_delay 1000 -ignore_clock_latency -from $functional -to $scan_data
+  set_false_path -hold -from $functional -to $scan_data
+}
+if {[llength $scan_mux_data]} {
+  set_max_delay 1000 -ignore_clock_latency -from $functional -through $scan_mux_data
+  set_false_path -hold -from $functional -through $scan_mux_data
+}

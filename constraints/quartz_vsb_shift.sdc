@@ -45,7 +45,9 @@ set_input_delay {*}$tester -max 2000 $resets
 set_input_delay {*}$tester -min 0 $resets
 
 # CROSSINGS
-set first_stages [get_pins -of_objects [get_cells *_sync.stage1*] -filter "direction == input && name == D"]
+# The reset synchronizers' first stages shift through their scan muxes, so they keep their hold check.
+set first_stages [get_pins -of_objects [get_cells -filter "ref_name !~ DFFASR*" *_sync.stage1*] \
+  -filter "direction == input && name == D"]
 set word_gates [get_pins u_cfg_sync.*.u_data_gate.u_icg/GCLK]
 if {![llength $word_gates]} {
   error "no held-word clock gate under u_cfg_sync"

@@ -107,7 +107,7 @@ proc read_flow_sdc {path} {
   if {$failed} {
     error "SDC $path: $message"
   }
-  set unmatched [regexp -all -line -inline {^.*(not found|matched nothing|matches nothing).*$} $text]
+  set unmatched [regexp -all -line -inline {^.*(?:not found|matched nothing|matches nothing).*$} $text]
   if {[llength $unmatched]} {
     error "[llength $unmatched] constraints in $path match nothing"
   }

@@ -46,13 +46,13 @@ set tap_area [expr {[$tap_master getWidth] * [$tap_master getHeight] / double($d
 set utilization [expr {$::env(CORE_UTILIZATION) / 100.0}]
 set aspect $::env(ASPECT_RATIO)
 
-# Taps depend on the core's size, so the size is solved twice. The height is a whole number of
-# 2.16 um (eight rows and 45 M4 tracks) and the width of 1.728 um (32 sites and nine M7 tracks).
+# Taps depend on the core's size, so the size is solved twice. The core holds whole rows and
+# whole sites.
 set tap_estimate 0.0
 for {set pass 0} {$pass < 2} {incr pass} {
   set core_area [expr {($cell_area + $macro_area + $tap_estimate) / $utilization}]
-  set core_height [expr {ceil(sqrt($core_area / $aspect) / 2.16) * 2.16}]
-  set core_width [expr {ceil($core_height * $aspect / 1.728) * 1.728}]
+  set core_height [expr {round(sqrt($core_area / $aspect) / $row_height) * $row_height}]
+  set core_width [expr {round($core_height * $aspect / $site_width) * $site_width}]
   set rows [expr {round($core_height / $row_height)}]
   set tap_estimate [expr {$rows * (ceil($core_width / $::env(TAP_DISTANCE)) + 2) * $tap_area}]
 }
@@ -133,10 +133,13 @@ if {$row_width > $row_room} {
   error [format "bank row of %.2f um does not fit the %.2f um between the strips" $row_width $row_room]
 }
 
-# Banks of a pair face their pins (the left edge in N) into the shared channel: the west bank is
-# mirrored (FN) and the east one is not (N).
+# Macro origins sit on a multiple of 2.16 um (eight rows, 45 M4 tracks), which puts every macro
+# pin on an M4 track.
 set row_x [snap [expr {$core_lx + ($core_width - $row_width) / 2.0}] $site_width]
 set row_y [snap [expr {$core_ly + ($core_height - $bank_height) / 2.0}] 2.16]
+
+# Banks of a pair face their pins (the left edge in N) into the shared channel: the west bank is
+# mirrored (FN) and the east one is not (N).
 set x $row_x
 set bank_channels {}
 foreach inst $banks {

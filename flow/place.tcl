@@ -26,6 +26,10 @@ source flow/scan_stitch.tcl
 estimate_parasitics -placement
 buffer_ports -inputs -outputs
 repair_design
+
+# Wide selects such as a bank's write request leave repair_design with long buffer chains, so the
+# setup paths are repaired here rather than left for the clock tree stage.
+repair_timing -setup -setup_margin $::env(PLACE_SETUP_MARGIN_PS)
 global_connect
 
 # DETAILED PLACEMENT

@@ -1,8 +1,3 @@
-# SCAN CHAINS BY PLACEMENT
-# Flops are taken clock by clock, each clock's flops along horizontal bands in alternating
-# directions, and the sequence is cut into equal chains. A chain that passes from one clock tree
-# to the next gets a lockup latch, open while the launching clock is low, at the crossing.
-
 set block [ord::get_db_block]
 set db [ord::get_db]
 set dbu [$block getDbUnitsPerMicron]
@@ -16,9 +11,10 @@ foreach clock [all_clocks] {
     dict set domains [get_name $clock] {}
   }
 }
-# Timing-driven placement may have resized some twins, so every drive strength counts.
+# Timing-driven placement may have resized some twins, so every drive strength counts. Flops with
+# an asynchronous clear or set shift through the scan mux in front of D.
 set twin_family [regsub {x\d+$} $::env(SCAN_TWIN) x]
-foreach cell [get_cells -filter "ref_name =~ $twin_family*"] {
+foreach cell [concat [get_cells -filter "ref_name =~ $twin_family*"] [get_cells -filter "ref_name =~ DFFASRHQNx*"]] {
   set domain ""
   foreach clock [get_property [get_pins -of_objects $cell -filter "name == CLK"] clocks] {
     if {[get_name $clock] ne $::env(SCAN_CLOCK)} {
@@ -35,32 +31,49 @@ foreach cell [get_cells -filter "ref_name =~ $twin_family*"] {
 }
 
 # ORDER ALONG BANDS
+# Flops are walked clock by clock, each clock's along horizontal bands in alternating directions,
+# and the walk is then cut into equal chains.
 set flop_count 0
 dict for {domain flops} $domains {
   incr flop_count [llength $flops]
 }
 set core [$block getCoreArea]
 set band [expr {round(2.0 * sqrt([$core dx] * double([$core dy]) / max($flop_count, 1)))}]
+# Each clock's walk starts from the end nearer the last flop of the clock before, so that the
+# lockup latch and the wire to the next tree stay short.
 set sequence {}
+set last_x 0
+set last_y 0
 dict for {domain flops} $domains {
   set keyed {}
   foreach flop $flops {
     lassign $flop inst x y
     set row [expr {($y - [$core yMin]) / $band}]
     set along [expr {$row % 2 ? -$x : $x}]
-    lappend keyed [list $row $along $inst $domain]
+    lappend keyed [list $row $along $inst $domain $x $y]
   }
-  foreach entry [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] {
+  set walk [lsort -integer -index 0 [lsort -integer -index 1 $keyed]]
+  if {![llength $walk]} {
+    continue
+  }
+  lassign [lrange [lindex $walk 0] 4 5] first_x first_y
+  lassign [lrange [lindex $walk end] 4 5] end_x end_y
+  if {$sequence ne "" &&
+      abs($end_x - $last_x) + abs($end_y - $last_y) < abs($first_x - $last_x) + abs($first_y - $last_y)} {
+    set walk [lreverse $walk]
+  }
+  foreach entry $walk {
     lappend sequence [lrange $entry 2 3]
   }
+  lassign [lrange [lindex $walk end] 4 5] last_x last_y
 }
 
 # CUT INTO CHAINS
-# A chain never ends on the first stage of a synchronizer (registers named stage1), because its
-# scan output would then follow an unsynchronized capture. Such a flop trades places with the one
-# before it.
+# A chain never ends on a flop that a synchronizer samples (stage1 registers and the far-reset
+# latches u_*_x_*.held), because its scan output would then follow an unsynchronized capture. The
+# nearest flop before it that is not one moves to the end of the chain.
 proc first_stage {inst} {
-  return [regexp {\.stage1(\\?\[\d+\\?\])?(\$|$)} [$inst getName]]
+  return [regexp {(\.stage1|_x_[a-z]+\.held)\M} [$inst getName]]
 }
 set chains {}
 set start 0
@@ -68,11 +81,13 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
   set end [expr {($chain + 1) * $flop_count / $chain_count}]
   set members [lrange $sequence $start [expr {$end - 1}]]
   set last [expr {[llength $members] - 1}]
-  while {$last > 0 && [first_stage [lindex $members $last 0]]} {
-    set moved [lindex $members $last]
-    lset members $last [lindex $members [expr {$last - 1}]]
-    lset members [expr {$last - 1}] $moved
+  while {$last >= 0 && [first_stage [lindex $members $last 0]]} {
     incr last -1
+  }
+  if {$last >= 0} {
+    set moved [lindex $members $last]
+    set members [lreplace $members $last $last]
+    lappend members $moved
   }
   lappend chains $members
   set start $end
@@ -87,6 +102,20 @@ proc output_net {inst pin} {
     $iterm connect $net
   }
   return $net
+}
+
+# A twin takes SI itself, a flop behind a scan mux takes it at the mux's B1.
+proc shift_input {inst} {
+  set si [$inst findITerm SI]
+  if {$si ne "NULL"} {
+    return $si
+  }
+  foreach iterm [[[$inst findITerm D] getNet] getITerms] {
+    if {[$iterm isOutputSignal] && [regexp {^AO22x} [[[$iterm getInst] getMaster] getName]]} {
+      return [[$iterm getInst] findITerm B1]
+    }
+  }
+  error "[$inst getName] has no scan input"
 }
 
 proc port_net {name} {
@@ -129,8 +158,6 @@ proc remove_dead_drivers {net} {
   }
 }
 
-set shift_low [$block findNet scan_si_low]
-$shift_low setDoNotTouch 0
 set latch_master [$db findMaster DLLx1_ASAP7_75t_$vt_tag]
 set lockups 0
 set report [open $::env(RESULTS)/reports/4_scan_chains.rpt w]
@@ -146,6 +173,8 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
   puts $listing "chain $chain $::env(SCAN_IN_PORT)\[$chain\] $::env(SCAN_OUT_PORT)\[$chain\]"
   foreach member $members {
     lassign $member inst domain
+    # A chain that passes to another clock tree gets a lockup latch, open while the launching
+    # clock is low.
     if {$previous_domain ne "" && $domain ne $previous_domain} {
       set name "scan_lockup_${chain}_$chain_lockups"
       set latch [odb::dbInst_create $block $latch_master $name]
@@ -159,7 +188,7 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
       puts $listing "  lockup $name"
       incr chain_lockups
     }
-    set si [$inst findITerm SI]
+    set si [shift_input $inst]
     $si disconnect
     $si connect $previous
     set previous [output_net $inst QN]
@@ -182,8 +211,9 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
 }
 close $listing
 
+# The shift input tie of the swap step must now drive nothing.
 set tie [$block findInst scan_si_tie]
-$tie setDoNotTouch 0
+set shift_low [$block findNet scan_si_low]
 if {[llength [$shift_low getITerms]] > 1} {
   error "scan flops left on the shift input tie"
 }

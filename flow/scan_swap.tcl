@@ -53,18 +53,47 @@ foreach vt $::env(VT_LIST) {
     incr swapped
   }
 }
+
+# SCAN MUXES
+# No ASAP7 scan flop has an asynchronous clear or set, so those flops keep their master and take SI
+# through an AO22 in front of D. One inverter gives every mux the low select.
+set mux_master [$db findMaster AO22x1_ASAP7_75t_$vt_tag]
+set inverter [odb::dbInst_create $block [$db findMaster INVx1_ASAP7_75t_$vt_tag] scan_en_inv]
+set enable_low [odb::dbNet_create $block scan_en_n]
+[$inverter findITerm A] connect $enable
+[$inverter findITerm Y] connect $enable_low
+set muxed 0
+foreach inst [$block getInsts] {
+  if {![regexp {^DFFASRHQNx\d+_} [[$inst getMaster] getName]]} {
+    continue
+  }
+  set base [regsub {\$.*} [string map {\\ ""} [$inst getName]] ""]
+  set data_pin [$inst findITerm D]
+  set data [$data_pin getNet]
+  $data_pin disconnect
+  set mux [odb::dbInst_create $block $mux_master ${base}_scan_mux]
+  set muxed_data [odb::dbNet_create $block ${base}_scan_d]
+  [$mux findITerm A1] connect $data
+  [$mux findITerm A2] connect $enable_low
+  [$mux findITerm B1] connect $shift_low
+  [$mux findITerm B2] connect $enable
+  [$mux findITerm Y] connect $muxed_data
+  $data_pin connect $muxed_data
+  incr muxed
+}
 global_connect
 
 # REPORT
 set kept {}
 foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
-  if {[regexp {^(DFF|DHL|DLL)} $master]} {
+  if {[regexp {^(DFF|DHL|DLL)} $master] && ![regexp {^DFFASR} $master]} {
     dict incr kept $master
   }
 }
 set report [open $results/reports/3_scan.rpt w]
 puts $report "flops swapped to $::env(SCAN_TWIN)   $swapped"
+puts $report "flops behind a scan mux   $muxed"
 dict for {master count} $kept {
   puts $report "left without scan   $master $count"
 }

@@ -1,9 +1,10 @@
 # DESIGN
-export DESIGN       ?= quartz_vsb
-export DESIGN_JSON  ?= design.json
-export FLOW_SDC     ?= constraints/quartz_vsb_flow.sdc
-export RESULTS      ?= build/$(DESIGN)
-export THREADS      ?= 8
+export DESIGN        ?= quartz_vsb
+export DESIGN_JSON   ?= design.json
+export FLOW_SDC      ?= constraints/quartz_vsb_flow.sdc
+export RESULTS       ?= build/$(DESIGN)
+export THREADS       ?= 8
+export CHECK_THREADS ?= 4
 
 # PLATFORM
 export PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
@@ -12,15 +13,17 @@ export LEF_DIR      := $(PLATFORM_DIR)/lef
 export TECH_LEF     := $(LEF_DIR)/asap7_tech_1x_201209.lef
 export MACROS       := fakeram_256x128 fakeregfile_128x64 fakeregfile_64x64
 
-# The first flavour gives the flops, ties and taps. SLVT is left out at synthesis to stay under
-# the 25% share, and placement may only add it by repair.
+# The first flavour gives the flops, ties and taps. SLVT is left out of every stage, which keeps
+# its share at zero against the 25% allowed.
 export VT_LIST      ?= LVT RVT
 export SETUP_CORNER := SS
 export HOLD_CORNER  := FF
 export CORNERS      := $(SETUP_CORNER) $(HOLD_CORNER)
 
 # SYNTHESIS
-export CLOCK_PERIOD_PS := 1000
+# ABC sees neither wires nor flops, so its target is the 1000 ps core period less clock to output
+# (65), setup (30), uncertainty (30), the 5% derate (45) and about 130 ps of placed wire.
+export SYNTH_DELAY_TARGET_PS := 700
 export ABC_DRIVER      := BUFx2
 export ABC_LOAD_FF     := 3.9
 export SYNTH_DONT_USE  := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQ* DFFHQNx2* DFFHQNx3* DHL* DLL*
@@ -28,6 +31,8 @@ export SYNTH_DONT_USE  := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQ* DFF
 # FLOORPLAN
 export CORE_UTILIZATION := 52
 export ASPECT_RATIO     := 1.5
+# The margin is a whole number of rows and M4 tracks, so that macros on the core's edge keep
+# their pins on track.
 export CORE_MARGIN      := 2.16
 export BANK_CHANNEL     := 8.0
 export FIFO_CHANNEL     := 8.0
@@ -43,6 +48,8 @@ export PIN_LAYER_VER    := M5
 # POWER GRID
 export M5_STRAP_PITCH   := 5.4
 export M6_STRAP_PITCH   := 5.4
+# The M7 supply pins repeat every 168 M7 tracks, a multiple of six, so that VDD and VSS half a
+# pitch apart both fall between reserved tracks.
 export M7_PIN_PITCH     := 10.752
 
 # ROUTING LAYERS
@@ -62,4 +69,5 @@ export SCAN_CHAINS    := 16
 # PLACEMENT
 # The SDC carries the 5% derates and the 10% on the macros.
 export PLACE_DENSITY       := 0.62
+export PLACE_SETUP_MARGIN_PS := 10
 export PLACE_DONT_USE      := *x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4* DFFLQ* SDFL*

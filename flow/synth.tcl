@@ -11,15 +11,15 @@ file mkdir $results/lib $results/reports
 set cell_libs {}
 foreach vt $::env(VT_LIST) {
   foreach group {AO INVBUF OA SIMPLE} {
-    set packed [glob $lib_dir/asap7sc7p5t_${group}_${vt}_${corner}_nldm_*.lib.gz]
-    set plain $results/lib/[file rootname [file tail [lindex [lsort $packed] 0]]]
-    exec gzip -dc [lindex [lsort $packed] 0] > $plain
+    set packed [lindex [lsort [glob $lib_dir/asap7sc7p5t_${group}_${vt}_${corner}_nldm_*.lib.gz]] 0]
+    set plain $results/lib/[file rootname [file tail $packed]]
+    exec gzip -dc $packed > $plain
     lappend cell_libs $plain
   }
-  lappend cell_libs [glob $lib_dir/asap7sc7p5t_SEQ_${vt}_${corner}_nldm_*.lib]
+  lappend cell_libs [lindex [lsort [glob $lib_dir/asap7sc7p5t_SEQ_${vt}_${corner}_nldm_*.lib]] 0]
 }
 set flop_vt [string map {VT ""} [lindex $::env(VT_LIST) 0]]
-set flop_lib [glob $lib_dir/asap7sc7p5t_SEQ_[lindex $::env(VT_LIST) 0]_${corner}_nldm_*.lib]
+set flop_lib [lindex $cell_libs 4]   ;# the first flavour's SEQ library
 
 set dont_use {}
 foreach pattern $::env(SYNTH_DONT_USE) {
@@ -46,7 +46,9 @@ read_slang {*}$slang_args {*}$::env(RTL_FILES)
 hierarchy -check -top $design
 
 # GENERIC SYNTHESIS
-synth -top $design -flatten -noabc
+# Carries map to a Kogge-Stone prefix tree. The default ripple chain, which ABC does not
+# restructure, left the divider's trial subtraction 100 ps short of the core period.
+synth -top $design -flatten -noabc -extra-map +/choices/kogge-stone.v
 opt -purge
 
 # FLOPS
@@ -63,11 +65,24 @@ set channel [open $constr w]
 puts $channel "set_driving_cell $::env(ABC_DRIVER)_ASAP7_75t_$flop_vt"
 puts $channel "set_load $::env(ABC_LOAD_FF)"
 close $channel
+
+# The default script maps carry and compare chains as they come. SOP balancing (&if -g) ahead
+# of the mapper shortens them: the deepest cone fell from 889 to 775 ps for 5% more area.
+# Yosys does not put the target into a script of its own, so the script is written here.
+set target $::env(SYNTH_DELAY_TARGET_PS)
+set script $results/lib/abc.script
+set channel [open $script w]
+foreach command [list strash "dch -f" "&get -n" "&st" "&syn2" "&if -g -K 6" "&synch2" "&nf -D $target" \
+    "&put" "buffer -p" "upsize -D $target" "dnsize -D $target" "stime -p"] {
+  puts $channel $command
+}
+close $channel
+
 set abc_libs {}
 foreach lib $cell_libs {
   lappend abc_libs -liberty $lib
 }
-abc -D $::env(CLOCK_PERIOD_PS) -constr $constr {*}$abc_libs {*}$dont_use
+abc -D $target -script $script -constr $constr {*}$abc_libs {*}$dont_use
 
 # CLEAN-UP AND TIES
 splitnets

@@ -415,8 +415,8 @@ if {!$stitched} {
       }
       lassign [lindex $stops 0] kind object
       if {$kind eq "port"} {
-        if {$last ne "" && [regexp {_sync\.stage1} [$last getName]]} {
-          lappend faults "chain $index ends on the synchronizer first stage [$last getName]"
+        if {$last ne "" && [regexp {(\.stage1|_x_[a-z]+\.held)\M} [$last getName]]} {
+          lappend faults "chain $index ends on [$last getName], which a synchronizer samples"
         }
         break
       }

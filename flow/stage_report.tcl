@@ -1,0 +1,108 @@
+# CLOCK ARRIVALS
+# Late arrival of a rising clock edge at each register and macro clock pin of one clock at one
+# corner, in ps, keyed by the database pin. Derates widen a window taken from early to late
+# arrivals by about 10% of the latency, so skew and insertion are read from late arrivals alone.
+proc clock_arrivals {clock corner} {
+  sta::worst_slack_cmd max
+  set arrivals {}
+  foreach pin [all_registers -clock_pins] {
+    set latest ""
+    set paths [[lindex [$pin vertices] 0] path_iterator rise max]
+    while {[$paths has_next]} {
+      set path [$paths next]
+      if {[regexp {^\S+ (\S+) \S+ (\S+) \^ \(clock prop\)} [$path tag] -> scene name] &&
+          $scene eq $corner && $name eq $clock} {
+        set arrival [sta::time_sta_ui [$path arrival]]
+        if {$latest eq "" || $arrival > $latest} {
+          set latest $arrival
+        }
+      }
+    }
+    $paths finish
+    if {$latest ne ""} {
+      dict set arrivals [sta::sta_to_db_pin $pin] $latest
+    }
+  }
+  return $arrivals
+}
+
+# Earliest, latest and mean arrival of one clock at one corner, and the number of pins.
+proc clock_latency {clock corner} {
+  set arrivals [dict values [clock_arrivals $clock $corner]]
+  if {![llength $arrivals]} {
+    error "$clock reaches no register at $corner"
+  }
+  set sorted [lsort -real $arrivals]
+  return [list [lindex $sorted 0] [lindex $sorted end] \
+    [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}] [llength $arrivals]]
+}
+
+# SLACK BY CLOCK
+# Worst slack, total negative slack and failing endpoints of one path group at one corner.
+proc group_slack {group corner path_delay} {
+  utl::redirectStringBegin
+  report_checks -path_delay $path_delay -corner $corner -path_group [list $group] -group_path_count 1000000 \
+    -endpoint_path_count 1 -format end
+  set text [utl::redirectStringEnd]
+  set worst ""
+  set total 0.0
+  set failing 0
+  foreach line [split $text "\n"] {
+    if {[regexp {^\S+ \(\S+\)\s+[-0-9.]+\s+[-0-9.]+\s+([-0-9.]+)} $line -> slack]} {
+      if {$worst eq "" || $slack < $worst} {
+        set worst $slack
+      }
+      if {$slack < 0} {
+        set total [expr {$total + $slack}]
+        incr failing
+      }
+    }
+  }
+  if {$worst eq ""} {
+    set worst "-"
+  }
+  return [list $worst $total $failing]
+}
+
+# STAGE REPORT
+# Latency and skew of every clock at both corners, setup at the slow corner and hold at the fast
+# one, written to a file and to the log.
+proc write_stage_report {path title} {
+  set setup [string tolower $::env(SETUP_CORNER)]
+  set hold [string tolower $::env(HOLD_CORNER)]
+  set report [open $path w]
+  puts $report $title
+  puts $report ""
+  puts $report [format "%-10s %-6s %7s %10s %10s %10s %10s" clock corner pins "first ps" "last ps" \
+    "mean ps" "skew ps"]
+  foreach clock [all_clocks] {
+    foreach corner [list $setup $hold] {
+      lassign [clock_latency [get_name $clock] $corner] first last mean pins
+      puts $report [format "%-10s %-6s %7d %10.1f %10.1f %10.1f %10.1f" [get_name $clock] $corner $pins \
+        $first $last $mean [expr {$last - $first}]]
+    }
+  }
+  puts $report ""
+  puts $report [format "%-12s %10s %12s %8s %12s %12s %8s" group "setup WNS" "setup TNS" failing \
+    "hold WNS" "hold TNS" failing]
+  set groups {}
+  foreach clock [all_clocks] {
+    lappend groups [get_name $clock]
+  }
+  # Bounded crossings and reset assertion form groups of their own.
+  foreach group {{path delay} asynchronous} {
+    if {[sta::is_path_group_name $group]} {
+      lappend groups $group
+    }
+  }
+  foreach group $groups {
+    lassign [group_slack $group $setup max] setup_worst setup_total setup_failing
+    lassign [group_slack $group $hold min] hold_worst hold_total hold_failing
+    puts $report [format "%-12s %10s %12.1f %8d %12s %12.1f %8d" $group $setup_worst $setup_total \
+      $setup_failing $hold_worst $hold_total $hold_failing]
+  }
+  puts $report ""
+  puts $report "setup at $setup, hold at $hold, slack and latency in ps"
+  close $report
+  puts [exec cat $path]
+}

@@ -168,10 +168,23 @@ class Commands(unittest.TestCase):
         self.assertEqual((registers.held[model.LIVE_WIDTH], registers.held[model.LIVE_HEIGHT]), (1920, 1080))
         self.assertEqual(registers.generation, 1)
 
-    def test_bad_opcode_counted(self):
+    def test_bad_packets_and_adjusted_writes(self):
         registers = model.Registers()
-        registers.apply([0x7000, 0x3001])
-        self.assertEqual(registers.bad_packets, 1)
+        registers.apply(model.write_packet(model.H_BACK, 0x2005) + model.write_packet(model.CTRL, 0x0007)
+                        + model.write_packet(model.LIVE_WIDTH, 9000))
+        registers.apply([0x0000, 0x5A5A, 0xF001] + model.write_packet(0x3F, 0x1234) + model.write_packet(0x16, 0x1234))
+        self.assertEqual(registers.bad_packets, 5)
+        self.assertIsNone(registers.pending)
+        self.assertEqual((registers.staged[model.H_BACK], registers.staged[model.CTRL], registers.staged[model.LIVE_WIDTH]),
+                         (0x005, 0x005, 7680))
+
+    def test_readback_keeps_newest_four(self):
+        registers = model.Registers()
+        for address in range(1, 7):
+            registers.apply(model.read_packet(address))
+        registers.apply(model.read_packet(0x3A))
+        self.assertEqual([address for address, _ in registers.readback], [4, 5, 6, 0x3A])
+        self.assertEqual(registers.readback[-1], (0x3A, 0))
 
     def test_config_round_trip(self):
         for config in model.VECTOR_CONFIGS.values():

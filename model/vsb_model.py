@@ -19,7 +19,7 @@ INFO = 0x3F
 
 RESET_VALUES = {
     CTRL: 0, LIVE_WIDTH: 640, LIVE_HEIGHT: 480, STRIDE: 5,
-    0x04: 0x0000, 0x05: 0, 0x06: 0x0100, 0x07: 0, 0x08: 0x0200, 0x09: 0,
+    0x04: 0x0000, 0x05: 0, 0x06: 0x0200, 0x07: 0, 0x08: 0x0400, 0x09: 0,
     H_FRONT: 16, H_SYNC: 8, H_BACK: 16, V_FRONT: 2, V_SYNC: 2, V_BACK: 2,
 }
 
@@ -350,12 +350,27 @@ def read_packet(address):
 class Registers:
     """Staged, pending and held sets of the register file, as command packets leave them."""
 
+    WIDTHS = {CTRL: 5, STRIDE: 12, H_FRONT: 12, H_SYNC: 12, H_BACK: 12, V_FRONT: 12, V_SYNC: 12, V_BACK: 12,
+              BASE_HI[0]: 12, BASE_HI[1]: 12, BASE_HI[2]: 12}
+
     def __init__(self):
         self.staged = dict(RESET_VALUES)
         self.pending = None
         self.held = dict(RESET_VALUES)
         self.generation = 0
         self.bad_packets = 0
+        self.readback = []
+
+    def store(self, address, data):
+        """A WRITE's value as the register keeps it: unused bits cleared, codes and sizes limited."""
+        data &= (1 << self.WIDTHS.get(address, 16)) - 1
+        if address == CTRL:
+            data = (data & 1) | min((data >> 1) & 3, 2) << 1 | min((data >> 3) & 3, 2) << 3
+        elif address == LIVE_WIDTH:
+            data = min(data, 7680)
+        elif address == LIVE_HEIGHT:
+            data = min(data, 4320)
+        return data
 
     def apply(self, words):
         words = list(words)
@@ -367,10 +382,14 @@ class Registers:
                     raise ValueError("a WRITE without its data word")
                 data = words.pop(0)
                 if address in self.staged:
-                    self.staged[address] = data
+                    self.staged[address] = self.store(address, data)
+                else:
+                    self.bad_packets += 1
             elif opcode == OPCODE_COMMIT:
                 self.pending = dict(self.staged)
-            elif opcode != OPCODE_READ:
+            elif opcode == OPCODE_READ:
+                self.readback = readback_queue(self.readback + [(address, self.staged.get(address, 0))])
+            else:
                 self.bad_packets += 1
 
     def acknowledge(self):

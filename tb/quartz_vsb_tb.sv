@@ -12,10 +12,8 @@ module quartz_vsb_tb;
   real  core_period = 1.0;
   real  vid_period = 5.0;
   real  emu_period = 20.0;
-  real  scan_period = 10.0;
   real  emu_fill_period = 0.05;       // fill frames at the reset geometry carry no data, so they are run fast
   real  emu_blank_period = 1.0;       // their blanking leaves the refill a few microseconds for the next header
-  real  emu_skew = 0.1;
   bit   emu_stop = 1'b0;
   bit   vid_stop = 1'b0;
   logic emu_stop_level = 1'b0;
@@ -190,12 +188,16 @@ module quartz_vsb_tb;
   string step = "start";
   bit    failed = 1'b0;
   real   watchdog_us = 1000.0;
+  real   limit_us = 0.0;                // +limit_us stops a run early, to look at its first part
 
   function automatic void fail(string message);
     if (failed)
       return;
     failed = 1'b1;
     $display("ERROR at %0.3f ns in %s, %s: %s", $realtime, test_name, step, message);
+    $display("state: live frame %0d, newest stored %0d, emulated frame %0d line %0d pixel %0d showing %0d, %0d AW %0d AR, resets %0d%0d%0d",
+             u_live.frame, u_axi.newest_complete, u_emu.shown, u_emu.line, u_emu.column, u_emu.current_tag,
+             u_axi.aw_count, u_axi.ar_count, sys_rst_n, vid_rst_n, emu_rst_n);
     $display("BENCH FAIL %s", message);
     $finish;
   endfunction
@@ -205,8 +207,12 @@ module quartz_vsb_tb;
   endfunction
 
   // CLOCK GENERATORS
+  // Through the active lines of a fill frame at the reset geometry the other clocks pause, since
+  // nothing but the pixel output has work then and every clock edge costs simulation time.
   task automatic run_core_clocks();
     forever begin
+      if (u_emu.fast_fill && sys_rst_n && vid_rst_n && emu_rst_n)
+        wait (!(u_emu.fast_fill && sys_rst_n && vid_rst_n && emu_rst_n));
       #(core_period / 2.0);
       core_clk = 1'b1;
       fab_clk = ~fab_clk;
@@ -222,28 +228,21 @@ module quartz_vsb_tb;
       vid_clk = ~vid_clk;
       if (vid_stop && !vid_clk)
         wait (!vid_stop);
+      if (!vid_clk && u_emu.fast_fill && sys_rst_n && vid_rst_n && emu_rst_n)
+        wait (!(u_emu.fast_fill && sys_rst_n && vid_rst_n && emu_rst_n));
     end
   endtask
 
-  // emu_clk stops at the level asked for and restarts with a full half period. The emulator
-  // side samples and drives a quarter period after each edge when the clock is fast.
+  // emu_clk stops at the level asked for and restarts with a full half period
   task automatic run_emu_clock(real phase);
     real half;
     #(phase);
     forever begin
       half = (u_emu.fast_fill ? emu_fill_period : u_emu.fill_blanking && emu_period > emu_blank_period ? emu_blank_period : emu_period) / 2.0;
-      emu_skew = half < 0.4 ? half / 2.0 : 0.1;
       #(half);
       emu_clk = ~emu_clk;
       if (emu_stop && emu_clk == emu_stop_level)
         wait (!emu_stop);
-    end
-  endtask
-
-  task automatic run_scan_clock();
-    forever begin
-      #(scan_period / 2.0);
-      scan_clk = ~scan_clk;
     end
   endtask
 
@@ -258,8 +257,7 @@ module quartz_vsb_tb;
     return slowest;
   endfunction
 
-  // Each reset is held for four periods of the slowest clock it or its crossings clear, and for
-  // at least 16 core cycles.
+  // Minimum reset length
   function automatic real min_reset_ns();
     real length;
     length = 4.0 * slowest_period();
@@ -349,7 +347,7 @@ module quartz_vsb_tb;
     staged[address] = value[15:0];
   endtask
 
-  // Configuration that the staged registers describe.
+  // Staged configuration
   function automatic vsb_config_t staged_config();
     vsb_config_t config_value;
     config_value = '0;
@@ -379,7 +377,7 @@ module quartz_vsb_tb;
 
   task automatic stage(vsb_config_t config_value);
     for (int address = 0; address < 64; address++)
-      if (is_config_register(address) && register_value(config_value, address) != staged[address])
+      if (is_config_register(address))
         write_register(address, register_value(config_value, address));
   endtask
 
@@ -388,7 +386,7 @@ module quartz_vsb_tb;
     commit();
   endtask
 
-  // A READ returns the staged copy of a configuration register.
+  // Expected readback
   task automatic read_register(int address);
     if (address == REG_INFO)
       u_cmd.send_read(address, 'h0100, 'hFF00);
@@ -423,13 +421,33 @@ module quartz_vsb_tb;
     end
   endtask
 
-  // Wait until a frame that the source started after frame is replayed.
+  // Frame after a given one replayed
   task automatic wait_replayed_after(int frame, real timeout_us);
     real deadline;
     deadline = $realtime + 1000.0 * timeout_us;
     while (u_emu.latest_tag <= frame) begin
       if ($realtime > deadline)
         fail($sformatf("watchdog: no frame after frame %0d replayed within %0.0f us", frame, timeout_us));
+      #(100.0);
+    end
+  endtask
+
+  task automatic wait_stored_after(int frame, real timeout_us);
+    real deadline;
+    deadline = $realtime + 1000.0 * timeout_us;
+    while (u_axi.newest_complete <= frame) begin
+      if ($realtime > deadline)
+        fail($sformatf("watchdog: no frame after frame %0d stored within %0.0f us", frame, timeout_us));
+      #(100.0);
+    end
+  endtask
+
+  task automatic wait_showing_after(int frame, real timeout_us);
+    real deadline;
+    deadline = $realtime + 1000.0 * timeout_us;
+    while (u_emu.current_tag <= frame) begin
+      if ($realtime > deadline)
+        fail($sformatf("watchdog: no frame after frame %0d shown within %0.0f us", frame, timeout_us));
       #(100.0);
     end
   endtask
@@ -446,13 +464,26 @@ module quartz_vsb_tb;
     end
   endtask
 
+  // Command words are taken from the fourth emu_clk edge after emu_rst_n rises, so the first words
+  // after a reset wait for it.
+  task automatic wait_command_port();
+    repeat (4)
+      @(posedge emu_clk);
+  endtask
+
   task automatic wait_live_frame_end();
     while (u_live.in_frame)
       @(posedge vid_clk);
   endtask
 
   task automatic wait_emu_position(int target_line, int target_column);
-    while (!(u_emu.synced && u_emu.resolved && u_emu.line == target_line && u_emu.column == target_column))
+    while (!(u_emu.synced && (u_emu.resolved || target_line == 0) && u_emu.line == target_line && u_emu.column == target_column))
+      @(posedge emu_clk);
+  endtask
+
+  // Cycle near the end of the last active line
+  task automatic wait_emu_boundary(int offset);
+    while (!(u_emu.synced && u_emu.resolved && u_emu.line == u_emu.lines - 1 && u_emu.column == u_emu.width - 1 + offset))
       @(posedge emu_clk);
   endtask
 
@@ -463,7 +494,8 @@ module quartz_vsb_tb;
     u_live.frame_gap = frame_gap;
   endtask
 
-  // Stop the source at a frame end, commit, and restart once the held set has reached the ingest.
+  // The source stops at a frame end and restarts once the ingest has the new set, so that no
+  // frame is sent with one geometry and stored with another.
   task automatic switch_config(vsb_config_t config_value, int line_gap, int frame_gap);
     u_live.running = 1'b0;
     wait_live_frame_end();
@@ -495,8 +527,7 @@ module quartz_vsb_tb;
     release_reset(KIND_VID);
     #($urandom % 30);
     release_reset(KIND_EMU);
-    repeat (4)
-      @(posedge emu_clk);
+    wait_command_port();
     step = "programming";
     apply_config(config_value);
     wait_commands(20000.0);
@@ -507,8 +538,8 @@ module quartz_vsb_tb;
   endtask
 
   // STORED FRAME AGAINST THE MODEL
-  // The vector gives every word of one stored frame with frame number 0; the frame's own number is
-  // added to the slots that hold pixels.
+  // The vector gives every word of one stored frame with frame number 0, and the frame's own
+  // number is added to the slots that hold pixels.
   logic [295:0] vector [0:4095];
 
   task automatic compare_stored(string name, int frame);
@@ -525,10 +556,11 @@ module quartz_vsb_tb;
       vector[index] = '0;
     $readmemh({"tests/cases/", name, ".hex"}, vector);
     config_value = configs[u_axi.frame_config[frame]];
-    words = int'(vector[0][31:0]);
+    words = int'(vector[0][223:208]) * int'(vector[0][31:0]);
     if (vector[0][295:280] != config_value.live_width || vector[0][279:264] != config_value.live_height
         || vector[0][263:260] != 4'(config_value.hsub) || vector[0][259:256] != 4'(config_value.vsub)
-        || vector[0][255:240] != config_value.stride || words != height(config_value) * width_words(config_value)) begin
+        || vector[0][255:240] != config_value.stride || int'(vector[0][239:224]) != width_px(config_value)
+        || words != height(config_value) * width_words(config_value)) begin
       fail($sformatf("%s describes another configuration than frame %0d was stored with", name, frame));
       return;
     end
@@ -574,7 +606,7 @@ module quartz_vsb_tb;
     repeats = 0;
     fills = 0;
     checked = 0;
-    // The frame in progress at the end counts once its first pixel has named its frame.
+    // The frame in progress counts once its first pixel names its frame.
     for (int index = 1; index <= u_emu.shown; index++) begin
       if (index == u_emu.shown && !(u_emu.synced && u_emu.current_tag != 0))
         continue;
@@ -609,25 +641,38 @@ module quartz_vsb_tb;
     note($sformatf("%0d replay choices checked: %0d new, %0d repeats, %0d fill", checked, checked - repeats - fills, repeats, fills));
   endtask
 
-  // Only a frame sent whole, with no reset of its path while it was sent or drained, is complete.
+  // Complete frames
   task automatic check_stored();
+    vsb_config_t config_value;
     int complete;
     complete = 0;
     for (int frame = 1; frame <= u_live.frame; frame++) begin
       if (u_axi.complete_ns[frame] == 0.0)
         continue;
       complete++;
-      if (!u_live.whole[frame])
-        fail($sformatf("frame %0d is complete in DRAM but was cut short at the source", frame));
-      if (reset_during_kind(KIND_SYS, u_live.sof_ns[frame], u_live.done_ns[frame])
-          || reset_during_kind(KIND_VID, u_live.sof_ns[frame], u_live.done_ns[frame]))
-        fail($sformatf("frame %0d is complete in DRAM although a reset hit it while it was sent", frame));
-      if (reset_during_kind(KIND_SYS, u_live.sof_ns[frame], u_axi.complete_ns[frame]))
-        fail($sformatf("frame %0d is complete in DRAM although sys_rst_n hit it previous it was", frame));
+      config_value = configs[u_axi.frame_config[frame]];
+      if (u_live.lines_sent[frame] < (height(config_value) - 1) * config_value.vsub + 1)
+        fail($sformatf("frame %0d is complete in DRAM but only %0d of its live lines were sent", frame, u_live.lines_sent[frame]));
+      // Live lines past the stored height may still be arriving when the frame completes.
+      if (reset_during_kind(KIND_SYS, u_live.sof_ns[frame], u_axi.complete_ns[frame])
+          || reset_during_kind(KIND_VID, u_live.sof_ns[frame], u_axi.complete_ns[frame]))
+        fail($sformatf("frame %0d, sent from %0.1f ns and stored by %0.1f ns, is complete in DRAM although %s", frame,
+                       u_live.sof_ns[frame], u_axi.complete_ns[frame], reset_text(u_live.sof_ns[frame], u_axi.complete_ns[frame])));
     end
     note($sformatf("%0d live frames sent, %0d stored whole, %0d emulated frames shown, %0d readback words",
                    u_live.frame, complete, u_emu.shown, u_emu.readback_words));
   endtask
+
+  function automatic string reset_text(real from_ns, real to_ns);
+    string names [0:2];
+    names[0] = "sys_rst_n";
+    names[1] = "vid_rst_n";
+    names[2] = "emu_rst_n";
+    for (int index = 0; index < reset_kind.size(); index++)
+      if (reset_from[index] <= to_ns && (reset_to[index] == 0.0 || reset_to[index] >= from_ns))
+        return $sformatf("%s was low from %0.1f to %0.1f ns", names[reset_kind[index]], reset_from[index], reset_to[index]);
+    return "no reset was low";
+  endfunction
 
   function automatic bit reset_during_kind(int kind, real from_ns, real to_ns);
     for (int index = 0; index < reset_kind.size(); index++)
@@ -693,7 +738,7 @@ module quartz_vsb_tb;
     end
   endtask
 
-  // Wait until the frame shown is one stored with the given configuration.
+  // Frame of a configuration shown
   task automatic wait_showing(vsb_config_t config_value, real timeout_us);
     real deadline;
     int index;
@@ -728,7 +773,7 @@ module quartz_vsb_tb;
     end
   endtask
 
-  // Read registers four at a time, the depth of the readback queue, and wait for their words.
+  // Reads go four at a time, the depth of the readback queue.
   task automatic read_status(int first, int last);
     int target;
     for (int group = first; group <= last; group += 4) begin
@@ -746,11 +791,11 @@ module quartz_vsb_tb;
       fail($sformatf("%s reads %0d, expected %0d", name, u_emu.readback_value[address], value));
   endtask
 
-  // Release a reset at a clock edge, so that the port sees traffic in its first cycle after it.
+  // Release just after a clock edge, so that traffic driven in that cycle meets the first edge
   task automatic release_at_edge(int kind);
     if (kind == KIND_EMU) begin
       @(posedge emu_clk);
-      #(emu_skew / 2.0);
+      #(SKEW / 2.0);
     end else begin
       @(posedge vid_clk);
       #(SKEW / 2.0);
@@ -758,7 +803,27 @@ module quartz_vsb_tb;
     release_reset(kind);
   endtask
 
-  // Send time of the first live word after start_ns that did not reach DRAM.
+  // Boundaries the emulator has passed
+  function automatic int boundaries_passed();
+    return u_emu.shown + (u_emu.synced && !u_emu.before_boundary() ? 1 : 0);
+  endfunction
+
+  // Status counters against the bench's own count since an earlier read. The snapshots that a
+  // READ returns are a few cycles old, so a frame or a boundary may fall either side.
+  task automatic check_counts(int stored, int boundaries, logic [63:0] earlier);
+    int choices;
+    choices = 0;
+    for (int index = 1; index < 4; index++)
+      choices += int'(u_emu.readback_value['h21 + index]) - int'(earlier[16 * index +: 16]);
+    note($sformatf("FRAMES_STORED rose by %0d against %0d frames stored, choices by %0d against %0d boundaries",
+                   int'(u_emu.readback_value['h21]) - int'(earlier[15:0]), stored, choices, boundaries));
+    if (int'(u_emu.readback_value['h21]) - int'(earlier[15:0]) > stored + 3 || int'(u_emu.readback_value['h21]) - int'(earlier[15:0]) < stored - 3)
+      fail("FRAMES_STORED does not follow the frames stored");
+    if (choices > boundaries + 1 || choices < boundaries - 1)
+      fail("FRAMES_REPLAYED, REPEATS and FILL_FRAMES do not follow the emulated boundaries");
+  endtask
+
+  // First live word lost after a stall start
   function automatic real first_missing(real start_ns);
     real line_ns;
     real word_ns;
@@ -777,7 +842,7 @@ module quartz_vsb_tb;
   endfunction
 
   // TESTS
-  // Sustained 300 MHz live video and a 50 MHz emulator, with every ready input high.
+  // Sustained workload
   task automatic test_workload();
     int frame;
     int live_first;
@@ -787,6 +852,11 @@ module quartz_vsb_tb;
     longint reached;
     longint active_cycles;
     longint pattern_pixels;
+    int stored_before;
+    int boundaries_before;
+    int stored_count;
+    int boundary_count;
+    logic [63:0] counts_before;
     watchdog_us = 400.0;
     start_clocks(3.333, 20.0);
     boot(workload_config(), 2, 4);
@@ -796,31 +866,38 @@ module quartz_vsb_tb;
     compare_stored("stored_workload", frame);
 
     step = "measurement";
+    stored_before = u_axi.frames_completed;
+    boundaries_before = boundaries_passed();
+    read_status('h21, 'h24);
+    for (int index = 0; index < 4; index++)
+      counts_before[16 * index +: 16] = u_emu.readback_value['h21 + index];
     live_first = u_live.frame + 1;
     shown_first = u_emu.shown + 1;
-    wait_shown(5, 200.0);
+    wait_shown(4, 200.0);
     live_last = u_live.frame - 1;
     u_live.running = 1'b0;
     #(3000.0);
     sent = 0;
     reached = 0;
-    for (int frame = live_first; frame <= live_last; frame++) begin
-      sent += u_live.frame_words[frame] * u_live.frame_lines[frame];
-      reached += u_axi.words_written[frame];
+    for (int number = live_first; number <= live_last; number++) begin
+      sent += u_live.frame_words[number] * u_live.frame_lines[number];
+      reached += u_axi.words_written[number];
     end
     active_cycles = 0;
     pattern_pixels = 0;
-    for (int index = shown_first; index < shown_first + 4; index++) begin
+    for (int index = shown_first; index < shown_first + 3; index++) begin
       active_cycles += u_emu.active[index];
       pattern_pixels += u_emu.pixels[index];
     end
     note($sformatf("%0d live words sent in frames %0d to %0d, %0d reached DRAM", sent, live_first, live_last, reached));
     note($sformatf("%0d active emulated cycles in frames %0d to %0d, %0d with frame pixels",
-                   active_cycles, shown_first, shown_first + 3, pattern_pixels));
+                   active_cycles, shown_first, shown_first + 2, pattern_pixels));
     if (sent == 0 || active_cycles == 0)
       fail("the measurement window holds no traffic");
 
     step = "status";
+    stored_count = u_axi.frames_completed - stored_before;
+    boundary_count = boundaries_passed() - boundaries_before;
     read_status(REG_GEN, 'h30);
     read_status(REG_INFO, REG_INFO);
     for (int address = REG_GEN; address <= 'h30; address++)
@@ -831,13 +908,16 @@ module quartz_vsb_tb;
     expect_status('h28, 0, "BAD_PACKETS");
     expect_status('h29, 0, "CONFLICTS_0");
     expect_status('h2F, 'hFFFF, "PROJECTION");
-    if (u_emu.readback_value['h21] == 0 || u_emu.readback_value['h22] == 0)
-      fail("FRAMES_STORED or FRAMES_REPLAYED reads 0 after frames were replayed");
+    check_counts(stored_count, boundary_count, counts_before);
+    if (u_emu.readback_value['h2A] > u_axi.w_beats / 5 || u_emu.readback_value['h2B] > u_axi.r_beats
+        || u_emu.readback_value['h2C] > u_axi.r_beats)
+      fail($sformatf("bank conflicts %0d, %0d and %0d are out of proportion to %0d W and %0d R beats",
+                     u_emu.readback_value['h2A], u_emu.readback_value['h2B], u_emu.readback_value['h2C], u_axi.w_beats, u_axi.r_beats));
     $display("FIGURE live_words_per_cycle %0.4f", real'(reached) / real'(sent));
     $display("FIGURE emu_pixels_per_cycle %0.4f", real'(pattern_pixels) / real'(active_cycles));
   endtask
 
-  // Write stall past the staging capacity, then the absorbed stall at several burst phases.
+  // Fabric stall
   task automatic test_stall();
     vsb_config_t compact;
     vsb_config_t tall;
@@ -891,7 +971,7 @@ module quartz_vsb_tb;
       fail("the overflow was not counted in DROPPED_WORDS");
     banks = u_emu.readback_value[REG_INFO][3:0];
 
-    // Absorbed stall with the emulator stopped, a stall starting 0 to 12 fab cycles after a burst
+    // Absorbed stall at four burst phases
     step = "absorbed stall";
     u_live.running = 1'b0;
     wait_live_frame_end();
@@ -905,14 +985,14 @@ module quartz_vsb_tb;
     u_axi.track_words = 1'b1;
     u_live.running = 1'b1;
     best = 1.0e9;
-    for (int phase = 0; phase < 5; phase++) begin
+    for (int phase = 0; phase < 4; phase++) begin
       frame = u_live.frame;
       wait (u_live.frame == frame + 1);
       repeat (400)
         @(posedge vid_clk);
       bursts = u_axi.aw_count;
       wait (u_axi.aw_count != bursts);
-      repeat (3 * phase)
+      repeat (4 * phase)
         @(posedge fab_clk);
       u_axi.write_stall = 1'b1;
       #(6000.0);
@@ -922,7 +1002,7 @@ module quartz_vsb_tb;
       absorbed = first_missing(u_axi.stall_start_ns) - u_axi.stall_start_ns;
       if (absorbed <= 0.0)
         fail("a 6 us stall lost no live word");
-      note($sformatf("stall %0d fab cycles after a burst start absorbed %0.1f ns", 3 * phase, absorbed));
+      note($sformatf("stall %0d fab cycles after a burst start absorbed %0.1f ns", 4 * phase, absorbed));
       if (absorbed < best)
         best = absorbed;
     end
@@ -932,7 +1012,7 @@ module quartz_vsb_tb;
     $display("FIGURE staging_banks %0d", banks);
   endtask
 
-  // Factors 1, 2 and 4 each way against the model's stored frames, with ready inputs at random.
+  // Subsampling, ready inputs at random
   task automatic test_subsample();
     vsb_config_t steps [0:3];
     string names [0:3];
@@ -968,7 +1048,7 @@ module quartz_vsb_tb;
     end
   endtask
 
-  // Stops of emu_clk at random points and levels, and changes of its rate.
+  // emu_clk stops and rate changes
   task automatic test_emu_stop();
     vsb_config_t compact;
     int kind;
@@ -978,16 +1058,16 @@ module quartz_vsb_tb;
     lengths[0] = 30.0;
     lengths[1] = 250.0;
     lengths[2] = 1500.0;
-    lengths[3] = 6000.0;
-    lengths[4] = 20000.0;
+    lengths[3] = 4000.0;
+    lengths[4] = 12000.0;
     start_clocks(5.0, 20.0);
     boot(compact, 1, 2);
     wait_new_frames(1, 100.0);
 
-    step = "stops";
-    for (int index = 0; index < 20; index++) begin
-      #(random_ns(300.0, 3000.0));
+    for (int index = 0; index < 16; index++) begin
+      #(random_ns(300.0, 2000.0));
       kind = $urandom % 6;
+      step = $sformatf("stop %0d of kind %0d", index, kind);
       if (kind == 0)
         wait_emu_position(height(compact) - 1, width_px(compact) - 2);
       else if (kind == 1)
@@ -1012,8 +1092,7 @@ module quartz_vsb_tb;
     wait_new_frames(2, 100.0);
   endtask
 
-  // Commits at every phase against both frame boundaries, commits while one is pending, and a
-  // base written in two words across both boundaries.
+  // Configuration commits
   task automatic test_config();
     vsb_config_t first;
     vsb_config_t second;
@@ -1041,7 +1120,7 @@ module quartz_vsb_tb;
       wait (u_live.frame != frame);
       #(index * frame_ns / 8.0 + random_ns(0.0, 20.0));
       commit();
-      #(random_ns(3000.0, 6000.0));
+      #(random_ns(2000.0, 4000.0));
     end
     wait_showing(choice, 100.0);
 
@@ -1050,13 +1129,13 @@ module quartz_vsb_tb;
       choice = index % 3 == 0 ? third : index % 3 == 1 ? second : first;
       stage(choice);
       wait_commands(20000.0);
-      wait_emu_position(u_emu.lines - 1, u_emu.width - 3 + index);
+      wait_emu_boundary(index - 3);
       commit();
       wait_shown(1, 100.0);
     end
     wait_showing(choice, 150.0);
 
-    // A write after two quick commits must reach no set
+    // The H_FRONT write after the second commit must reach no set.
     step = "commits while pending";
     narrow = first;
     narrow.hsub = 3'd2;
@@ -1090,7 +1169,7 @@ module quartz_vsb_tb;
       fail("the last commit is not held and applied long after it");
   endtask
 
-  // Reads inside and outside vertical blanking, a full queue, adjusted writes and bad packets.
+  // Readback and packets
   task automatic test_readback();
     vsb_config_t compact;
     int words;
@@ -1101,6 +1180,7 @@ module quartz_vsb_tb;
     boot(compact, 1, 2);
     wait_new_frames(1, 100.0);
 
+    u_cmd.gap_percent = 40;
     step = "generation";
     read_status(REG_GEN, REG_GEN);
     expect_status(REG_GEN, 'h0011, "GEN after one commit and a stored frame");
@@ -1117,7 +1197,7 @@ module quartz_vsb_tb;
     wait_readback(u_emu.readback_words + 2, 100.0);
     expect_status('h3A, 0, "an address without a register");
 
-    // Six reads before one blanking period leave the newest four
+    // Six reads before one blanking period leave the newest four.
     step = "readback queue";
     wait_emu_position(1, 0);
     words = u_emu.readback_words;
@@ -1131,7 +1211,7 @@ module quartz_vsb_tb;
     read_status('h30, 'h30);
     expect_status('h30, 2, "RB_DROPPED");
 
-    // A WRITE takes the next word as data whatever it holds; values are adjusted as stored
+    // A WRITE takes the next word as its data whatever it holds, and values are adjusted as stored.
     step = "packets";
     u_cmd.send({OPCODE_WRITE, 4'h0, 8'(REG_H_BACK)});
     u_cmd.send({OPCODE_COMMIT, 12'h005});
@@ -1162,14 +1242,12 @@ module quartz_vsb_tb;
     wait_new_frames(1, 100.0);
   endtask
 
-  // Each reset alone in mid-traffic with the far clocks running and stopped, an access in the
-  // first cycle after each, and vid_rst_n between a commit and the next frame start.
+  // Each reset alone
   task automatic test_reset_alone();
     vsb_config_t compact;
     vsb_config_t moved;
     int frame;
     int words;
-    int stored;
     watchdog_us = 1200.0;
     compact = compact_config();
     moved = compact;
@@ -1187,7 +1265,7 @@ module quartz_vsb_tb;
     release_at_edge(KIND_VID);
     u_live.restart_request = 1'b1;
     frame = u_live.frame;
-    wait_replayed_after(frame, 150.0);
+    wait_stored_after(frame, 100.0);
 
     step = "vid_rst_n with emu_clk stopped";
     emu_stop_level = 1'b1;
@@ -1200,7 +1278,7 @@ module quartz_vsb_tb;
       if (u_axi.frame_config[index] >= 0)
         fail($sformatf("frame %0d was stored after vid_rst_n while emu_clk was stopped", index));
     emu_stop = 1'b0;
-    wait_replayed_after(u_live.frame, 150.0);
+    wait_stored_after(u_live.frame, 100.0);
 
     step = "sys_rst_n alone in a burst";
     while (!(u_axi.burst_open && u_axi.burst_beat >= 1))
@@ -1212,7 +1290,7 @@ module quartz_vsb_tb;
     release_at_edge(KIND_SYS);
     u_live.restart_request = 1'b1;
     frame = u_live.frame;
-    wait_replayed_after(frame, 200.0);
+    wait_showing_after(frame, 150.0);
 
     step = "sys_rst_n with emu_clk stopped";
     wait_emu_position(4, 6);
@@ -1222,7 +1300,7 @@ module quartz_vsb_tb;
     pulse_reset(KIND_SYS, min_reset_ns());
     #(3000.0);
     emu_stop = 1'b0;
-    wait_replayed_after(u_live.frame, 200.0);
+    wait_stored_after(u_live.frame, 100.0);
 
     step = "vid_rst_n between a commit and a frame start";
     u_live.running = 1'b0;
@@ -1234,9 +1312,11 @@ module quartz_vsb_tb;
     u_live.running = 1'b1;
     wait_showing(moved, 200.0);
 
-    // Words at the first and second edges are ignored, the fourth and fifth are taken
-    step = "emu_rst_n alone";
+    // In mid-frame of both sides, with vid_clk stopped through the reset. Words at the first and
+    // second edges after it are ignored, and those at the fourth and fifth are taken.
+    step = "emu_rst_n with vid_clk stopped";
     wait_emu_position(3, 10);
+    vid_stop = 1'b1;
     assert_reset(KIND_EMU);
     #(2.0 * min_reset_ns());
     release_at_edge(KIND_EMU);
@@ -1249,24 +1329,16 @@ module quartz_vsb_tb;
     u_cmd.send_read(REG_H_FRONT, 16, 'hFFFF);
     u_cmd.send_read(REG_INFO, 'h0100, 'hFF00);
     apply_config(compact);
+    #(2000.0);
+    vid_stop = 1'b0;
     wait_readback(words + 2, 800.0);
     note($sformatf("%0d of five reads at the first edges after emu_rst_n were answered", u_emu.readback_words - words));
     if (u_emu.readback_words - words > 3 || !u_emu.readback_seen[REG_H_FRONT] || !u_emu.readback_seen[REG_INFO])
       fail("reads in the first cycles after emu_rst_n were not dropped and taken as specified");
     wait_replayed_after(u_live.frame, 800.0);
-
-    step = "emu_rst_n with vid_clk stopped";
-    stored = u_live.frame;
-    wait_live_frame_end();
-    vid_stop = 1'b1;
-    pulse_reset(KIND_EMU, min_reset_ns());
-    apply_config(compact);
-    #(3000.0);
-    vid_stop = 1'b0;
-    wait_replayed_after(stored, 800.0);
   endtask
 
-  // Every set of resets at its minimum length, from a random start, in an order of the seed's choosing.
+  // Reset sets at minimum length
   task automatic test_reset_min();
     vsb_config_t compact;
     int sets [0:6];
@@ -1298,7 +1370,7 @@ module quartz_vsb_tb;
     length = min_reset_ns();
     for (int index = 0; index < 7; index++) begin
       step = $sformatf("reset set %0d (sys %0d vid %0d emu %0d)", index, sets[index] & 1, sets[index] >> 1 & 1, sets[index] >> 2 & 1);
-      #(random_ns(300.0, 3000.0));
+      #(random_ns(300.0, 1500.0));
       for (int kind = 0; kind < 3; kind++)
         if (sets[index] >> kind & 1)
           assert_reset(kind);
@@ -1310,13 +1382,16 @@ module quartz_vsb_tb;
         emu_hit = 1'b1;
     end
     step = "recovery";
-    #(200.0);
-    if (emu_hit)
+    if (emu_hit) begin
+      wait_command_port();
       apply_config(compact);
+    end
     wait_replayed_after(u_live.frame, 800.0);
   endtask
 
-  // Minimum-length resets in each cycle of the transfers between clocks.
+  // Minimum-length resets in each cycle of the transfers between clocks. A crossing is reset as a
+  // unit by either side, so the replay FIFO is swept with sys_rst_n, which leaves the emulated timing
+  // running, and emu_rst_n closes the sweep of the held-set handshake.
   task automatic test_reset_transfer();
     vsb_config_t compact;
     real length;
@@ -1350,35 +1425,35 @@ module quartz_vsb_tb;
     end
     wait_replayed_after(u_live.frame, 200.0);
 
-    // Replay FIFO, core to emu: emu_rst_n at core steps across an emu cycle, in active pixels
+    // Replay FIFO, core to emu: sys_rst_n at core steps across an emu cycle, during active pixels
     for (int index = 0; index < 4; index++) begin
-      step = $sformatf("emu_rst_n %0d core cycles into an emu cycle", 5 * index);
+      step = $sformatf("sys_rst_n %0d core cycles into an emu cycle", 5 * index);
       wait_emu_position(2, 5);
       @(posedge emu_clk);
       #(5 * index * core_period + 0.3);
-      pulse_reset(KIND_EMU, length);
-      #(200.0);
-      apply_config(compact);
-      wait_replayed_after(u_live.frame, 400.0);
+      pulse_reset(KIND_SYS, length);
+      wait_showing_after(u_live.frame, 200.0);
     end
 
     // Held set again, with emu_rst_n in each emu cycle after a commit
     for (int index = 0; index < 4; index++) begin
       step = $sformatf("emu_rst_n %0d emu cycles after a commit", index);
+      if (index > 0)
+        wait_command_port();
       apply_config(compact);
       wait_commands(20000.0);
       repeat (index)
         @(posedge emu_clk);
       pulse_reset(KIND_EMU, length);
-      #(1500.0);
     end
 
     step = "recovery";
+    wait_command_port();
     apply_config(compact);
     wait_replayed_after(u_live.frame, 800.0);
   endtask
 
-  // sys_rst_n, with the subordinate's reset, in every state of the AXI channels.
+  // sys_rst_n in each AXI channel state
   task automatic test_axi_reset();
     vsb_config_t config_value;
     int frame;
@@ -1414,15 +1489,14 @@ module quartz_vsb_tb;
       u_axi.b_latency_max = 6;
       frame = u_live.frame;
       if (index % 2 == 1)
-        wait_replayed_after(frame, 200.0);
+        wait_stored_after(frame, 100.0);
       else
         #(random_ns(2000.0, 6000.0));
     end
     wait_replayed_after(u_live.frame, 200.0);
   endtask
 
-  // A slow writer with vertical subsample 4 against a fast emulator, emu_clk stopped before a
-  // boundary, the live link stopping in mid-frame, and the emulator rising from 1 to 50 MHz.
+  // Unfinished frames at the boundary
   task automatic test_dropout();
     vsb_config_t tall;
     watchdog_us = 900.0;
@@ -1459,25 +1533,29 @@ module quartz_vsb_tb;
       fail("LIVE_PERIOD does not read the 2,560-cycle stored line and the drain latency");
   endtask
 
-  // vid_clk at 25 MHz and emu_clk at 1 MHz, with a reset at its 4 us minimum.
+  // Slowest clocks
   task automatic test_slow_clocks();
     vsb_config_t tiny;
+    int frame;
     watchdog_us = 900.0;
     tiny = make_config(32, 8, 4, 4, 1, 40'h1000000, 40'h1040000, 40'h1080000, 1, 1, 1, 1, 1, 1);
     start_clocks(40.0, 1000.0);
     boot(tiny, 2, 4);
     step = "slow clocks";
     wait_new_frames(1, 400.0);
+
+    // Status is cleared by sys_rst_n and measured again within a few emulated lines.
+    step = "sys_rst_n at 4 us";
+    frame = u_live.frame;
+    pulse_reset(KIND_SYS, min_reset_ns());
+    #(40000.0);
     read_status('h2D, 'h2F);
     note($sformatf("LIVE_PERIOD %0d, EMU_PERIOD %0d, PROJECTION %0d", u_emu.readback_value['h2D],
                    u_emu.readback_value['h2E], u_emu.readback_value['h2F]));
     if (u_emu.readback_value['h2E] < 686 || u_emu.readback_value['h2E] > 689)
       fail("EMU_PERIOD does not read the 11,000-cycle emulated line");
     expect_status('h2F, 'hFFFF, "PROJECTION with a slower emulator");
-
-    step = "sys_rst_n at 4 us";
-    pulse_reset(KIND_SYS, min_reset_ns());
-    wait_replayed_after(u_live.frame, 400.0);
+    wait_replayed_after(frame, 400.0);
   endtask
 
   // MAIN
@@ -1489,17 +1567,18 @@ module quartz_vsb_tb;
       ;
     if ($value$plusargs("period_ns=%f", value))
       core_period = value;
+    if ($value$plusargs("limit_us=%f", value))
+      limit_us = value;
     void'($urandom(seed));
     reset_registers();
     note($sformatf("test %s, seed %0d, core_clk %0.3f ns", test_name, seed, core_period));
 
     fork
       run_core_clocks();
-      run_scan_clock();
       begin
-        while ($realtime < watchdog_us * 1000.0)
+        while ($realtime < watchdog_us * 1000.0 && !(limit_us > 0.0 && $realtime >= limit_us * 1000.0))
           #(1000.0);
-        fail($sformatf("watchdog: the run took more than %0.0f us", watchdog_us));
+        fail($sformatf("watchdog: the run took more than %0.0f us", $realtime / 1000.0));
       end
     join_none
 

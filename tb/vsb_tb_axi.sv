@@ -66,7 +66,10 @@ module vsb_tb_axi
   longint cycle = 0;
   int     aw_count = 0;
   int     ar_count = 0;
-  int     w_beats = 0;
+  longint w_beats = 0;
+  longint r_beats = 0;
+  int     frames_completed = 0;
+  int     newest_complete = 0;
   bit     burst_open = 1'b0;
   int     burst_beat = 0;
   int     burst_len = 0;
@@ -82,7 +85,6 @@ module vsb_tb_axi
 
   // FRAME RECORD
   real complete_ns [0:MAX_FRAMES-1];
-  real first_write_ns [0:MAX_FRAMES-1];
   real invalid_ns [0:MAX_FRAMES-1];
   int  words_written [0:MAX_FRAMES-1];
   int  words_acked [0:MAX_FRAMES-1];
@@ -110,7 +112,7 @@ module vsb_tb_axi
   bit          toggle_phase = 1'b0;
   bit          stall_before = 1'b0;
 
-  // Values of the previous cycle, for handshakes and stability checks
+  // Previous cycle
   logic        seen_awvalid, seen_wvalid, seen_arvalid, seen_bready, seen_rready;
   logic [39:0] seen_awaddr, seen_araddr;
   logic [7:0]  seen_awlen, seen_arlen;
@@ -121,7 +123,6 @@ module vsb_tb_axi
   initial begin
     for (int index = 0; index < MAX_FRAMES; index++) begin
       complete_ns[index] = 0.0;
-      first_write_ns[index] = 0.0;
       invalid_ns[index] = 0.0;
       words_written[index] = 0;
       words_acked[index] = 0;
@@ -263,7 +264,6 @@ module vsb_tb_axi
                                      hex40(address), frame, pixel_line(data[29:0]), pixel_column(data[29:0])));
         return;
       end
-      first_write_ns[frame] = $realtime;
       shown = quartz_vsb_tb.u_emu.current_tag;
       if (shown != 0 && shown != frame && frame_buffer[shown] == frame_buffer[frame] && quartz_vsb_tb.u_emu.before_boundary()
           && !quartz_vsb_tb.reset_during_kind(0, quartz_vsb_tb.u_emu.start_ns[quartz_vsb_tb.u_emu.shown] - 100000.0, $realtime))
@@ -314,8 +314,12 @@ module vsb_tb_axi
       words_acked[frame]++;
       config_value = quartz_vsb_tb.configs[frame_config[frame]];
       expected = height(config_value) * width_words(config_value);
-      if (words_acked[frame] == expected)
+      if (words_acked[frame] == expected) begin
         complete_ns[frame] = $realtime;
+        frames_completed++;
+        if (frame > newest_complete)
+          newest_complete = frame;
+      end
       else if (words_acked[frame] > expected)
         quartz_vsb_tb.fail($sformatf("frame %0d has more words acknowledged than it stores", frame));
     end
@@ -331,7 +335,7 @@ module vsb_tb_axi
     end
   endtask
 
-  // A burst covers one 16-word segment of a stored line: min(16, width_words - 16 s) beats.
+  // Segment length of a burst
   task automatic check_segment(string channel, logic [39:0] address, int length, int frame);
     vsb_config_t config_value;
     longint offset;
@@ -374,7 +378,7 @@ module vsb_tb_axi
   endfunction
 
   // RESET
-  // The fabric is reset with sys_rst_n: its valid and ready outputs drop at once.
+  // The fabric is reset with sys_rst_n, and its valid and ready outputs drop at once.
   always @(negedge sys_rst_n) begin
     reset_seen = 1'b1;
     drive_idle();
@@ -407,11 +411,12 @@ module vsb_tb_axi
   endtask
 
   // CHANNEL PROCESS
-  // Everything happens just after each fab_clk edge: the handshakes of the edge are taken from the
-  // values of the cycle before it, then the outputs are sampled and the next inputs driven.
+  // Everything happens on the core_clk falling edge after each fab_clk edge. The handshakes of the
+  // edge use the values of the cycle before it, then the outputs are sampled and the next inputs
+  // driven.
   always begin
     @(posedge fab_clk);
-    #(SKEW);
+    #(quartz_vsb_tb.core_period / 2.0);
     cycle++;
     toggle_phase = ~toggle_phase;
 
@@ -475,6 +480,7 @@ module vsb_tb_axi
       void'(b_due.pop_front());
     end
     if (hs_r) begin
+      r_beats++;
       r_beat++;
       if (r_beat > int'(r_length[0])) begin
         r_beat = 0;
@@ -484,7 +490,7 @@ module vsb_tb_axi
       end
     end
 
-    // Beats meet their bursts in order; W may lead AW
+    // W beats to bursts, in order, W ahead of AW allowed
     while (w_data_queue.size() > 0 && (burst_open || aw_address.size() > 0)) begin
       if (!burst_open) begin
         burst_open = 1'b1;
@@ -522,8 +528,9 @@ module vsb_tb_axi
       check_request("AW", awaddr, awlen, awid, awsize, awburst, awcache, awprot);
     if (arvalid && (!seen_arvalid || hs_ar))
       check_request("AR", araddr, arlen, arid, arsize, arburst, arcache, arprot);
-    if ($isunknown({awvalid, wvalid, arvalid, bready, rready}))
-      quartz_vsb_tb.fail("an AXI valid or ready output is unknown after reset");
+    if ((^{awvalid, wvalid, arvalid, bready, rready}) === 1'bx)
+      quartz_vsb_tb.fail($sformatf("AXI valid and ready outputs are unknown after reset (awvalid %b wvalid %b arvalid %b bready %b rready %b)",
+                                   awvalid, wvalid, arvalid, bready, rready));
 
     seen_awvalid = awvalid;
     seen_wvalid = wvalid;
@@ -538,7 +545,7 @@ module vsb_tb_axi
     seen_wstrb = wstrb;
     seen_wlast = wlast;
 
-    // Next cycle's inputs
+    // Next cycle
     if (write_stall && !stall_before)
       stall_start_ns = $realtime;
     stall_before = write_stall;

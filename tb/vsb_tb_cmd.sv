@@ -15,7 +15,7 @@ module vsb_tb_cmd
   logic [32:0] word_reads [$];         // {is read, value, mask} of each queued word
   longint     sent = 0;
 
-  // Readback words the emulator waits for, oldest first
+  // Readback words expected, oldest first
   logic [7:0]  expect_address [$];
   logic [15:0] expect_value [$];
   logic [15:0] expect_mask [$];
@@ -49,8 +49,7 @@ module vsb_tb_cmd
 
   always begin
     logic [32:0] read;
-    @(posedge emu_clk);
-    #(quartz_vsb_tb.emu_skew);
+    @(negedge emu_clk);
     if (words.size() > 0 && (gap_percent == 0 || ($urandom % 100) >= gap_percent)) begin
       emu_cmd_valid = 1'b1;
       emu_cmd_data = words.pop_front();

@@ -199,7 +199,7 @@ module vsb_tb_emu
     bit hsync_expected;
     bit vsync_expected;
 
-    // First line: the width is learnt where the active pixels end
+    // The first line gives the width where its active pixels end.
     if (!resolved) begin
       if (emu_pix_hsync || emu_pix_vsync || emu_rb_valid)
         quartz_vsb_tb.fail($sformatf("%s: sync or readback during the first active line", where()));
@@ -252,8 +252,7 @@ module vsb_tb_emu
   endtask
 
   always begin
-    @(posedge emu_clk);
-    #(quartz_vsb_tb.emu_skew);
+    @(negedge emu_clk);
     before_ns = now_ns;
     now_ns = $realtime;
 
@@ -269,7 +268,7 @@ module vsb_tb_emu
       unsynced_cycles = 0;
     end else begin
       reset_edges = 0;
-      if ($isunknown({emu_pix_de, emu_pix_hsync, emu_pix_vsync, emu_rb_valid}))
+      if ((^{emu_pix_de, emu_pix_hsync, emu_pix_vsync, emu_rb_valid}) === 1'bx)
         quartz_vsb_tb.fail("an emulator control output is unknown after reset");
       if (!synced) begin
         unsynced_cycles++;

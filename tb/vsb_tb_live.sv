@@ -11,8 +11,6 @@ module vsb_tb_live
   output logic [239:0] vid_data
 );
 
-  localparam real SKEW = 0.1;
-
   // CONTROLS
   bit  running = 1'b0;                // start frames; a frame in progress always finishes
   int  words_per_line = 8;
@@ -28,6 +26,7 @@ module vsb_tb_live
   real sof_ns [0:MAX_FRAMES-1];
   real done_ns [0:MAX_FRAMES-1];
   bit  whole [0:MAX_FRAMES-1];
+  int  lines_sent [0:MAX_FRAMES-1];   // live lines sent in full
   int  frame_words [0:MAX_FRAMES-1];
   int  frame_lines [0:MAX_FRAMES-1];
   real line_start_ns [0:2047];        // (frame mod 8, line)
@@ -48,6 +47,7 @@ module vsb_tb_live
       sof_ns[index] = 0.0;
       done_ns[index] = 0.0;
       whole[index] = 1'b0;
+      lines_sent[index] = 0;
       frame_words[index] = 0;
       frame_lines[index] = 0;
     end
@@ -103,6 +103,7 @@ module vsb_tb_live
     if (word == current_words) begin
       word = 0;
       line++;
+      lines_sent[frame] = line;
       gap = line_gap;
       if (line == current_lines) begin
         end_frame(1'b1);
@@ -112,8 +113,7 @@ module vsb_tb_live
   endtask
 
   always begin
-    @(posedge vid_clk);
-    #(SKEW);
+    @(negedge vid_clk);
     if (last_edge_ns > 0.0)
       period_ns = $realtime - last_edge_ns;
     last_edge_ns = $realtime;

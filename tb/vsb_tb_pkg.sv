@@ -7,7 +7,6 @@ package vsb_tb_pkg;
   localparam int REG_LIVE_WIDTH  = 'h01;
   localparam int REG_LIVE_HEIGHT = 'h02;
   localparam int REG_STRIDE      = 'h03;
-  localparam int REG_BASE0_LO    = 'h04;
   localparam int REG_H_FRONT     = 'h10;
   localparam int REG_H_SYNC      = 'h11;
   localparam int REG_H_BACK      = 'h12;
@@ -15,7 +14,6 @@ package vsb_tb_pkg;
   localparam int REG_V_SYNC      = 'h14;
   localparam int REG_V_BACK      = 'h15;
   localparam int REG_GEN         = 'h20;
-  localparam int REG_STATUS      = 'h21;
   localparam int REG_INFO        = 'h3F;
 
   localparam logic [3:0] OPCODE_WRITE  = 4'd1;
@@ -74,7 +72,7 @@ package vsb_tb_pkg;
 
   function automatic vsb_config_t reset_config();
     vsb_config_t config_value;
-    config_value = make_config(640, 480, 1, 1, 5, 40'h0, 40'h100000, 40'h200000, 16, 8, 16, 2, 2, 2);
+    config_value = make_config(640, 480, 1, 1, 5, 40'h0, 40'h200000, 40'h400000, 16, 8, 16, 2, 2, 2);
     config_value.enable = 1'b0;
     return config_value;
   endfunction
@@ -125,7 +123,7 @@ package vsb_tb_pkg;
     return code == 2 ? 4 : code == 1 ? 2 : 1;
   endfunction
 
-  // Register value of a configuration, as a WRITE packet sets it.
+  // Register values
   function automatic int register_value(vsb_config_t config_value, int address);
     case (address)
       REG_CTRL:        return int'(config_value.enable) | subsample_code(config_value.hsub) << 1 | subsample_code(config_value.vsub) << 3;
@@ -159,14 +157,6 @@ package vsb_tb_pkg;
     return {frame[11:0], line[7:0], column[9:0]};
   endfunction
 
-  function automatic logic [255:0] live_word(int frame, int line, int word);
-    logic [255:0] value;
-    value = '0;
-    for (int slot = 0; slot < 8; slot++)
-      value[32 * slot +: 30] = pattern_pixel(frame, line, 8 * word + slot);
-    return value;
-  endfunction
-
   function automatic int pixel_frame(logic [29:0] value);
     return int'(value[29:18]);
   endfunction
@@ -188,7 +178,7 @@ package vsb_tb_pkg;
     return masked;
   endfunction
 
-  // Stored word w of line L of a frame, pad slots zero.
+  // Stored word
   function automatic logic [255:0] stored_word(vsb_config_t config_value, int frame, int line, int word);
     logic [255:0] value;
     int column;

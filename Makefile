@@ -72,13 +72,17 @@ clean-flow:
 
 # MODELS AND CI
 # The Murphi models need rumur (Debian) and run outside CI.
-.PHONY: model model-check ci
+.PHONY: model model-check divider-check ci
 
 model:
 	$(MAKE) -C model BUILD=$(CURDIR)/build/model
 
 model-check:
 	$(MAKE) -f model/vsb_model.mk check
+
+divider-check:
+	bash tests/divider/run.sh
+	bash tests/divider/run_narrow.sh
 
 ci:
 	bash tests/ci.sh

@@ -4,7 +4,7 @@ Quartz-VSB design review
 The plan was reviewed twice before design work, by reading it against the requirements,
 recomputing its budgets and working concrete cases through it. Each row below is a fault that
 held, with its failing case, the fix now in the plan, and the run or check that covers it. Bench
-runs are named as in the verification plan of ``plan.rst`` until the bench fixes their names.
+runs are named by their ``+test`` argument.
 
 .. list-table::
    :header-rows: 1
@@ -22,8 +22,8 @@ runs are named as in the verification plan of ``plan.rst`` until the bench fixes
      - high
      - The three ready inputs drive the load enables of a two-entry output skid directly, within
        1.14 ns. They are the only unregistered inputs.
-     - planned: workload (live_words_per_cycle = 1.0), subsample with ready toggling at random,
-       AXI protocol assertions in the bench
+     - bench runs workload (live_words_per_cycle 1.0) and subsample (ready inputs random and
+       toggling), with the bench's AXI protocol assertions in every run
    * - R2
      - vid_rst_n alone clears the line FIFO write pointer while the read pointer stays at 200, so
        the core stages 56 stale words. emu_rst_n alone leaves about 400 stale pixels in the replay
@@ -32,7 +32,7 @@ runs are named as in the verification plan of ``plan.rst`` until the bench fixes
      - Every crossing is cleared as one unit by either side's reset, and both ports stay closed
        until both sides are out. The stage writer then discards to the next frame start and the
        pixel output sends fill to the next emulated frame.
-     - planned: reset_alone, reset_min
+     - bench runs reset_alone, reset_min and reset_transfer
    * - R3
      - sys_rst_n falls 0.3 ns after a fab edge with awvalid and rready high. Scan flops have no
        reset pin, so the fabric completes an AW and an R beat, and every later W burst is one
@@ -40,7 +40,7 @@ runs are named as in the verification plan of ``plan.rst`` until the bench fixes
      - high
      - The five AXI valid and ready outputs are cleared asynchronously by sys_rst_n, which must be
        asserted with the fabric's reset.
-     - planned: axi_reset, with an assertion that no handshake completes while sys_rst_n is low
+     - bench run axi_reset, with an assertion that no handshake completes while sys_rst_n is low
    * - R4
      - A change from 1920x1080 to 3840x2160 lands at the emulated boundary before the next live
        frame start, so a frame written at 240 words a line is replayed at 480. A 40-bit base
@@ -48,7 +48,7 @@ runs are named as in the verification plan of ``plan.rst`` until the bench fixes
      - high
      - Configuration is committed as a whole set with a generation, applied only at a live frame
        start and carried with the frame to the replay.
-     - planned: config
+     - bench run config
    * - R5
      - emu_clk stops for 10 ms before a boundary, so the measured emulated period is 10 ms and a
        frame with 50 lines written is chosen, underrunning from line 165. A dropped link or an
@@ -57,8 +57,8 @@ runs are named as in the verification plan of ``plan.rst`` until the bench fixes
      - high
      - Periods are measured per stored line, a stop is discarded, and the divider keeps a 21-bit
        remainder. Since R12 the projection no longer admits a frame at all.
-     - planned: emu_stop, dropout, subsample, slow_clocks (divider at both ends of its range),
-       protocol models
+     - bench runs emu_stop, dropout, subsample and slow_clocks; ``tests/divider`` checks the
+       divider at both ends of its range and rejects one with an N-bit remainder; ``make model``
    * - R6
      - Banks filled in order put the drain right behind the writer in one bank, which is asked for
        1.2 accesses a cycle. The line FIFO overflows within one 8K line, or the absorbed stall
@@ -66,14 +66,14 @@ runs are named as in the verification plan of ``plan.rst`` until the bench fixes
      - high
      - Consecutive ring words go to consecutive banks. The replay region is the top four rows of
        every bank.
-     - planned: workload with no lost word and the conflict counters in the run record
+     - bench run workload (no lost word, conflict counters read back and bounded)
    * - R7
      - The budget assumed an empty ring. A drain that gathers 32 beats before issuing holds up to
        32 words when a stall starts, giving 4.48 us against 4.5 us.
      - medium
      - Bursts of at most 16 beats, started at 8 staged beats, and the budget counts 8 standing
        words: 4.60 us at 10 banks.
-     - planned: stall (absorbed_stall_ns, staging_banks)
+     - bench run stall (absorbed_stall_ns 4,613 at staging_banks 10)
    * - R8
      - In shift scan_clk drives all four trees. Core sinks at 270 to 350 ps and fab sinks at 230 to
        310 ps give 120 ps of skew, and the vid and emu trees had no target.
@@ -95,14 +95,15 @@ runs are named as in the verification plan of ``plan.rst`` until the bench fixes
      - medium
      - The line FIFO macros move to the south band, the strips narrow, pair backs abut, and the
        row is checked against the outline first (17.3 um spare at 10 banks).
-     - floorplan run (bank row check in the floorplan script), CI floorplan check
+     - floorplan script (bank row checked before placement), CI floorplan check, run place-6
    * - R11
      - A flow that reads a shift SDC with scan_en held at 1 sees every gated register unclocked,
        so they get no hold repair, and a TT hold script reports them as unclocked, not failing.
      - medium
      - The flow's SDC leaves scan_en and test_mode free. The TT hold script fails on any
        unclocked register.
-     - TT hold script (``tests/tt_hold.tcl``), to be seen failing once on such an SDC
+     - TT hold script (``tests/tt_hold.tcl``) in CI, seen to fail on such an SDC
+       (``tests/tt_hold_scan_en_held.sh``)
    * - R12
      - Live 1080p subsampled by 4 commits a line every 60 us. The projection at 1 MHz admits the
        frame being written, then emu_clk rises to 50 MHz and nearly every line is sent as fill
@@ -110,14 +111,15 @@ runs are named as in the verification plan of ``plan.rst`` until the bench fixes
      - high
      - Only a complete frame is replayed, else the last one is repeated, else fill. The projection
        only rules frames out and is reported in status.
-     - planned: dropout (slow live, emu_clk from 1 to 50 MHz), protocol models
+     - bench run dropout (slow live, emu_clk from 1 to 50 MHz), ``make model``
    * - R13
      - vid_rst_n falls just before a core edge while the stage writer takes a word, and the read
        side changes its flags inside the setup window of running core flops.
      - high
      - Each side latches the far reset and passes it through a local synchronizer before it
        clears or closes anything. A side reopens only after it has seen the far side clear.
-     - planned: reset_alone (far clock stopped too), reset_min, CDC check of sign-off
+     - bench runs reset_alone (far clock stopped too), reset_min and reset_transfer; the
+       sign-off crossings check is still to run
    * - R14
      - A 10 us fabric stall at full 8K rate drops about 1,600 words with their line markers, so the
        drain joins parts of different lines, and a lost frame start lets a frame run past its
@@ -125,14 +127,14 @@ runs are named as in the verification plan of ``plan.rst`` until the bench fixes
      - high
      - At the first dropped word the ingest drops input to the next frame start and marks the
        frame broken. The drain pads its open burst and the buffer never becomes complete.
-     - planned: stall (recovery part)
+     - bench run stall (the broken frame is never replayed, later frames are correct)
    * - R15
      - Commit A waits for acknowledgement while packets write 960 of a new 1920x1080. The staged
        copy moves to the held set as 960x1080, which nobody committed.
      - high
      - A commit copies the staged copy into a separate pending set, which only a later commit
        replaces.
-     - planned: config (two commits while one is pending, writes after a commit)
+     - bench run config (two commits while one is pending, writes after a commit)
    * - R16
      - vid_rst_n alone clears the ingest's settings and nothing resends them. Pulsed after a
        commit, it clears the request pair, the acknowledgement never comes, and every later commit
@@ -140,11 +142,12 @@ runs are named as in the verification plan of ``plan.rst`` until the bench fixes
      - high
      - After a reset of either side the held set is sent again, the ingest keeps its port closed
        until it has it, and a pending commit waits for that transfer.
-     - planned: reset_alone (vid_rst_n between a commit and the next frame start)
+     - bench run reset_alone (vid_rst_n between a commit and the next frame start)
    * - R17
      - The shift sign-off SDC holds scan_en at 1, so scan_clk reaches no gated register, and a hold
        miss between two gated scan flops is never reported.
      - high
      - The shift sign-off SDC sets case values on the scan flops' SE pins and the scan mux
        selects, and leaves the ICG SE pins free.
-     - shift hold at SS and FF in sign-off, scan shift simulation on the final netlist
+     - TT hold script in shift mode in CI (no register unclocked); shift hold at SS and FF in
+       sign-off and the scan shift simulation are still to run

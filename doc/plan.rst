@@ -790,7 +790,7 @@ Verification
 ------------
 
 The testbench is self-checking against the reference model and is limited to twelve runs of under
-40 seconds together. The planned runs (names to be confirmed by the bench):
+40 seconds together. Each run is selected by its ``+test`` argument:
 
 .. list-table::
    :header-rows: 1
@@ -819,8 +819,9 @@ The testbench is self-checking against the reference model and is limited to twe
      - each reset alone in mid-traffic, with the far clock running and stopped, an access in the
        first cycle after each reset, vid_rst_n between a commit and the next frame start
    * - reset_min
-     - every reset at its minimum length, alone and together, from a random start state, in each
-       cycle of a transfer between clocks
+     - every reset at its minimum length, alone and together, from a random start state
+   * - reset_transfer
+     - resets at minimum length in each cycle of the held-set, line FIFO and replay FIFO transfers
    * - axi_reset
      - sys_rst_n with the subordinate's reset in mid-burst, no handshake while it is low, correct
        frames after it
@@ -828,7 +829,16 @@ The testbench is self-checking against the reference model and is limited to twe
      - live link stopping mid-frame, slow live with emu_clk rising from 1 to 50 MHz, an unfinished
        frame never chosen
    * - slow_clocks
-     - vid_clk at 25 MHz and emu_clk at 1 MHz, divider at both ends of its range
+     - vid_clk at 25 MHz and emu_clk at 1 MHz, a 4 us sys_rst_n, the emulated period and the
+       projection read back
+
+The bench cannot reach the divider alone, so ``tests/divider`` checks it against integer division
+at 4, 6 and 16 bits, exhaustively at the small widths and at both ends of the range at 16 bits.
+
+To keep the runs short, the bench runs the active lines of the fill frame that follows emu_rst_n
+with emu_clk at 20 GHz and the other clocks paused, and its blanking at 1 GHz. Both are outside the
+emulator's 1 to 50 MHz range, so the fill frame after a reset is checked for content and timing in
+cycles only, not at a legal emu_clk rate.
 
 Our own scripts cover the scan shift simulation through every chain, a four-state Icarus run in
 which no control output is unknown after reset, TT hold in both modes, the hold-buffer and SLVT

@@ -6,7 +6,7 @@ results=${RESULTS:-build/quartz_vsb}
 placed=$results/4_place.odb
 floorplan=$results/2_floorplan.odb
 logs=build/ci
-function_checks=lock,design,bench
+function_checks=lock,design,bench,mutants
 rm -rf "$logs"
 mkdir -p "$logs"
 
@@ -41,11 +41,21 @@ run_step() {
   fi
 }
 
-# FUNCTION
-run_step function 900 signoff run "$config" --only "$function_checks" --out "$logs/signoff_function"
-
-# FLOW THROUGH GLOBAL PLACEMENT
+# FUNCTION AND FLOW
+# The mutants take about as long as the flow, so the two run side by side and the function step is
+# collected once the flow has ended.
+run_step function 2400 signoff run "$config" --only "$function_checks" --out "$logs/signoff_function" \
+  > "$logs/function.step" 2>&1 &
+function_pid=$!
 run_step flow 1500 make ci-flow
+wait "$function_pid"
+cat "$logs/function.step"
+if grep -q "^PASS function" "$logs/function.step"; then
+  passed=$((passed + 1))
+else
+  failed=$((failed + 1))
+  failures+=("function")
+fi
 
 # CONSTRAINTS ON THE PLACED DATABASE
 run_step early 900 signoff run "$config" --early "$placed" --out "$logs/signoff_early"
@@ -59,6 +69,13 @@ run_step floorplan_rotated 300 env PLACED="$placed" FLOORPLAN="$floorplan" bash 
 run_step tt_hold_func 600 env DB="$placed" MODE=func openroad -exit -no_init -no_splash tests/tt_hold.tcl
 run_step tt_hold_shift 600 env DB="$placed" MODE=shift openroad -exit -no_init -no_splash tests/tt_hold.tcl
 run_step tt_hold_scan_en_held 600 env PLACED="$placed" bash tests/tt_hold_scan_en_held.sh
+
+# REFERENCE MODEL SELF-TEST
+run_step model_check 300 make model-check
+
+# DIVIDER AGAINST INTEGER DIVISION
+run_step divider 600 bash tests/divider/run.sh
+run_step divider_narrow 600 bash tests/divider/run_narrow.sh
 
 # SUMMARY
 if [ "$failed" -gt 0 ]; then

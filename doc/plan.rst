@@ -163,26 +163,27 @@ reported in the status registers for the emulator's software.
 - Both counters saturate at 2^20 - 1 cycles. Note that an emulated line longer than 1.05 ms (at
   1 MHz, any line of more than about 1,000 cycles) is therefore never measured.
 - Projection: the first stored line that the replay would reach before the writer commits it.
-  At the boundary the writer has committed lines 0 to c - 1 and commits one more every P_l. A
-  replay starting now reaches line y after ``V_b * P_e + y * P_e``, where V_b is the number of
-  vertical blanking lines (v_front + v_sync + v_back). Line y is missed when
-  ``y * (P_l - P_e) > (c - 1) * P_l + V_b * P_e``, so the projection is
-  ``max(c, floor(((c - 1) * P_l + V_b * P_e) / (P_l - P_e)) + 1)``, saturated to 0xFFFF. It is
-  0xFFFF when P_l <= P_e, when no emulated period has been measured, or when no frame is being
-  written.
+  At the boundary the writer has committed lines 0 to c - 1 and commits one more every P_l, and
+  the replay reaches line y after y * P_e. Line y is missed when ``y * (P_l - P_e) > (c - 1) *
+  P_l``, so the projection is ``floor((c - 1) * P_l / (P_l - P_e)) + 1``. It reads 0 when no
+  line has been committed, and 0xFFFF when P_l <= P_e, when no emulated period has been measured,
+  when no frame is being written, or when the quotient does not fit in 16 bits. The vertical
+  blanking ahead of the first replayed line is left out, so the figure errs early by up to
+  V_b * P_e / (P_l - P_e) lines. It only rules frames out, so the error is on the safe side.
+- Periods enter the projection in units of 16 core cycles, the same units the status registers
+  show.
 
 The division is the restoring algorithm of *Division Discussion D 11.3* (the slides "Division
 8-bit/4-bit = 4:4" and the generic divider "divg"), folded in time to one quotient bit per core
-cycle. The dividend is kept whole in 35 bits (a 13-bit and a 14-bit line count, each times a
-20-bit period), the divisor has 20 bits and the quotient 16. If the dividend is negative (c = 0
-with no blanking lead), the projection is c. Like divg we keep the partial remainder one bit wider
-than the divisor (21 bits). The stage of the *Unsigned Pipelined Divider core* (its description
-and the divpipe unit) keeps only as many remainder bits as the divisor has, and so accepts
-divisors only up to half its range, which a saturated period would overflow. A quotient that
-cannot fit in 16 bits is found before the loop by the overflow test of the slides (bits 34:16 of
-the dividend not smaller than the divisor), and the result is 0xFFFF. Note that the test must count
-equality as an overflow too, which the slides' wording leaves out. The products and the 16 steps
-must finish within 100 core cycles, far less than a line.
+cycle. The dividend (a 13-bit line count times a 16-bit period) is held in 32 bits and the divisor
+in 16. A quotient that cannot fit in 16 bits is found in the first step, which divides the upper
+half of the dividend and yields quotient bit 16 (the overflow test of the slides, with equality
+counted as an overflow, which the slides' wording leaves out). Like divg we keep the shifted
+partial remainder one bit wider than the divisor (17 bits). The stage of the *Unsigned Pipelined
+Divider core* (its description and the divpipe unit) keeps only as many remainder bits as the
+divisor has, and so accepts divisors only up to half its range, which a saturated period would
+overflow. The multiply (13 steps) and the 17 division steps take about 35 core cycles, far less
+than a line.
 
 
 Configuration

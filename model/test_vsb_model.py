@@ -144,17 +144,17 @@ class RateTracker(unittest.TestCase):
         self.assertIsNone(model.emulated_line_time([model.PERIOD_LIMIT]))
 
     def test_projection(self):
-        self.assertEqual(model.projection(100, 200, 10, 3), model.PROJECTION_NONE)
-        self.assertEqual(model.projection(600, 100, 9, 3, writing=False), model.PROJECTION_NONE)
-        # Nine lines committed, 600 cycles a stored line, replay 100 a line after 3 blanking lines:
-        # (8 * 600 + 300) / 500 = 10.2, so line 11 is the first one missed.
-        line = model.projection(600, 100, 9, 3)
-        self.assertEqual(line, 11)
-        self.assertGreater(line * 500, 8 * 600 + 300)
-        self.assertLessEqual((line - 1) * 500, 8 * 600 + 300)
-        self.assertEqual(model.projection(600, 100, 0, 0), 0)
-        self.assertEqual(model.projection(model.PERIOD_LIMIT, 1, 4000, 0), 4000)
-        self.assertEqual(model.projection(1001, 1000, 200, 0), model.PROJECTION_NONE)
+        self.assertEqual(model.projection(100, 200, 10), model.PROJECTION_NONE)
+        self.assertEqual(model.projection(600, 100, 9, writing=False), model.PROJECTION_NONE)
+        # Nine lines committed, 600 cycles a stored line, replay 100 a line: 8 * 600 / 500 = 9.6,
+        # so line 10 is the first one missed.
+        line = model.projection(600, 100, 9)
+        self.assertEqual(line, 10)
+        self.assertGreater(line * 500, 8 * 600)
+        self.assertLessEqual((line - 1) * 500, 8 * 600)
+        self.assertEqual(model.projection(600, 100, 0), 0)
+        self.assertEqual(model.projection(model.PERIOD_LIMIT, 1, 4000), 4000)
+        self.assertEqual(model.projection(1001, 1000, 200), model.PROJECTION_NONE)
 
 
 class Commands(unittest.TestCase):

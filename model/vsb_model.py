@@ -316,22 +316,22 @@ def emulated_line_time(recent_periods, limit=PERIOD_LIMIT):
     return min(kept) if kept else None
 
 
-def projection(live_time, emulated_time, committed, blank_lines, writing=True):
+def projection(live_time, emulated_time, committed, writing=True):
     """First stored line that a replay starting at the boundary would reach before its commit.
 
-    Line y is missed when y * (P_l - P_e) > (c - 1) * P_l + V_b * P_e, with c lines committed and
-    V_b vertical blanking lines ahead of the replay.
+    Line y is missed when y * (P_l - P_e) > (c - 1) * P_l, with c lines committed. A quotient of
+    0xFFFF or more reads as no overtaking.
     """
     if not writing or emulated_time is None or live_time <= emulated_time:
         return PROJECTION_NONE
-    dividend = (committed - 1) * live_time + blank_lines * emulated_time
-    if dividend < 0:
-        return committed
+    if committed == 0:
+        return 0
+    dividend = (committed - 1) * live_time
     divisor = live_time - emulated_time
     if quotient_overflows(dividend, divisor, 16):
         return PROJECTION_NONE
     quotient, _ = restoring_divide(dividend, divisor)
-    return min(max(committed, quotient + 1), PROJECTION_NONE)
+    return PROJECTION_NONE if quotient == PROJECTION_NONE else quotient + 1
 
 
 # COMMAND PACKETS

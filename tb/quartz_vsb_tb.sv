@@ -1499,8 +1499,19 @@ module quartz_vsb_tb;
   // Unfinished frames at the boundary
   task automatic test_dropout();
     vsb_config_t tall;
+    vsb_config_t short_lines;
+    int frame;
+    int words;
+    int committed;
+    int live_units;
+    int emu_units;
+    longint dividend;
+    longint divisor;
+    real boundary_ns;
+    logic [47:0] conflicts;
     watchdog_us = 900.0;
     tall = make_config(64, 32, 1, 4, 1, 40'hF00000, 40'hF40000, 40'hF80000, 2, 2, 2, 1, 1, 1);
+    short_lines = make_config(8, 256, 1, 1, 1, 40'h1100000, 40'h1140000, 40'h1180000, 2, 2, 2, 1, 1, 1);
     start_clocks(40.0, 20.0);
     boot(tall, 8, 16);
     step = "slow writer";
@@ -1531,6 +1542,79 @@ module quartz_vsb_tb;
       fail("EMU_PERIOD does not read the 1,400-cycle emulated line");
     if (u_emu.readback_value['h2D] < 160 || u_emu.readback_value['h2D] > 260)
       fail("LIVE_PERIOD does not read the 2,560-cycle stored line and the drain latency");
+
+    // A frame of one-word lines is cut after line 250, so c - 1 = 250 at the next boundary. Its last
+    // line follows an 11,785 ns pause, which sets P_l, and the emulated lines before the boundary
+    // are stretched to 12,792 ns, one unit below P_l. The quotient then needs more than 16 bits.
+    step = "projection overflow";
+    u_live.running = 1'b0;
+    wait_live_frame_end();
+    apply_config(short_lines);
+    wait_commands(20000.0);
+    #(2000.0);
+    vid_period = 5.0;
+    set_live(short_lines, 3, 4);
+    wait_emu_position(2, 0);
+    emu_period = 12792.0 / line_cycles(tall);
+    boundary_ns = $realtime + (height(tall) - 2) * 12792.0;
+
+    // Line 250 starts 6.4 us ahead of the boundary, well inside the pause that follows it.
+    #(boundary_ns - 6400.0 - 11785.0 - 249 * 20.0 - $realtime);
+    frame = u_live.frame + 1;
+    u_live.dropout_line = 251;
+    u_live.dropout_ns = 100000.0;
+    u_live.running = 1'b1;
+    wait (u_live.frame == frame);
+    u_live.running = 1'b0;
+    wait (u_live.line == 200);
+    u_axi.write_stall = 1'b1;
+    wait (u_live.line == 249);
+    u_live.line_gap = 2356;
+    wait (u_live.line == 251);
+
+    // No live word arrives from here on, so the drain and the refill are never refused. The last
+    // 51 lines wait behind a write stall and drain only after the counters are read.
+    #(1500.0);
+    words = u_emu.readback_words;
+    for (int address = 'h2A; address <= 'h2C; address++)
+      read_register(address);
+    #(1000.0);
+    u_axi.write_stall = 1'b0;
+    wait_emu_position(height(tall), 5);
+    emu_period = 20.0;
+    wait_readback(words + 3, 100.0);
+    for (int index = 0; index < 3; index++)
+      conflicts[16 * index +: 16] = u_emu.readback_value['h2A + index];
+    #(200.0);
+    read_status('h2A, 'h2F);
+    expect_status('h2A, conflicts[15:0], "CONFLICTS_1 across a drain with no live traffic");
+    conflicts[31:16] = u_emu.readback_value['h2B];
+    committed = u_axi.words_acked[frame];
+    live_units = u_emu.readback_value['h2D];
+    emu_units = u_emu.readback_value['h2E];
+    note($sformatf("%0d lines committed, LIVE_PERIOD %0d, EMU_PERIOD %0d, PROJECTION %0d", committed, live_units,
+                   emu_units, u_emu.readback_value['h2F]));
+    if (committed != 251)
+      fail($sformatf("%0d lines of the cut frame were committed, expected 251", committed));
+    if (emu_units != 799)
+      fail("EMU_PERIOD does not read the 12,792-cycle emulated line");
+    if (live_units <= emu_units)
+      fail("LIVE_PERIOD does not exceed EMU_PERIOD, so the projection never reaches the division");
+
+    // Smallest dividend against the largest divisor that the two readings allow
+    dividend = longint'(committed - 1) * 16 * live_units + 3 * 16 * emu_units;
+    divisor = 16 * (live_units - emu_units) + 15;
+    if (dividend >> 16 < divisor)
+      fail("the measured periods do not put the quotient beyond 16 bits");
+    expect_status('h2F, 'hFFFF, "PROJECTION with a quotient beyond 16 bits");
+
+    // The next repeat is read again with no live traffic at all.
+    wait_emu_position(4, 0);
+    read_status('h2A, 'h2C);
+    note($sformatf("CONFLICTS_1 and 2 read %0d and %0d, then %0d and %0d after a repeat with no live traffic",
+                   conflicts[15:0], conflicts[31:16], u_emu.readback_value['h2A], u_emu.readback_value['h2B]));
+    expect_status('h2A, conflicts[15:0], "CONFLICTS_1 with no live traffic");
+    expect_status('h2B, conflicts[31:16], "CONFLICTS_2 with no live traffic");
   endtask
 
   // Slowest clocks

@@ -686,8 +686,10 @@ reservation repeats evenly. The die adds a 2.16 um margin on each side.
 
 With about 7,000 um2 of cells (the pre-synthesis estimate) and 15,636.5 um2 of macros:
 
-``core area = (7,000 + 15,636.5) / 0.52 = 43,532 um2``, so the core is 257.472 x 170.64 um and the
-die 261.792 x 174.96 um. The first synthesis fixes the figure.
+``core area = (7,000 + 15,636.5) / 0.52 = 43,532 um2``, so the core would be 257.472 x 170.64 um.
+The first synthesis fixed the figure: with 6,287 um2 of cells (flops at the scan twin's area),
+15,636.5 um2 of macros and about 220 um2 of taps, the floorplan script sizes the core at
+252.72 x 168.48 um and the die at 257.04 x 172.80 um, 52.0% utilization (run place-6).
 
 Bank row
 ~~~~~~~~

@@ -12,7 +12,10 @@ set_dont_use $::env(PLACE_DONT_USE)
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
   -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 
-read_flow_sdc $::env(FLOW_SDC)
+# Only the functional clocks are defined for the tree builder. The flow SDC is read once the tree
+# is built, because a second reading in one session doubles every exception and slows OpenSTA's
+# path tags, which the port delays use, by two orders of magnitude.
+read_flow_sdc $::env(CLOCKS_SDC)
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -82,14 +85,16 @@ proc register_sinks {start {skip_start 0}} {
 
 # CLOCK MUXES
 # Synthesis flattens vsb_clk_mux into one gate per tree, so each is found as the only load of its
-# clock port. The muxes stay where placement put them, at the south centre beside the clock pins.
+# clock port. The muxes stay where placement put them, at the south centre beside the clock pins,
+# and are held there while the tree is built. Left free, they let scan_clk reach the trees about
+# 120 ps later.
 set functional_clocks {core_clk fab_clk vid_clk emu_clk}
 set die [$block getDieArea]
 set centre_x [expr {([$die xMin] + [$die xMax]) / 2}]
 set tree_roots {}
+set muxes {}
 foreach clock $functional_clocks {
-  set loads [$block findBTerm $clock]
-  set loads [[$loads getNet] getITerms]
+  set loads [[[$block findBTerm $clock] getNet] getITerms]
   if {[llength $loads] != 1} {
     error "$clock drives [llength $loads] pins, expected its clock mux alone"
   }
@@ -108,6 +113,7 @@ foreach clock $functional_clocks {
   set strong [regsub {x\d+_ASAP7_75t_\w+$} [[$mux getMaster] getName] x2_ASAP7_75t_$vt_tag]
   $mux swapMaster [[ord::get_db] findMaster $strong]
   $mux setPlacementStatus FIRM
+  lappend muxes $mux
   puts [format "CTS: %s mux %s (%s) at %.2f %.2f um, tree root %s" $clock [$mux getName] \
     [[$mux getMaster] getName] [expr {$x / double($dbu)}] [expr {$y / double($dbu)}] [$output getName]]
   dict set tree_roots $clock $output
@@ -148,56 +154,25 @@ set buffers {}
 foreach buffer $::env(CTS_BUFFERS) {
   lappend buffers ${buffer}_ASAP7_75t_$vt_tag
 }
-set cluster_args {}
-if {$::env(CTS_CLUSTER_SIZE) ne ""} {
-  lappend cluster_args -sink_clustering_size $::env(CTS_CLUSTER_SIZE) \
-    -sink_clustering_max_diameter $::env(CTS_CLUSTER_DIAMETER)
-}
-if {$::env(CTS_BALANCE_LEVELS)} {
-  lappend cluster_args -balance_levels
-}
-clock_tree_synthesis -sink_clustering_enable -repair_clock_nets -dont_use_dummy_load {*}$cluster_args \
+clock_tree_synthesis -sink_clustering_enable -repair_clock_nets -dont_use_dummy_load \
   -macro_clustering_max_diameter $::env(CTS_GATE_DIAMETER) -buf_list $buffers \
-  -root_buf $::env(CTS_ROOT_BUFFER)_ASAP7_75t_$vt_tag -sink_clustering_buffer $::env(CTS_LEAF_BUFFER)_ASAP7_75t_$vt_tag
-
-# SCAN CLOCK ENTRY
-# The builder also buffers the short net from the scan_clk gate to the four muxes, which adds
-# latency to scan_clk alone. Those buffers are taken out again.
-set scan_gate [[lindex [[[$block findBTerm $::env(SCAN_CLOCK)] getNet] getITerms] 0] getInst]
-foreach iterm [$scan_gate getITerms] {
-  if {[$iterm isOutputSignal]} {
-    set pending [list [$iterm getNet]]
-  }
-}
-set scan_buffers {}
-while {[llength $pending]} {
-  set net [lindex $pending 0]
-  set pending [lrange $pending 1 end]
-  foreach iterm [$net getITerms] {
-    set inst [$iterm getInst]
-    if {[$iterm isInputSignal] && [string match BUFx* [[$inst getMaster] getName]]} {
-      lappend scan_buffers $inst
-      lappend pending [[$inst findITerm Y] getNet]
-    }
-  }
-}
-foreach buffer $scan_buffers {
-  remove_clock_buffer $buffer
-}
-puts "CTS: [llength $scan_buffers] buffers taken off the scan_clk entry"
+  -root_buf $::env(CTS_ROOT_BUFFER)_ASAP7_75t_$vt_tag \
+  -sink_clustering_buffer $::env(CTS_LEAF_BUFFER)_ASAP7_75t_$vt_tag
 
 # ROOT DRIVERS
 # A strong buffer right beside each mux drives the long wire to the root of its tree.
 set root_buffer $::env(CTS_ROOT_BUFFER)_ASAP7_75t_$vt_tag
+set mux_nets {}
 dict for {clock root} $tree_roots {
   foreach iterm [$root getITerms] {
     if {[$iterm isOutputSignal]} {
       lassign [[$iterm getInst] getLocation] x y
     }
   }
-  insert_buffer -net [$root getName] -buffer_cell $root_buffer \
+  set buffer [insert_buffer -net [$root getName] -buffer_cell $root_buffer \
     -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu) + 0.27}]] \
-    -buffer_name ${clock}_root -net_name ${clock}_mux
+    -buffer_name ${clock}_root -net_name ${clock}_mux]
+  dict set mux_nets $clock [[[sta::sta_to_db_inst $buffer] findITerm A] getNet]
 }
 
 # MACRO CLOCK PINS ON THE REGISTER TREE
@@ -243,7 +218,6 @@ foreach entry $macro_pins {
 }
 global_connect
 
-write_db $results/5_cts_tree.odb
 
 # CONSTRAINTS AFTER THE TREE
 # Port delays move to the mean register arrival once clocks are propagated.
@@ -252,18 +226,35 @@ read_flow_sdc $::env(FLOW_SDC)
 estimate_parasitics -placement
 write_stage_report $results/reports/5_cts_tree.rpt "clock tree before padding"
 
-# GATED BRANCHES
-# The builder balances branches behind a clock gate against free ones only coarsely. A branch whose
-# mean latency at the slow corner is off its clock's median by more than half a buffer delay is
-# moved: an early one gets buffers in front of its gate, and a late one has its gate fed from one
-# tree level higher.
+# BRANCH BALANCE
+# The builder balances branches behind a clock gate against free ones only coarsely, hangs a few
+# registers on trunk nets above the leaf buffers, and knows nothing of the macro buffers. Each such
+# branch whose mean latency at the slow corner is off its clock's median by more than half a
+# buffer delay is moved: an early one gets buffers in front of it, and a late one is fed from one
+# tree level higher. A late macro stays, because its long wire would then slow a whole trunk.
 set corner [string tolower $::env(SETUP_CORNER)]
 set step $::env(CTS_BRANCH_STEP_PS)
-set gate_buffer [[ord::get_db] findMaster $::env(CTS_PAD_BUFFER)_ASAP7_75t_$vt_tag]
-set gates {}
+set step_buffer [[ord::get_db] findMaster $::env(CTS_PAD_BUFFER)_ASAP7_75t_$vt_tag]
+set branches {}
 foreach inst [$block getInsts] {
-  if {[string match ICG* [[$inst getMaster] getName]]} {
-    lappend gates $inst
+  set master [[$inst getMaster] getName]
+  if {[string match ICG* $master]} {
+    lappend branches [list [$inst findITerm CLK] [register_sinks [[$inst findITerm GCLK] getNet]] 1]
+  } elseif {[string match clkbuf_macro_* [$inst getName]]} {
+    set sinks {}
+    foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
+      if {[$iterm isInputSignal]} {
+        lappend sinks $iterm
+      }
+    }
+    lappend branches [list [$inst findITerm A] $sinks 0]
+  } elseif {[set clock_pin [$inst findITerm CLK]] ne "NULL" && [$clock_pin getNet] ne "NULL"} {
+    foreach iterm [[$clock_pin getNet] getITerms] {
+      if {[$iterm isInputSignal] && [string match BUFx* [[[$iterm getInst] getMaster] getName]]} {
+        lappend branches [list $clock_pin [list $clock_pin] 1]
+        break
+      }
+    }
   }
 }
 set delayed 0
@@ -273,10 +264,11 @@ for {set pass 0} {$pass < 2} {incr pass} {
     set arrivals [clock_arrivals $clock $corner]
     set sorted [lsort -real [dict values $arrivals]]
     set median [lindex $sorted [expr {[llength $sorted] / 2}]]
-    foreach gate $gates {
+    foreach branch $branches {
+      lassign $branch input sinks raise
       set total 0.0
       set count 0
-      foreach sink [register_sinks [[$gate findITerm GCLK] getNet]] {
+      foreach sink $sinks {
         if {[dict exists $arrivals $sink]} {
           set total [expr {$total + [dict get $arrivals $sink]}]
           incr count
@@ -287,26 +279,25 @@ for {set pass 0} {$pass < 2} {incr pass} {
       }
       set offset [expr {$total / $count - $median}]
       set moves [expr {round(abs($offset) / $step)}]
-      set clock_pin [$gate findITerm CLK]
       for {set move 0} {$move < $moves} {incr move} {
         if {$offset < 0} {
-          lassign [$gate getLocation] x y
-          add_clock_buffer $gate_buffer clkbuf_gate_$delayed $x $y [list $clock_pin]
+          lassign [[$input getInst] getLocation] x y
+          add_clock_buffer $step_buffer clkbuf_step_$delayed $x $y [list $input]
           incr delayed
           continue
         }
         set driver ""
-        foreach iterm [[$clock_pin getNet] getITerms] {
+        foreach iterm [[$input getNet] getITerms] {
           if {[$iterm isOutputSignal]} {
             set driver [$iterm getInst]
           }
         }
-        if {$driver eq "" || ![string match BUFx* [[$driver getMaster] getName]]} {
+        if {!$raise || $driver eq "" || ![string match BUFx* [[$driver getMaster] getName]]} {
           break
         }
-        set sole [expr {[llength [[$clock_pin getNet] getITerms]] == 2}]
-        $clock_pin disconnect
-        $clock_pin connect [[$driver findITerm A] getNet]
+        set sole [expr {[llength [[$input getNet] getITerms]] == 2}]
+        $input disconnect
+        $input connect [[$driver findITerm A] getNet]
         if {$sole} {
           remove_clock_buffer $driver
         }
@@ -316,47 +307,65 @@ for {set pass 0} {$pass < 2} {incr pass} {
   }
   estimate_parasitics -placement
 }
-puts "CTS: $delayed buffers ahead of early clock gates, $raised late clock gates raised a level"
+puts "CTS: [llength $branches] branches, $delayed step buffers added, $raised branches raised a level"
 
 # COMMON INSERTION
-# Each lighter tree is padded at its root, below the clock mux, until its mean latency at the slow
-# corner meets the target, or the heaviest tree's if that is later. scan_clk then sees one
-# insertion in every tree.
-set corner [string tolower $::env(SETUP_CORNER)]
-set target $::env(CTS_TARGET_PS)
-foreach clock $functional_clocks {
-  lassign [clock_latency $clock $corner] first last mean
-  set target [expr {max($target, $mean)}]
+# In shift, scan_clk enters every tree through its mux, so the trees are matched as scan_clk sees
+# them, which leaves out the functional clocks' own port wires. Each lighter tree is padded between
+# its mux and its root driver, where a pad buffer drives a short wire and adds a small step, until
+# its mean latency at the slow corner meets the heaviest tree's.
+proc tree_means {clocks corner} {
+  set scan [clock_arrivals $::env(SCAN_CLOCK) $corner]
+  set means {}
+  foreach clock $clocks {
+    set total 0.0
+    set count 0
+    foreach pin [dict keys [clock_arrivals $clock $corner]] {
+      if {[dict exists $scan $pin]} {
+        set total [expr {$total + [dict get $scan $pin]}]
+        incr count
+      }
+    }
+    dict set means $clock [expr {$total / $count}]
+  }
+  return $means
 }
-puts [format "CTS: common insertion target %.1f ps" $target]
+set corner [string tolower $::env(SETUP_CORNER)]
+set means [tree_means $functional_clocks $corner]
+set target [tcl::mathfunc::max {*}[dict values $means]]
+puts [format "CTS: common scan_clk insertion %.1f ps" $target]
 set pad_buffer $::env(CTS_PAD_BUFFER)_ASAP7_75t_$vt_tag
 set pads 0
 foreach clock $functional_clocks {
-  set root [dict get $tree_roots $clock]
-  foreach iterm [$root getITerms] {
+  set pad_net [dict get $mux_nets $clock]
+  foreach iterm [$pad_net getITerms] {
     if {[$iterm isOutputSignal]} {
       lassign [[$iterm getInst] getLocation] mux_x mux_y
     }
   }
-  while 1 {
-    lassign [clock_latency $clock $corner] first last mean
-    if {$mean >= $target - $::env(CTS_TOLERANCE_PS)} {
-      break
-    }
-    set pad [insert_buffer -net [$root getName] -buffer_cell $pad_buffer \
+  set mean [dict get $means $clock]
+  while {$mean < $target - $::env(CTS_TOLERANCE_PS)} {
+    insert_buffer -net [$pad_net getName] -buffer_cell $pad_buffer \
       -location [list [expr {$mux_x / double($dbu)}] [expr {$mux_y / double($dbu) + 1.0}]] \
-      -buffer_name ${clock}_pad -net_name ${clock}_pad]
+      -buffer_name ${clock}_pad -net_name ${clock}_pad
     incr pads
     estimate_parasitics -placement
+    set mean [dict get [tree_means [list $clock] $corner] $clock]
   }
-  puts [format "CTS: %s mean latency %.1f ps at %s" $clock $mean $corner]
+  puts [format "CTS: %s tree at %.1f ps for scan_clk" $clock $mean]
 }
 puts "CTS: $pads pad buffers"
+
+# The muxes are held in place while the tree is built, and freed now so that the legalizer can
+# part the upsized pair at the centre.
+foreach mux $muxes {
+  $mux setPlacementStatus PLACED
+}
 detailed_placement
 estimate_parasitics -placement
 write_stage_report $results/reports/5_cts_padded.rpt "clock tree after padding"
 puts "CTS: tree built in [expr {[clock seconds] - $start}] s"
-exit
+write_db $results/5_cts_tree.odb
 
 # TIMING REPAIR
 # Setup at the slow corner and hold at the fast one, with a hold margin for the step from
@@ -365,7 +374,12 @@ set cells_before [llength [$block getInsts]]
 repair_design
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN_PS) -repair_tns 100 -verbose
 set cells_setup [llength [$block getInsts]]
-repair_timing -hold -hold_margin $::env(HOLD_MARGIN_PS) -verbose
+# The platform bars the *xp* cells, the HB delay cells among them. They are freed for hold repair
+# alone, where one delay cell takes the place of several buffers.
+unset_dont_use $::env(HOLD_DELAY_CELLS)
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN_PS) -max_buffer_percent $::env(HOLD_MAX_BUFFER_PCT) \
+  -verbose
+set_dont_use $::env(HOLD_DELAY_CELLS)
 set cells_hold [llength [$block getInsts]]
 
 # DETAILED PLACEMENT

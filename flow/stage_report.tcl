@@ -2,25 +2,26 @@
 # Late arrival of a rising clock edge at each register and macro clock pin of one clock at one
 # corner, in ps, keyed by the database pin. Derates widen a window taken from early to late
 # arrivals by about 10% of the latency, so skew and insertion are read from late arrivals alone.
+# Paths are told apart by their start pin, because rendering a path's tag spells out every
+# exception on it and takes minutes here. Of the two corners the slow one gives the later arrival.
 proc clock_arrivals {clock corner} {
+  set source [get_full_name [get_property [get_clocks $clock] sources]]
+  set slow [expr {$corner eq [string tolower $::env(SETUP_CORNER)]}]
   sta::worst_slack_cmd max
   set arrivals {}
   foreach pin [all_registers -clock_pins] {
-    set latest ""
+    set times {}
     set paths [[lindex [$pin vertices] 0] path_iterator rise max]
     while {[$paths has_next]} {
       set path [$paths next]
-      if {[regexp {^\S+ (\S+) \S+ (\S+) \^ \(clock prop\)} [$path tag] -> scene name] &&
-          $scene eq $corner && $name eq $clock} {
-        set arrival [sta::time_sta_ui [$path arrival]]
-        if {$latest eq "" || $arrival > $latest} {
-          set latest $arrival
-        }
+      if {[get_full_name [[$path start_path] pin]] eq $source} {
+        lappend times [$path arrival]
       }
     }
     $paths finish
-    if {$latest ne ""} {
-      dict set arrivals [sta::sta_to_db_pin $pin] $latest
+    if {[llength $times]} {
+      set time [expr {$slow ? [tcl::mathfunc::max {*}$times] : [tcl::mathfunc::min {*}$times]}]
+      dict set arrivals [sta::sta_to_db_pin $pin] [sta::time_sta_ui $time]
     }
   }
   return $arrivals

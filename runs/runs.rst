@@ -73,7 +73,8 @@ placement. Area is standard cells and taps.
      - not run
      - 6,688
 
-Records: ``place-1.rst``, ``place-3.rst`` and ``place-6.rst``. place-2 changed only the floorplan
+Records: ``place-1.rst``, ``place-3.rst``, ``place-6.rst`` and ``cts-1.rst`` (clock-tree trials
+in a scratch folder, not yet a stage of ``make``). place-2 changed only the floorplan
 margin and is covered by place-3. place-4 is described in ``place-3.rst``. place-5 stopped with
 ``u_core_x_vid.held has no scan input`` because the stitch script was read while it was being
 changed; the same inputs passed in place-6.

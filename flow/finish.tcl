@@ -1,0 +1,70 @@
+source flow/checks.tcl
+source flow/stage_report.tcl
+
+set results $::env(RESULTS)
+set design $::env(DESIGN)
+read_db $results/6_route.odb
+source flow/corners.tcl
+source $::env(PLATFORM_DIR)/setRC.tcl
+
+set ::clock_tree_built 1
+read_flow_sdc $::env(FLOW_SDC)
+
+set block [ord::get_db_block]
+set start [clock seconds]
+
+# FILL
+# Plain fillers close every row. Decap cells are left out, because added after routing they can
+# break spacing to the wires.
+set fillers {}
+foreach vt $::env(VT_LIST) {
+  foreach filler $::env(FILL_CELLS) {
+    lappend fillers ${filler}_ASAP7_75t_[string map {VT ""} $vt]
+  }
+}
+filler_placement $fillers
+check_placement -verbose
+global_connect
+check_supplies
+
+# FINAL DATABASE, DEF AND NETLIST
+# Both are written before extraction, which drops the router's patches.
+write_db $results/6_final.odb
+write_def $results/6_final.def
+write_verilog $results/6_final.v
+
+# PARASITICS AND FINAL TIMING
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+write_spef $results/6_final.spef
+foreach corner $::env(CORNERS) {
+  read_spef -corner [string tolower $corner] $results/6_final.spef
+}
+write_stage_report $results/reports/6_final.rpt "routed and extracted"
+
+# GDS
+# The platform's KLayout technology gives the layer map. The fakeram and fakeregfile macros ship
+# no layout, so they stay black boxes.
+set lefs [list $::env(TECH_LEF)]
+foreach vt $::env(VT_LIST) {
+  lappend lefs $::env(LEF_DIR)/asap7sc7p5t_28_[string map {VT ""} $vt]_1x_220121a.lef
+}
+foreach macro $::env(MACROS) {
+  lappend lefs $::env(LEF_DIR)/$macro.lef
+}
+set gds_files {}
+foreach vt $::env(VT_LIST) {
+  lappend gds_files $::env(PLATFORM_DIR)/gds/asap7sc7p5t_28_[string map {VT ""} $vt]_220121a.gds
+}
+exec klayout -zz -r flow/stream.py \
+  -rd tech_file=$::env(PLATFORM_DIR)/KLayout/asap7.lyt \
+  -rd lef_files=[join [lmap path $lefs {file normalize $path}] " "] \
+  -rd gds_files=[join $gds_files " "] \
+  -rd def_file=[file normalize $results/6_final.def] \
+  -rd top=$design \
+  -rd out_file=$results/6_final.gds \
+  -rd allow_empty=$::env(GDS_ALLOW_EMPTY) >@ stdout 2>@ stderr
+
+# RESERVED M7 TRACKS IN THE LAYOUT
+exec klayout -zz -r flow/reserved_tracks.py -rd layout_file=$results/6_final.gds >@ stdout 2>@ stderr
+puts "FINISH: done in [expr {[clock seconds] - $start}] s"

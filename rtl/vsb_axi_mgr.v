@@ -138,9 +138,11 @@ module vsb_axi_mgr (
     .out_data      (w_out)
   );
 
+  // The skid's payload register has no reset, so strobes and last are held low while no beat is
+  // offered, to keep them known from reset on.
   assign axi_wdata = w_out[255:0];
-  assign axi_wstrb = {32{~w_out[256]}};
-  assign axi_wlast = w_out[257];
+  assign axi_wstrb = {32{axi_wvalid & ~w_out[256]}};
+  assign axi_wlast = axi_wvalid & w_out[257];
 
   // WRITE RESPONSE
   // Every burst has its commit tag queued before its last beat leaves the

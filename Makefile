@@ -1,4 +1,5 @@
 include flow/settings.mk
+include flow/settings_route.mk
 
 SHELL := /bin/bash
 .DEFAULT_GOAL := place
@@ -35,13 +36,22 @@ define stage
 	fi
 endef
 
+FLOW_SDC_FILES    := $(FLOW_SDC) $(addprefix constraints/quartz_vsb_,clocks.sdc common.sdc ports.sdc crossings.sdc scan.sdc)
+
 SYNTH_SCRIPTS     := flow/synth.tcl
 FLOORPLAN_SCRIPTS := flow/floorplan.tcl flow/power_grid.tcl flow/corners.tcl flow/checks.tcl
 SCAN_SCRIPTS      := flow/scan_swap.tcl flow/checks.tcl
 PLACE_SCRIPTS     := flow/place.tcl flow/scan_stitch.tcl flow/corners.tcl flow/checks.tcl
 PICTURE_SCRIPTS   := flow/picture.tcl
+CTS_SCRIPTS       := flow/cts.tcl flow/clock_vt.tcl flow/corners.tcl flow/checks.tcl flow/stage_report.tcl
+GRT_SCRIPTS       := flow/global_route.tcl flow/clock_vt.tcl flow/corners.tcl flow/checks.tcl flow/stage_report.tcl
+DRT_SCRIPTS       := flow/detail_route.tcl flow/checks.tcl
+VIEW_SCRIPTS      := flow/views.tcl
+ABSTRACT_SCRIPTS  := flow/abstract.tcl flow/reserved_tracks.py
+FINISH_SCRIPTS    := flow/finish.tcl flow/clock_vt.tcl flow/stream.py flow/reserved_tracks.py flow/corners.tcl flow/checks.tcl \
+                     flow/stage_report.tcl
 
-.PHONY: synth floorplan scan place ci-flow test-flow-checks clean-flow
+.PHONY: synth floorplan scan place cts global-route route finish views signoff ci-flow test-flow-checks clean-flow
 
 synth:
 	$(call stage,1_synth,$(SYNTH_SCRIPTS),$(RTL_FILES),$(RESULTS)/1_synth.v,$(YOSYS) flow/synth.tcl)
@@ -55,6 +65,40 @@ scan: floorplan
 place: scan
 	$(call stage,4_place,$(PLACE_SCRIPTS),$(RESULTS)/3_scan.odb $(FLOW_SDC),$(RESULTS)/4_place.odb,$(OPENROAD) flow/place.tcl)
 	$(call stage,4_picture,$(PICTURE_SCRIPTS),$(RESULTS)/4_place.odb,$(RESULTS)/4_place.png,$(PICTURE) flow/picture.tcl)
+
+cts: place
+	$(call stage,5_cts,$(CTS_SCRIPTS),$(RESULTS)/4_place.odb $(FLOW_SDC_FILES),$(RESULTS)/5_cts.odb,$(OPENROAD) flow/cts.tcl)
+
+global-route: cts
+	$(call stage,6_grt,$(GRT_SCRIPTS),$(RESULTS)/5_cts.odb $(FLOW_SDC_FILES),$(RESULTS)/6_grt.odb,$(OPENROAD) flow/global_route.tcl)
+
+route: global-route
+	$(call stage,6_route,$(DRT_SCRIPTS),$(RESULTS)/6_grt.odb,$(RESULTS)/6_route.odb,$(OPENROAD) flow/detail_route.tcl)
+
+finish: route
+	$(call stage,6_final,$(FINISH_SCRIPTS),$(RESULTS)/6_route.odb $(FLOW_SDC_FILES),$(RESULTS)/6_final.gds,$(OPENROAD) flow/finish.tcl)
+
+# HAND-OFF VIEWS
+# The LEF abstract, one Liberty view per corner, each in a session of its own, and the netlist,
+# parasitics and constraints beside them.
+views: finish
+	$(call stage,7_abstract,$(ABSTRACT_SCRIPTS),$(RESULTS)/6_final.odb,$(RESULTS)/$(DESIGN).lef,$(OPENROAD) flow/abstract.tcl)
+	$(call stage,7_view_ss,$(VIEW_SCRIPTS),$(RESULTS)/6_final.odb $(RESULTS)/6_final.spef $(FLOW_SDC_FILES) constraints/quartz_vsb_func.sdc,$(RESULTS)/views/$(DESIGN)_ss.lib,VIEW_CORNER=SS $(OPENROAD) flow/views.tcl)
+	$(call stage,7_view_tt,$(VIEW_SCRIPTS),$(RESULTS)/6_final.odb $(RESULTS)/6_final.spef $(FLOW_SDC_FILES) constraints/quartz_vsb_func.sdc,$(RESULTS)/views/$(DESIGN)_tt.lib,VIEW_CORNER=TT $(OPENROAD) flow/views.tcl)
+	$(call stage,7_view_ff,$(VIEW_SCRIPTS),$(RESULTS)/6_final.odb $(RESULTS)/6_final.spef $(FLOW_SDC_FILES) constraints/quartz_vsb_func.sdc,$(RESULTS)/views/$(DESIGN)_ff.lib,VIEW_CORNER=FF $(OPENROAD) flow/views.tcl)
+	cp $(RESULTS)/$(DESIGN).lef $(RESULTS)/6_final.gds $(RESULTS)/6_final.v $(RESULTS)/6_final.spef $(RESULTS)/views/
+	cp constraints/quartz_vsb_*.sdc $(RESULTS)/views/
+
+# SIGN-OFF
+# The sign-off command judges the routed design. The project's own scripts cover what it does not
+# measure, and all of them run even when one fails.
+signoff: views
+	@status=0; \
+	signoff run signoff/quartz_vsb.toml || status=1; \
+	bash tests/own_checks.sh || status=1; \
+	bash tests/scan_shift/run.sh $(RESULTS)/6_final.v || status=1; \
+	bash tests/four_state/run.sh || status=1; \
+	exit $$status
 
 # CI
 # Through placement, then the placed database is held again to its constraints, macros and

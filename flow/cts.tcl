@@ -5,6 +5,7 @@ set results $::env(RESULTS)
 file mkdir $results/reports
 read_db $results/4_place.odb
 source flow/corners.tcl
+source flow/clock_vt.tcl
 source $::env(PLATFORM_DIR)/setRC.tcl
 set_wire_rc -clock -layer $::env(CTS_WIRE_LAYER)
 
@@ -19,7 +20,7 @@ read_flow_sdc $::env(CLOCKS_SDC)
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
-set vt_tag [string map {VT ""} [lindex $::env(VT_LIST) 0]]
+set vt_tag $clock_vt_tag
 set start [clock seconds]
 
 # TREE EDITS
@@ -119,6 +120,36 @@ foreach clock $functional_clocks {
   dict set tree_roots $clock $output
 }
 
+# PORT DRIVERS
+# vid_clk and emu_clk enter near their own logic at the ends of the south edge, over 100 um from
+# their muxes. A strong buffer at each such pin drives that wire in place of the port's driver.
+foreach clock $functional_clocks {
+  set port [$block findBTerm $clock]
+  set pin_box [$port getBBox]
+  lassign [[[lindex [[$port getNet] getITerms] 0] getInst] getLocation] mux_x mux_y
+  set distance [expr {abs([$pin_box xMin] - $mux_x) + abs([$pin_box yMin] - $mux_y)}]
+  if {$distance > $::env(CTS_PORT_BUFFER_DISTANCE) * $dbu} {
+    set x [expr {min(max([$pin_box xMin], [[$block getCoreArea] xMin]), [[$block getCoreArea] xMax] - 2 * $dbu)}]
+    insert_buffer -net [[$port getNet] getName] -buffer_cell $::env(CTS_ROOT_BUFFER)_ASAP7_75t_$vt_tag \
+      -location [list [expr {$x / double($dbu)}] [expr {[[$block getCoreArea] yMin] / double($dbu)}]] \
+      -buffer_name ${clock}_port -net_name ${clock}_pin
+    puts [format "CTS: %s buffered at its pin, %.1f um from its mux" $clock [expr {$distance / double($dbu)}]]
+  }
+}
+
+# CLOCK GATES
+# The gated branches set the depth of every tree, because the builder delays the free registers to
+# match them. Each gate is upsized and takes the clock flavour before the tree is built.
+set gate_master [[ord::get_db] findMaster ICG$::env(CTS_GATE_SIZE)_ASAP7_75t_$vt_tag]
+set gates 0
+foreach inst [$block getInsts] {
+  if {[string match ICG* [[$inst getMaster] getName]]} {
+    $inst swapMaster $gate_master
+    incr gates
+  }
+}
+puts "CTS: $gates clock gates now [$gate_master getName]"
+
 # MACRO CLOCK PINS
 # The tree builder would give the SRAMs a tree of their own, clocked well before the registers
 # that they talk to, so their clock pins are taken off before the tree is built and hung on the
@@ -212,12 +243,11 @@ foreach entry $macro_pins {
   add_clock_buffer $macro_buffer $name $x $y [list $iterm]
   incr macro_buffers
   lassign [$leaf_buffer getLocation] leaf_x leaf_y
-  puts [format "CTS: %s/%s by %s, fed beside %s, %.1f um away" [[$iterm getInst] getName] \
+  puts [format "CTS: %s/%s by %s, fed with %s, %.1f um from it" [[$iterm getInst] getName] \
     [[$iterm getMTerm] getName] $name [$leaf_buffer getName] \
     [expr {abs($leaf_x - $pin_x) / double($dbu) + abs($leaf_y - $pin_y) / double($dbu)}]]
 }
 global_connect
-
 
 # CONSTRAINTS AFTER THE TREE
 # Port delays move to the mean register arrival once clocks are propagated.
@@ -311,29 +341,29 @@ puts "CTS: [llength $branches] branches, $delayed step buffers added, $raised br
 
 # COMMON INSERTION
 # In shift, scan_clk enters every tree through its mux, so the trees are matched as scan_clk sees
-# them, which leaves out the functional clocks' own port wires. Each lighter tree is padded between
-# its mux and its root driver, where a pad buffer drives a short wire and adds a small step, until
-# its mean latency at the slow corner meets the heaviest tree's.
-proc tree_means {clocks corner} {
+# them, which leaves out the functional clocks' own port wires. Each tree's window of arrivals is
+# centred on the latest tree's centre at the slow corner, which keeps scan_clk's skew near that of
+# the widest tree. Pads go between the mux and the root driver, where a pad buffer drives a short
+# wire and adds a small step.
+proc tree_centres {clocks corner} {
   set scan [clock_arrivals $::env(SCAN_CLOCK) $corner]
-  set means {}
+  set centres {}
   foreach clock $clocks {
-    set total 0.0
-    set count 0
+    set arrivals {}
     foreach pin [dict keys [clock_arrivals $clock $corner]] {
       if {[dict exists $scan $pin]} {
-        set total [expr {$total + [dict get $scan $pin]}]
-        incr count
+        lappend arrivals [dict get $scan $pin]
       }
     }
-    dict set means $clock [expr {$total / $count}]
+    dict set centres $clock \
+      [expr {([tcl::mathfunc::min {*}$arrivals] + [tcl::mathfunc::max {*}$arrivals]) / 2.0}]
   }
-  return $means
+  return $centres
 }
 set corner [string tolower $::env(SETUP_CORNER)]
-set means [tree_means $functional_clocks $corner]
-set target [tcl::mathfunc::max {*}[dict values $means]]
-puts [format "CTS: common scan_clk insertion %.1f ps" $target]
+set centres [tree_centres $functional_clocks $corner]
+set target [tcl::mathfunc::max {*}[dict values $centres]]
+puts [format "CTS: trees centred on %.1f ps for scan_clk" $target]
 set pad_buffer $::env(CTS_PAD_BUFFER)_ASAP7_75t_$vt_tag
 set pads 0
 foreach clock $functional_clocks {
@@ -343,16 +373,16 @@ foreach clock $functional_clocks {
       lassign [[$iterm getInst] getLocation] mux_x mux_y
     }
   }
-  set mean [dict get $means $clock]
-  while {$mean < $target - $::env(CTS_TOLERANCE_PS)} {
+  set centre [dict get $centres $clock]
+  while {$centre < $target - $::env(CTS_TOLERANCE_PS)} {
     insert_buffer -net [$pad_net getName] -buffer_cell $pad_buffer \
       -location [list [expr {$mux_x / double($dbu)}] [expr {$mux_y / double($dbu) + 1.0}]] \
       -buffer_name ${clock}_pad -net_name ${clock}_pad
     incr pads
     estimate_parasitics -placement
-    set mean [dict get [tree_means [list $clock] $corner] $clock]
+    set centre [dict get [tree_centres [list $clock] $corner] $clock]
   }
-  puts [format "CTS: %s tree at %.1f ps for scan_clk" $clock $mean]
+  puts [format "CTS: %s tree centred at %.1f ps for scan_clk" $clock $centre]
 }
 puts "CTS: $pads pad buffers"
 
@@ -372,12 +402,12 @@ write_db $results/5_cts_tree.odb
 # estimated to extracted parasitics.
 set cells_before [llength [$block getInsts]]
 repair_design
-repair_timing -setup -setup_margin $::env(SETUP_MARGIN_PS) -repair_tns 100 -verbose
+repair_timing -setup -setup_margin $::env(CTS_SETUP_MARGIN_PS) -repair_tns 100 -verbose
 set cells_setup [llength [$block getInsts]]
 # The platform bars the *xp* cells, the HB delay cells among them. They are freed for hold repair
 # alone, where one delay cell takes the place of several buffers.
 unset_dont_use $::env(HOLD_DELAY_CELLS)
-repair_timing -hold -hold_margin $::env(HOLD_MARGIN_PS) -max_buffer_percent $::env(HOLD_MAX_BUFFER_PCT) \
+repair_timing -hold -hold_margin $::env(CTS_HOLD_MARGIN_PS) -max_buffer_percent $::env(HOLD_MAX_BUFFER_PCT) \
   -verbose
 set_dont_use $::env(HOLD_DELAY_CELLS)
 set cells_hold [llength [$block getInsts]]

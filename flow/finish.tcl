@@ -5,6 +5,7 @@ set results $::env(RESULTS)
 set design $::env(DESIGN)
 read_db $results/6_route.odb
 source flow/corners.tcl
+source flow/clock_vt.tcl
 source $::env(PLATFORM_DIR)/setRC.tcl
 
 set ::clock_tree_built 1
@@ -17,7 +18,7 @@ set start [clock seconds]
 # Plain fillers close every row. Decap cells are left out, because added after routing they can
 # break spacing to the wires.
 set fillers {}
-foreach vt $::env(VT_LIST) {
+foreach vt [lsort -unique [concat $::env(VT_LIST) $::env(CTS_VT)]] {
   foreach filler $::env(FILL_CELLS) {
     lappend fillers ${filler}_ASAP7_75t_[string map {VT ""} $vt]
   }
@@ -46,14 +47,14 @@ write_stage_report $results/reports/6_final.rpt "routed and extracted"
 # The platform's KLayout technology gives the layer map. The fakeram and fakeregfile macros ship
 # no layout, so they stay black boxes.
 set lefs [list $::env(TECH_LEF)]
-foreach vt $::env(VT_LIST) {
+foreach vt [lsort -unique [concat $::env(VT_LIST) $::env(CTS_VT)]] {
   lappend lefs $::env(LEF_DIR)/asap7sc7p5t_28_[string map {VT ""} $vt]_1x_220121a.lef
 }
 foreach macro $::env(MACROS) {
   lappend lefs $::env(LEF_DIR)/$macro.lef
 }
 set gds_files {}
-foreach vt $::env(VT_LIST) {
+foreach vt [lsort -unique [concat $::env(VT_LIST) $::env(CTS_VT)]] {
   lappend gds_files $::env(PLATFORM_DIR)/gds/asap7sc7p5t_28_[string map {VT ""} $vt]_220121a.gds
 }
 exec klayout -zz -r flow/stream.py \

@@ -3,6 +3,10 @@ export CLOCKS_SDC       := constraints/quartz_vsb_clocks.sdc
 # Clock wires are estimated on M5, where the tree's trunks are routed, instead of the platform's
 # average clock layer.
 export CTS_WIRE_LAYER   := M5
+# Clock buffers come from their own flavour, so that the tree can be made faster than the logic.
+export CTS_VT           ?= SLVT
+export CTS_GATE_SIZE    := x4
+export CTS_PORT_BUFFER_DISTANCE := 20
 export CTS_BUFFERS      := BUFx4 BUFx8 BUFx12
 export CTS_ROOT_BUFFER  := BUFx12
 export CTS_LEAF_BUFFER  := BUFx8
@@ -13,16 +17,27 @@ export CTS_GATE_DIAMETER := 50
 # Branches are balanced and trees padded in steps of one small buffer at the slow corner.
 export CTS_PAD_BUFFER     := BUFx4
 export CTS_BRANCH_STEP_PS := 30
-export CTS_TOLERANCE_PS   := 15
+export CTS_TOLERANCE_PS   := 10
 
 # TIMING REPAIR
-export SETUP_MARGIN_PS  := 0
-export HOLD_MARGIN_PS   := 10
+# Extraction took about 10 ps of setup from the global-route estimate, so the repair after global
+# routing keeps 15 ps. The hold margin stays at 10 ps, because the scan shift paths crowd just above
+# it. With 15 ps the repair after global routing had added over 1,900 hold buffers to the 6,400 of
+# the tree, past the 10% share, where 10 ps added under 200.
+export CTS_SETUP_MARGIN_PS := 0
+export CTS_HOLD_MARGIN_PS  := 10
+export GRT_SETUP_MARGIN_PS := 15
+export GRT_HOLD_MARGIN_PS  := 10
 export HOLD_DELAY_CELLS := HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*
 export HOLD_MAX_BUFFER_PCT := 20
 
 # ROUTING
-export GRT_ADJUSTMENTS   ?= M2 0.25 M3 0.25 M4 0.25 M5 0.25 M6 0.25 M7 0.25
+# Overall demand is near a fifth of capacity and overflow stays in single cells at the bank and
+# line FIFO channel mouths, mostly on the horizontal M4 and M6, so those keep back the least. The
+# global router counts the reserved M7 tracks' narrow obstructions only in part, so M7 keeps back
+# half.
+export GRT_ADJUSTMENTS   := M2 0.15 M3 0.15 M4 0.10 M5 0.15 M6 0.10 M7 0.50
+export GRT_ITERATIONS    := 50
 export DRT_MIN_SLACK_PS  := -50
 export DRT_END_ITERATION := 64
 

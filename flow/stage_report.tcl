@@ -42,8 +42,8 @@ proc clock_latency {clock corner} {
 # Worst slack, total negative slack and failing endpoints of one path group at one corner.
 proc group_slack {group corner path_delay} {
   utl::redirectStringBegin
-  report_checks -path_delay $path_delay -corner $corner -path_group [list $group] -group_path_count 1000000 \
-    -endpoint_path_count 1 -format end
+  report_checks -path_delay $path_delay -corner $corner -path_group [list $group] \
+    -group_path_count 1000000 -endpoint_path_count 1 -format end
   set text [utl::redirectStringEnd]
   set worst ""
   set total 0.0

@@ -70,6 +70,12 @@ run_step tt_hold_func 600 env DB="$placed" MODE=func openroad -exit -no_init -no
 run_step tt_hold_shift 600 env DB="$placed" MODE=shift openroad -exit -no_init -no_splash tests/tt_hold.tcl
 run_step tt_hold_scan_en_held 600 env PLACED="$placed" bash tests/tt_hold_scan_en_held.sh
 
+# SCAN CHAINS AND RESET
+run_step scan_shift 900 bash tests/scan_shift/run.sh "$placed"
+run_step scan_shift_broken 900 bash tests/scan_shift/run_broken.sh "$placed"
+run_step four_state 600 bash tests/four_state/run.sh
+run_step four_state_bad 600 bash tests/four_state/run_bad.sh
+
 # REFERENCE MODEL SELF-TEST
 run_step model_check 300 make model-check
 

@@ -120,6 +120,19 @@ foreach clock $functional_clocks {
   dict set tree_roots $clock $output
 }
 
+# SCAN CLOCK GATE
+# In shift, scan_clk reaches the four muxes through one AND gate with test_mode. Synthesis gives it
+# a small size in the logic's flavour, which made scan_clk about 40 ps later than the functional
+# clocks at every tree.
+set loads [[[$block findBTerm $::env(SCAN_CLOCK)] getNet] getITerms]
+if {[llength $loads] != 1} {
+  error "$::env(SCAN_CLOCK) drives [llength $loads] pins, expected one gate"
+}
+set scan_gate [[lindex $loads 0] getInst]
+set strong [regsub {x\d+_ASAP7_75t_\w+$} [[$scan_gate getMaster] getName] $::env(CTS_SCAN_GATE_SIZE)_ASAP7_75t_$vt_tag]
+$scan_gate swapMaster [[ord::get_db] findMaster $strong]
+puts "CTS: scan clock gate [$scan_gate getName] now $strong"
+
 # PORT DRIVERS
 # vid_clk and emu_clk enter near their own logic at the ends of the south edge, over 100 um from
 # their muxes. A strong buffer at each such pin drives that wire in place of the port's driver.
@@ -265,10 +278,48 @@ write_stage_report $results/reports/5_cts_tree.rpt "clock tree before padding"
 set corner [string tolower $::env(SETUP_CORNER)]
 set step $::env(CTS_BRANCH_STEP_PS)
 set step_buffer [[ord::get_db] findMaster $::env(CTS_PAD_BUFFER)_ASAP7_75t_$vt_tag]
+proc below_gate {inst} {
+  for {set level 0} {$level < 30} {incr level} {
+    set input [$inst findITerm A]
+    if {$input eq "NULL" || [$input getNet] eq "NULL"} {
+      return 0
+    }
+    set driver ""
+    foreach iterm [[$input getNet] getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq ""} {
+      return 0
+    }
+    set master [[$driver getMaster] getName]
+    if {[string match ICG* $master]} {
+      return 1
+    }
+    if {![string match BUFx* $master]} {
+      return 0
+    }
+    set inst $driver
+  }
+  return 0
+}
+
+# The free registers of a tree hang on leaf buffers whose arrivals spread by up to 90 ps, because
+# trunk buffers that would sit on the bank row are moved off it. Those leaves are balanced as
+# branches too, while leaves below a clock gate move with their gate.
 set branches {}
 foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
-  if {[string match ICG* $master]} {
+  if {[string match clkbuf_leaf_* [$inst getName]] && ![below_gate $inst]} {
+    set sinks {}
+    foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
+      if {[$iterm isInputSignal]} {
+        lappend sinks $iterm
+      }
+    }
+    lappend branches [list [$inst findITerm A] $sinks 1]
+  } elseif {[string match ICG* $master]} {
     lappend branches [list [$inst findITerm CLK] [register_sinks [[$inst findITerm GCLK] getNet]] 1]
   } elseif {[string match clkbuf_macro_* [$inst getName]]} {
     set sinks {}

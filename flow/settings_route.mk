@@ -6,6 +6,7 @@ export CTS_WIRE_LAYER   := M5
 # Clock buffers come from their own flavour, so that the tree can be made faster than the logic.
 export CTS_VT           ?= SLVT
 export CTS_GATE_SIZE    := x4
+export CTS_SCAN_GATE_SIZE := x6
 export CTS_PORT_BUFFER_DISTANCE := 20
 export CTS_BUFFERS      := BUFx4 BUFx8 BUFx12
 export CTS_ROOT_BUFFER  := BUFx12

@@ -272,9 +272,10 @@ write_stage_report $results/reports/5_cts_tree.rpt "clock tree before padding"
 # BRANCH BALANCE
 # The builder balances branches behind a clock gate against free ones only coarsely, hangs a few
 # registers on trunk nets above the leaf buffers, and knows nothing of the macro buffers. Each such
-# branch whose mean latency at the slow corner is off its clock's median by more than half a
-# buffer delay is moved: an early one gets buffers in front of it, and a late one is fed from one
-# tree level higher. A late macro stays, because its long wire would then slow a whole trunk.
+# branch whose mean latency at the slow corner is early of its clock's 75th percentile by more than
+# half a step gets buffers in front of it. A late clock gate is fed from one tree level higher. A
+# late leaf or macro stays, because moving it up loads a trunk net: doing so for 228 leaves raised
+# core_clk skew from 136 to 153 ps.
 set corner [string tolower $::env(SETUP_CORNER)]
 set step $::env(CTS_BRANCH_STEP_PS)
 set step_buffer [[ord::get_db] findMaster $::env(CTS_PAD_BUFFER)_ASAP7_75t_$vt_tag]
@@ -318,7 +319,7 @@ foreach inst [$block getInsts] {
         lappend sinks $iterm
       }
     }
-    lappend branches [list [$inst findITerm A] $sinks 1]
+    lappend branches [list [$inst findITerm A] $sinks 0]
   } elseif {[string match ICG* $master]} {
     lappend branches [list [$inst findITerm CLK] [register_sinks [[$inst findITerm GCLK] getNet]] 1]
   } elseif {[string match clkbuf_macro_* [$inst getName]]} {
@@ -340,11 +341,11 @@ foreach inst [$block getInsts] {
 }
 set delayed 0
 set raised 0
-for {set pass 0} {$pass < 2} {incr pass} {
+for {set pass 0} {$pass < 3} {incr pass} {
   foreach clock $functional_clocks {
     set arrivals [clock_arrivals $clock $corner]
     set sorted [lsort -real [dict values $arrivals]]
-    set median [lindex $sorted [expr {[llength $sorted] / 2}]]
+    set target [lindex $sorted [expr {[llength $sorted] * $::env(CTS_BRANCH_TARGET_PCT) / 100}]]
     foreach branch $branches {
       lassign $branch input sinks raise
       set total 0.0
@@ -358,7 +359,7 @@ for {set pass 0} {$pass < 2} {incr pass} {
       if {!$count} {
         continue
       }
-      set offset [expr {$total / $count - $median}]
+      set offset [expr {$total / $count - $target}]
       set moves [expr {round(abs($offset) / $step)}]
       for {set move 0} {$move < $moves} {incr move} {
         if {$offset < 0} {

@@ -18,6 +18,7 @@ export CTS_GATE_DIAMETER := 50
 # Branches are balanced and trees padded in steps of one small buffer at the slow corner.
 export CTS_PAD_BUFFER     := BUFx4
 export CTS_BRANCH_STEP_PS := 30
+export CTS_BRANCH_TARGET_PCT := 75
 export CTS_TOLERANCE_PS   := 10
 
 # TIMING REPAIR

@@ -1,5 +1,7 @@
 include = "signoff/quartz_vsb.limits.toml"
 design = "design.json"
+# The flat design holds about 50,000 cells, so each tool gets three times the usual time.
+patience = 3
 
 # core_clk and fab_clk leave one PLL with their rising edges aligned.
 related_clocks = [["core_clk", "fab_clk"]]

@@ -43,6 +43,7 @@ FLOORPLAN_SCRIPTS := flow/floorplan.tcl flow/power_grid.tcl flow/corners.tcl flo
 SCAN_SCRIPTS      := flow/scan_swap.tcl flow/checks.tcl
 PLACE_SCRIPTS     := flow/place.tcl flow/scan_stitch.tcl flow/corners.tcl flow/checks.tcl
 PICTURE_SCRIPTS   := flow/picture.tcl
+ROUTE_PICTURE_SCRIPTS := flow/picture_route.tcl
 CTS_SCRIPTS       := flow/cts.tcl flow/clock_vt.tcl flow/corners.tcl flow/checks.tcl flow/stage_report.tcl
 GRT_SCRIPTS       := flow/global_route.tcl flow/clock_vt.tcl flow/corners.tcl flow/checks.tcl flow/stage_report.tcl
 DRT_SCRIPTS       := flow/detail_route.tcl flow/checks.tcl
@@ -77,6 +78,7 @@ route: global-route
 
 finish: route
 	$(call stage,6_final,$(FINISH_SCRIPTS),$(RESULTS)/6_route.odb $(FLOW_SDC_FILES),$(RESULTS)/6_final.gds,$(OPENROAD) flow/finish.tcl)
+	$(call stage,6_picture,$(ROUTE_PICTURE_SCRIPTS),$(RESULTS)/6_final.odb,$(RESULTS)/6_final.png,$(PICTURE) flow/picture_route.tcl)
 
 # HAND-OFF VIEWS
 # The LEF abstract, one Liberty view per corner, each in a session of its own, and the netlist,

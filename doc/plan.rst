@@ -636,6 +636,24 @@ trees, so the trees must line up with one another, not only within themselves.
 Our script measures skew and insertion per clock in both modes at every corner, with the core/fab
 match.
 
+The trees are built as follows (``flow/cts.tcl``):
+
+- Clock buffers are SLVT (BUFx4 to BUFx12, with BUFx16f at the macro clock pins), so that the
+  tree is faster than the logic. They are a few hundred cells against the 25% SLVT share.
+- The builder delays the free registers to match the registers behind clock gates, so the gated
+  branches set the depth of every tree. The 49 clock gates are upsized to ICGx4 in SLVT before
+  the tree is built.
+- vid_clk and emu_clk enter at the ends of the south edge, over 100 um from their muxes, so each
+  gets a BUFx12 at its pin. scan_clk reaches the four muxes through one AND gate with test_mode,
+  which is upsized to AND2x6.
+- The SRAM clock pins are taken off before the tree is built, so that the builder does not give
+  them a tree of their own, and each is then driven by a BUFx16f fed from the net above the leaf
+  buffer of the nearest register of its clock.
+- After the tree is built, every clock gate, macro buffer and free leaf buffer whose mean latency
+  at SS is early of its clock's 75th percentile gets small buffers in front of it. Late leaves
+  stay where they are, because moving them up a level loads the trunk. The four trees are then
+  padded at their roots to a common centre as scan_clk sees them.
+
 Hold buffers
 ~~~~~~~~~~~~
 

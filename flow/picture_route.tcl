@@ -1,0 +1,26 @@
+# A failed command would leave the GUI open, so every step runs under catch and ends the session.
+if {[catch {
+  read_db $::env(RESULTS)/6_final.odb
+
+  set die [[ord::get_db_block] getDieArea]
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set area [list 0 0 [expr {[$die xMax] / double($dbu)}] [expr {[$die yMax] / double($dbu)}]]
+
+  # ROUTED LAYOUT
+  # Signal and clock wires over the cells, without the power grid, fill and tracks.
+  gui::set_display_controls "Tracks/*" visible false
+  gui::set_display_controls "Nets/Power" visible false
+  gui::set_display_controls "Nets/Ground" visible false
+  gui::set_display_controls "Blockages/Routing" visible false
+  gui::set_display_controls "Instances/Physical/*" visible false
+  save_image -width 1800 -area $area $::env(RESULTS)/6_final.png
+
+  # CLOCK NETS
+  gui::set_display_controls "Nets/*" visible false
+  gui::set_display_controls "Nets/Clock" visible true
+  save_image -width 1800 -area $area $::env(RESULTS)/reports/6_final_clock.png
+} message]} {
+  puts "ERROR: $message"
+  exit 1
+}
+exit

@@ -14,6 +14,13 @@ module quartz_vsb_tb;
   real  emu_period = 20.0;
   real  emu_fill_period = 0.05;       // fill frames at the reset geometry carry no data, so they are run fast
   real  emu_blank_period = 1.0;       // their blanking leaves the refill a few microseconds for the next header
+  bit   fast_fills = 1'b1;              // fill frames at the reset geometry run fast, the other clocks held
+  real  fill_lead_ns = 0.0;           // the other clocks restart this long before the fill's boundary
+  real  fill_header_ns = 0.0;         // and, if set, stop again this long into its blanking
+  bit   holding = 1'b0;               // core, fab and vid clocks held through a fill frame
+  wire  hold_request;
+  real  hold_from = 0.0;
+  real  held_ns = 0.0;
   bit   emu_stop = 1'b0;
   bit   vid_stop = 1'b0;
   logic emu_stop_level = 1'b0;
@@ -113,6 +120,7 @@ module quartz_vsb_tb;
   );
 
   vsb_tb_axi u_axi (
+    .core_clk  (core_clk),
     .fab_clk   (fab_clk),
     .sys_rst_n (sys_rst_n),
     .awvalid   (axi_awvalid),
@@ -181,6 +189,8 @@ module quartz_vsb_tb;
   vsb_config_t configs [0:MAX_CONFIGS-1];
   int          config_count = 0;
   logic [15:0] staged [0:63];
+  int          config_addresses [$] = '{'h00, 'h01, 'h02, 'h03, 'h04, 'h05, 'h06, 'h07, 'h08, 'h09,
+                                        'h10, 'h11, 'h12, 'h13, 'h14, 'h15};
 
   // RUN STATE
   string test_name = "workload";
@@ -208,11 +218,19 @@ module quartz_vsb_tb;
 
   // CLOCK GENERATORS
   // Through the active lines of a fill frame at the reset geometry the other clocks pause, since
-  // nothing but the pixel output has work then and every clock edge costs simulation time.
+  // nothing but the pixel output has work then and every clock edge costs simulation time. Time
+  // spent so is left out of the watchdog and of every wait's time-out.
+  assign hold_request = u_emu.quiet & sys_rst_n & vid_rst_n & emu_rst_n;
+
   task automatic run_core_clocks();
     forever begin
-      if (u_emu.fast_fill && sys_rst_n && vid_rst_n && emu_rst_n)
-        wait (!(u_emu.fast_fill && sys_rst_n && vid_rst_n && emu_rst_n));
+      if (hold_request) begin
+        holding = 1'b1;
+        hold_from = $realtime;
+        @(negedge hold_request);
+        held_ns += $realtime - hold_from;
+        holding = 1'b0;
+      end
       #(core_period / 2.0);
       core_clk = 1'b1;
       fab_clk = ~fab_clk;
@@ -226,10 +244,10 @@ module quartz_vsb_tb;
     forever begin
       #(vid_period / 2.0);
       vid_clk = ~vid_clk;
-      if (vid_stop && !vid_clk)
-        wait (!vid_stop);
-      if (!vid_clk && u_emu.fast_fill && sys_rst_n && vid_rst_n && emu_rst_n)
-        wait (!(u_emu.fast_fill && sys_rst_n && vid_rst_n && emu_rst_n));
+      while (vid_stop && !vid_clk)
+        @(posedge fab_clk);
+      if (!vid_clk && hold_request)
+        @(negedge hold_request);
     end
   endtask
 
@@ -238,12 +256,25 @@ module quartz_vsb_tb;
     real half;
     #(phase);
     forever begin
-      half = (u_emu.fast_fill ? emu_fill_period : u_emu.fill_blanking && emu_period > emu_blank_period ? emu_blank_period : emu_period) / 2.0;
+      half = (!fast_fills ? emu_period : u_emu.fast_fill ? emu_fill_period
+              : u_emu.fill_blanking && emu_period > emu_blank_period ? emu_blank_period : emu_period) / 2.0;
       #(half);
       emu_clk = ~emu_clk;
-      if (emu_stop && emu_clk == emu_stop_level)
-        wait (!emu_stop);
+      while (emu_stop && emu_clk == emu_stop_level)
+        @(posedge fab_clk);
     end
+  endtask
+
+  // Time with the core clock running
+  function automatic real run_ns();
+    return $realtime - held_ns - (holding ? $realtime - hold_from : 0.0);
+  endfunction
+
+  task automatic poll(real step_ns);
+    if (holding)
+      @(posedge fab_clk);
+    else
+      #(step_ns);
   endtask
 
   // RESETS
@@ -326,8 +357,10 @@ module quartz_vsb_tb;
   task automatic reset_registers();
     vsb_config_t reset_value;
     reset_value = reset_config();
-    for (int address = 0; address < 64; address++)
-      staged[address] = register_value(reset_value, address);
+    foreach (staged[address])
+      staged[address] = '0;
+    foreach (config_addresses[index])
+      staged[config_addresses[index]] = register_value(reset_value, config_addresses[index]);
   endtask
 
   function automatic int add_config(vsb_config_t config_value);
@@ -376,9 +409,8 @@ module quartz_vsb_tb;
   endtask
 
   task automatic stage(vsb_config_t config_value);
-    for (int address = 0; address < 64; address++)
-      if (is_config_register(address))
-        write_register(address, register_value(config_value, address));
+    foreach (config_addresses[index])
+      write_register(config_addresses[index], register_value(config_value, config_addresses[index]));
   endtask
 
   task automatic apply_config(vsb_config_t config_value);
@@ -399,6 +431,8 @@ module quartz_vsb_tb;
   endtask
 
   // WAITS
+  // Conditions are polled at clock edges rather than waited for, since Verilator evaluates every
+  // wait expression at every time step of the run.
   task automatic wait_commands(real timeout_ns);
     real deadline;
     deadline = $realtime + timeout_ns;
@@ -413,42 +447,53 @@ module quartz_vsb_tb;
     int target;
     real deadline;
     target = u_emu.new_frames + count;
-    deadline = $realtime + 1000.0 * timeout_us;
+    deadline = run_ns() + 1000.0 * timeout_us;
     while (u_emu.new_frames < target) begin
-      if ($realtime > deadline)
+      if (run_ns() > deadline)
         fail($sformatf("watchdog: %0d newer frames not replayed within %0.0f us", count, timeout_us));
-      #(100.0);
+      poll(100.0);
     end
   endtask
 
   // Frame after a given one replayed
   task automatic wait_replayed_after(int frame, real timeout_us);
     real deadline;
-    deadline = $realtime + 1000.0 * timeout_us;
+    deadline = run_ns() + 1000.0 * timeout_us;
     while (u_emu.latest_tag <= frame) begin
-      if ($realtime > deadline)
+      if (run_ns() > deadline)
         fail($sformatf("watchdog: no frame after frame %0d replayed within %0.0f us", frame, timeout_us));
-      #(100.0);
+      poll(100.0);
     end
   endtask
 
   task automatic wait_stored_after(int frame, real timeout_us);
     real deadline;
-    deadline = $realtime + 1000.0 * timeout_us;
+    deadline = run_ns() + 1000.0 * timeout_us;
     while (u_axi.newest_complete <= frame) begin
-      if ($realtime > deadline)
+      if (run_ns() > deadline)
         fail($sformatf("watchdog: no frame after frame %0d stored within %0.0f us", frame, timeout_us));
-      #(100.0);
+      poll(100.0);
     end
   endtask
 
   task automatic wait_showing_after(int frame, real timeout_us);
     real deadline;
-    deadline = $realtime + 1000.0 * timeout_us;
+    deadline = run_ns() + 1000.0 * timeout_us;
     while (u_emu.current_tag <= frame) begin
-      if ($realtime > deadline)
+      if (run_ns() > deadline)
         fail($sformatf("watchdog: no frame after frame %0d shown within %0.0f us", frame, timeout_us));
-      #(100.0);
+      poll(100.0);
+    end
+  endtask
+
+  // Emulated frame in its vertical blanking or later
+  task automatic wait_blanking(int index, real timeout_us);
+    real deadline;
+    deadline = run_ns() + 1000.0 * timeout_us;
+    while (!(u_emu.shown > index || u_emu.shown == index && u_emu.resolved && u_emu.line >= u_emu.lines)) begin
+      if (run_ns() > deadline)
+        fail($sformatf("watchdog: emulated frame %0d not in its blanking within %0.0f us", index, timeout_us));
+      poll(100.0);
     end
   endtask
 
@@ -456,11 +501,11 @@ module quartz_vsb_tb;
     int target;
     real deadline;
     target = u_emu.shown + count;
-    deadline = $realtime + 1000.0 * timeout_us;
+    deadline = run_ns() + 1000.0 * timeout_us;
     while (u_emu.shown < target) begin
-      if ($realtime > deadline)
+      if (run_ns() > deadline)
         fail($sformatf("watchdog: %0d emulated frames not shown within %0.0f us", count, timeout_us));
-      #(100.0);
+      poll(100.0);
     end
   endtask
 
@@ -488,7 +533,7 @@ module quartz_vsb_tb;
   endtask
 
   task automatic set_live(vsb_config_t config_value, int line_gap, int frame_gap);
-    u_live.words_per_line = int'(config_value.live_width) / 8;
+    u_live.words_per_line = (int'(config_value.live_width) + 7) / 8;
     u_live.lines_per_frame = config_value.live_height;
     u_live.line_gap = line_gap;
     u_live.frame_gap = frame_gap;
@@ -508,6 +553,11 @@ module quartz_vsb_tb;
 
   // BOOT
   task automatic boot(vsb_config_t config_value, int line_gap, int frame_gap);
+    release_resets();
+    start_traffic(config_value, line_gap, frame_gap);
+  endtask
+
+  task automatic release_resets();
     reset_registers();
     config_count = 0;
     if (add_config(reset_config()) != 0)
@@ -528,6 +578,9 @@ module quartz_vsb_tb;
     #($urandom % 30);
     release_reset(KIND_EMU);
     wait_command_port();
+  endtask
+
+  task automatic start_traffic(vsb_config_t config_value, int line_gap, int frame_gap);
     step = "programming";
     apply_config(config_value);
     wait_commands(20000.0);
@@ -697,6 +750,11 @@ module quartz_vsb_tb;
     return make_config(64, 16, 1, 1, 1, 40'h100000, 40'h180000, 40'h200000, 4, 4, 4, 1, 1, 1);
   endfunction
 
+  // Lines of one 8-beat burst in frames of four lines, so that emulated frames are short
+  function automatic vsb_config_t burst_config();
+    return make_config(64, 4, 1, 1, 1, 40'h1200000, 40'h1240000, 40'h1280000, 4, 4, 4, 1, 1, 1);
+  endfunction
+
   function automatic vsb_config_t compact_config();
     return make_config(128, 32, 4, 4, 1, 40'h700000, 40'h740000, 40'h780000, 2, 2, 2, 1, 1, 1);
   endfunction
@@ -721,6 +779,15 @@ module quartz_vsb_tb;
     return low + real'($urandom % 10000) / 10000.0 * (high - low);
   endfunction
 
+  // While the other clocks are held, a gap counts emu_clk cycles at the emulator's own period.
+  task automatic spacing(real length_ns);
+    if (holding)
+      repeat (int'(length_ns / emu_period))
+        @(posedge emu_clk);
+    else
+      #(length_ns);
+  endtask
+
   task automatic stop_emulator(real length_ns);
     emu_stop_level = $urandom % 2;
     emu_stop = 1'b1;
@@ -730,11 +797,11 @@ module quartz_vsb_tb;
 
   task automatic wait_complete(int frame, real timeout_us);
     real deadline;
-    deadline = $realtime + 1000.0 * timeout_us;
+    deadline = run_ns() + 1000.0 * timeout_us;
     while (u_axi.complete_ns[frame] == 0.0) begin
-      if ($realtime > deadline)
+      if (run_ns() > deadline)
         fail($sformatf("watchdog: frame %0d not stored within %0.0f us", frame, timeout_us));
-      #(100.0);
+      poll(100.0);
     end
   endtask
 
@@ -743,33 +810,33 @@ module quartz_vsb_tb;
     real deadline;
     int index;
     index = add_config(config_value);
-    deadline = $realtime + 1000.0 * timeout_us;
+    deadline = run_ns() + 1000.0 * timeout_us;
     while (u_emu.current_tag == 0 || u_axi.frame_config[u_emu.current_tag] != index) begin
-      if ($realtime > deadline)
+      if (run_ns() > deadline)
         fail($sformatf("watchdog: no frame of configuration %0d shown within %0.0f us", index, timeout_us));
-      #(100.0);
+      poll(100.0);
     end
   endtask
 
   // The frame being shown is the one held for replay, so its buffer can't change under it.
   task automatic wait_shown_frame(output int frame, input real timeout_us);
     real deadline;
-    deadline = $realtime + 1000.0 * timeout_us;
+    deadline = run_ns() + 1000.0 * timeout_us;
     while (u_emu.current_tag == 0) begin
-      if ($realtime > deadline)
+      if (run_ns() > deadline)
         fail($sformatf("watchdog: no stored frame shown within %0.0f us", timeout_us));
-      #(100.0);
+      poll(100.0);
     end
     frame = u_emu.current_tag;
   endtask
 
   task automatic wait_readback(int words, real timeout_us);
     real deadline;
-    deadline = $realtime + 1000.0 * timeout_us;
+    deadline = run_ns() + 1000.0 * timeout_us;
     while (u_emu.readback_words < words) begin
-      if ($realtime > deadline)
+      if (run_ns() > deadline)
         fail($sformatf("watchdog: readback word %0d not received within %0.0f us", words, timeout_us));
-      #(100.0);
+      poll(100.0);
     end
   endtask
 
@@ -857,14 +924,24 @@ module quartz_vsb_tb;
     int stored_count;
     int boundary_count;
     logic [63:0] counts_before;
+    real stopped_ns;
     watchdog_us = 400.0;
+
+    // No clock runs faster than its design period here, since this run is the power workload. The
+    // fill frame after reset runs with the other clocks held, which restart shortly before its
+    // boundary so that a stored frame is chosen there, and stop again once its header is fetched.
+    emu_fill_period = 20.0;
+    emu_blank_period = 20.0;
+    fill_lead_ns = 5000.0;
+    fill_header_ns = 4000.0;
     start_clocks(3.333, 20.0);
     boot(workload_config(), 2, 4);
     step = "first replay";
-    wait_new_frames(1, 150.0);
-    wait_shown_frame(frame, 50.0);
+    wait_shown_frame(frame, 150.0);
     compare_stored("stored_workload", frame);
 
+    // The counters are read in the blanking of the first replayed frame, and the three frames
+    // after it are measured.
     step = "measurement";
     stored_before = u_axi.frames_completed;
     boundaries_before = boundaries_passed();
@@ -873,10 +950,19 @@ module quartz_vsb_tb;
       counts_before[16 * index +: 16] = u_emu.readback_value['h21 + index];
     live_first = u_live.frame + 1;
     shown_first = u_emu.shown + 1;
-    wait_shown(4, 200.0);
+    wait_blanking(shown_first + 2, 200.0);
     live_last = u_live.frame - 1;
     u_live.running = 1'b0;
-    #(3000.0);
+    stopped_ns = $realtime;
+
+    // Status is read in the blanking of the last measured frame, while the staged words drain.
+    step = "status";
+    stored_count = u_axi.frames_completed - stored_before;
+    boundary_count = boundaries_passed() - boundaries_before;
+    read_status(REG_GEN, 'h30);
+    read_status(REG_INFO, REG_INFO);
+    if ($realtime < stopped_ns + 3000.0)
+      #(stopped_ns + 3000.0 - $realtime);
     sent = 0;
     reached = 0;
     for (int number = live_first; number <= live_last; number++) begin
@@ -894,12 +980,6 @@ module quartz_vsb_tb;
                    active_cycles, shown_first, shown_first + 2, pattern_pixels));
     if (sent == 0 || active_cycles == 0)
       fail("the measurement window holds no traffic");
-
-    step = "status";
-    stored_count = u_axi.frames_completed - stored_before;
-    boundary_count = boundaries_passed() - boundaries_before;
-    read_status(REG_GEN, 'h30);
-    read_status(REG_INFO, REG_INFO);
     for (int address = REG_GEN; address <= 'h30; address++)
       note($sformatf("register %02h reads %04h", address, u_emu.readback_value[address]));
     expect_status('h25, 0, "BROKEN_FRAMES");
@@ -915,6 +995,10 @@ module quartz_vsb_tb;
                      u_emu.readback_value['h2A], u_emu.readback_value['h2B], u_emu.readback_value['h2C], u_axi.w_beats, u_axi.r_beats));
     $display("FIGURE live_words_per_cycle %0.4f", real'(reached) / real'(sent));
     $display("FIGURE emu_pixels_per_cycle %0.4f", real'(pattern_pixels) / real'(active_cycles));
+
+    // The window of the measured frames, for an activity window that leaves out the held fill frame
+    $display("FIGURE workload_from_ns %0.1f", u_emu.start_ns[shown_first]);
+    $display("FIGURE workload_to_ns %0.1f", stopped_ns);
   endtask
 
   // Fabric stall
@@ -927,6 +1011,7 @@ module quartz_vsb_tb;
     int banks;
     int frame;
     int bursts;
+    int recovered;
     real absorbed;
     real best;
     watchdog_us = 600.0;
@@ -935,14 +1020,15 @@ module quartz_vsb_tb;
     wide = make_config(1024, 16, 1, 1, 8, 40'hA00000, 40'hA10000, 40'hA20000, 2, 2, 2, 1, 1, 1);
     start_clocks(3.333, 20.0);
     boot(compact, 1, 2);
-    wait_new_frames(1, 100.0);
+    wait_showing_after(0, 100.0);
 
     // Two frames of 1,024 words stand behind a 10 us write stall while compact frames are still
     // shown, so boundaries fall while the broken frame is being written.
     step = "overflow";
     switch_config(tall, 0, 2);
     first_tall = u_live.frame + 1;
-    wait (u_live.frame == first_tall);
+    while (u_live.frame != first_tall)
+      @(posedge vid_clk);
     repeat (60)
       @(posedge vid_clk);
     u_axi.write_stall = 1'b1;
@@ -962,7 +1048,7 @@ module quartz_vsb_tb;
     while (u_emu.current_tag < first_tall) begin
       if ($realtime > u_axi.complete_ns[first_tall + 4] + 60000.0)
         fail("watchdog: no frame stored after the stall is shown");
-      #(100.0);
+      poll(100.0);
     end
     if (!u_emu.readback_seen['h26] || !u_emu.readback_seen[REG_INFO])
       fail("reads made during the stall were not answered");
@@ -971,7 +1057,9 @@ module quartz_vsb_tb;
       fail("the overflow was not counted in DROPPED_WORDS");
     banks = u_emu.readback_value[REG_INFO][3:0];
 
-    // Absorbed stall at four burst phases
+    // Absorbed stall at four burst phases. Each stall starts 400 cycles into a frame, and the staged
+    // words have drained two frames later, when the next stall's frame starts. The second frame
+    // after each stall must be stored whole.
     step = "absorbed stall";
     u_live.running = 1'b0;
     wait_live_frame_end();
@@ -985,20 +1073,27 @@ module quartz_vsb_tb;
     u_axi.track_words = 1'b1;
     u_live.running = 1'b1;
     best = 1.0e9;
+    recovered = 0;
+    frame = u_live.frame;
+    while (u_live.frame != frame + 1)
+      @(posedge vid_clk);
     for (int phase = 0; phase < 4; phase++) begin
-      frame = u_live.frame;
-      wait (u_live.frame == frame + 1);
       repeat (400)
         @(posedge vid_clk);
       bursts = u_axi.aw_count;
-      wait (u_axi.aw_count != bursts);
+      while (u_axi.aw_count == bursts)
+        @(posedge fab_clk);
       repeat (4 * phase)
         @(posedge fab_clk);
       u_axi.write_stall = 1'b1;
       #(6000.0);
       u_axi.write_stall = 1'b0;
+      if (recovered > 0)
+        wait_complete(recovered, 40.0);
       frame = u_live.frame;
-      wait_complete(frame + 1, 40.0);
+      recovered = frame + 1;
+      while (u_live.frame != frame + 2)
+        @(posedge vid_clk);
       absorbed = first_missing(u_axi.stall_start_ns) - u_axi.stall_start_ns;
       if (absorbed <= 0.0)
         fail("a 6 us stall lost no live word");
@@ -1006,6 +1101,7 @@ module quartz_vsb_tb;
       if (absorbed < best)
         best = absorbed;
     end
+    wait_complete(recovered, 40.0);
     u_live.running = 1'b0;
     emu_stop = 1'b0;
     $display("FIGURE absorbed_stall_ns %0.1f", best);
@@ -1015,7 +1111,11 @@ module quartz_vsb_tb;
   // Subsampling, ready inputs at random
   task automatic test_subsample();
     vsb_config_t steps [0:3];
+    vsb_config_t long_lines;
     string names [0:3];
+    int underruns;
+    int beats;
+    int frame;
     watchdog_us = 700.0;
     steps[0] = make_config(80, 16, 2, 1, 1, 40'h300000, 40'h340000, 40'h380000, 3, 2, 3, 1, 1, 1);
     steps[1] = make_config(128, 32, 4, 2, 1, 40'h400000, 40'h440000, 40'h480000, 2, 2, 2, 1, 2, 1);
@@ -1034,6 +1134,7 @@ module quartz_vsb_tb;
     u_axi.b_latency_max = 40;
     u_axi.r_latency_min = 4;
     u_axi.r_latency_max = 40;
+    fill_lead_ns = 5000.0;
     start_clocks(6.667, 20.0);
     boot(steps[0], 2, 4);
     for (int index = 0; index < 4; index++) begin
@@ -1044,8 +1145,42 @@ module quartz_vsb_tb;
         u_axi.w_mode = 2;
       wait_showing(steps[index], 150.0);
       compare_stored(names[index], u_emu.current_tag);
-      wait_shown(2, 100.0);
+      wait_shown(1, 100.0);
     end
+
+    // Stored lines of 17 words with 4 pixels in the last, each written and read as a burst of 16
+    // beats and one of a single beat. Line 0 of every frame ends after 5 words and is padded.
+    step = "long lines";
+    long_lines = make_config(132, 2, 1, 1, 2, 40'h6C0000, 40'h6D0000, 40'h6E0000, 2, 2, 2, 1, 1, 1);
+    u_live.running = 1'b0;
+    wait_live_frame_end();
+    u_live.short_line = 0;
+    u_live.short_words = 5;
+    switch_config(long_lines, 2, 4);
+    wait_showing(long_lines, 150.0);
+
+    // Read data is held from the end of line 0 of the next frame to its blanking, so line 1 has no
+    // data and ends in fill, with one underrun counted for each line cut so.
+    step = "replay underrun";
+    wait_emu_boundary(0);
+    frame = u_emu.shown + 1;
+    beats = u_axi.r_beats;
+    while (u_axi.r_beats < beats + width_words(long_lines))
+      @(posedge fab_clk);
+    u_axi.read_stall = 1'b1;
+    u_emu.underruns_allowed = 1'b1;
+    read_status('h27, 'h27);
+    underruns = u_emu.readback_value['h27];
+    wait_blanking(frame, 100.0);
+    u_axi.read_stall = 1'b0;
+    u_emu.underruns_allowed = 1'b0;
+    read_status('h27, 'h27);
+    note($sformatf("%0d lines of emulated frame %0d ended in fill, UNDERRUNS rose by %0d", u_emu.cut_lines[frame], frame,
+                   int'(u_emu.readback_value['h27]) - underruns));
+    if (u_emu.cut_lines[frame] == 0)
+      fail("the read stall left no replayed line without data");
+    expect_status('h27, underruns + u_emu.cut_lines[frame], "UNDERRUNS after lines ended in fill");
+    wait_blanking(frame + 1, 100.0);
   endtask
 
   // emu_clk stops and rate changes
@@ -1062,7 +1197,7 @@ module quartz_vsb_tb;
     lengths[4] = 12000.0;
     start_clocks(5.0, 20.0);
     boot(compact, 1, 2);
-    wait_new_frames(1, 100.0);
+    wait_showing_after(0, 100.0);
 
     for (int index = 0; index < 16; index++) begin
       #(random_ns(300.0, 2000.0));
@@ -1073,23 +1208,25 @@ module quartz_vsb_tb;
       else if (kind == 1)
         wait_emu_position(0, 0);
       else if (kind == 2)
-        wait (emu_pix_vsync);
+        while (!emu_pix_vsync)
+          @(posedge emu_clk);
       else if (kind == 3) begin
         read_register(REG_INFO);
-        wait (emu_rb_valid);
+        while (!emu_rb_valid)
+          @(posedge emu_clk);
       end
       stop_emulator(lengths[$urandom % (kind == 0 ? 5 : 4)]);
     end
 
     step = "rates";
     emu_period = 1000.0;
-    repeat (25)
+    repeat (12)
       @(posedge emu_clk);
     emu_period = 100.0;
-    repeat (100)
+    repeat (50)
       @(posedge emu_clk);
     emu_period = 20.0;
-    wait_new_frames(2, 100.0);
+    wait_new_frames(1, 100.0);
   endtask
 
   // Configuration commits
@@ -1103,13 +1240,13 @@ module quartz_vsb_tb;
     int frame;
     real frame_ns;
     watchdog_us = 900.0;
-    first = make_config(96, 32, 4, 4, 1, 40'hC00000, 40'hC40000, 40'hC80000, 2, 2, 2, 1, 1, 1);
-    second = make_config(96, 32, 2, 4, 1, 40'hD00000, 40'hD40000, 40'hD80000, 3, 2, 3, 1, 2, 1);
-    third = make_config(96, 32, 1, 4, 1, 40'hE00000, 40'hE40000, 40'hE80000, 2, 3, 2, 2, 1, 1);
+    first = make_config(96, 16, 4, 4, 1, 40'hC00000, 40'hC40000, 40'hC80000, 2, 2, 2, 1, 1, 1);
+    second = make_config(96, 16, 2, 4, 1, 40'hD00000, 40'hD40000, 40'hD80000, 3, 2, 3, 1, 2, 1);
+    third = make_config(96, 16, 1, 4, 1, 40'hE00000, 40'hE40000, 40'hE80000, 2, 3, 2, 2, 1, 1);
     start_clocks(5.0, 20.0);
     boot(first, 1, 4);
-    wait_new_frames(1, 100.0);
-    frame_ns = 420.0 * vid_period;
+    wait_showing_after(0, 100.0);
+    frame_ns = real'((96 / 8 + 1) * 16 + 4) * vid_period;
 
     step = "commit against live frame start";
     for (int index = 0; index < 8; index++) begin
@@ -1117,10 +1254,11 @@ module quartz_vsb_tb;
       stage(choice);
       wait_commands(20000.0);
       frame = u_live.frame;
-      wait (u_live.frame != frame);
+      while (u_live.frame == frame)
+        @(posedge vid_clk);
       #(index * frame_ns / 8.0 + random_ns(0.0, 20.0));
       commit();
-      #(random_ns(2000.0, 4000.0));
+      #(random_ns(500.0, 1500.0));
     end
     wait_showing(choice, 100.0);
 
@@ -1155,7 +1293,8 @@ module quartz_vsb_tb;
     moved.base1 = 40'h84_5600_0000;
     write_register('h06, register_value(moved, 'h06));
     frame = u_live.frame;
-    wait (u_live.frame != frame);
+    while (u_live.frame == frame)
+      @(posedge vid_clk);
     wait_shown(1, 100.0);
     write_register('h07, register_value(moved, 'h07));
     write_register(REG_H_FRONT, register_value(moved, REG_H_FRONT));
@@ -1178,7 +1317,7 @@ module quartz_vsb_tb;
     compact = compact_config();
     start_clocks(5.0, 20.0);
     boot(compact, 1, 2);
-    wait_new_frames(1, 100.0);
+    wait_showing_after(0, 100.0);
 
     u_cmd.gap_percent = 40;
     step = "generation";
@@ -1256,10 +1395,11 @@ module quartz_vsb_tb;
     moved.base2 = 40'h748_0000;
     start_clocks(5.0, 20.0);
     boot(compact, 1, 2);
-    wait_new_frames(1, 100.0);
+    wait_showing_after(0, 100.0);
 
     step = "vid_rst_n alone";
-    wait (u_live.in_frame && u_live.line == 10);
+    while (!(u_live.in_frame && u_live.line == 10))
+      @(posedge vid_clk);
     assert_reset(KIND_VID);
     #(2.0 * min_reset_ns());
     release_at_edge(KIND_VID);
@@ -1350,7 +1490,7 @@ module quartz_vsb_tb;
     compact = compact_config();
     start_clocks(5.0, 20.0);
     boot(compact, 1, 2);
-    wait_new_frames(1, 100.0);
+    wait_showing_after(0, 100.0);
     #(random_ns(0.0, 8000.0));
 
     sets[0] = 1;
@@ -1370,7 +1510,7 @@ module quartz_vsb_tb;
     length = min_reset_ns();
     for (int index = 0; index < 7; index++) begin
       step = $sformatf("reset set %0d (sys %0d vid %0d emu %0d)", index, sets[index] & 1, sets[index] >> 1 & 1, sets[index] >> 2 & 1);
-      #(random_ns(300.0, 1500.0));
+      spacing(random_ns(300.0, 1500.0));
       for (int kind = 0; kind < 3; kind++)
         if (sets[index] >> kind & 1)
           assert_reset(kind);
@@ -1391,16 +1531,34 @@ module quartz_vsb_tb;
 
   // Minimum-length resets in each cycle of the transfers between clocks. A crossing is reset as a
   // unit by either side, so the replay FIFO is swept with sys_rst_n, which leaves the emulated timing
-  // running, and emu_rst_n closes the sweep of the held-set handshake.
+  // running, and emu_rst_n opens the sweep of the held-set handshake.
   task automatic test_reset_transfer();
     vsb_config_t compact;
     real length;
     watchdog_us = 1200.0;
     compact = compact_config();
     start_clocks(5.0, 20.0);
-    boot(compact, 1, 2);
-    wait_new_frames(1, 100.0);
+    release_resets();
     length = min_reset_ns();
+
+    // Held set, emu to vid, at its first transfers: emu_rst_n in each emu cycle after a commit. The
+    // fill frames that these resets start run with every clock at its own rate, so that each
+    // transfer proceeds on both sides as it does in traffic.
+    fast_fills = 1'b0;
+    for (int index = 0; index < 4; index++) begin
+      step = $sformatf("emu_rst_n %0d emu cycles after a commit", index);
+      if (index > 0)
+        wait_command_port();
+      apply_config(compact);
+      wait_commands(20000.0);
+      repeat (index)
+        @(posedge emu_clk);
+      pulse_reset(KIND_EMU, length);
+    end
+    fast_fills = 1'b1;
+    wait_command_port();
+    start_traffic(compact, 1, 2);
+    wait_showing_after(0, 100.0);
 
     // Held set, emu to vid: vid_rst_n in each emu cycle after a commit
     for (int index = 0; index < 6; index++) begin
@@ -1417,7 +1575,8 @@ module quartz_vsb_tb;
     // Line FIFO, vid to core: vid_rst_n in each core cycle of a vid cycle
     for (int index = 0; index < 5; index++) begin
       step = $sformatf("vid_rst_n %0d core cycles into a vid cycle", index);
-      wait (u_live.in_frame);
+      while (!u_live.in_frame)
+        @(posedge vid_clk);
       @(posedge vid_clk);
       #(index * core_period + 0.3);
       pulse_reset(KIND_VID, length);
@@ -1428,29 +1587,12 @@ module quartz_vsb_tb;
     // Replay FIFO, core to emu: sys_rst_n at core steps across an emu cycle, during active pixels
     for (int index = 0; index < 4; index++) begin
       step = $sformatf("sys_rst_n %0d core cycles into an emu cycle", 5 * index);
-      wait_emu_position(2, 5);
+      wait_emu_position(0, 5);
       @(posedge emu_clk);
       #(5 * index * core_period + 0.3);
       pulse_reset(KIND_SYS, length);
       wait_showing_after(u_live.frame, 200.0);
     end
-
-    // Held set again, with emu_rst_n in each emu cycle after a commit
-    for (int index = 0; index < 4; index++) begin
-      step = $sformatf("emu_rst_n %0d emu cycles after a commit", index);
-      if (index > 0)
-        wait_command_port();
-      apply_config(compact);
-      wait_commands(20000.0);
-      repeat (index)
-        @(posedge emu_clk);
-      pulse_reset(KIND_EMU, length);
-    end
-
-    step = "recovery";
-    wait_command_port();
-    apply_config(compact);
-    wait_replayed_after(u_live.frame, 800.0);
   endtask
 
   // sys_rst_n in each AXI channel state
@@ -1458,10 +1600,10 @@ module quartz_vsb_tb;
     vsb_config_t config_value;
     int frame;
     watchdog_us = 900.0;
-    config_value = workload_config();
+    config_value = burst_config();
     start_clocks(3.333, 20.0);
     boot(config_value, 2, 4);
-    wait_new_frames(1, 150.0);
+    wait_showing_after(0, 150.0);
     for (int index = 0; index < 6; index++) begin
       step = $sformatf("sys_rst_n in AXI state %0d", index);
       if (index == 0 || index == 3)
@@ -1512,29 +1654,34 @@ module quartz_vsb_tb;
     watchdog_us = 900.0;
     tall = make_config(64, 32, 1, 4, 1, 40'hF00000, 40'hF40000, 40'hF80000, 2, 2, 2, 1, 1, 1);
     short_lines = make_config(8, 256, 1, 1, 1, 40'h1100000, 40'h1140000, 40'h1180000, 2, 2, 2, 1, 1, 1);
+
+    // The first frame is stored at 200 MHz to shorten the start, and vid_clk then runs at 25 MHz.
     start_clocks(40.0, 20.0);
+    vid_period = 5.0;
     boot(tall, 8, 16);
+    wait_showing_after(0, 200.0);
     step = "slow writer";
-    wait_new_frames(1, 200.0);
-    wait_shown(3, 100.0);
+    vid_period = 40.0;
+    wait_shown(2, 100.0);
 
     step = "stop before boundary";
     wait_emu_position(height(tall) - 1, width_px(tall) - 3);
     stop_emulator(15000.0);
-    wait_shown(2, 100.0);
+    wait_shown(1, 100.0);
 
     step = "live dropout";
     u_live.dropout_ns = 30000.0;
     u_live.dropout_line = 13;
-    wait (u_live.dropout_line == -1);
-    wait_shown(3, 150.0);
+    while (u_live.dropout_line != -1)
+      @(posedge vid_clk);
+    wait_shown(2, 150.0);
 
     step = "1 MHz across the boundary, then 50 MHz";
     wait_emu_position(height(tall) - 1, width_px(tall) - 5);
     emu_period = 1000.0;
     wait_emu_position(height(tall), 6);
     emu_period = 20.0;
-    wait_new_frames(1, 200.0);
+    wait_shown(1, 100.0);
     read_status('h2D, 'h2F);
     note($sformatf("LIVE_PERIOD %0d, EMU_PERIOD %0d, PROJECTION %0d (units of 16 core cycles, lines)",
                    u_emu.readback_value['h2D], u_emu.readback_value['h2E], u_emu.readback_value['h2F]));
@@ -1544,8 +1691,9 @@ module quartz_vsb_tb;
       fail("LIVE_PERIOD does not read the 2,560-cycle stored line and the drain latency");
 
     // A frame of one-word lines is cut after line 250, so c - 1 = 250 at the next boundary. Its last
-    // line follows an 11,785 ns pause, which sets P_l, and the emulated lines before the boundary
-    // are stretched to 12,792 ns, one unit below P_l. The quotient then needs more than 16 bits.
+    // line follows an 11,785 ns pause, which sets P_l, and the emulated lines from line 3 to the
+    // boundary are stretched to 12,792 ns, one unit below P_l. The quotient then needs more than
+    // 16 bits.
     step = "projection overflow";
     u_live.running = 1'b0;
     wait_live_frame_end();
@@ -1554,9 +1702,9 @@ module quartz_vsb_tb;
     #(2000.0);
     vid_period = 5.0;
     set_live(short_lines, 3, 4);
-    wait_emu_position(2, 0);
+    wait_emu_position(2, line_cycles(tall) - 5);
     emu_period = 12792.0 / line_cycles(tall);
-    boundary_ns = $realtime + (height(tall) - 2) * 12792.0;
+    boundary_ns = $realtime + (height(tall) - 3) * 12792.0;
 
     // Line 250 starts 6.4 us ahead of the boundary, well inside the pause that follows it.
     #(boundary_ns - 6400.0 - 11785.0 - 249 * 20.0 - $realtime);
@@ -1564,13 +1712,17 @@ module quartz_vsb_tb;
     u_live.dropout_line = 251;
     u_live.dropout_ns = 100000.0;
     u_live.running = 1'b1;
-    wait (u_live.frame == frame);
+    while (u_live.frame != frame)
+      @(posedge vid_clk);
     u_live.running = 1'b0;
-    wait (u_live.line == 200);
+    while (u_live.line != 200)
+      @(posedge vid_clk);
     u_axi.write_stall = 1'b1;
-    wait (u_live.line == 249);
+    while (u_live.line != 249)
+      @(posedge vid_clk);
     u_live.line_gap = 2356;
-    wait (u_live.line == 251);
+    while (u_live.line != 251)
+      @(posedge vid_clk);
 
     // No live word arrives from here on, so the drain and the refill are never refused. The last
     // 51 lines wait behind a write stall and drain only after the counters are read.
@@ -1623,10 +1775,14 @@ module quartz_vsb_tb;
     int frame;
     watchdog_us = 900.0;
     tiny = make_config(32, 8, 4, 4, 1, 40'h1000000, 40'h1040000, 40'h1080000, 1, 1, 1, 1, 1, 1);
+
+    // The other clocks restart 8 us before the boundary of the fill frame after reset, so that a
+    // stored frame is chosen there rather than a fill frame of 55 us at 1 MHz.
+    fill_lead_ns = 8000.0;
     start_clocks(40.0, 1000.0);
     boot(tiny, 2, 4);
     step = "slow clocks";
-    wait_new_frames(1, 400.0);
+    wait_showing_after(0, 400.0);
 
     // Status is cleared by sys_rst_n and measured again within a few emulated lines.
     step = "sys_rst_n at 4 us";
@@ -1660,9 +1816,9 @@ module quartz_vsb_tb;
     fork
       run_core_clocks();
       begin
-        while ($realtime < watchdog_us * 1000.0 && !(limit_us > 0.0 && $realtime >= limit_us * 1000.0))
-          #(1000.0);
-        fail($sformatf("watchdog: the run took more than %0.0f us", $realtime / 1000.0));
+        while (run_ns() < watchdog_us * 1000.0 && !(limit_us > 0.0 && run_ns() >= limit_us * 1000.0))
+          poll(1000.0);
+        fail($sformatf("watchdog: the run took more than %0.0f us", run_ns() / 1000.0));
       end
     join_none
 

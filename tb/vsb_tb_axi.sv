@@ -3,6 +3,7 @@
 module vsb_tb_axi
   import vsb_tb_pkg::*;
 (
+  input  logic         core_clk,
   input  logic         fab_clk,
   input  logic         sys_rst_n,
 
@@ -109,6 +110,7 @@ module vsb_tb_axi
   int          r_beat = 0;
   logic [39:0] burst_address;
   bit          reset_seen = 1'b0;
+  int          write_frame = 0;        // frame of the last word written
   bit          toggle_phase = 1'b0;
   bit          stall_before = 1'b0;
 
@@ -222,7 +224,8 @@ module vsb_tb_axi
     word = (offset % line_bytes(config_value)) / WORD_BYTES;
     if (word >= width_words(config_value))
       return 1'b0;
-    return pixel_bits(data) == stored_word(config_value, frame, int'(line), int'(word));
+    return pixel_bits(data) == stored_word(config_value, frame, int'(line), int'(word),
+                                           quartz_vsb_tb.u_live.line_pixels(frame, int'(line) * config_value.vsub));
   endfunction
 
   task automatic take_write(logic [39:0] address, logic [255:0] data, logic [31:0] strobe);
@@ -242,11 +245,15 @@ module vsb_tb_axi
     end
     slot = word_slot(address, 1'b1);
     dram[slot] = data;
-    frame = pixel_frame(data[29:0]);
-    if (data[29:0] == '0 || frame == 0) begin
+
+    // The padding after a live line that ended early has no pixel to name its frame. It is taken as
+    // part of the frame written last, where that frame must store zero pixels.
+    frame = data[29:0] == '0 ? write_frame : pixel_frame(data[29:0]);
+    if (frame == 0 || data[29:0] == '0 && frame_config[frame] < 0) begin
       quartz_vsb_tb.fail($sformatf("write of a word with no pixel in slot 0 at %s", hex40(address)));
       return;
     end
+    write_frame = frame;
 
     if (frame_config[frame] < 0) begin
       found = 0;
@@ -382,9 +389,13 @@ module vsb_tb_axi
   always @(negedge sys_rst_n) begin
     reset_seen = 1'b1;
     drive_idle();
-    #(SKEW / 2.0);
-    if (awvalid !== 1'b0 || wvalid !== 1'b0 || arvalid !== 1'b0 || bready !== 1'b0 || rready !== 1'b0)
-      quartz_vsb_tb.fail("AXI valid or ready outputs were not cleared at once by sys_rst_n");
+    fork
+      begin
+        #(SKEW / 2.0);
+        if (awvalid !== 1'b0 || wvalid !== 1'b0 || arvalid !== 1'b0 || bready !== 1'b0 || rready !== 1'b0)
+          quartz_vsb_tb.fail("AXI valid or ready outputs were not cleared at once by sys_rst_n");
+      end
+    join_none
   end
 
   task automatic reset_channels();
@@ -406,30 +417,30 @@ module vsb_tb_axi
     r_beat = 0;
     burst_open = 1'b0;
     burst_beat = 0;
+    write_frame = 0;
     drive_idle();
     clear_seen();
   endtask
 
   // CHANNEL PROCESS
-  // Everything happens on the core_clk falling edge after each fab_clk edge. The handshakes of the
-  // edge use the values of the cycle before it, then the outputs are sampled and the next inputs
-  // driven.
-  always begin
-    @(posedge fab_clk);
-    #(quartz_vsb_tb.core_period / 2.0);
-    cycle++;
-    toggle_phase = ~toggle_phase;
+  // Everything happens on the core_clk falling edge after each fab_clk rising edge. The handshakes
+  // of the edge use the values of the cycle before it, then the outputs are sampled and the next
+  // inputs driven.
+  always @(negedge core_clk)
+    if (fab_clk) begin
+      cycle++;
+      toggle_phase = ~toggle_phase;
 
-    if (reset_seen || !sys_rst_n) begin
-      reset_seen = 1'b0;
-      reset_channels();
+      if (reset_seen || !sys_rst_n) begin
+        reset_seen = 1'b0;
+        reset_channels();
+      end
+      if (!sys_rst_n) begin
+        if (awvalid !== 1'b0 || wvalid !== 1'b0 || arvalid !== 1'b0 || bready !== 1'b0 || rready !== 1'b0)
+          quartz_vsb_tb.fail("an AXI valid or ready output is high while sys_rst_n is low");
+      end else
+        channel_cycle();
     end
-    if (!sys_rst_n) begin
-      if (awvalid !== 1'b0 || wvalid !== 1'b0 || arvalid !== 1'b0 || bready !== 1'b0 || rready !== 1'b0)
-        quartz_vsb_tb.fail("an AXI valid or ready output is high while sys_rst_n is low");
-    end else
-      channel_cycle();
-  end
 
   task automatic channel_cycle();
     bit hs_aw, hs_w, hs_ar, hs_b, hs_r;
@@ -506,7 +517,7 @@ module vsb_tb_axi
                                      beat_last, burst_beat + 1, burst_len + 1, hex40(burst_address)));
       take_write(burst_address + 40'(32 * burst_beat), beat_data, beat_strobe);
       if (burst_beat == 0 && beat_strobe != '0)
-        check_segment("AW", burst_address, burst_len, pixel_frame(beat_data[29:0]));
+        check_segment("AW", burst_address, burst_len, write_frame);
       burst_beat++;
       if (burst_beat > burst_len) begin
         b_address.push_back(burst_address);

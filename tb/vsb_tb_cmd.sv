@@ -47,9 +47,8 @@ module vsb_tb_cmd
     return words.size() == 0 && !emu_cmd_valid;
   endfunction
 
-  always begin
+  always @(negedge emu_clk) begin
     logic [32:0] read;
-    @(negedge emu_clk);
     if (words.size() > 0 && (gap_percent == 0 || ($urandom % 100) >= gap_percent)) begin
       emu_cmd_valid = 1'b1;
       emu_cmd_data = words.pop_front();

@@ -27,10 +27,13 @@ module vsb_tb_emu
   bit  mixed [0:MAX_SHOWN-1];
   int  active [0:MAX_SHOWN-1];
   int  pixels [0:MAX_SHOWN-1];
+  int  cut_lines [0:MAX_SHOWN-1];     // lines that an underrun ended in fill
   int  new_frames = 0;                // frames newer than every one shown before
   int  latest_tag = 0;
   bit  fast_fill = 1'b0;              // active lines of a fill frame that may have the reset geometry
   bit  fill_blanking = 1'b0;          // vertical blanking after a fill frame of the reset geometry
+  bit  quiet = 1'b0;                  // the other clocks may stop
+  bit  underruns_allowed = 1'b0;      // a replayed line may end in fill
 
   // READBACK RECORD
   int          readback_words = 0;
@@ -52,6 +55,7 @@ module vsb_tb_emu
   vsb_config_t stored;
   int  current_tag = 0;
   bit  fill_seen = 1'b0;
+  int  cut_line = -1;
   int  reset_edges = 0;
   int  unsynced_cycles = 0;
   real now_ns = 0.0;
@@ -73,6 +77,18 @@ module vsb_tb_emu
     return synced && (!resolved || line < lines - 1 || (line == lines - 1 && column < width - 1));
   endfunction
 
+  // A fill frame at the reset geometry lets the other clocks stop, except within the lead before
+  // its boundary and, with a header time set, for that time into its blanking.
+  function automatic bit fill_quiet();
+    if (!quartz_vsb_tb.fast_fills)
+      return 1'b0;
+    if (fast_fill)
+      return !(resolved && real'((lines - 1) * line_length + width - 1 - cycle) * quartz_vsb_tb.emu_fill_period
+                           < quartz_vsb_tb.fill_lead_ns);
+    return fill_blanking && quartz_vsb_tb.fill_header_ns > 0.0
+        && real'(cycle - lines * line_length) * quartz_vsb_tb.emu_period >= quartz_vsb_tb.fill_header_ns;
+  endfunction
+
   task automatic begin_frame();
     start_ns[shown] = now_ns;
     last_pixel_ns[shown] = 0.0;
@@ -84,6 +100,8 @@ module vsb_tb_emu
     mixed[shown] = 1'b0;
     active[shown] = 0;
     pixels[shown] = 0;
+    cut_lines[shown] = 0;
+    cut_line = -1;
     cycle = 0;
     line = 0;
     column = 0;
@@ -167,11 +185,30 @@ module vsb_tb_emu
     readback_seen[address] = 1'b1;
   endtask
 
+  // Pixel of the stored frame, zero past the end of a live line that ended early
+  function automatic logic [29:0] stored_pixel();
+    if (column * stored.hsub >= quartz_vsb_tb.u_live.line_pixels(current_tag, line * stored.vsub))
+      return '0;
+    return pattern_pixel(current_tag, line * stored.vsub, column * stored.hsub);
+  endfunction
+
+  // Once an underrun has sent fill in a replayed line, the rest of that line is fill too.
   task automatic take_pixel();
     logic [29:0] expected;
     active[shown]++;
     if (emu_pix_data == '0) begin
-      fill_seen = 1'b1;
+      if (current_tag != 0 && stored_pixel() == '0)
+        pixels[shown]++;
+      else if (current_tag != 0 && underruns_allowed) begin
+        if (cut_line != line)
+          cut_lines[shown]++;
+        cut_line = line;
+      end else
+        fill_seen = 1'b1;
+      return;
+    end
+    if (cut_line == line) begin
+      quartz_vsb_tb.fail($sformatf("%s has a pixel after fill in a line that an underrun ended", where()));
       return;
     end
     if (current_tag == 0) begin
@@ -185,7 +222,7 @@ module vsb_tb_emu
         quartz_vsb_tb.fail($sformatf("%s: frame %0d was stored %0dx%0d but is shown with other timing",
                                      where(), current_tag, width_px(stored), height(stored)));
     end
-    expected = pattern_pixel(current_tag, line * stored.vsub, column * stored.hsub);
+    expected = stored_pixel();
     if (emu_pix_data != expected) begin
       quartz_vsb_tb.fail($sformatf("%s is %08h (frame %0d line %0d pixel %0d), expected %08h", where(), emu_pix_data,
                                    pixel_frame(emu_pix_data), pixel_line(emu_pix_data), pixel_column(emu_pix_data), expected));
@@ -251,8 +288,7 @@ module vsb_tb_emu
     end
   endtask
 
-  always begin
-    @(negedge emu_clk);
+  always @(negedge emu_clk) begin
     before_ns = now_ns;
     now_ns = $realtime;
 
@@ -290,6 +326,7 @@ module vsb_tb_emu
         take_cycle();
       end
     end
+    quiet = fill_quiet();
   end
 
 endmodule

@@ -18,6 +18,8 @@ module vsb_tb_live
   int  line_gap = 2;                  // idle cycles after each line
   int  frame_gap = 4;                 // idle cycles after each frame
   int  dropout_line = -1;             // cut the next frame in the middle of this line
+  int  short_line = -1;               // this line of every frame ends early
+  int  short_words = 0;               // after this many words
   real dropout_ns = 0.0;
   bit  restart_request = 1'b0;        // abandon the frame and start a new one in this cycle
 
@@ -29,6 +31,8 @@ module vsb_tb_live
   int  lines_sent [0:MAX_FRAMES-1];   // live lines sent in full
   int  frame_words [0:MAX_FRAMES-1];
   int  frame_lines [0:MAX_FRAMES-1];
+  int  frame_short_line [0:MAX_FRAMES-1];
+  int  frame_short_words [0:MAX_FRAMES-1];
   real line_start_ns [0:2047];        // (frame mod 8, line)
   longint valid_cycles = 0;
   real period_ns = 0.0;
@@ -50,6 +54,8 @@ module vsb_tb_live
       lines_sent[index] = 0;
       frame_words[index] = 0;
       frame_lines[index] = 0;
+      frame_short_line[index] = -1;
+      frame_short_words[index] = 0;
     end
     for (int index = 0; index < 2048; index++)
       line_start_ns[index] = 0.0;
@@ -63,6 +69,17 @@ module vsb_tb_live
     vid_eol = 1'b0;
     vid_data = '0;
   endtask
+
+  // Live pixels sent in a line of a frame
+  function automatic int line_pixels(int number, int live_line);
+    if (number > 0 && number < MAX_FRAMES && frame_short_line[number] == live_line)
+      return 8 * frame_short_words[number];
+    return 1 << 30;
+  endfunction
+
+  function automatic int words_in_line(int live_line);
+    return live_line == frame_short_line[frame] ? frame_short_words[frame] : current_words;
+  endfunction
 
   function automatic logic [239:0] live_data(int number, int live_line, int live_word_index);
     logic [239:0] value;
@@ -81,6 +98,8 @@ module vsb_tb_live
     sof_ns[frame] = $realtime;
     frame_words[frame] = current_words;
     frame_lines[frame] = current_lines;
+    frame_short_line[frame] = short_line;
+    frame_short_words[frame] = short_words;
   endtask
 
   task automatic end_frame(bit complete);
@@ -90,30 +109,32 @@ module vsb_tb_live
       done_ns[frame] = $realtime;
   endtask
 
+  // A short line leaves the cycles of its missing words idle, for the ingest's padding.
   task automatic send_word();
+    int pad;
     vid_valid = 1'b1;
     vid_sof = line == 0 && word == 0;
     vid_sol = word == 0;
-    vid_eol = word == current_words - 1;
+    vid_eol = word == words_in_line(line) - 1;
     vid_data = live_data(frame, line, word);
     valid_cycles++;
     if (word == 0)
       line_start_ns[(frame % 8) * 256 + line] = $realtime;
     word++;
-    if (word == current_words) begin
+    if (word == words_in_line(line)) begin
+      pad = current_words - words_in_line(line);
       word = 0;
       line++;
       lines_sent[frame] = line;
-      gap = line_gap;
+      gap = line_gap + pad;
       if (line == current_lines) begin
         end_frame(1'b1);
-        gap = frame_gap;
+        gap = frame_gap + pad;
       end
     end
   endtask
 
-  always begin
-    @(negedge vid_clk);
+  always @(negedge vid_clk) begin
     if (last_edge_ns > 0.0)
       period_ns = $realtime - last_edge_ns;
     last_edge_ns = $realtime;

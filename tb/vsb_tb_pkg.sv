@@ -178,14 +178,14 @@ package vsb_tb_pkg;
     return masked;
   endfunction
 
-  // Stored word
-  function automatic logic [255:0] stored_word(vsb_config_t config_value, int frame, int line, int word);
+  // Stored word, of a live line that sent its first sent_pixels pixels
+  function automatic logic [255:0] stored_word(vsb_config_t config_value, int frame, int line, int word, int sent_pixels);
     logic [255:0] value;
     int column;
     value = '0;
     for (int slot = 0; slot < 8; slot++) begin
       column = 8 * word + slot;
-      if (column < width_px(config_value))
+      if (column < width_px(config_value) && column * config_value.hsub < sent_pixels)
         value[32 * slot +: 30] = pattern_pixel(frame, line * config_value.vsub, column * config_value.hsub);
     end
     return value;

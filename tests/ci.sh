@@ -6,7 +6,7 @@ results=${RESULTS:-build/quartz_vsb}
 placed=$results/4_place.odb
 floorplan=$results/2_floorplan.odb
 logs=build/ci
-function_checks=lock,design,bench,mutants
+function_checks=lock,design,bench,coverage,mutants
 rm -rf "$logs"
 mkdir -p "$logs"
 

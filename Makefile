@@ -98,6 +98,7 @@ signoff: views
 	@status=0; \
 	signoff run signoff/quartz_vsb.toml || status=1; \
 	bash tests/own_checks.sh || status=1; \
+	bash tests/clock_tree_bad.sh || status=1; \
 	bash tests/scan_shift/run.sh $(RESULTS)/6_final.v || status=1; \
 	bash tests/four_state/run.sh || status=1; \
 	exit $$status

@@ -76,6 +76,13 @@ run_step scan_shift_broken 900 bash tests/scan_shift/run_broken.sh "$placed"
 run_step four_state 600 bash tests/four_state/run.sh
 run_step four_state_bad 600 bash tests/four_state/run_bad.sh
 
+# OWN SIGN-OFF SCRIPTS ON BAD INPUTS
+# The clock tree script's bad input needs the tree database, so it runs with make signoff alone.
+run_step hold_share_bad 600 env PLACED="$placed" bash tests/hold_share_bad.sh
+run_step cell_shares_slvt_heavy 600 env SOURCE_DB="$results/3_scan.odb" bash tests/cell_shares_slvt_heavy.sh
+run_step reserved_tracks_bad 300 bash tests/reserved_tracks_bad.sh
+run_step own_checks_bad 300 bash tests/own_checks_bad.sh
+
 # REFERENCE MODEL SELF-TEST
 run_step model_check 300 make model-check
 

@@ -1187,6 +1187,8 @@ module quartz_vsb_tb;
   task automatic test_emu_stop();
     vsb_config_t compact;
     int kind;
+    int words;
+    int full_rate;
     real lengths [0:4];
     watchdog_us = 600.0;
     compact = compact_config();
@@ -1227,6 +1229,24 @@ module quartz_vsb_tb;
       @(posedge emu_clk);
     emu_period = 20.0;
     wait_new_frames(1, 100.0);
+
+    // Lines 1 to 3 run at half rate, so line 0 is still the shortest of the last four when
+    // EMU_PERIOD is read in line 4.
+    step = "half rate for three lines";
+    wait_emu_position(1, 3);
+    emu_period = 40.0;
+    wait_emu_position(4, 20);
+    words = u_emu.readback_words;
+    read_register('h2E);
+    wait_commands(2000.0);
+    @(posedge emu_clk);
+    emu_period = 20.0;
+    wait_readback(words + 1, 100.0);
+    full_rate = int'(real'(line_cycles(compact)) * 20.0 / core_period) / 16;
+    note($sformatf("EMU_PERIOD %0d after three lines at half rate, %0d for a line at full rate",
+                   u_emu.readback_value['h2E], full_rate));
+    if (int'(u_emu.readback_value['h2E]) > full_rate + 1 || int'(u_emu.readback_value['h2E]) < full_rate - 1)
+      fail("EMU_PERIOD is not the shortest of the last four emulated lines");
   endtask
 
   // Configuration commits
@@ -1387,6 +1407,9 @@ module quartz_vsb_tb;
     vsb_config_t moved;
     int frame;
     int words;
+    int replayed;
+    int newest;
+    bit ahead;
     watchdog_us = 1200.0;
     compact = compact_config();
     moved = compact;
@@ -1476,6 +1499,70 @@ module quartz_vsb_tb;
     if (u_emu.readback_words - words > 3 || !u_emu.readback_seen[REG_H_FRONT] || !u_emu.readback_seen[REG_INFO])
       fail("reads in the first cycles after emu_rst_n were not dropped and taken as specified");
     wait_replayed_after(u_live.frame, 800.0);
+
+    // emu_rst_n releases the replayed buffer, so the frame after the one filling must take it
+    // rather than overwrite the newest complete frame. Write responses are held back to keep the
+    // filling frame incomplete at that grant, and the fill frame's lead lets the grant come
+    // before the next boundary.
+    step = "emu_rst_n at a live frame start";
+
+    // Replayed, newest and filling buffers
+    replayed = 0;
+    newest = 0;
+    for (int tries = 0; tries < 10 && replayed == 0; tries++) begin
+      frame = u_live.frame;
+      while (u_live.frame == frame)
+        @(posedge vid_clk);
+      frame = u_live.frame;
+      if (u_emu.before_boundary() && u_emu.line < u_emu.lines - 2 && u_emu.current_tag != 0
+          && u_axi.newest_complete > u_emu.current_tag
+          && u_axi.frame_buffer[u_axi.newest_complete] != u_axi.frame_buffer[u_emu.current_tag]) begin
+        replayed = u_emu.current_tag;
+        newest = u_axi.newest_complete;
+      end
+    end
+    if (replayed == 0)
+      fail("no live frame started while one frame was replayed and a newer one was complete");
+    fill_lead_ns = 4000.0;
+    u_axi.b_latency_min = 300;
+    u_axi.b_latency_max = 300;
+
+    // vid_clk runs at 25 MHz until the fill frame pauses it, so that the vid side of each pair
+    // leaves its clear after the emu side has finished its own exchange.
+    vid_period = 40.0;
+    assert_reset(KIND_EMU);
+    #(min_reset_ns());
+    release_reset(KIND_EMU);
+    while (!holding)
+      @(posedge emu_clk);
+    vid_period = 5.0;
+    wait_command_port();
+    apply_config(compact);
+
+    // Grant within 200 core cycles of the vid_sof
+    while (u_live.frame == frame)
+      poll(1.0);
+    repeat (200)
+      @(posedge core_clk);
+    ahead = u_emu.before_boundary();
+    if (!ahead || u_axi.complete_ns[frame] != 0.0 || u_axi.newest_complete != newest)
+      fail($sformatf("frame %0d did not start before the boundary with frame %0d filling and frame %0d newest",
+                     frame + 1, frame, newest));
+    wait_complete(frame, 40.0);
+    wait_complete(frame + 1, 40.0);
+    u_axi.b_latency_min = 6;
+    u_axi.b_latency_max = 6;
+    note($sformatf("frame %0d went into buffer %0d, with frame %0d released from buffer %0d and frame %0d newest in buffer %0d",
+                   frame + 1, u_axi.frame_buffer[frame + 1], replayed, u_axi.frame_buffer[replayed], newest,
+                   u_axi.frame_buffer[newest]));
+    if (u_axi.frame_buffer[frame + 1] != u_axi.frame_buffer[replayed])
+      fail($sformatf("frame %0d was not given buffer %0d, which emu_rst_n released from frame %0d", frame + 1,
+                     u_axi.frame_buffer[replayed], replayed));
+
+    // GEN through the reopened vid status pair
+    #(300.0);
+    read_status(REG_GEN, REG_GEN);
+    expect_status(REG_GEN, 'h0011, "GEN after emu_rst_n, a commit and a live frame start");
   endtask
 
   // Reset sets at minimum length

@@ -89,15 +89,17 @@ views: finish
 	$(call stage,7_view_tt,$(VIEW_SCRIPTS),$(RESULTS)/6_final.odb $(RESULTS)/6_final.spef $(FLOW_SDC_FILES) constraints/quartz_vsb_func.sdc,$(RESULTS)/views/$(DESIGN)_tt.lib,VIEW_CORNER=TT $(OPENROAD) flow/views.tcl)
 	$(call stage,7_view_ff,$(VIEW_SCRIPTS),$(RESULTS)/6_final.odb $(RESULTS)/6_final.spef $(FLOW_SDC_FILES) constraints/quartz_vsb_func.sdc,$(RESULTS)/views/$(DESIGN)_ff.lib,VIEW_CORNER=FF $(OPENROAD) flow/views.tcl)
 	cp $(RESULTS)/$(DESIGN).lef $(RESULTS)/6_final.gds $(RESULTS)/6_final.v $(RESULTS)/6_final.spef $(RESULTS)/views/
+	cp $(RESULTS)/4_scan_chains.txt $(RESULTS)/views/$(DESIGN)_scan_chains.txt
 	cp constraints/quartz_vsb_*.sdc $(RESULTS)/views/
 
 # SIGN-OFF
 # The sign-off command judges the routed design. The project's own scripts cover what it does not
-# measure, and all of them run even when one fails.
+# measure, and all of them run even when one fails. The hold-buffer share joins the views.
 signoff: views
 	@status=0; \
 	signoff run signoff/quartz_vsb.toml || status=1; \
 	bash tests/own_checks.sh || status=1; \
+	grep -v '^\[' build/own_checks/hold_share.log > $(RESULTS)/views/$(DESIGN)_hold_buffers.rpt || status=1; \
 	bash tests/clock_tree_bad.sh || status=1; \
 	bash tests/scan_shift/run.sh $(RESULTS)/6_final.v || status=1; \
 	bash tests/four_state/run.sh || status=1; \

@@ -135,8 +135,9 @@ The Makefile builds every view from the routed database of a clean checkout.
      - outline, pins (signal pins on M4 and M5 at the edges, supply pins on M7), M1 to M6
        obstructed, M7 obstructed only under our own wires
    * - Liberty
-     - timing model of the block at SS, TT and FF, for func and for shift, each corner written in
-       a run of its own
+     - timing model of the block in ``func`` at SS, TT and FF, each corner written in a session of
+       its own and without our port drivers. No shift view is written, so the top times shift on
+       the netlist and SPEF.
    * - netlist
      - final Verilog netlist with scan chains, clock trees and hold buffers
    * - SPEF
@@ -144,7 +145,8 @@ The Makefile builds every view from the routed database of a clean checkout.
    * - SDC
      - sign-off constraints for func and for shift, arranged by clock and interface
    * - hold-buffer report
-     - hold buffers per clock pair and for shift, with their share of standard-cell area
+     - hold buffers per clock pair and for shift, with their share of standard-cell area, written
+       by ``make signoff``
    * - scan chains
      - the order of every chain and its lockup latches
 

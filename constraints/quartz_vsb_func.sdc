@@ -22,7 +22,8 @@ if {[llength $scan_data]} {
   # With scan_en at 0 no scan data is captured, but the chains still cross clock domains through
   # lockup latches. Every path into an SI pin is bounded by the core period.
   set_max_delay 1000 -ignore_clock_latency -to $scan_data
-  # Hold into SI is checked in shift, where the chains are in use.
+  # Hold into SI is checked in shift, where the chains are in use. tests/scan_enable.tcl shows that
+  # every scan flop's SE is scan_en through buffers, so SI is never captured here.
   set_false_path -hold -to $scan_data
   # scan_out follows the last flop of each chain and is only strobed in shift, so in this mode it
   # is bounded by the core period.

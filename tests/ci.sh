@@ -82,6 +82,8 @@ run_step hold_share_bad 600 env PLACED="$placed" bash tests/hold_share_bad.sh
 run_step cell_shares_slvt_heavy 600 env SOURCE_DB="$results/3_scan.odb" bash tests/cell_shares_slvt_heavy.sh
 run_step reserved_tracks_bad 300 bash tests/reserved_tracks_bad.sh
 run_step own_checks_bad 300 bash tests/own_checks_bad.sh
+run_step scan_enable 300 env DB="$placed" openroad -exit -no_init -no_splash tests/scan_enable.tcl
+run_step scan_enable_bad 300 env PLACED="$placed" bash tests/scan_enable_bad.sh
 
 # REFERENCE MODEL SELF-TEST
 run_step model_check 300 make model-check

@@ -1,8 +1,8 @@
 #!/usr/bin/env bash
 set -uo pipefail
 
-export DB=${DB:-build/quartz_vsb/6_final.odb}
-export SPEF=${SPEF-build/quartz_vsb/6_final.spef}
+export DB=${DB:-build/quartz_vsb/7_final.odb}
+export SPEF=${SPEF-build/quartz_vsb/7_final.spef}
 logs=${LOGS:-build/own_checks}
 jobs=${JOBS:-3}
 limit=${LIMIT:-1800}
@@ -36,6 +36,7 @@ for mode in func shift; do
 done
 run hold_share $openroad tests/hold_share.tcl
 run cell_shares $openroad tests/cell_shares.tcl
+run scan_enable $openroad tests/scan_enable.tcl
 wait
 
 # SUMMARY
@@ -47,7 +48,7 @@ for name in "${names[@]}"; do
     failed=$((failed + 1))
     echo "FAIL $name: hold not judged without SPEF"
   elif [ "$code" = 0 ]; then
-    echo "PASS $name: $(grep -m1 -E '^(CLOCK TREE|TT HOLD|HOLD SHARE|CELL SHARES) PASS' "$logs/$name.log")"
+    echo "PASS $name: $(grep -m1 -E '^(CLOCK TREE|TT HOLD|HOLD SHARE|CELL SHARES|SCAN ENABLE) PASS' "$logs/$name.log")"
   else
     failed=$((failed + 1))
     reason=$(grep -m1 -E 'FAIL:' "$logs/$name.log")

@@ -9,7 +9,7 @@ mkdir -p "$work"
 DB=$work/missing.odb SPEF=$work/missing.spef LOGS=$work bash tests/own_checks.sh > "$work/summary.log" 2>&1
 status=$?
 cat "$work/summary.log"
-if [ "$status" -ne 0 ] && [ "$(grep -c "^FAIL .*cannot read $work/missing" "$work/summary.log")" -eq 10 ] &&
+if [ "$status" -ne 0 ] && [ "$(grep -c "^FAIL .*cannot read $work/missing" "$work/summary.log")" -eq 11 ] &&
    ! grep -q "^PASS" "$work/summary.log"; then
   echo "PASS: the runner fails every check that cannot read its database"
   exit 0

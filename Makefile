@@ -49,6 +49,7 @@ GRT_SCRIPTS       := flow/global_route.tcl flow/clock_vt.tcl flow/corners.tcl fl
 DRT_SCRIPTS       := flow/detail_route.tcl flow/checks.tcl
 VIEW_SCRIPTS      := flow/views.tcl
 ABSTRACT_SCRIPTS  := flow/abstract.tcl flow/reserved_tracks.py
+ECO_SCRIPTS       := flow/eco.tcl flow/corners.tcl flow/clock_vt.tcl flow/checks.tcl flow/stage_report.tcl
 FINISH_SCRIPTS    := flow/finish.tcl flow/clock_vt.tcl flow/stream.py flow/reserved_tracks.py flow/corners.tcl flow/checks.tcl \
                      flow/stage_report.tcl
 
@@ -76,20 +77,25 @@ global-route: cts
 route: global-route
 	$(call stage,6_route,$(DRT_SCRIPTS),$(RESULTS)/6_grt.odb,$(RESULTS)/6_route.odb,$(OPENROAD) flow/detail_route.tcl)
 
+# FINISHING AND ECO
+# The routed layout is filled and extracted, the ECO repairs it on those parasitics and routes the
+# touched nets again, and the patched layout is finished the same way as the final one.
 finish: route
-	$(call stage,6_final,$(FINISH_SCRIPTS),$(RESULTS)/6_route.odb $(FLOW_SDC_FILES),$(RESULTS)/6_final.gds,$(OPENROAD) flow/finish.tcl)
-	$(call stage,6_picture,$(ROUTE_PICTURE_SCRIPTS),$(RESULTS)/6_final.odb,$(RESULTS)/6_final.png,$(PICTURE) flow/picture_route.tcl)
+	$(call stage,6_final,$(FINISH_SCRIPTS),$(RESULTS)/6_route.odb $(FLOW_SDC_FILES),$(RESULTS)/6_final.gds,FINISH_INPUT=6_route FINAL=6_final $(OPENROAD) flow/finish.tcl)
+	$(call stage,6_eco,$(ECO_SCRIPTS),$(RESULTS)/6_final.odb $(RESULTS)/6_final.spef $(RESULTS)/4_scan_chains.txt $(FLOW_SDC_FILES),$(RESULTS)/6_eco.odb,$(OPENROAD) flow/eco.tcl)
+	$(call stage,7_final,$(FINISH_SCRIPTS),$(RESULTS)/6_eco.odb $(FLOW_SDC_FILES),$(RESULTS)/$(FINAL).gds,FINISH_INPUT=6_eco FINAL=$(FINAL) $(OPENROAD) flow/finish.tcl)
+	$(call stage,7_picture,$(ROUTE_PICTURE_SCRIPTS),$(RESULTS)/$(FINAL).odb,$(RESULTS)/$(FINAL).png,$(PICTURE) flow/picture_route.tcl)
 
 # HAND-OFF VIEWS
 # The LEF abstract, one Liberty view per corner, each in a session of its own, and the netlist,
 # parasitics and constraints beside them.
 views: finish
-	$(call stage,7_abstract,$(ABSTRACT_SCRIPTS),$(RESULTS)/6_final.odb,$(RESULTS)/$(DESIGN).lef,$(OPENROAD) flow/abstract.tcl)
-	$(call stage,7_view_ss,$(VIEW_SCRIPTS),$(RESULTS)/6_final.odb $(RESULTS)/6_final.spef $(FLOW_SDC_FILES) constraints/quartz_vsb_func.sdc,$(RESULTS)/views/$(DESIGN)_ss.lib,VIEW_CORNER=SS $(OPENROAD) flow/views.tcl)
-	$(call stage,7_view_tt,$(VIEW_SCRIPTS),$(RESULTS)/6_final.odb $(RESULTS)/6_final.spef $(FLOW_SDC_FILES) constraints/quartz_vsb_func.sdc,$(RESULTS)/views/$(DESIGN)_tt.lib,VIEW_CORNER=TT $(OPENROAD) flow/views.tcl)
-	$(call stage,7_view_ff,$(VIEW_SCRIPTS),$(RESULTS)/6_final.odb $(RESULTS)/6_final.spef $(FLOW_SDC_FILES) constraints/quartz_vsb_func.sdc,$(RESULTS)/views/$(DESIGN)_ff.lib,VIEW_CORNER=FF $(OPENROAD) flow/views.tcl)
-	cp $(RESULTS)/$(DESIGN).lef $(RESULTS)/6_final.gds $(RESULTS)/6_final.v $(RESULTS)/6_final.spef $(RESULTS)/views/
-	cp $(RESULTS)/4_scan_chains.txt $(RESULTS)/views/$(DESIGN)_scan_chains.txt
+	$(call stage,7_abstract,$(ABSTRACT_SCRIPTS),$(RESULTS)/$(FINAL).odb,$(RESULTS)/$(DESIGN).lef,$(OPENROAD) flow/abstract.tcl)
+	$(call stage,7_view_ss,$(VIEW_SCRIPTS),$(RESULTS)/$(FINAL).odb $(RESULTS)/$(FINAL).spef $(FLOW_SDC_FILES) constraints/quartz_vsb_func.sdc,$(RESULTS)/views/$(DESIGN)_ss.lib,VIEW_CORNER=SS $(OPENROAD) flow/views.tcl)
+	$(call stage,7_view_tt,$(VIEW_SCRIPTS),$(RESULTS)/$(FINAL).odb $(RESULTS)/$(FINAL).spef $(FLOW_SDC_FILES) constraints/quartz_vsb_func.sdc,$(RESULTS)/views/$(DESIGN)_tt.lib,VIEW_CORNER=TT $(OPENROAD) flow/views.tcl)
+	$(call stage,7_view_ff,$(VIEW_SCRIPTS),$(RESULTS)/$(FINAL).odb $(RESULTS)/$(FINAL).spef $(FLOW_SDC_FILES) constraints/quartz_vsb_func.sdc,$(RESULTS)/views/$(DESIGN)_ff.lib,VIEW_CORNER=FF $(OPENROAD) flow/views.tcl)
+	cp $(RESULTS)/$(DESIGN).lef $(RESULTS)/$(FINAL).gds $(RESULTS)/$(FINAL).v $(RESULTS)/$(FINAL).spef $(RESULTS)/views/
+	cp $(RESULTS)/6_eco_scan_chains.txt $(RESULTS)/views/$(DESIGN)_scan_chains.txt
 	cp constraints/quartz_vsb_*.sdc $(RESULTS)/views/
 
 # SIGN-OFF
@@ -101,7 +107,7 @@ signoff: views
 	bash tests/own_checks.sh || status=1; \
 	grep -v '^\[' build/own_checks/hold_share.log > $(RESULTS)/views/$(DESIGN)_hold_buffers.rpt || status=1; \
 	bash tests/clock_tree_bad.sh || status=1; \
-	bash tests/scan_shift/run.sh $(RESULTS)/6_final.v || status=1; \
+	bash tests/scan_shift/run.sh $(RESULTS)/$(FINAL).v || status=1; \
 	bash tests/four_state/run.sh || status=1; \
 	exit $$status
 

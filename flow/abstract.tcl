@@ -1,6 +1,6 @@
 set results $::env(RESULTS)
 set design $::env(DESIGN)
-read_db $results/6_final.odb
+read_db $results/$::env(FINAL).odb
 set block [ord::get_db_block]
 
 # RESERVED M7 TRACKS

@@ -3,7 +3,8 @@ source flow/stage_report.tcl
 
 set results $::env(RESULTS)
 set design $::env(DESIGN)
-read_db $results/6_route.odb
+set final $results/$::env(FINAL)
+read_db $results/$::env(FINISH_INPUT).odb
 source flow/corners.tcl
 source flow/clock_vt.tcl
 source $::env(PLATFORM_DIR)/setRC.tcl
@@ -30,18 +31,18 @@ check_supplies
 
 # FINAL DATABASE, DEF AND NETLIST
 # Both are written before extraction, which drops the router's patches.
-write_db $results/6_final.odb
-write_def $results/6_final.def
-write_verilog $results/6_final.v
+write_db $final.odb
+write_def $final.def
+write_verilog $final.v
 
 # PARASITICS AND FINAL TIMING
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
-write_spef $results/6_final.spef
+write_spef $final.spef
 foreach corner $::env(CORNERS) {
-  read_spef -corner [string tolower $corner] $results/6_final.spef
+  read_spef -corner [string tolower $corner] $final.spef
 }
-write_stage_report $results/reports/6_final.rpt "routed and extracted"
+write_stage_report $results/reports/$::env(FINAL).rpt "routed and extracted"
 
 # GDS
 # The platform's KLayout technology gives the layer map. The fakeram and fakeregfile macros ship
@@ -61,11 +62,11 @@ exec klayout -zz -r flow/stream.py \
   -rd tech_file=$::env(PLATFORM_DIR)/KLayout/asap7.lyt \
   -rd lef_files=[join [lmap path $lefs {file normalize $path}] " "] \
   -rd gds_files=[join $gds_files " "] \
-  -rd def_file=[file normalize $results/6_final.def] \
+  -rd def_file=[file normalize $final.def] \
   -rd top=$design \
-  -rd out_file=$results/6_final.gds \
+  -rd out_file=$final.gds \
   -rd allow_empty=$::env(GDS_ALLOW_EMPTY) >@ stdout 2>@ stderr
 
 # RESERVED M7 TRACKS IN THE LAYOUT
-exec klayout -zz -r flow/reserved_tracks.py -rd layout_file=$results/6_final.gds >@ stdout 2>@ stderr
+exec klayout -zz -r flow/reserved_tracks.py -rd layout_file=$final.gds >@ stdout 2>@ stderr
 puts "FINISH: done in [expr {[clock seconds] - $start}] s"

@@ -1,6 +1,6 @@
 # A failed command would leave the GUI open, so every step runs under catch and ends the session.
 if {[catch {
-  read_db $::env(RESULTS)/6_final.odb
+  read_db $::env(RESULTS)/$::env(FINAL).odb
 
   set die [[ord::get_db_block] getDieArea]
   set dbu [[ord::get_db_block] getDbUnitsPerMicron]
@@ -13,12 +13,12 @@ if {[catch {
   gui::set_display_controls "Nets/Ground" visible false
   gui::set_display_controls "Blockages/Routing" visible false
   gui::set_display_controls "Instances/Physical/*" visible false
-  save_image -width 1800 -area $area $::env(RESULTS)/6_final.png
+  save_image -width 1800 -area $area $::env(RESULTS)/$::env(FINAL).png
 
   # CLOCK NETS
   gui::set_display_controls "Nets/*" visible false
   gui::set_display_controls "Nets/Clock" visible true
-  save_image -width 1800 -area $area $::env(RESULTS)/reports/6_final_clock.png
+  save_image -width 1800 -area $area $::env(RESULTS)/reports/$::env(FINAL)_clock.png
 } message]} {
   puts "ERROR: $message"
   exit 1

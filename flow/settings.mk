@@ -3,6 +3,8 @@ export DESIGN        ?= quartz_vsb
 export DESIGN_JSON   ?= design.json
 export FLOW_SDC      ?= constraints/quartz_vsb_flow.sdc
 export RESULTS       ?= build/$(DESIGN)
+# The routed layout after the ECO, which every view and the sign-off read
+export FINAL         := 7_final
 export THREADS       ?= 8
 export CHECK_THREADS ?= 4
 

@@ -30,6 +30,10 @@ export CTS_SETUP_MARGIN_PS := 0
 export CTS_HOLD_MARGIN_PS  := 10
 export GRT_SETUP_MARGIN_PS := 15
 export GRT_HOLD_MARGIN_PS  := 10
+# The ECO on the routed layout repairs on extracted parasitics, but the nets that it adds carry no
+# extracted wire until the finishing stage, so setup keeps a margin.
+export ECO_SETUP_MARGIN_PS := 15
+export ECO_HOLD_MARGIN_PS  := 8
 export HOLD_DELAY_CELLS := HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*
 export HOLD_MAX_BUFFER_PCT := 20
 

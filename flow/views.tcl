@@ -2,7 +2,7 @@ set results $::env(RESULTS)
 set design $::env(DESIGN)
 set corner $::env(VIEW_CORNER)
 file mkdir $results/views
-read_db $results/6_final.odb
+read_db $results/$::env(FINAL).odb
 
 # LIBERTY OF ONE CORNER
 # A view is written in a session that holds its corner alone. With several corners loaded, the
@@ -17,7 +17,7 @@ foreach macro $::env(MACROS) {
   read_liberty $::env(LIB_DIR)/$macro.lib
 }
 source $::env(PLATFORM_DIR)/liberty_suppressions.tcl
-read_spef $results/6_final.spef
+read_spef $results/$::env(FINAL).spef
 
 # CONSTRAINTS
 # The top drives our inputs with its own cells, so the view leaves out the port drivers of our

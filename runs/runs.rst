@@ -1,10 +1,12 @@
 Runs
 ====
 
-Every run that decided something, in order. Timing is at SS with 5% OCV (10% on the macros),
-the flow SDC and ideal clocks; hold is not judged before the clock tree. Routing demand is the
-share of RUDY bins off the macros above 100% of capacity, since no global route has been run at
-placement. Area is standard cells and taps.
+Every run that decided something, in order. Timing is at SS with 5% OCV (10% on the macros).
+Through placement the clocks are ideal and hold is not judged. From the clock tree on the clocks are
+propagated and hold is at FF, on estimated parasitics after the tree, global-route parasitics after
+global routing and extracted parasitics after detailed routing. The routing column gives the share
+of RUDY bins off the macros above 100% of capacity at placement, and the global router's overflow
+after that. Area is standard cells and taps.
 
 .. list-table::
    :header-rows: 1
@@ -15,7 +17,7 @@ placement. Area is standard cells and taps.
      - core_clk WNS (ps)
      - core_clk TNS (ps)
      - Hold
-     - Demand over 100%
+     - Demand or overflow
      - DRC
      - Cell area (um2)
    * - place-1
@@ -72,9 +74,75 @@ placement. Area is standard cells and taps.
      - 0.21%
      - not run
      - 6,688
+   * - place-7
+     - b168b53, again at 5ceb5c2
+     - detailed placement
+     - +16.2
+     - 0.0
+     - not run
+     - 0.22%
+     - not run
+     - 6,687
+   * - cts-1
+     - scratch, placement 3
+     - clock tree
+     - -118.4
+     - -2,646.2
+     - -45.4
+     - 
+     - not run
+     - 
+   * - cts-2 (trials A to C)
+     - scratch, 5311b49
+     - clock tree, before repair
+     - 
+     - 
+     - not run
+     - 
+     - not run
+     - 
+   * - cts-3
+     - 5350bb3, again at 5ceb5c2
+     - clock tree and repair
+     - +10.5
+     - 0.0
+     - +8.3
+     - 
+     - not run
+     - 7,642
+   * - route-1
+     - 5350bb3, again at 5ceb5c2
+     - global route and repair
+     - +16.1
+     - 0.0
+     - +0.9
+     - 0
+     - not run
+     - 
+   * - cts-4 (trials F, G)
+     - scratch, on 5ceb5c2
+     - global route, stopped in repair
+     - -113.3, -766.9
+     - -7,413.6, -50,891.5
+     - -16.1, -11.4
+     - 0
+     - not run
+     - 
+   * - signoff-1
+     - 5ceb5c2, judged at cc37a92
+     - detailed route, fill, GDS, whole sign-off
+     - -71.7
+     - -974.3
+     - -7.7
+     - 0
+     - 0
+     - 7,479
 
-Records: ``place-1.rst``, ``place-3.rst``, ``place-6.rst`` and ``cts-1.rst`` (clock-tree trials
-in a scratch folder, not yet a stage of ``make``). place-2 changed only the floorplan
-margin and is covered by place-3. place-4 is described in ``place-3.rst``. place-5 stopped with
-``u_core_x_vid.held has no scan input`` because the stitch script was read while it was being
-changed; the same inputs passed in place-6.
+Records: ``place-1.rst``, ``place-3.rst``, ``place-6.rst``, ``cts-1.rst``, ``cts-2.rst`` (trials
+A to C and the tree stage of ``make``, cts-3), ``route-1.rst``, ``cts-4.rst`` and
+``signoff-1.rst``. place-2 changed only the floorplan margin and is covered by place-3. place-4 is
+described in ``place-3.rst``. place-5 stopped with ``u_core_x_vid.held has no scan input`` because
+the stitch script was read while it was being changed; the same inputs passed in place-6. place-7
+is the netlist of the last RTL change. Rerun on a new machine at 5ceb5c2, every stage through
+global routing gave the same figures as before, at the same thread count. cts-1 and cts-2 report
+the tree before timing repair. In cts-4 the two figures are trials F and G.

@@ -8,8 +8,8 @@ related_clocks = [["core_clk", "fab_clk"]]
 
 [files]
 synth = "build/quartz_vsb/1_synth.v"
-odb = "build/quartz_vsb/6_final.odb"
-gds = "build/quartz_vsb/6_final.gds"
+odb = "build/quartz_vsb/7_final.odb"
+gds = "build/quartz_vsb/7_final.gds"
 
 # MODES
 [[mode]]

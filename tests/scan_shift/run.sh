@@ -2,7 +2,7 @@
 set -uo pipefail
 cd "$(dirname "$0")/../.."
 
-design=${1:-build/quartz_vsb/6_final.v}
+design=${1:-build/quartz_vsb/7_final.v}
 work=${WORK:-build/scan_shift}
 stdcell=${FLOW_HOME:-/opt/orfs/flow}/platforms/asap7/verilog/stdcell
 time_limit=${TIME_LIMIT:-900}

@@ -2,7 +2,7 @@
 set -uo pipefail
 cd "$(dirname "$0")/../.."
 
-design=${1:-build/quartz_vsb/6_final.v}
+design=${1:-build/quartz_vsb/7_final.v}
 listing=${LISTING:-$(dirname "$design")/4_scan_chains.txt}
 chain=${CHAIN:-5}
 work=build/scan_shift/broken

@@ -1,0 +1,216 @@
+source flow/checks.tcl
+source flow/stage_report.tcl
+
+set results $::env(RESULTS)
+read_db $results/6_final.odb
+source flow/corners.tcl
+source flow/clock_vt.tcl
+source $::env(PLATFORM_DIR)/setRC.tcl
+
+set_dont_use $::env(PLACE_DONT_USE)
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
+  -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+
+set ::clock_tree_built 1
+read_flow_sdc $::env(FLOW_SDC)
+foreach corner $::env(CORNERS) {
+  read_spef -corner [string tolower $corner] $results/6_final.spef
+}
+
+set block [ord::get_db_block]
+set start [clock seconds]
+write_stage_report $results/reports/6_eco_before.rpt "routed, before the ECO"
+
+# Nets whose wires are rebuilt at the end
+set touched_nets {}
+proc touch_net {net} {
+  global touched_nets
+  if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+    dict set touched_nets [$net getName] $net
+  }
+}
+
+# SCAN CHAINS AT LOCKUP LATCHES
+# The stitch step keeps a synchronizer's first stage off the end of a chain, but not off the end of
+# a clock's stretch within it, where a lockup latch follows. The latch's D is a real data input, so
+# the first stage then feeds a second register and the crossing is no longer a plain synchronizer.
+# The first stage swaps places with the flop ahead of it in the chain, which leaves every chain
+# its length.
+proc driver_of {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getInst]
+    }
+  }
+  return ""
+}
+
+proc shift_input {inst} {
+  set si [$inst findITerm SI]
+  if {$si ne "NULL"} {
+    return $si
+  }
+  foreach iterm [[[$inst findITerm D] getNet] getITerms] {
+    if {[$iterm isOutputSignal] && [regexp {^AO22x} [[[$iterm getInst] getMaster] getName]]} {
+      return [[$iterm getInst] findITerm B1]
+    }
+  }
+  error "[$inst getName] has no scan input"
+}
+
+set swaps {}
+foreach latch [$block getInsts] {
+  if {![string match scan_lockup_* [$latch getName]]} {
+    continue
+  }
+  set latch_input [$latch findITerm D]
+  set first_net [$latch_input getNet]
+  set first [driver_of $first_net]
+  if {$first eq "" || ![regexp {(\.stage1|_x_[a-z]+\.held)\M} [$first getName]]} {
+    continue
+  }
+  set first_input [shift_input $first]
+  set ahead_net [$first_input getNet]
+  set ahead [driver_of $ahead_net]
+  if {$ahead eq "" || [$ahead findITerm QN] eq "NULL" ||
+      [regexp {(\.stage1|_x_[a-z]+\.held)\M} [$ahead getName]]} {
+    error "the flop ahead of [$first getName] in its chain cannot take its place"
+  }
+  set ahead_input [shift_input $ahead]
+  set before_net [$ahead_input getNet]
+
+  # before -> ahead -> first -> latch becomes before -> first -> ahead -> latch
+  $first_input disconnect
+  $first_input connect $before_net
+  $ahead_input disconnect
+  $ahead_input connect $first_net
+  $latch_input disconnect
+  $latch_input connect $ahead_net
+  foreach net [list $before_net $first_net $ahead_net] {
+    touch_net $net
+  }
+  lappend swaps [list [$ahead getName] [$first getName]]
+  puts "ECO: [$first getName] moved ahead of [$ahead getName], before [$latch getName]"
+}
+
+# The chain listing follows the swaps.
+set listing [open $results/4_scan_chains.txt]
+set lines [split [string trimright [read $listing] "\n"] "\n"]
+close $listing
+foreach swap $swaps {
+  lassign [lmap name $swap {string map {\\ ""} $name}] ahead first
+  set ahead_index [lsearch -exact $lines "  $ahead"]
+  set first_index [lsearch -exact $lines "  $first"]
+  if {$ahead_index < 0 || $first_index != $ahead_index + 1} {
+    error "the chain listing does not hold $ahead right ahead of $first"
+  }
+  set lines [lreplace $lines $ahead_index $first_index "  $first" "  $ahead"]
+}
+set listing [open $results/6_eco_scan_chains.txt w]
+puts $listing [join $lines "\n"]
+close $listing
+
+# TIMING REPAIR ON EXTRACTED PARASITICS
+# Setup at the slow corner and hold at the fast one, on the parasitics of the routed layout. The
+# masters and places of every cell are noted first, so that only new and resized cells move.
+remove_fillers
+foreach {layer adjustment} $::env(GRT_ADJUSTMENTS) {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+set before {}
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+}
+global_route -start_incremental
+
+# TIES
+# The floorplan's tie repair was given the bare port name, which matched nothing, so one TIEHI
+# drives 417 pins across the die and one TIELO 58. Their slews of up to 16 ns break the Liberty
+# limit, although the nets never switch. Each load now gets a tie cell of its own beside it.
+set tie_vt [string map {VT ""} [lindex $::env(VT_LIST) 0]]
+foreach {cell port} {TIEHIx1 H TIELOx1 L} {
+  set lib_cell [lindex [get_lib_cells */${cell}_ASAP7_75t_$tie_vt] 0]
+  repair_tie_fanout -separation 1 \
+    [get_name [get_property $lib_cell library]]/[get_name $lib_cell]/$port
+}
+foreach inst [$block getInsts] {
+  if {[string match TIE* [[$inst getMaster] getName]]} {
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && [llength [[$iterm getNet] getITerms]] > 2} {
+        error "tie [$inst getName] still drives more than one pin"
+      }
+    }
+  }
+}
+
+repair_design
+repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN_PS) -repair_tns 100 -verbose
+unset_dont_use $::env(HOLD_DELAY_CELLS)
+repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN_PS) -max_buffer_percent $::env(HOLD_MAX_BUFFER_PCT) \
+  -verbose
+set_dont_use $::env(HOLD_DELAY_CELLS)
+
+# LEGALIZE THE CHANGED CELLS
+set changed {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $before $name] || [lindex [dict get $before $name] 0] ne [[$inst getMaster] getName]} {
+    lappend changed $inst
+  } elseif {[$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+  }
+}
+detailed_placement
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "LOCKED" && ![[$inst getMaster] isBlock]} {
+    $inst setPlacementStatus PLACED
+  }
+}
+check_placement -verbose
+set moved 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $before $name] && [lindex [dict get $before $name] 1] ne [$inst getLocation]} {
+    incr moved
+    lappend changed $inst
+  }
+}
+foreach inst $changed {
+  foreach iterm [$inst getITerms] {
+    touch_net [$iterm getNet]
+  }
+}
+puts "ECO: [llength $swaps] scan swaps, [llength $changed] new, resized or moved cells ($moved moved),\
+  [dict size $touched_nets] nets routed again"
+
+# ROUTE THE TOUCHED NETS
+dict for {name net} $touched_nets {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+global_connect
+global_route -end_incremental -congestion_report_file $results/reports/6_eco_congestion.rpt
+detailed_route -output_drc $results/reports/6_eco_drc.rpt -droute_end_iter $::env(DRT_END_ITERATION) -verbose 1
+write_db $results/6_eco.odb
+
+# REPORT
+# The patched layout is extracted and timed again by the finishing stage.
+set violations 0
+if {[file exists $results/reports/6_eco_drc.rpt]} {
+  set file [open $results/reports/6_eco_drc.rpt]
+  set violations [llength [regexp -all -inline -line {^\s*violation type:} [read $file]]]
+  close $file
+}
+set report [open $results/reports/6_eco.rpt w]
+puts $report [format "scan swaps              %d" [llength $swaps]]
+puts $report [format "changed cells           %d (%d moved)" [llength $changed] $moved]
+puts $report [format "nets routed again       %d" [dict size $touched_nets]]
+puts $report [format "DRC violations          %d" $violations]
+puts $report [format "ECO time                %d s" [expr {[clock seconds] - $start}]]
+close $report
+puts [exec cat $results/reports/6_eco.rpt]
+if {$violations} {
+  error "$violations DRC violations after the ECO route"
+}

@@ -14,11 +14,13 @@ if {[catch {
   gui::set_display_controls "Blockages/Routing" visible false
   gui::set_display_controls "Instances/Physical/*" visible false
   save_image -width 1800 -area $area $::env(RESULTS)/$::env(FINAL).png
+  save_image -width 700 -area $area $::env(RESULTS)/reports/$::env(FINAL)_small.png
 
   # CLOCK NETS
   gui::set_display_controls "Nets/*" visible false
   gui::set_display_controls "Nets/Clock" visible true
   save_image -width 1800 -area $area $::env(RESULTS)/reports/$::env(FINAL)_clock.png
+  save_image -width 700 -area $area $::env(RESULTS)/reports/$::env(FINAL)_clock_small.png
 } message]} {
   puts "ERROR: $message"
   exit 1

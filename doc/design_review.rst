@@ -79,7 +79,9 @@ runs are named by their ``+test`` argument.
        310 ps give 120 ps of skew, and the vid and emu trees had no target.
      - high
      - All four trees are built to one 300 ps target with at most 40 ps of skew each.
-     - planned: skew and insertion script, both modes, every corner, every clock
+     - skew and insertion script (``tests/clock_tree.tcl``), both modes, every corner, every
+       clock, seen to fail on a bad input. Not met: core_clk and scan_clk skew 111 ps and scan_clk
+       insertion 425 ps at SS in run signoff-2 (``signoff/pending``)
    * - R9
      - Obstructions on the reserved M7 tracks in the abstract leave the fabric bus no track, and
        with M6 and M7 full the top feeds power only at the edges, dropping about 16% at the centre
@@ -87,8 +89,8 @@ runs are named by their ``+test`` argument.
      - high
      - Our routing keeps off the reserved tracks by blockages, the abstract obstructs M7 only
        under our wires, and the supply pins are narrow M7 straps between reserved tracks.
-     - planned: reserved-track script on the routed layout and the abstract, seen to fail once,
-       IR check of sign-off
+     - reserved-track script, seen to fail once: all 1,339 tracks open in the GDS and in the
+       abstract (runs signoff-1 and signoff-2); IR check of sign-off: 0.30% on VSS
    * - R10
      - Five pairs of 16.72 + 8 + 16.72 um make 207.2 um against 207 um between the strips, before
        any halo.
@@ -119,7 +121,8 @@ runs are named by their ``+test`` argument.
      - Each side latches the far reset and passes it through a local synchronizer before it
        clears or closes anything. A side reopens only after it has seen the far side clear.
      - bench runs reset_alone (far clock stopped too), reset_min and reset_transfer; the
-       sign-off crossings check is still to run
+       sign-off crossings check (failed in signoff-1 on a scan chain order at a first stage, which
+       the ECO stage mends, passed in signoff-2)
    * - R14
      - A 10 us fabric stall at full 8K rate drops about 1,600 words with their line markers, so the
        drain joins parts of different lines, and a lost frame start lets a frame run past its
@@ -150,4 +153,5 @@ runs are named by their ``+test`` argument.
      - The shift sign-off SDC sets case values on the scan flops' SE pins and the scan mux
        selects, and leaves the ICG SE pins free.
      - TT hold script in shift mode in CI (no register unclocked); shift hold at SS and FF in
-       sign-off and the scan shift simulation are still to run
+       sign-off (met in signoff-2); the scan shift simulation through all 16 chains of the final
+       netlist

@@ -1,11 +1,11 @@
 Quartz-VSB integration notes
 ============================
 
-Quartz-VSB is a flat hard block, about 262 x 175 um at the planned size, routed on M1 to M7. Its
-AXI4 pins face the fabric router on the north edge, live video enters on the west edge, the
-emulator's pixel bus and command channel leave on the east edge toward the pad ring, and clocks,
-resets and scan enter on the south edge. The chip's fabric bus crosses over the block on M7. The
-exact outline comes from the first synthesis and is given by the LEF abstract.
+Quartz-VSB is a flat hard block of 257.04 x 172.8 um, routed on M1 to M7. Its AXI4 pins face the
+fabric router on the north edge, live video enters on the west edge, the emulator's pixel bus and
+command channel leave on the east edge toward the pad ring, and clocks, resets and scan enter on
+the south edge. The chip's fabric bus crosses over the block on M7. The LEF abstract gives the
+outline and pins.
 
 
 Placement
@@ -22,8 +22,32 @@ Clocks
 ------
 
 Each functional clock enters through a clock mux at the root of its tree, near the south centre.
-All four trees are built to one insertion target of about 300 ps from the pin, with at most 40 ps
-of skew in each tree.
+The trees were planned for one insertion target of about 300 ps from the pin, with at most 40 ps
+of skew in each. As built (run signoff-2, extracted, with the 5% late derate, lockup latches and
+macro clock pins included) they reach their sinks as follows, so the top must allow for the later
+figures:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - SS first to last (mean), ps
+     - FF first to last (mean), ps
+   * - core_clk
+     - 293 to 404 (321)
+     - 196 to 301 (219)
+   * - fab_clk
+     - 311 to 350 (327)
+     - 206 to 225 (219)
+   * - vid_clk
+     - 364 to 430 (381)
+     - 240 to 278 (253)
+   * - emu_clk
+     - 375 to 405 (388)
+     - 246 to 267 (256)
+   * - scan_clk (shift)
+     - 314 to 425 (348)
+     - 209 to 314 (232)
 
 .. list-table::
    :header-rows: 1
@@ -50,7 +74,7 @@ of skew in each tree.
      - from the tester, used only in shift
 
 Data between core_clk and fab_clk crosses in one core period with no FIFO and no multicycle path.
-Inside the block the two trees match within 40 ps of insertion. The top balances the pair at our
+Inside the block the means of the two trees match within 40 ps (6 ps apart at SS). The top balances the pair at our
 ports, so that the arrival at our core_clk pin plus our core insertion matches the arrival at our
 fab_clk pin plus our fab insertion. The Liberty view carries our insertion for each clock pin, and
 any mismatch that the top leaves at our pins comes straight out of the 1 ns crossing paths.

@@ -127,9 +127,9 @@ global_route -start_incremental
 # The floorplan's tie repair was given the bare port name, which matched nothing, so one TIEHI
 # drives 417 pins across the die and one TIELO 58. Their slews of up to 16 ns break the Liberty
 # limit, although the nets never switch. Each load now gets a tie cell of its own beside it.
-set tie_vt [string map {VT ""} [lindex $::env(VT_LIST) 0]]
+set logic_vt [string map {VT ""} [lindex $::env(VT_LIST) 0]]
 foreach {cell port} {TIEHIx1 H TIELOx1 L} {
-  set lib_cell [lindex [get_lib_cells */${cell}_ASAP7_75t_$tie_vt] 0]
+  set lib_cell [lindex [get_lib_cells */${cell}_ASAP7_75t_$logic_vt] 0]
   repair_tie_fanout -separation 1 \
     [get_name [get_property $lib_cell library]]/[get_name $lib_cell]/$port
 }
@@ -142,6 +142,102 @@ foreach inst [$block getInsts] {
     }
   }
 }
+
+# LONG NETS
+# Extracted wire slows the far loads of a few long nets past the slew limit while their drivers
+# see little of it, and repair_design, which sees no wire on the nets that it makes, left 49 such
+# pins in the first ECO. A driver that is over the limit itself takes the next stronger cell.
+# Otherwise the loads are parted into groups no wider than ECO_GROUP_SPAN_UM, each behind a buffer
+# at its centre.
+proc slew_violators {} {
+  utl::redirectStringBegin
+  report_check_types -max_slew -violators -corner [string tolower $::env(SETUP_CORNER)]
+  set text [utl::redirectStringEnd]
+  set found {}
+  foreach line [split $text "\n"] {
+    if {[regexp {^(\S+)\s+([0-9.]+)\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> name limit]} {
+      lappend found [list [get_pins $name] $limit]
+    }
+  }
+  return $found
+}
+
+proc pin_location {pin} {
+  set box [[sta::sta_to_db_pin $pin] getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+proc load_groups {loads span} {
+  set xs [lmap load $loads {lindex [pin_location $load] 0}]
+  set ys [lmap load $loads {lindex [pin_location $load] 1}]
+  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  if {[llength $loads] < 4 || $width + $height <= $span} {
+    return [list $loads]
+  }
+  set axis [expr {$width >= $height ? 0 : 1}]
+  set sorted [lsort -integer -command [list apply {{axis a b} {
+    expr {[lindex [pin_location $a] $axis] - [lindex [pin_location $b] $axis]}
+  }} $axis] $loads]
+  set half [expr {[llength $sorted] / 2}]
+  return [concat [load_groups [lrange $sorted 0 [expr {$half - 1}]] $span] \
+    [load_groups [lrange $sorted $half end] $span]]
+}
+
+proc stronger_cell {lib_cell} {
+  set name [get_name $lib_cell]
+  if {![regexp {^(.*x)(\d+)(f?_ASAP7_75t_\w+)$} $name -> stem drive tail]} {
+    return ""
+  }
+  set best ""
+  foreach candidate [get_lib_cells */$stem*$tail] {
+    if {[regexp "^[string map {. \\.} $stem](\\d+)[string map {. \\.} $tail]\$" [get_name $candidate] -> size] &&
+        $size > $drive && ($best eq "" || $size < [lindex $best 0])} {
+      set best [list $size $candidate]
+    }
+  }
+  return [lindex $best 1]
+}
+
+set dbu [$block getDbUnitsPerMicron]
+set split_buffer [lindex [get_lib_cells */$::env(ECO_SPLIT_BUFFER)_ASAP7_75t_$logic_vt] 0]
+set split_nets {}
+set stronger 0
+set splits 0
+foreach entry [slew_violators] {
+  lassign $entry pin limit
+  set net [get_nets -of_objects $pin]
+  set net_name [get_full_name $net]
+  if {[dict exists $split_nets $net_name]} {
+    continue
+  }
+  dict set split_nets $net_name 1
+  set driver [lindex [get_pins -of_objects $net -filter "direction == output"] 0]
+  set loads [get_pins -of_objects $net -filter "direction == input"]
+  set groups [load_groups $loads [expr {$::env(ECO_GROUP_SPAN_UM) * $dbu}]]
+  if {$driver eq ""} {
+    continue
+  }
+  if {[get_property $driver slew_max] >= $limit || [llength $groups] < 2} {
+    set cell [get_cells -of_objects $driver]
+    set better [stronger_cell [get_lib_cells -of_objects $cell]]
+    if {$better ne ""} {
+      replace_cell $cell $better
+      incr stronger
+    }
+    continue
+  }
+  foreach group $groups {
+    set xs [lmap load $group {lindex [pin_location $load] 0}]
+    set ys [lmap load $group {lindex [pin_location $load] 1}]
+    set x [expr {([tcl::mathop::+ {*}$xs] / [llength $xs]) / double($dbu)}]
+    set y [expr {([tcl::mathop::+ {*}$ys] / [llength $ys]) / double($dbu)}]
+    insert_buffer -buffer_cell $split_buffer -load_pins $group -location [list $x $y] \
+      -buffer_name eco_split_$splits -net_name eco_split_$splits
+    incr splits
+  }
+}
+puts "ECO: [dict size $split_nets] nets over the slew limit, $stronger drivers made stronger, $splits split buffers"
 
 repair_design
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN_PS) -repair_tns 100 -verbose

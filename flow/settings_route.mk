@@ -34,6 +34,10 @@ export GRT_HOLD_MARGIN_PS  := 10
 # extracted wire until the finishing stage, so setup keeps a margin.
 export ECO_SETUP_MARGIN_PS := 15
 export ECO_HOLD_MARGIN_PS  := 8
+# Loads of a long net over the slew limit are regrouped behind buffers, each group at most this
+# wide and tall together.
+export ECO_GROUP_SPAN_UM   := 40
+export ECO_SPLIT_BUFFER    := BUFx4
 export HOLD_DELAY_CELLS := HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*
 export HOLD_MAX_BUFFER_PCT := 20
 

@@ -148,9 +148,7 @@ foreach inst [$block getInsts] {
 # see little of it, and repair_design, which sees no wire on the nets that it makes, left 49 such
 # pins in the first ECO. A driver that is over the limit itself takes the next stronger cell.
 # Otherwise the loads are parted into groups no wider than ECO_GROUP_SPAN_UM, each behind a buffer
-# at its centre, and the driver, which now drives the same wire to fewer pins, takes the next
-# stronger cell too. The limit is tightened by ECO_SLEW_MARGIN_PCT, because the new nets have no
-# extracted wire yet, and a second pass catches nets whose loads the first pass made heavier.
+# at its centre.
 proc slew_violators {} {
   utl::redirectStringBegin
   report_check_types -max_slew -violators -corner [string tolower $::env(SETUP_CORNER)]
@@ -201,62 +199,45 @@ proc stronger_cell {lib_cell} {
   return [lindex $best 1]
 }
 
-proc strengthen {driver} {
-  set cell [get_cells -of_objects $driver]
-  set better [stronger_cell [get_lib_cells -of_objects $cell]]
-  if {$better eq ""} {
-    return 0
-  }
-  replace_cell $cell $better
-  return 1
-}
-
 set dbu [$block getDbUnitsPerMicron]
 set split_buffer [lindex [get_lib_cells */$::env(ECO_SPLIT_BUFFER)_ASAP7_75t_$logic_vt] 0]
-# The Liberty limit, from the pin with the least slew slack
-utl::redirectStringBegin
-report_check_types -max_slew -corner [string tolower $::env(SETUP_CORNER)]
-set text [utl::redirectStringEnd]
-if {![regexp -line {^\S+\s+([0-9.]+)\s+[0-9.]+\s+-?[0-9.]+ \((VIOLATED|MET)\)} $text -> slew_limit]} {
-  error "no slew limit in the timer's report"
-}
-set_max_transition [expr {$slew_limit * (100 - $::env(ECO_SLEW_MARGIN_PCT)) / 100.0}] [current_design]
+set split_nets {}
 set stronger 0
 set splits 0
-set slow_nets 0
-for {set pass 0} {$pass < 2} {incr pass} {
-  set split_nets {}
-  foreach entry [slew_violators] {
-    lassign $entry pin limit
-    set net [get_nets -of_objects $pin]
-    set net_name [get_full_name $net]
-    if {[dict exists $split_nets $net_name]} {
-      continue
-    }
-    dict set split_nets $net_name 1
-    set driver [lindex [get_pins -of_objects $net -filter "direction == output"] 0]
-    if {$driver eq ""} {
-      continue
-    }
-    set loads [get_pins -of_objects $net -filter "direction == input"]
-    set groups [load_groups $loads [expr {$::env(ECO_GROUP_SPAN_UM) * $dbu}]]
-    if {[get_property $driver slew_max] < $limit && [llength $groups] > 1} {
-      foreach group $groups {
-        set xs [lmap load $group {lindex [pin_location $load] 0}]
-        set ys [lmap load $group {lindex [pin_location $load] 1}]
-        set x [expr {([tcl::mathop::+ {*}$xs] / [llength $xs]) / double($dbu)}]
-        set y [expr {([tcl::mathop::+ {*}$ys] / [llength $ys]) / double($dbu)}]
-        insert_buffer -buffer_cell $split_buffer -load_pins $group -location [list $x $y] \
-          -buffer_name eco_split_${pass}_$splits -net_name eco_split_${pass}_$splits
-        incr splits
-      }
-    }
-    incr stronger [strengthen $driver]
+foreach entry [slew_violators] {
+  lassign $entry pin limit
+  set net [get_nets -of_objects $pin]
+  set net_name [get_full_name $net]
+  if {[dict exists $split_nets $net_name]} {
+    continue
   }
-  incr slow_nets [dict size $split_nets]
+  dict set split_nets $net_name 1
+  set driver [lindex [get_pins -of_objects $net -filter "direction == output"] 0]
+  set loads [get_pins -of_objects $net -filter "direction == input"]
+  set groups [load_groups $loads [expr {$::env(ECO_GROUP_SPAN_UM) * $dbu}]]
+  if {$driver eq ""} {
+    continue
+  }
+  if {[get_property $driver slew_max] >= $limit || [llength $groups] < 2} {
+    set cell [get_cells -of_objects $driver]
+    set better [stronger_cell [get_lib_cells -of_objects $cell]]
+    if {$better ne ""} {
+      replace_cell $cell $better
+      incr stronger
+    }
+    continue
+  }
+  foreach group $groups {
+    set xs [lmap load $group {lindex [pin_location $load] 0}]
+    set ys [lmap load $group {lindex [pin_location $load] 1}]
+    set x [expr {([tcl::mathop::+ {*}$xs] / [llength $xs]) / double($dbu)}]
+    set y [expr {([tcl::mathop::+ {*}$ys] / [llength $ys]) / double($dbu)}]
+    insert_buffer -buffer_cell $split_buffer -load_pins $group -location [list $x $y] \
+      -buffer_name eco_split_$splits -net_name eco_split_$splits
+    incr splits
+  }
 }
-puts "ECO: $slow_nets nets over the slew limit less $::env(ECO_SLEW_MARGIN_PCT)% in two passes,\
-  $stronger drivers made stronger, $splits split buffers"
+puts "ECO: [dict size $split_nets] nets over the slew limit, $stronger drivers made stronger, $splits split buffers"
 
 repair_design
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN_PS) -repair_tns 100 -verbose

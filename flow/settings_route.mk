@@ -38,7 +38,6 @@ export ECO_HOLD_MARGIN_PS  := 8
 # wide and tall together.
 export ECO_GROUP_SPAN_UM   := 40
 export ECO_SPLIT_BUFFER    := BUFx4
-export ECO_SLEW_MARGIN_PCT := 10
 export HOLD_DELAY_CELLS := HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*
 export HOLD_MAX_BUFFER_PCT := 20
 

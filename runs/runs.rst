@@ -155,12 +155,22 @@ after that. Area is standard cells and taps.
      - 0
      - 0
      - 7,513
+   * - signoff-4
+     - dfa7ce4
+     - ECO with a harder slew pass, not kept
+     - -66.8
+     - -264.3
+     - +3.2
+     - 0
+     - 0
+     - 
 
 Records: ``place-1.rst``, ``place-3.rst``, ``place-6.rst``, ``cts-1.rst``, ``cts-2.rst`` (trials A
 to C and the tree stage of ``make``, cts-3), ``route-1.rst``, ``cts-4.rst``, ``signoff-1.rst``,
-``signoff-2.rst`` and ``signoff-3.rst``. place-2 changed only the floorplan margin and is covered by
-place-3. place-4 is described in ``place-3.rst``. place-5 stopped with ``u_core_x_vid.held has no
-scan input`` because the stitch script was read while it was being changed; the same inputs passed
-in place-6. place-7 is the netlist of the last RTL change. Rerun on a new machine at 5ceb5c2, every
-stage through global routing gave the same figures as before, at the same thread count. cts-1 and
-cts-2 report the tree before timing repair. In cts-4 the two figures are trials F and G.
+``signoff-2.rst``, ``signoff-3.rst`` and ``signoff-4.rst``. place-2 changed only the floorplan
+margin and is covered by place-3. place-4 is described in ``place-3.rst``. place-5 stopped with
+``u_core_x_vid.held has no scan input`` because the stitch script was read while it was being
+changed; the same inputs passed in place-6. place-7 is the netlist of the last RTL change. Rerun on
+a new machine at 5ceb5c2, every stage through global routing gave the same figures as before, at the
+same thread count. cts-1 and cts-2 report the tree before timing repair. In cts-4 the two figures
+are trials F and G. signoff-4 was timed by our own extracted report alone.

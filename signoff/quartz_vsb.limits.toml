@@ -78,6 +78,14 @@ fakeram_256x128 = 3.0
 fakeregfile_128x64 = 1.5
 fakeregfile_64x64 = 0.8
 
+# OUTLINE
+# Fixed at RTL freeze: a 257.04 x 172.80 um die around a 252.72 x 168.48 um core, which the
+# synthesized cell and macro area give at 52% starting utilization, 1.5:1 with the long side north.
+[[goal]]
+figure = "die_area_um2"
+min = 44416.0
+max = 44417.0
+
 # THROUGHPUT
 # Printed by the sustained workload run of the bench.
 [[goal]]

@@ -572,7 +572,9 @@ The reset bases lie 2 MiB apart, which holds the reset geometry (480 lines at a 
 Status registers are read only. Counters are 16 bits and saturate at 0xFFFF. The core and vid
 counters reach the emu domain as snapshots, refreshed continuously, so a READ returns values a few
 emu_clk cycles old. Every status value reads 0 after the reset of its own domain or of the emu
-domain, until the first snapshot arrives.
+domain, until the first snapshot arrives. Once the reset that clears a counter (column Cleared by
+below) has ended, a READ returns only what was counted after that reset and never a value from
+before it.
 
 .. list-table::
    :header-rows: 1

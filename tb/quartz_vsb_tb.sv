@@ -1563,6 +1563,39 @@ module quartz_vsb_tb;
     #(300.0);
     read_status(REG_GEN, REG_GEN);
     expect_status(REG_GEN, 'h0011, "GEN after emu_rst_n, a commit and a live frame start");
+
+    // The core status pair reopens some ten emu cycles after the release, so FRAMES_STORED is
+    // read in every emu cycle from the release on. The reset starts a blanking period, which
+    // leaves room for all the words and keeps the readback queue from dropping any.
+    step = "FRAMES_STORED after sys_rst_n";
+    read_status('h21, 'h21);
+    note($sformatf("FRAMES_STORED reads %0d before sys_rst_n", u_emu.readback_value['h21]));
+    if (u_emu.readback_value['h21] == 0)
+      fail("FRAMES_STORED reads 0 with frames stored, so the reset would clear nothing");
+    wait_emu_position(height(compact), 0);
+    pulse_reset(KIND_SYS, min_reset_ns());
+    check_cleared_status(48);
+    wait_replayed_after(u_live.frame, 200.0);
+  endtask
+
+  // Reads after a sys_rst_n that has just ended may show only frames stored since it.
+  task automatic check_cleared_status(int reads);
+    int first;
+    int completed;
+    string values;
+    completed = u_axi.frames_completed;
+    first = u_emu.readback_log.size();
+    repeat (reads)
+      u_cmd.send_read('h21, 0, 0);
+    wait_readback(u_emu.readback_words + reads, 100.0);
+    values = "";
+    for (int index = first; index < first + reads; index++)
+      values = $sformatf("%s %0d", values, u_emu.readback_log[index][15:0]);
+    note($sformatf("FRAMES_STORED in the emu cycles after sys_rst_n:%s", values));
+    for (int index = first; index < first + reads; index++)
+      if (int'(u_emu.readback_log[index][15:0]) > u_axi.frames_completed - completed)
+        fail($sformatf("read %0d of FRAMES_STORED after sys_rst_n returned %0d, with %0d frames stored since the reset",
+                       index - first + 1, u_emu.readback_log[index][15:0], u_axi.frames_completed - completed));
   endtask
 
   // Reset sets at minimum length
@@ -1722,7 +1755,47 @@ module quartz_vsb_tb;
       else
         #(random_ns(2000.0, 6000.0));
     end
+
+    // Minimum-length sys_rst_n in every core cycle of a write burst, from its AW through its B.
+    // Each reset is followed by a whole frame stored, so the writes after it are all checked.
+    for (int offset = 0; offset < 32; offset++) begin
+      step = $sformatf("sys_rst_n %0d core cycles after an AW", offset);
+      wait_request(1'b0);
+      repeat (offset)
+        @(posedge core_clk);
+      #(0.3);
+      frame = u_live.frame;
+      pulse_reset(KIND_SYS, min_reset_ns());
+      wait_stored_after(frame, 100.0);
+    end
+
+    // The same across a read burst, from its AR through its last R beat. Reads start again only
+    // at the next emulated boundary, and the AR made there is the first read after the reset.
+    for (int offset = 0; offset < 36; offset++) begin
+      step = $sformatf("sys_rst_n %0d core cycles after an AR", offset);
+      wait_request(1'b1);
+      repeat (offset)
+        @(posedge core_clk);
+      #(0.3);
+      pulse_reset(KIND_SYS, min_reset_ns());
+    end
     wait_replayed_after(u_live.frame, 200.0);
+  endtask
+
+  // Fab edge at which AWVALID or ARVALID rises, seen at the falling core_clk edge after it
+  task automatic wait_request(bit read);
+    bit level;
+    bit previous;
+    previous = 1'b1;
+    forever begin
+      @(negedge core_clk);
+      if (fab_clk) begin
+        level = read ? axi_arvalid : axi_awvalid;
+        if (level && !previous)
+          return;
+        previous = level;
+      end
+    end
   endtask
 
   // Unfinished frames at the boundary

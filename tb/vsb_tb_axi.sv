@@ -110,6 +110,7 @@ module vsb_tb_axi
   int          r_beat = 0;
   logic [39:0] burst_address;
   bit          reset_seen = 1'b0;
+  int          release_edges = 3;     // fab edges since sys_rst_n rose, up to 3
   int          write_frame = 0;        // frame of the last word written
   bit          toggle_phase = 1'b0;
   bit          stall_before = 1'b0;
@@ -398,6 +399,15 @@ module vsb_tb_axi
     join_none
   end
 
+  // The fab logic leaves reset two fab edges after sys_rst_n rises at the earliest, and offers
+  // nothing before that.
+  always @(posedge sys_rst_n)
+    release_edges = 0;
+
+  always @(posedge fab_clk)
+    if (sys_rst_n && release_edges < 3)
+      release_edges++;
+
   task automatic reset_channels();
     for (int index = 0; index < b_address.size(); index++)
       drop_in_flight(b_address[index], b_length[index]);
@@ -438,8 +448,11 @@ module vsb_tb_axi
       if (!sys_rst_n) begin
         if (awvalid !== 1'b0 || wvalid !== 1'b0 || arvalid !== 1'b0 || bready !== 1'b0 || rready !== 1'b0)
           quartz_vsb_tb.fail("an AXI valid or ready output is high while sys_rst_n is low");
-      end else
+      end else begin
+        if (release_edges <= 2 && (awvalid !== 1'b0 || wvalid !== 1'b0 || arvalid !== 1'b0 || bready !== 1'b0 || rready !== 1'b0))
+          quartz_vsb_tb.fail($sformatf("an AXI valid or ready output is high with %0d of two fab edges passed since sys_rst_n rose", release_edges));
         channel_cycle();
+      end
     end
 
   task automatic channel_cycle();

@@ -40,6 +40,7 @@ module vsb_tb_emu
   int          readback_skipped = 0;
   logic [15:0] readback_value [0:255];
   bit          readback_seen [0:255];
+  logic [23:0] readback_log [$];      // {address, value} of every word, in order
 
   // POSITION IN THE FRAME
   bit  synced = 1'b0;
@@ -181,6 +182,7 @@ module vsb_tb_emu
     if (!matched)
       quartz_vsb_tb.fail($sformatf("readback word for register %02h (%04h) was never asked for", address, value));
     readback_words++;
+    readback_log.push_back({address, value});
     readback_value[address] = value;
     readback_seen[address] = 1'b1;
   endtask

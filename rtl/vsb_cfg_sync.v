@@ -175,13 +175,18 @@ module vsb_cfg_sync (
 
   vsb_clk_gate u_snapshot_gate (
     .clk     (core_clk),
-    .en      (core_idle & ~core_send),
+    .en      ((core_idle & ~core_send) | ~core_rst_n),
     .scan_en (scan_en),
     .gclk    (snapshot_clk)
   );
 
+  // The snapshot is cleared in reset, because the first status sent after a reset would
+  // otherwise carry counts from before it.
   always @(posedge snapshot_clk) begin
-    core_snapshot <= {st_projection, st_emu_period, st_live_period, core_counts};
+    if (!core_rst_n)
+      core_snapshot <= 192'd0;
+    else
+      core_snapshot <= {st_projection, st_emu_period, st_live_period, core_counts};
   end
 
   vsb_req_ack #(.WIDTH(192)) u_core_status (

@@ -45,6 +45,13 @@ foreach macro $::env(MACROS) {
 read_slang {*}$slang_args {*}$::env(RTL_FILES)
 hierarchy -check -top $design
 
+# KEPT REGISTERS
+# read_slang leaves an RTL keep on the register's wire, and opt_merge folds flops with equal inputs
+# unless the flop cell itself is kept. The flops that drive kept wires take the attribute here, so
+# that copies of a register made for placement reach the netlist. wreduce still folds equal bits of
+# one kept vector, so each copy must be a register of its own.
+setattr -set keep 1 w:* a:keep %i %ci1 t:\$*dff* %i
+
 # GENERIC SYNTHESIS
 # Carries map to a Kogge-Stone prefix tree. The default ripple chain, which ABC does not
 # restructure, left the divider's trial subtraction 100 ps short of the core period.

@@ -39,20 +39,29 @@ module vsb_bank_slice (
   assign ram_wdata = sw_req ? sw_wdata : rf_wdata;
 
   // READ RETURN SELECT
-  reg dr_sel;
-  reg rr_sel;
+  // Each select is held in two equal flops, one per half word, so that a copy
+  // drives only the 64 gates of its half and placement needs no deep buffer
+  // tree behind it. The copies are separate kept registers, because synthesis
+  // merges equal flops and equal bits of one vector.
+  genvar half;
+  generate
+    for (half = 0; half < 2; half = half + 1) begin : g_half
+      (* keep *) reg dr_select;
+      (* keep *) reg rr_select;
 
-  always @(posedge clk) begin
-    if (!rst_n) begin
-      dr_sel <= 1'b0;
-      rr_sel <= 1'b0;
-    end else begin
-      dr_sel <= dr_req & ~sw_req;
-      rr_sel <= rr_win;
+      always @(posedge clk) begin
+        if (!rst_n) begin
+          dr_select <= 1'b0;
+          rr_select <= 1'b0;
+        end else begin
+          dr_select <= dr_req & ~sw_req;
+          rr_select <= rr_win;
+        end
+      end
+
+      assign dr_rdata[64*half +: 64] = ram_rdata[64*half +: 64] & {64{dr_select}};
+      assign rr_rdata[64*half +: 64] = ram_rdata[64*half +: 64] & {64{rr_select}};
     end
-  end
-
-  assign dr_rdata = ram_rdata & {128{dr_sel}};
-  assign rr_rdata = ram_rdata & {128{rr_sel}};
+  endgenerate
 
 endmodule

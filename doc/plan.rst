@@ -623,36 +623,82 @@ Every clock must meet 80 ps of skew and 350 ps of insertion, scan_clk in ``shift
 core_clk and fab_clk insertion must match within 40 ps. In ``shift`` scan_clk drives all four
 trees, so the trees must line up with one another, not only within themselves.
 
-- All four functional trees are built to one common insertion target of 300 ps, with every sink
-  between 280 and 320 ps from its clock pin. That is 40 ps of skew a tree, and the core/fab match
-  follows.
-- The four clock muxes sit together at the south centre. The scan_clk branches to them match
-  within 20 ps and add at most 30 ps.
-- In ``shift`` the skew is then at most 40 + 20 = 60 ps and the insertion at most 320 + 30 =
-  350 ps.
-- The core tree is the heaviest and sets the target. The fab, vid and emu trees are padded to it
-  at their roots.
+We build the distribution ourselves (``flow/cts.tcl``) and leave no tree to the tree builder,
+because its trees put the registers of the south-east corner behind one long trunk net and missed
+both targets by 25 to 80 ps (``runs/cts-4.rst``). Every register is the same number of stages
+below its clock pin, every net of the distribution is short and lightly loaded, and the small
+differences that remain are padded out after.
+
+- All four clock pins enter side by side at the south centre, where the four ``vsb_clk_mux``
+  gates and the scan clock gate sit. scan_clk reaches the muxes through one AND gate with
+  ``test_mode``.
+- A root buffer beside each mux drives a trunk up the middle channel of the bank row to a centre
+  buffer at the row's middle. The centre buffer drives a spine along the row's middle to one
+  channel buffer in each of the five bank channels.
+- Each channel buffer serves the registers whose centre lies nearest its channel, through one band
+  buffer for each of the south band, the bank row and the north band, placed in the channel at
+  the centre of that band's registers.
+- A band buffer drives tap buffers (free registers, at most 8 leaves each) and clock gates. A gate
+  with more than 4 leaves of registers is cloned on the same enables, one copy for each 4 leaves.
+- A leaf buffer drives at most 24 registers of one tap or gate, placed at their centre.
+- SRAM clock pins are taken off before the trees are built and each is driven by a BUFx16f beside
+  the macro, fed from the band net of the nearest free register of its clock.
+- Every tap, gate and SRAM buffer is then a branch. Branches are padded at their input with BUFx4
+  steps (about 22 ps at SS) toward the mean arrival of the latest branch of any of the four
+  trees, so the trees share one insertion and scan_clk sees them as one tree.
+
+Buffers are SLVT: BUFx24 for root and centre, BUFx16f for channel, band and SRAM buffers, BUFx12f
+for taps, BUFx8 for leaves, with ICGx4 gates. The clock nets are routed on M4 to M7 and stay off
+the reserved M7 tracks like every other net.
+
+The stage budget at SS, as late arrival with the 5% derate, is:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 40
+
+   * - Stage
+     - Budget (ps)
+     - Net it drives
+   * - clock port and mux
+     - 30
+     - to the root buffer beside it
+   * - root buffer
+     - 30
+     - 85 um up the middle channel
+   * - centre buffer
+     - 45
+     - spine of 165 um, up to 5 channel buffers
+   * - channel buffer
+     - 45
+     - up to 3 band buffers in its channel
+   * - band buffer
+     - 40
+     - taps and gates of one band, about 60 x 45 um
+   * - tap buffer or clock gate
+     - 50
+     - up to 8 (tap) or 4 (gate) leaf buffers
+   * - leaf buffer
+     - 40
+     - up to 24 clock pins
+   * - total, functional clocks
+     - 280
+     -
+   * - scan clock gate, in ``shift``
+     - 25
+     -
+   * - total, scan_clk
+     - 305
+     -
+
+That leaves about 45 ps for the routed wire and the derate's spread against the 350 ps limit.
+Skew comes from the spread inside a branch (leaf placement and wire, 20 to 30 ps) and the pad
+step (up to 22 ps), so about 50 ps against 80. core_clk and fab_clk match by construction, since
+both are padded to one branch. We judge each tree on global-route parasitics before detailed
+routing.
 
 Our script measures skew and insertion per clock in both modes at every corner, with the core/fab
 match.
-
-The trees are built as follows (``flow/cts.tcl``):
-
-- Clock buffers are SLVT (BUFx4 to BUFx12, with BUFx16f at the macro clock pins), so that the
-  tree is faster than the logic. They are a few hundred cells against the 25% SLVT share.
-- The builder delays the free registers to match the registers behind clock gates, so the gated
-  branches set the depth of every tree. The 49 clock gates are upsized to ICGx4 in SLVT before
-  the tree is built.
-- vid_clk and emu_clk enter at the ends of the south edge, over 100 um from their muxes, so each
-  gets a BUFx12 at its pin. scan_clk reaches the four muxes through one AND gate with test_mode,
-  which is upsized to AND2x6.
-- The SRAM clock pins are taken off before the tree is built, so that the builder does not give
-  them a tree of their own, and each is then driven by a BUFx16f fed from the net above the leaf
-  buffer of the nearest register of its clock.
-- After the tree is built, every clock gate, macro buffer and free leaf buffer whose mean latency
-  at SS is early of its clock's 75th percentile gets small buffers in front of it. Late leaves
-  stay where they are, because moving them up a level loads the trunk. The four trees are then
-  padded at their roots to a common centre as scan_clk sees them.
 
 Hold buffers
 ~~~~~~~~~~~~

@@ -133,26 +133,9 @@ set strong [regsub {x\d+_ASAP7_75t_\w+$} [[$scan_gate getMaster] getName] $::env
 $scan_gate swapMaster [[ord::get_db] findMaster $strong]
 puts "CTS: scan clock gate [$scan_gate getName] now $strong"
 
-# PORT DRIVERS
-# vid_clk and emu_clk enter near their own logic at the ends of the south edge, over 100 um from
-# their muxes. A strong buffer at each such pin drives that wire in place of the port's driver.
-foreach clock $functional_clocks {
-  set port [$block findBTerm $clock]
-  set pin_box [$port getBBox]
-  lassign [[[lindex [[$port getNet] getITerms] 0] getInst] getLocation] mux_x mux_y
-  set distance [expr {abs([$pin_box xMin] - $mux_x) + abs([$pin_box yMin] - $mux_y)}]
-  if {$distance > $::env(CTS_PORT_BUFFER_DISTANCE) * $dbu} {
-    set x [expr {min(max([$pin_box xMin], [[$block getCoreArea] xMin]), [[$block getCoreArea] xMax] - 2 * $dbu)}]
-    insert_buffer -net [[$port getNet] getName] -buffer_cell $::env(CTS_ROOT_BUFFER)_ASAP7_75t_$vt_tag \
-      -location [list [expr {$x / double($dbu)}] [expr {[[$block getCoreArea] yMin] / double($dbu)}]] \
-      -buffer_name ${clock}_port -net_name ${clock}_pin
-    puts [format "CTS: %s buffered at its pin, %.1f um from its mux" $clock [expr {$distance / double($dbu)}]]
-  }
-}
-
 # CLOCK GATES
-# The gated branches set the depth of every tree, because the builder delays the free registers to
-# match them. Each gate is upsized and takes the clock flavour before the tree is built.
+# Each gate takes the clock flavour and a size that drives its leaf buffers, and is placed later
+# at the centre of its leaves.
 set gate_master [[ord::get_db] findMaster ICG$::env(CTS_GATE_SIZE)_ASAP7_75t_$vt_tag]
 set gates 0
 foreach inst [$block getInsts] {
@@ -164,9 +147,8 @@ foreach inst [$block getInsts] {
 puts "CTS: $gates clock gates now [$gate_master getName]"
 
 # MACRO CLOCK PINS
-# The tree builder would give the SRAMs a tree of their own, clocked well before the registers
-# that they talk to, so their clock pins are taken off before the tree is built and hung on the
-# register tree after.
+# The SRAM clock pins are taken off the trees while they are built and hung on the register tree
+# after, each behind a buffer of its own at the level of the leaf buffers.
 set macro_pins {}
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} {
@@ -192,37 +174,269 @@ foreach inst [$block getInsts] {
 }
 puts "CTS: [llength $macro_pins] macro clock pins held off the tree"
 
-# CLOCK TREE
-repair_clock_inverters
-set buffers {}
-foreach buffer $::env(CTS_BUFFERS) {
-  lappend buffers ${buffer}_ASAP7_75t_$vt_tag
+# BANK ROW CHANNELS
+# The trunks run up the channel at the centre of the bank row and along the row's middle, and each
+# channel holds the column buffers of the registers nearest to it.
+set banks {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq $::env(CTS_CHANNEL_MACRO)} {
+    lappend banks [list [[$inst getBBox] xMin] $inst]
+  }
 }
-clock_tree_synthesis -sink_clustering_enable -repair_clock_nets -dont_use_dummy_load \
-  -macro_clustering_max_diameter $::env(CTS_GATE_DIAMETER) -buf_list $buffers \
-  -root_buf $::env(CTS_ROOT_BUFFER)_ASAP7_75t_$vt_tag \
-  -sink_clustering_buffer $::env(CTS_LEAF_BUFFER)_ASAP7_75t_$vt_tag
+set banks [lmap entry [lsort -integer -index 0 $banks] {lindex $entry 1}]
+if {[llength $banks] < 2} {
+  error "no bank row of $::env(CTS_CHANNEL_MACRO) found"
+}
+set channels {}
+set row_bottom [[[lindex $banks 0] getBBox] yMin]
+set row_top [[[lindex $banks 0] getBBox] yMax]
+foreach left [lrange $banks 0 end-1] right [lrange $banks 1 end] {
+  set gap [expr {[[$right getBBox] xMin] - [[$left getBBox] xMax]}]
+  if {$gap > 4 * $dbu} {
+    lappend channels [expr {([[$left getBBox] xMax] + [[$right getBBox] xMin]) / 2}]
+  }
+  set row_bottom [expr {min($row_bottom, [[$right getBBox] yMin])}]
+  set row_top [expr {max($row_top, [[$right getBBox] yMax])}]
+}
+set row_middle [expr {($row_bottom + $row_top) / 2}]
+set centre_channel [lindex $channels 0]
+foreach channel $channels {
+  if {abs($channel - $centre_x) < abs($centre_channel - $centre_x)} {
+    set centre_channel $channel
+  }
+}
+puts [format "CTS: %d channels at x %s um, trunk at y %.2f um" [llength $channels] \
+  [join [lmap channel $channels {format %.2f [expr {$channel / double($dbu)}]}] ", "] \
+  [expr {$row_middle / double($dbu)}]]
 
-# ROOT DRIVERS
-# A strong buffer right beside each mux drives the long wire to the root of its tree.
-set root_buffer $::env(CTS_ROOT_BUFFER)_ASAP7_75t_$vt_tag
-set mux_nets {}
-dict for {clock root} $tree_roots {
-  foreach iterm [$root getITerms] {
-    if {[$iterm isOutputSignal]} {
-      lassign [[$iterm getInst] getLocation] x y
+# TREE BUILDING
+# A point inside a macro or its halo moves to the nearest free side, so that the legalizer keeps
+# the buffer near it.
+set macro_boxes {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    set box [$inst getBBox]
+    lappend macro_boxes [list [expr {[$box xMin] - $dbu}] [expr {[$box yMin] - $dbu}] \
+      [expr {[$box xMax] + $dbu}] [expr {[$box yMax] + $dbu}]]
+  }
+}
+proc free_point {x y} {
+  global macro_boxes block
+  set core [$block getCoreArea]
+  set x [expr {min(max($x, [$core xMin]), [$core xMax] - 3000)}]
+  set y [expr {min(max($y, [$core yMin]), [$core yMax] - 300)}]
+  foreach box $macro_boxes {
+    lassign $box left bottom right top
+    if {$x > $left && $x < $right && $y > $bottom && $y < $top} {
+      set moves [list [list [expr {$x - $left}] $left $y] [list [expr {$right - $x}] $right $y] \
+        [list [expr {$y - $bottom}] $x $bottom] [list [expr {$top - $y}] $x $top]]
+      lassign [lindex [lsort -real -index 0 $moves] 0] distance x y
     }
   }
-  set buffer [insert_buffer -net [$root getName] -buffer_cell $root_buffer \
-    -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu) + 0.27}]] \
-    -buffer_name ${clock}_root -net_name ${clock}_mux]
-  dict set mux_nets $clock [[[sta::sta_to_db_inst $buffer] findITerm A] getNet]
+  return [list $x $y]
+}
+
+proc add_buffer {master name x y input} {
+  set block [ord::get_db_block]
+  lassign [free_point $x $y] x y
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
+  $buffer setLocation [expr {int($x)}] [expr {int($y)}]
+  $buffer setPlacementStatus PLACED
+  set output [odb::dbNet_create $block clknet_$name]
+  $output setSigType CLOCK
+  [$buffer findITerm A] connect $input
+  [$buffer findITerm Y] connect $output
+  return $output
+}
+
+proc centre_of {sinks} {
+  set x 0.0
+  set y 0.0
+  foreach sink $sinks {
+    set x [expr {$x + [lindex $sink 1]}]
+    set y [expr {$y + [lindex $sink 2]}]
+  }
+  return [list [expr {$x / [llength $sinks]}] [expr {$y / [llength $sinks]}]]
+}
+
+# Sinks, each {iterm x y}, are cut along their longer side into compact groups of at most the
+# given size.
+proc split_sinks {sinks limit} {
+  set count [llength $sinks]
+  if {$count <= $limit} {
+    return [list $sinks]
+  }
+  set xs [lmap sink $sinks {lindex $sink 1}]
+  set ys [lmap sink $sinks {lindex $sink 2}]
+  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  set sorted [lsort -real -index [expr {$width >= $height ? 1 : 2}] $sinks]
+  set groups [expr {($count + $limit - 1) / $limit}]
+  set cut [expr {$count * (($groups + 1) / 2) / $groups}]
+  return [concat [split_sinks [lrange $sorted 0 [expr {$cut - 1}]] $limit] \
+    [split_sinks [lrange $sorted $cut end] $limit]]
+}
+
+# Leaf buffers under a net, one for each group of sinks. Returns the centre of the leaves.
+proc add_leaves {net sinks prefix} {
+  set leaves {}
+  set index 0
+  foreach group [split_sinks $sinks $::env(CTS_LEAF_SINKS)] {
+    lassign [centre_of $group] x y
+    set leaf_net [add_buffer $::leaf_master ${prefix}_leaf_$index $x $y $net]
+    foreach sink $group {
+      set iterm [lindex $sink 0]
+      $iterm disconnect
+      $iterm connect $leaf_net
+    }
+    lappend leaves [list {} $x $y]
+    incr index
+  }
+  return [centre_of $leaves]
+}
+
+proc pin_point {iterm} {
+  set box [[$iterm getInst] getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+# CLOCK TRUNKS
+# Every register is six buffer stages below its mux: a root buffer beside the mux, a centre
+# buffer in the middle channel, a channel buffer at the middle of the channel nearest the
+# register, a band buffer in that channel at the centre of its registers in the south band, the
+# bank row or the north band, a tap buffer or clock gate near its group, and a leaf buffer beside
+# it. Equal stages with short, lightly loaded nets keep the trees alike, and the remaining
+# differences are padded after. One buffer for each half of a channel, at the row's middle,
+# drove nets of up to 50 fF over 80 um, whose wire alone took up to 75 ps at SS.
+set trunk_master $::env(CTS_TRUNK_BUFFER)_ASAP7_75t_$vt_tag
+set column_master $::env(CTS_COLUMN_BUFFER)_ASAP7_75t_$vt_tag
+set tap_master $::env(CTS_TAP_BUFFER)_ASAP7_75t_$vt_tag
+set leaf_master $::env(CTS_LEAF_BUFFER)_ASAP7_75t_$vt_tag
+set tap_sinks [expr {$::env(CTS_TAP_LEAVES) * $::env(CTS_LEAF_SINKS)}]
+set gate_sinks [expr {$::env(CTS_GATE_LEAVES) * $::env(CTS_LEAF_SINKS)}]
+set branches {}
+set clones 0
+foreach clock $functional_clocks {
+  set root [dict get $tree_roots $clock]
+
+  # Gates with more registers than their leaf limit are cloned first, each copy on the same
+  # enables and driving its own share of the registers, because one ICGx4 with eleven leaves
+  # took 83 ps. Each gate or copy then joins the channel and band of its registers' centre.
+  set columns {}
+  foreach iterm [$root getITerms] {
+    if {[$iterm isOutputSignal]} {
+      lassign [[$iterm getInst] getLocation] mux_x mux_y
+      continue
+    }
+    set inst [$iterm getInst]
+    if {[[$iterm getMTerm] getName] ne "CLK"} {
+      error "$clock reaches [$inst getName]/[[$iterm getMTerm] getName], which is no clock pin"
+    }
+    set groups {}
+    if {![string match ICG* [[$inst getMaster] getName]]} {
+      lassign [pin_point $iterm] x y
+      lappend groups [list register $iterm $x $y]
+    } else {
+      $iterm disconnect
+      set gated {}
+      set gate_net [[$inst findITerm GCLK] getNet]
+      foreach load [$gate_net getITerms] {
+        if {[$load isInputSignal]} {
+          lassign [pin_point $load] load_x load_y
+          lappend gated [list $load $load_x $load_y]
+        }
+      }
+      set prefix [string map {. _ \\ "" \[ _ \] _} [$inst getName]]
+      set copies 0
+      foreach group [split_sinks $gated $gate_sinks] {
+        set gate $inst
+        if {$copies} {
+          set gate [odb::dbInst_create $block [$inst getMaster] ${prefix}_clone_$copies]
+          foreach pin {ENA SE} {
+            [$gate findITerm $pin] connect [[$inst findITerm $pin] getNet]
+          }
+          set copy_net [odb::dbNet_create $block clknet_${prefix}_clone_$copies]
+          $copy_net setSigType CLOCK
+          [$gate findITerm GCLK] connect $copy_net
+          foreach sink $group {
+            [lindex $sink 0] disconnect
+            [lindex $sink 0] connect $copy_net
+          }
+          incr clones
+        }
+        lassign [centre_of $group] x y
+        lappend groups [list gate $gate $x $y $group ${prefix}_$copies]
+        incr copies
+      }
+    }
+    foreach group $groups {
+      lassign $group kind object x y
+      set nearest 0
+      for {set index 1} {$index < [llength $channels]} {incr index} {
+        if {abs($x - [lindex $channels $index]) < abs($x - [lindex $channels $nearest])} {
+          set nearest $index
+        }
+      }
+      set band [expr {$y < $row_bottom ? 0 : ($y > $row_top ? 2 : 1)}]
+      dict lappend columns [list $nearest $band] $group
+    }
+  }
+
+  set trunk [add_buffer $trunk_master ${clock}_root $mux_x [expr {$mux_y + 270}] $root]
+  set centre [add_buffer $trunk_master ${clock}_centre $centre_channel $row_middle $trunk]
+  set taps 0
+  set channel_nets {}
+  foreach key [lsort [dict keys $columns]] {
+    lassign $key channel band
+    if {![dict exists $channel_nets $channel]} {
+      dict set channel_nets $channel [add_buffer $column_master ${clock}_channel_$channel \
+        [lindex $channels $channel] $row_middle $centre]
+    }
+    set members [dict get $columns $key]
+    lassign [centre_of [lmap member $members {lrange $member 1 3}]] x y
+    set column [add_buffer $column_master ${clock}_band_${channel}_[lindex {south row north} $band] \
+      [lindex $channels $channel] $y [dict get $channel_nets $channel]]
+    set registers {}
+    foreach member $members {
+      lassign $member kind object x y group prefix
+      if {$kind eq "register"} {
+        lappend registers [list $object $x $y]
+        continue
+      }
+      [$object findITerm CLK] connect $column
+      lassign [add_leaves [[$object findITerm GCLK] getNet] $group $prefix] x y
+      lassign [free_point $x $y] x y
+      $object setLocation [expr {int($x)}] [expr {int($y)}]
+      $object setPlacementStatus PLACED
+      lappend branches [list [$object findITerm CLK] $clock]
+    }
+    if {![llength $registers]} {
+      continue
+    }
+    foreach group [split_sinks $registers $tap_sinks] {
+      lassign [centre_of $group] x y
+      set name ${clock}_tap_$taps
+      set tap_net [add_buffer $tap_master $name $x $y $column]
+      foreach sink $group {
+        [lindex $sink 0] disconnect
+        [lindex $sink 0] connect $tap_net
+      }
+      lassign [add_leaves $tap_net $group $name] x y
+      lassign [free_point $x $y] x y
+      set tap [$block findInst $name]
+      $tap setLocation [expr {int($x)}] [expr {int($y)}]
+      lappend branches [list [$tap findITerm A] $clock]
+      incr taps
+    }
+  }
+  puts [format "CTS: %s trunk with %d channel and %d band buffers, %d taps" $clock [dict size $channel_nets] \
+    [dict size $columns] $taps]
 }
 
 # MACRO CLOCK PINS ON THE REGISTER TREE
-# Each macro pin gets a buffer of its own at the pin, fed from the net that feeds the leaf buffer of
-# the nearest register on its tree, so that it is clocked with the registers and loads none of
-# them. The buffer is strong, because a macro clock pin takes 25 fF.
+# Each macro pin gets a buffer of its own at the pin, fed from the column net above the tap of the
+# nearest free register of its clock. It is a branch of its own, balanced like a tap, and loads no
+# register's net. The buffer is strong, because a macro clock pin takes 25 fF.
 set macro_buffer [[ord::get_db] findMaster $::env(CTS_MACRO_BUFFER)_ASAP7_75t_$vt_tag]
 set macro_buffers 0
 foreach entry $macro_pins {
@@ -241,10 +455,12 @@ foreach entry $macro_pins {
   if {$best eq ""} {
     error "no register on the $clock tree"
   }
-  set leaf [lindex $best 1]
-  foreach driver [$leaf getITerms] {
-    if {[$driver isOutputSignal]} {
-      set leaf_buffer [$driver getInst]
+  set column [lindex $best 1]
+  for {set level 0} {$level < 2} {incr level} {
+    foreach driver [$column getITerms] {
+      if {[$driver isOutputSignal]} {
+        set column [[[$driver getInst] findITerm A] getNet]
+      }
     }
   }
   set name clkbuf_macro_$macro_buffers
@@ -252,15 +468,14 @@ foreach entry $macro_pins {
   set x [expr {$pin_x > ([$macro_box xMin] + [$macro_box xMax]) / 2 ? [$macro_box xMax] + $dbu : \
     [$macro_box xMin] - $dbu - [$macro_buffer getWidth]}]
   set y [expr {min($pin_y, [$macro_box yMax] - [$macro_buffer getHeight])}]
-  $iterm connect [[$leaf_buffer findITerm A] getNet]
+  $iterm connect $column
   add_clock_buffer $macro_buffer $name $x $y [list $iterm]
+  lappend branches [list [[$block findInst $name] findITerm A] $clock]
   incr macro_buffers
-  lassign [$leaf_buffer getLocation] leaf_x leaf_y
-  puts [format "CTS: %s/%s by %s, fed with %s, %.1f um from it" [[$iterm getInst] getName] \
-    [[$iterm getMTerm] getName] $name [$leaf_buffer getName] \
-    [expr {abs($leaf_x - $pin_x) / double($dbu) + abs($leaf_y - $pin_y) / double($dbu)}]]
 }
+puts "CTS: $macro_buffers macro clock buffers, $clones clock gate clones"
 global_connect
+estimate_parasitics -placement
 
 # CONSTRAINTS AFTER THE TREE
 # Port delays move to the mean register arrival once clocks are propagated.
@@ -270,126 +485,77 @@ estimate_parasitics -placement
 write_stage_report $results/reports/5_cts_tree.rpt "clock tree before padding"
 
 # BRANCH BALANCE
-# The builder balances branches behind a clock gate against free ones only coarsely, hangs a few
-# registers on trunk nets above the leaf buffers, and knows nothing of the macro buffers. Each such
-# branch whose mean latency at the slow corner is early of its clock's 75th percentile by more than
-# half a step gets buffers in front of it. A late clock gate is fed from one tree level higher. A
-# late leaf or macro stays, because moving it up loads a trunk net: doing so for 228 leaves raised
-# core_clk skew from 136 to 153 ps.
+# Each branch (a tap buffer, a clock gate or a macro buffer) is padded at its input toward the
+# mean arrival of the latest branch of any tree at the slow corner, which gives the four trees one
+# insertion. The target stays that of the first pass, and a pass adds no more pads than fit below
+# it, so that a pad slower than the step cannot raise the target for the others.
 set corner [string tolower $::env(SETUP_CORNER)]
-set step $::env(CTS_BRANCH_STEP_PS)
+set step $::env(CTS_PAD_STEP_PS)
 set step_buffer [[ord::get_db] findMaster $::env(CTS_PAD_BUFFER)_ASAP7_75t_$vt_tag]
-proc below_gate {inst} {
-  for {set level 0} {$level < 30} {incr level} {
-    set input [$inst findITerm A]
-    if {$input eq "NULL" || [$input getNet] eq "NULL"} {
-      return 0
-    }
-    set driver ""
-    foreach iterm [[$input getNet] getITerms] {
-      if {[$iterm isOutputSignal]} {
-        set driver [$iterm getInst]
-      }
-    }
-    if {$driver eq ""} {
-      return 0
-    }
-    set master [[$driver getMaster] getName]
-    if {[string match ICG* $master]} {
-      return 1
-    }
-    if {![string match BUFx* $master]} {
-      return 0
-    }
-    set inst $driver
-  }
-  return 0
-}
-
-# The free registers of a tree hang on leaf buffers whose arrivals spread by up to 90 ps, because
-# trunk buffers that would sit on the bank row are moved off it. Those leaves are balanced as
-# branches too, while leaves below a clock gate move with their gate.
-set branches {}
-foreach inst [$block getInsts] {
-  set master [[$inst getMaster] getName]
-  if {[string match clkbuf_leaf_* [$inst getName]] && ![below_gate $inst]} {
-    set sinks {}
-    foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
-      if {[$iterm isInputSignal]} {
-        lappend sinks $iterm
-      }
-    }
-    lappend branches [list [$inst findITerm A] $sinks 0]
-  } elseif {[string match ICG* $master]} {
-    lappend branches [list [$inst findITerm CLK] [register_sinks [[$inst findITerm GCLK] getNet]] 1]
-  } elseif {[string match clkbuf_macro_* [$inst getName]]} {
-    set sinks {}
-    foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
-      if {[$iterm isInputSignal]} {
-        lappend sinks $iterm
-      }
-    }
-    lappend branches [list [$inst findITerm A] $sinks 0]
-  } elseif {[set clock_pin [$inst findITerm CLK]] ne "NULL" && [$clock_pin getNet] ne "NULL"} {
-    foreach iterm [[$clock_pin getNet] getITerms] {
-      if {[$iterm isInputSignal] && [string match BUFx* [[[$iterm getInst] getMaster] getName]]} {
-        lappend branches [list $clock_pin [list $clock_pin] 1]
-        break
-      }
+set branch_sinks {}
+foreach branch $branches {
+  lassign $branch input clock
+  set inst [$input getInst]
+  set output [expr {[string match ICG* [[$inst getMaster] getName]] ? "GCLK" : "Y"}]
+  set net [[$inst findITerm $output] getNet]
+  set sinks [register_sinks $net]
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && [[$iterm getInst] getMaster] ne "NULL" && [[[$iterm getInst] getMaster] isBlock]} {
+      lappend sinks $iterm
     }
   }
+  lappend branch_sinks $sinks
 }
-set delayed 0
-set raised 0
+set pads 0
 for {set pass 0} {$pass < 3} {incr pass} {
+  set arrivals {}
   foreach clock $functional_clocks {
-    set arrivals [clock_arrivals $clock $corner]
-    set sorted [lsort -real [dict values $arrivals]]
-    set target [lindex $sorted [expr {[llength $sorted] * $::env(CTS_BRANCH_TARGET_PCT) / 100}]]
-    foreach branch $branches {
-      lassign $branch input sinks raise
-      set total 0.0
-      set count 0
-      foreach sink $sinks {
-        if {[dict exists $arrivals $sink]} {
-          set total [expr {$total + [dict get $arrivals $sink]}]
-          incr count
-        }
-      }
-      if {!$count} {
-        continue
-      }
-      set offset [expr {$total / $count - $target}]
-      set moves [expr {round(abs($offset) / $step)}]
-      for {set move 0} {$move < $moves} {incr move} {
-        if {$offset < 0} {
-          lassign [[$input getInst] getLocation] x y
-          add_clock_buffer $step_buffer clkbuf_step_$delayed $x $y [list $input]
-          incr delayed
-          continue
-        }
-        set driver ""
-        foreach iterm [[$input getNet] getITerms] {
-          if {[$iterm isOutputSignal]} {
-            set driver [$iterm getInst]
-          }
-        }
-        if {!$raise || $driver eq "" || ![string match BUFx* [[$driver getMaster] getName]]} {
-          break
-        }
-        set sole [expr {[llength [[$input getNet] getITerms]] == 2}]
-        $input disconnect
-        $input connect [[$driver findITerm A] getNet]
-        if {$sole} {
-          remove_clock_buffer $driver
-        }
-        incr raised
+    set arrivals [dict merge $arrivals [clock_arrivals $clock $corner]]
+  }
+  set means {}
+  foreach sinks $branch_sinks {
+    set total 0.0
+    set count 0
+    foreach sink $sinks {
+      if {[dict exists $arrivals $sink]} {
+        set total [expr {$total + [dict get $arrivals $sink]}]
+        incr count
       }
     }
+    lappend means [expr {$count ? $total / $count : -1}]
   }
+  if {!$pass} {
+    set target [tcl::mathfunc::max {*}$means]
+    set report [open $results/reports/5_cts_branches.rpt w]
+    puts $report [format "%-8s %-10s %6s  %s" "mean ps" clock sinks branch]
+    foreach branch $branches mean $means sinks $branch_sinks {
+      puts $report [format "%8.1f %-10s %6d  %s" $mean [lindex $branch 1] [llength $sinks] \
+        [[[lindex $branch 0] getInst] getName]]
+    }
+    close $report
+  }
+  set added 0
+  foreach branch $branches mean $means {
+    if {$mean < 0} {
+      continue
+    }
+    lassign $branch input clock
+    set moves [expr {int(floor(($target - $mean) / $step + 0.25))}]
+    for {set move 0} {$move < $moves} {incr move} {
+      lassign [[$input getInst] getLocation] x y
+      add_clock_buffer $step_buffer clkbuf_pad_$pads $x $y [list $input]
+      incr pads
+      incr added
+    }
+  }
+  puts [format "CTS: balance pass %d toward %.1f ps, latest branch %.1f ps, %d pads added" $pass $target \
+    [tcl::mathfunc::max {*}$means] $added]
   estimate_parasitics -placement
+  if {!$added} {
+    break
+  }
 }
-puts "CTS: [llength $branches] branches, $delayed step buffers added, $raised branches raised a level"
+puts "CTS: [llength $branches] branches, $pads pad buffers"
 
 # COMMON INSERTION
 # In shift, scan_clk enters every tree through its mux, so the trees are matched as scan_clk sees
@@ -417,9 +583,9 @@ set centres [tree_centres $functional_clocks $corner]
 set target [tcl::mathfunc::max {*}[dict values $centres]]
 puts [format "CTS: trees centred on %.1f ps for scan_clk" $target]
 set pad_buffer $::env(CTS_PAD_BUFFER)_ASAP7_75t_$vt_tag
-set pads 0
+set scan_pads 0
 foreach clock $functional_clocks {
-  set pad_net [dict get $mux_nets $clock]
+  set pad_net [dict get $tree_roots $clock]
   foreach iterm [$pad_net getITerms] {
     if {[$iterm isOutputSignal]} {
       lassign [[$iterm getInst] getLocation] mux_x mux_y
@@ -430,13 +596,13 @@ foreach clock $functional_clocks {
     insert_buffer -net [$pad_net getName] -buffer_cell $pad_buffer \
       -location [list [expr {$mux_x / double($dbu)}] [expr {$mux_y / double($dbu) + 1.0}]] \
       -buffer_name ${clock}_pad -net_name ${clock}_pad
-    incr pads
+    incr scan_pads
     estimate_parasitics -placement
     set centre [dict get [tree_centres [list $clock] $corner] $clock]
   }
   puts [format "CTS: %s tree centred at %.1f ps for scan_clk" $clock $centre]
 }
-puts "CTS: $pads pad buffers"
+puts "CTS: $scan_pads pad buffers for scan_clk"
 
 # The muxes are held in place while the tree is built, and freed now so that the legalizer can
 # part the upsized pair at the centre.
@@ -453,7 +619,7 @@ write_db $results/5_cts_tree.odb
 # Setup at the slow corner and hold at the fast one, with a hold margin for the step from
 # estimated to extracted parasitics.
 set cells_before [llength [$block getInsts]]
-repair_design
+repair_design -slew_margin $::env(REPAIR_SLEW_MARGIN_PCT) -cap_margin $::env(REPAIR_CAP_MARGIN_PCT)
 repair_timing -setup -setup_margin $::env(CTS_SETUP_MARGIN_PS) -repair_tns 100 -verbose
 set cells_setup [llength [$block getInsts]]
 # The platform bars the *xp* cells, the HB delay cells among them. They are freed for hold repair
@@ -491,7 +657,7 @@ foreach inst [$block getInsts] {
 }
 set report [open $results/reports/5_cts.rpt a]
 puts $report ""
-puts $report [format "clock pad buffers       %d" $pads]
+puts $report [format "clock pad buffers       %d branch, %d tree" $pads $scan_pads]
 puts $report [format "cells added by setup    %d" [expr {$cells_setup - $cells_before}]]
 puts $report [format "hold buffers            %d, %.1f um2, %.2f %% of cell area" $hold_buffers $hold_area \
   [expr {100.0 * $hold_area / $cell_area}]]

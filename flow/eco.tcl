@@ -31,84 +31,19 @@ proc touch_net {net} {
 }
 
 # SCAN CHAINS AT LOCKUP LATCHES
-# The stitch step keeps a synchronizer's first stage off the end of a chain, but not off the end of
-# a clock's stretch within it, where a lockup latch follows. The latch's D is a real data input, so
-# the first stage then feeds a second register and the crossing is no longer a plain synchronizer.
-# The first stage swaps places with the flop ahead of it in the chain, which leaves every chain
-# its length.
-proc driver_of {net} {
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      return [$iterm getInst]
-    }
-  }
-  return ""
-}
-
-proc shift_input {inst} {
-  set si [$inst findITerm SI]
-  if {$si ne "NULL"} {
-    return $si
-  }
-  foreach iterm [[[$inst findITerm D] getNet] getITerms] {
-    if {[$iterm isOutputSignal] && [regexp {^AO22x} [[[$iterm getInst] getMaster] getName]]} {
-      return [[$iterm getInst] findITerm B1]
-    }
-  }
-  error "[$inst getName] has no scan input"
-}
-
-set swaps {}
+# The stitch step keeps every synchronizer's first stage off the input of a lockup latch, and the
+# ECO leaves the chains as they are.
 foreach latch [$block getInsts] {
   if {![string match scan_lockup_* [$latch getName]]} {
     continue
   }
-  set latch_input [$latch findITerm D]
-  set first_net [$latch_input getNet]
-  set first [driver_of $first_net]
-  if {$first eq "" || ![regexp {(\.stage1|_x_[a-z]+\.held)\M} [$first getName]]} {
-    continue
+  foreach iterm [[[$latch findITerm D] getNet] getITerms] {
+    if {[$iterm isOutputSignal] && [regexp {(\.stage1|_x_[a-z]+\.held)\M} [[$iterm getInst] getName]]} {
+      error "[[$iterm getInst] getName] drives the lockup latch [$latch getName]"
+    }
   }
-  set first_input [shift_input $first]
-  set ahead_net [$first_input getNet]
-  set ahead [driver_of $ahead_net]
-  if {$ahead eq "" || [$ahead findITerm QN] eq "NULL" ||
-      [regexp {(\.stage1|_x_[a-z]+\.held)\M} [$ahead getName]]} {
-    error "the flop ahead of [$first getName] in its chain cannot take its place"
-  }
-  set ahead_input [shift_input $ahead]
-  set before_net [$ahead_input getNet]
-
-  # before -> ahead -> first -> latch becomes before -> first -> ahead -> latch
-  $first_input disconnect
-  $first_input connect $before_net
-  $ahead_input disconnect
-  $ahead_input connect $first_net
-  $latch_input disconnect
-  $latch_input connect $ahead_net
-  foreach net [list $before_net $first_net $ahead_net] {
-    touch_net $net
-  }
-  lappend swaps [list [$ahead getName] [$first getName]]
-  puts "ECO: [$first getName] moved ahead of [$ahead getName], before [$latch getName]"
 }
-
-# The chain listing follows the swaps.
-set listing [open $results/4_scan_chains.txt]
-set lines [split [string trimright [read $listing] "\n"] "\n"]
-close $listing
-foreach swap $swaps {
-  lassign [lmap name $swap {string map {\\ ""} $name}] ahead first
-  set ahead_index [lsearch -exact $lines "  $ahead"]
-  set first_index [lsearch -exact $lines "  $first"]
-  if {$ahead_index < 0 || $first_index != $ahead_index + 1} {
-    error "the chain listing does not hold $ahead right ahead of $first"
-  }
-  set lines [lreplace $lines $ahead_index $first_index "  $first" "  $ahead"]
-}
-set listing [open $results/6_eco_scan_chains.txt w]
-puts $listing [join $lines "\n"]
-close $listing
+file copy -force $results/4_scan_chains.txt $results/6_eco_scan_chains.txt
 
 # TIMING REPAIR ON EXTRACTED PARASITICS
 # Setup at the slow corner and hold at the fast one, on the parasitics of the routed layout. The
@@ -124,15 +59,7 @@ foreach inst [$block getInsts] {
 global_route -start_incremental
 
 # TIES
-# The floorplan's tie repair was given the bare port name, which matched nothing, so one TIEHI
-# drives 417 pins across the die and one TIELO 58. Their slews of up to 16 ns break the Liberty
-# limit, although the nets never switch. Each load now gets a tie cell of its own beside it.
-set logic_vt [string map {VT ""} [lindex $::env(VT_LIST) 0]]
-foreach {cell port} {TIEHIx1 H TIELOx1 L} {
-  set lib_cell [lindex [get_lib_cells */${cell}_ASAP7_75t_$logic_vt] 0]
-  repair_tie_fanout -separation 1 \
-    [get_name [get_property $lib_cell library]]/[get_name $lib_cell]/$port
-}
+# The floorplan gives each tie load a cell of its own, and any repair since must have kept it so.
 foreach inst [$block getInsts] {
   if {[string match TIE* [[$inst getMaster] getName]]} {
     foreach iterm [$inst getITerms] {
@@ -276,7 +203,7 @@ foreach inst $changed {
     touch_net [$iterm getNet]
   }
 }
-puts "ECO: [llength $swaps] scan swaps, [llength $changed] new, resized or moved cells ($moved moved),\
+puts "ECO: [llength $changed] new, resized or moved cells ($moved moved),\
   [dict size $touched_nets] nets routed again"
 
 # ROUTE THE TOUCHED NETS
@@ -300,7 +227,6 @@ if {[file exists $results/reports/6_eco_drc.rpt]} {
   close $file
 }
 set report [open $results/reports/6_eco.rpt w]
-puts $report [format "scan swaps              %d" [llength $swaps]]
 puts $report [format "changed cells           %d (%d moved)" [llength $changed] $moved]
 puts $report [format "nets routed again       %d" [dict size $touched_nets]]
 puts $report [format "DRC violations          %d" $violations]

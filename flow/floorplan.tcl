@@ -43,24 +43,18 @@ set site_width 0.054
 set row_height 0.270
 set tap_master [$db findMaster TAPCELL_ASAP7_75t_$vt_tag]
 set tap_area [expr {[$tap_master getWidth] * [$tap_master getHeight] / double($dbu * $dbu)}]
-set utilization [expr {$::env(CORE_UTILIZATION) / 100.0}]
-set aspect $::env(ASPECT_RATIO)
-
-# Taps depend on the core's size, so the size is solved twice. The core holds whole rows and
-# whole sites.
-set tap_estimate 0.0
-for {set pass 0} {$pass < 2} {incr pass} {
-  set core_area [expr {($cell_area + $macro_area + $tap_estimate) / $utilization}]
-  set core_height [expr {round(sqrt($core_area / $aspect) / $row_height) * $row_height}]
-  set core_width [expr {round($core_height * $aspect / $site_width) * $site_width}]
-  set rows [expr {round($core_height / $row_height)}]
-  set tap_estimate [expr {$rows * (ceil($core_width / $::env(TAP_DISTANCE)) + 2) * $tap_area}]
-}
+# The outline was fixed at RTL freeze from the synthesized cells and macros at the starting
+# utilization, so later netlists keep it and report the utilization that it gives them.
+set core_width $::env(CORE_WIDTH)
+set core_height $::env(CORE_HEIGHT)
+set rows [expr {round($core_height / $row_height)}]
+set taps [expr {$rows * (ceil($core_width / $::env(TAP_DISTANCE)) + 2) * $tap_area}]
+set utilization [expr {($cell_area + $macro_area + $taps) / ($core_width * $core_height)}]
 set margin $::env(CORE_MARGIN)
 set die_width [expr {$core_width + 2 * $margin}]
 set die_height [expr {$core_height + 2 * $margin}]
-puts [format "FLOORPLAN: cells %.1f um2, macros %.1f um2, core %.3f x %.3f um" \
-  $cell_area $macro_area $core_width $core_height]
+puts [format "FLOORPLAN: cells %.1f um2, macros %.1f um2, core %.3f x %.3f um, utilization %.1f%%" \
+  $cell_area $macro_area $core_width $core_height [expr {100.0 * $utilization}]]
 
 initialize_floorplan -site asap7sc7p5t \
   -die_area [list 0 0 $die_width $die_height] \
@@ -73,9 +67,25 @@ set core_ux [expr {$margin + $core_width}]
 set core_uy [expr {$margin + $core_height}]
 
 # TIES
-# One tie cell a load, placed beside it later.
-repair_tie_fanout -separation 1 [get_full_name [lindex [get_lib_pins */TIELOx1_ASAP7_75t_$vt_tag/L] 0]]
-repair_tie_fanout -separation 1 [get_full_name [lindex [get_lib_pins */TIEHIx1_ASAP7_75t_$vt_tag/H] 0]]
+# One tie cell a load, placed beside it later. The command takes the library, cell and port
+# path, and a bare port name matches nothing without an error, so every tie is counted after it.
+foreach {cell port} {TIEHIx1 H TIELOx1 L} {
+  set lib_cell [lindex [get_lib_cells */${cell}_ASAP7_75t_$vt_tag] 0]
+  repair_tie_fanout -separation 1 [get_name [get_property $lib_cell library]]/[get_name $lib_cell]/$port
+}
+set ties 0
+foreach inst [[ord::get_db_block] getInsts] {
+  if {![string match TIE* [[$inst getMaster] getName]]} {
+    continue
+  }
+  incr ties
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && [llength [[$iterm getNet] getITerms]] > 2} {
+      error "tie [$inst getName] drives [expr {[llength [[$iterm getNet] getITerms]] - 1}] pins"
+    }
+  }
+}
+puts "FLOORPLAN: $ties tie cells, one a load"
 
 # MACROS BY QUERY
 proc find_macros {master pattern} {
@@ -293,14 +303,15 @@ place_edge_pins $axi_read north [expr {$middle + 1.0}] [expr {$die_width - $corn
 place_edge_pins $video west $corner_gap [expr {$die_height - $corner_gap}]
 place_edge_pins $emulator east $corner_gap [expr {$die_height / 2.0}]
 
-# South: core_clk and fab_clk side by side at the centre, the vid and emu clocks and resets toward
-# their own strips, scan inputs west of the centre and scan outputs east of it.
-place_edge_pins {core_clk fab_clk} south [expr {$middle - 0.24}] [expr {$middle + 0.24}]
+# South: the four functional clocks side by side at the centre, where their muxes and the clock
+# trunks start, so that no clock crosses the die before its tree. The resets of vid_clk and
+# emu_clk go toward their own strips, scan inputs west of the centre and scan outputs east of it.
+place_edge_pins {vid_clk core_clk fab_clk emu_clk} south [expr {$middle - 0.48}] [expr {$middle + 0.48}]
 place_edge_pins [concat [ports_of scan_in] {scan_en test_mode scan_clk sys_rst_n}] south \
   [expr {$middle - 40.0}] [expr {$middle - 2.0}]
 place_edge_pins [ports_of scan_out] south [expr {$middle + 2.0}] [expr {$middle + 40.0}]
-place_edge_pins {vid_clk vid_rst_n} south [expr {$core_lx + 4.0}] [expr {$core_lx + 8.0}]
-place_edge_pins {emu_rst_n emu_clk} south [expr {$core_ux - 8.0}] [expr {$core_ux - 4.0}]
+place_edge_pins {vid_rst_n} south [expr {$core_lx + 4.0}] [expr {$core_lx + 8.0}]
+place_edge_pins {emu_rst_n} south [expr {$core_ux - 8.0}] [expr {$core_ux - 4.0}]
 
 set unplaced {}
 foreach bterm [$block getBTerms] {

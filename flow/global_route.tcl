@@ -75,7 +75,7 @@ write_stage_report $results/reports/6_grt_before_repair.rpt "global route before
 # Wire parasitics from the global route replace the placement estimate. Moved and new cells are
 # legalized and their nets routed again incrementally.
 set cells_before [llength [$block getInsts]]
-repair_design
+repair_design -slew_margin $::env(REPAIR_SLEW_MARGIN_PCT) -cap_margin $::env(REPAIR_CAP_MARGIN_PCT)
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file [lindex $congestion 1]

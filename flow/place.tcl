@@ -25,7 +25,7 @@ source flow/scan_stitch.tcl
 # REPAIR
 estimate_parasitics -placement
 buffer_ports -inputs -outputs
-repair_design
+repair_design -slew_margin $::env(REPAIR_SLEW_MARGIN_PCT) -cap_margin $::env(REPAIR_CAP_MARGIN_PCT)
 
 # Wide selects such as a bank's write request leave repair_design with long buffer chains, so the
 # setup paths are repaired here rather than left for the clock tree stage.

@@ -89,6 +89,25 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
     set members [lreplace $members $last $last]
     lappend members $moved
   }
+  # The same holds at the end of a clock's stretch inside a chain, since the lockup latch that
+  # follows samples it like a second register. The first stage swaps places with the nearest flop
+  # of its clock ahead of it.
+  for {set index 0} {$index < [llength $members] - 1} {incr index} {
+    lassign [lindex $members $index] inst domain
+    if {$domain eq [lindex $members [expr {$index + 1}] 1] || ![first_stage $inst]} {
+      continue
+    }
+    set ahead [expr {$index - 1}]
+    while {$ahead >= 0 && ([lindex $members $ahead 1] ne $domain || [first_stage [lindex $members $ahead 0]])} {
+      incr ahead -1
+    }
+    if {$ahead < 0} {
+      error "no flop of $domain can take the place of [$inst getName] before a lockup latch"
+    }
+    set swapped [lindex $members $ahead]
+    lset members $ahead [lindex $members $index]
+    lset members $index $swapped
+  }
   lappend chains $members
   set start $end
 }

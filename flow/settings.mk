@@ -31,8 +31,11 @@ export ABC_LOAD_FF     := 3.9
 export SYNTH_DONT_USE  := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQ* DFFHQNx2* DFFHQNx3* DHL* DLL*
 
 # FLOORPLAN
+# The core of 252.72 x 168.48 um (4,680 sites by 624 rows) was sized at RTL freeze for 52% starting
+# utilization at an aspect ratio of 1.5, and is now fixed.
 export CORE_UTILIZATION := 52
-export ASPECT_RATIO     := 1.5
+export CORE_WIDTH       := 252.72
+export CORE_HEIGHT      := 168.48
 # The margin is a whole number of rows and M4 tracks, so that macros on the core's edge keep
 # their pins on track.
 export CORE_MARGIN      := 2.16
@@ -72,4 +75,9 @@ export SCAN_CHAINS    := 16
 # The SDC carries the 5% derates and the 10% on the macros.
 export PLACE_DENSITY       := 0.62
 export PLACE_SETUP_MARGIN_PS := 10
+# Slew and capacitance are repaired 20% inside the Liberty limits at placement, after the tree and
+# on global-route parasitics. Nets that met the limits on estimates left 12 pins up to 342 ps
+# against 320 at SS once extracted (signoff-3).
+export REPAIR_SLEW_MARGIN_PCT := 20
+export REPAIR_CAP_MARGIN_PCT  := 20
 export PLACE_DONT_USE      := *x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4* DFFLQ* SDFL*

@@ -7,18 +7,20 @@ export CTS_WIRE_LAYER   := M5
 export CTS_VT           ?= SLVT
 export CTS_GATE_SIZE    := x4
 export CTS_SCAN_GATE_SIZE := x6
-export CTS_PORT_BUFFER_DISTANCE := 20
-export CTS_BUFFERS      := BUFx4 BUFx8 BUFx12
-export CTS_ROOT_BUFFER  := BUFx12
-export CTS_LEAF_BUFFER  := BUFx8
-export CTS_MACRO_BUFFER := BUFx16f
-# Clock gates are clustered as macro sinks, by default over up to 168 um, which leaves long slow
-# wires under their leaf buffers.
-export CTS_GATE_DIAMETER := 50
+# Every register sits five buffer stages below its clock mux (root, centre, column, tap or clock
+# gate, leaf). The trunks follow the channels of the bank row.
+export CTS_CHANNEL_MACRO := fakeram_256x128
+export CTS_TRUNK_BUFFER  := BUFx24
+export CTS_COLUMN_BUFFER := BUFx16f
+export CTS_TAP_BUFFER    := BUFx12f
+export CTS_LEAF_BUFFER   := BUFx8
+export CTS_MACRO_BUFFER  := BUFx16f
+export CTS_LEAF_SINKS    := 24
+export CTS_TAP_LEAVES    := 8
+export CTS_GATE_LEAVES   := 4
 # Branches are balanced and trees padded in steps of one small buffer at the slow corner.
-export CTS_PAD_BUFFER     := BUFx4
-export CTS_BRANCH_STEP_PS := 30
-export CTS_BRANCH_TARGET_PCT := 75
+export CTS_PAD_BUFFER    := BUFx4
+export CTS_PAD_STEP_PS   := 22
 export CTS_TOLERANCE_PS   := 10
 
 # TIMING REPAIR

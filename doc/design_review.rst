@@ -2,7 +2,9 @@ Quartz-VSB design review
 ========================
 
 The plan was reviewed twice before design work, by reading it against the requirements,
-recomputing its budgets and working concrete cases through it. Each row below is a fault that
+recomputing its budgets and working concrete cases through it. The clock distribution, which we
+later changed from the tree builder's trees to a structure of our own, was reviewed once more in
+the same way (R18 to R23). Each row below is a fault that
 held, with its failing case, the fix now in the plan, and the run or check that covers it. Bench
 runs are named by their ``+test`` argument.
 
@@ -155,3 +157,45 @@ runs are named by their ``+test`` argument.
      - TT hold script in shift mode in CI (no register unclocked); shift hold at SS and FF in
        sign-off (met in signoff-2); the scan shift simulation through all 16 chains of the final
        netlist
+   * - R18
+     - In ``shift`` the four trees share only the scan port and its gate, so 5% OCV on about 290 ps
+       of unshared path adds about 29 ps to the 30 ps branch spread and 22 ps pad step, 81 ps
+       against 80.
+     - high
+     - The skew target is read as the spread of late arrivals at each corner, with the derate on
+       every sink alike, as our clock tree script measures it. OCV between two registers is
+       carried by the setup and hold checks of sign-off, with common-path pessimism removed. All
+       four clock pins enter at the south centre, so no functional tree has a port wire that
+       scan_clk lacks.
+     - our clock tree script at SS, TT and FF in both modes (make signoff)
+   * - R19
+     - The hold-buffer estimate assumed 20 ps of skew between a request flop and its bank, but the
+       two share only the centre buffer, so each macro input needs about four buffers and the
+       share is nearer 7% than 4.6%. The core/fab crossing needs about one buffer a bit.
+     - medium
+     - No change to the structure. The share is measured after the tree and after every repair.
+     - our hold-buffer script per clock pair and for ``shift`` (make signoff)
+   * - R20
+     - A reset flop behind a clock gate whose enable is low in reset gets no edge during an 80 ns
+       sys_rst_n and leaves reset with its old state.
+     - medium
+     - The RTL was read for registers with a reset behind a ``vsb_clk_gate``. The only one is the
+       core status snapshot, whose gate now also opens in reset.
+     - bench runs reset_alone (FRAMES_STORED after sys_rst_n) and reset_min
+   * - R21
+     - Chains are stitched before the tree exists, so neighbours in a chain often sit on
+       different branches and each such hop may need a hold buffer in ``shift``.
+     - low
+     - No change. Shift hold is repaired with the rest, and its share is reported.
+     - our hold-buffer script for ``shift``; shift hold at SS, TT and FF
+   * - R22
+     - The gate stage budget assumes ICGx4, but synthesis maps every gate to ICGx1.
+     - low
+     - The tree script resizes every gate and each clone to ICGx4 before the tree is built.
+     - our clock tree script (insertion)
+   * - R23
+     - Every free M7 track lies beside a reserved track of the fabric bus, so an M7 clock wire runs
+       at minimum spacing beside a bus that the block's timing never sees.
+     - low
+     - Clock nets are routed on M4 to M6.
+     - the CI floorplan check of the routing layers

@@ -693,7 +693,9 @@ The stage budget at SS, as late arrival with the 5% derate, is:
 
 That leaves about 45 ps for the routed wire and the derate's spread against the 350 ps limit.
 Skew comes from the spread inside a branch (leaf placement and wire, 20 to 30 ps) and the pad
-step (up to 22 ps), so about 50 ps against 80. core_clk and fab_clk match by construction, since
+step (up to 22 ps), so about 50 ps against 80. We read skew as the spread of late arrivals at one
+corner, with the derate on every sink alike. The 5% OCV between two registers is carried by the
+setup and hold checks of sign-off, which remove the common path's pessimism. core_clk and fab_clk match by construction, since
 both are padded to one branch. We judge each tree on global-route parasitics before detailed
 routing.
 
@@ -710,6 +712,8 @@ main sources are the macro inputs, whose 55 ps hold applies at every corner (est
 - 10 banks x 138 inputs (8 address, 128 write data, enable, write enable) = 1,380 pins
 - line FIFO 4 x 80 and replay FIFO 2 x 78 inputs = 476 pins, on two unrelated trees each
 - at three buffers a pin about 325 um2 (4.6%), at five about 540 um2 (7.7%)
+- a request flop and its bank share only the centre buffer of the clock distribution, so four
+  buffers a pin is the likelier figure, about 430 um2 (6.9% of the 6,290 um2 placed)
 
 The core/fab crossing adds a few, since the light fab tree is matched to the heavy core tree within
 40 ps. Scan chains that cross trees get lockup latches rather than buffers. The report lists

@@ -11,7 +11,7 @@ set_wire_rc -clock -layer $::env(CTS_WIRE_LAYER)
 
 set_dont_use $::env(PLACE_DONT_USE)
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
-  -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+  -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_CLK_ROUTING_LAYER)
 
 # Only the functional clocks are defined for the tree builder. The flow SDC is read once the tree
 # is built, because a second reading in one session doubles every exception and slows OpenSTA's

@@ -10,7 +10,7 @@ set_wire_rc -clock -layer $::env(CTS_WIRE_LAYER)
 
 set_dont_use $::env(PLACE_DONT_USE)
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
-  -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+  -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_CLK_ROUTING_LAYER)
 
 set ::clock_tree_built 1
 read_flow_sdc $::env(FLOW_SDC)

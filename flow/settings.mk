@@ -60,6 +60,10 @@ export M7_PIN_PITCH     := 10.752
 # ROUTING LAYERS
 export MIN_ROUTING_LAYER     := M2
 export MIN_CLK_ROUTING_LAYER := M4
+# Clock wires stay below M7, where every free track lies beside one of the fabric bus's reserved
+# tracks, whose switching the block's own timing never sees. Placement has ideal clocks and keeps
+# the signal range for them.
+export MAX_CLK_ROUTING_LAYER := M6
 export MAX_ROUTING_LAYER     := M7
 
 # SCAN

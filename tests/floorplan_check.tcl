@@ -43,7 +43,7 @@ while {[gets $channel line] >= 0} {
 }
 close $channel
 foreach key {CORE_UTILIZATION SCAN_FLOP SCAN_TWIN SCAN_ENABLE MACRO_HALO_X MACRO_HALO_Y
-             MIN_ROUTING_LAYER MIN_CLK_ROUTING_LAYER MAX_ROUTING_LAYER} {
+             MIN_ROUTING_LAYER MIN_CLK_ROUTING_LAYER MAX_CLK_ROUTING_LAYER MAX_ROUTING_LAYER} {
   if {![dict exists $settings $key]} {
     stop "$settings_file has no $key"
   }
@@ -453,11 +453,15 @@ if {!$stitched} {
 }
 
 # ROUTING LAYERS
+# Clock wires stay off M7, beside the reserved tracks.
 set layers_ok [expr {[dict get $settings MAX_ROUTING_LAYER] eq "M7"}]
 foreach key {MIN_ROUTING_LAYER MIN_CLK_ROUTING_LAYER} {
   if {![regexp {^M([1-7])$} [dict get $settings $key]]} {
     set layers_ok 0
   }
+}
+if {![regexp {^M([1-6])$} [dict get $settings MAX_CLK_ROUTING_LAYER]]} {
+  set layers_ok 0
 }
 set high {}
 foreach net [$block getNets] {
@@ -473,7 +477,7 @@ foreach net [$block getNets] {
 verdict routing-layers [expr {$layers_ok && ![dict size $high]}] \
   [format "signal %s-%s, clock %s-%s%s" [dict get $settings MIN_ROUTING_LAYER] \
   [dict get $settings MAX_ROUTING_LAYER] [dict get $settings MIN_CLK_ROUTING_LAYER] \
-  [dict get $settings MAX_ROUTING_LAYER] [expr {[dict size $high] ? ", supply wires on [dict keys $high]" : ""}]]
+  [dict get $settings MAX_CLK_ROUTING_LAYER] [expr {[dict size $high] ? ", supply wires on [dict keys $high]" : ""}]]
 
 # RESERVED M7 TRACKS
 # One M7 track in three carries an obstruction one wire wide from the south edge of the die to the

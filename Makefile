@@ -87,16 +87,36 @@ finish: route
 	$(call stage,7_picture,$(ROUTE_PICTURE_SCRIPTS),$(RESULTS)/$(FINAL).odb,$(RESULTS)/$(FINAL).png,$(PICTURE) flow/picture_route.tcl)
 
 # HAND-OFF VIEWS
-# The LEF abstract, one Liberty view per corner, each in a session of its own, and the netlist,
-# parasitics and constraints beside them.
+# The LEF abstract and one Liberty view per mode and corner, each in a session of its own. The
+# sessions at the setup corner also write each mode's constraints for the top, and the functional
+# one the scan protocol. The hold-buffer report is written whatever its figures show, because make
+# signoff judges their budget. views/ is then filled afresh and checked against the layout.
 views: finish
 	$(call stage,7_abstract,$(ABSTRACT_SCRIPTS),$(RESULTS)/$(FINAL).odb,$(RESULTS)/$(DESIGN).lef,$(OPENROAD) flow/abstract.tcl)
-	$(call stage,7_view_ss,$(VIEW_SCRIPTS),$(RESULTS)/$(FINAL).odb $(RESULTS)/$(FINAL).spef $(FLOW_SDC_FILES) constraints/quartz_vsb_func.sdc,$(RESULTS)/views/$(DESIGN)_ss.lib,VIEW_CORNER=SS $(OPENROAD) flow/views.tcl)
-	$(call stage,7_view_tt,$(VIEW_SCRIPTS),$(RESULTS)/$(FINAL).odb $(RESULTS)/$(FINAL).spef $(FLOW_SDC_FILES) constraints/quartz_vsb_func.sdc,$(RESULTS)/views/$(DESIGN)_tt.lib,VIEW_CORNER=TT $(OPENROAD) flow/views.tcl)
-	$(call stage,7_view_ff,$(VIEW_SCRIPTS),$(RESULTS)/$(FINAL).odb $(RESULTS)/$(FINAL).spef $(FLOW_SDC_FILES) constraints/quartz_vsb_func.sdc,$(RESULTS)/views/$(DESIGN)_ff.lib,VIEW_CORNER=FF $(OPENROAD) flow/views.tcl)
-	cp $(RESULTS)/$(DESIGN).lef $(RESULTS)/$(FINAL).gds $(RESULTS)/$(FINAL).v $(RESULTS)/$(FINAL).spef $(RESULTS)/views/
+	$(call stage,7_view_func_ss,$(VIEW_SCRIPTS),$(RESULTS)/$(FINAL).odb $(RESULTS)/$(FINAL).spef $(FLOW_SDC_FILES) constraints/quartz_vsb_func.sdc $(RESULTS)/6_eco_scan_chains.txt,$(RESULTS)/7_view_func_ss.lib,VIEW_MODE=func VIEW_CORNER=SS $(OPENROAD) flow/views.tcl)
+	$(call stage,7_view_func_tt,$(VIEW_SCRIPTS),$(RESULTS)/$(FINAL).odb $(RESULTS)/$(FINAL).spef $(FLOW_SDC_FILES) constraints/quartz_vsb_func.sdc,$(RESULTS)/7_view_func_tt.lib,VIEW_MODE=func VIEW_CORNER=TT $(OPENROAD) flow/views.tcl)
+	$(call stage,7_view_func_ff,$(VIEW_SCRIPTS),$(RESULTS)/$(FINAL).odb $(RESULTS)/$(FINAL).spef $(FLOW_SDC_FILES) constraints/quartz_vsb_func.sdc,$(RESULTS)/7_view_func_ff.lib,VIEW_MODE=func VIEW_CORNER=FF $(OPENROAD) flow/views.tcl)
+	$(call stage,7_view_shift_ss,$(VIEW_SCRIPTS),$(RESULTS)/$(FINAL).odb $(RESULTS)/$(FINAL).spef $(FLOW_SDC_FILES) constraints/quartz_vsb_shift.sdc,$(RESULTS)/7_view_shift_ss.lib,VIEW_MODE=shift VIEW_CORNER=SS $(OPENROAD) flow/views.tcl)
+	$(call stage,7_view_shift_tt,$(VIEW_SCRIPTS),$(RESULTS)/$(FINAL).odb $(RESULTS)/$(FINAL).spef $(FLOW_SDC_FILES) constraints/quartz_vsb_shift.sdc,$(RESULTS)/7_view_shift_tt.lib,VIEW_MODE=shift VIEW_CORNER=TT $(OPENROAD) flow/views.tcl)
+	$(call stage,7_view_shift_ff,$(VIEW_SCRIPTS),$(RESULTS)/$(FINAL).odb $(RESULTS)/$(FINAL).spef $(FLOW_SDC_FILES) constraints/quartz_vsb_shift.sdc,$(RESULTS)/7_view_shift_ff.lib,VIEW_MODE=shift VIEW_CORNER=FF $(OPENROAD) flow/views.tcl)
+	DB=$(RESULTS)/$(FINAL).odb $(CHECKER) tests/hold_share.tcl > $(RESULTS)/logs/7_hold_share.log 2>&1; [ $$? -le 1 ]
+	grep -q "^HOLD SHARE: [0-9]* hold buffers" $(RESULTS)/logs/7_hold_share.log
+	rm -rf $(RESULTS)/views
+	mkdir -p $(RESULTS)/views
+	cp $(RESULTS)/$(FINAL).gds $(RESULTS)/views/$(DESIGN).gds
+	cp $(RESULTS)/$(DESIGN).lef $(RESULTS)/views/$(DESIGN).lef
+	cp $(RESULTS)/$(FINAL).v $(RESULTS)/views/$(DESIGN).v
+	cp $(RESULTS)/$(FINAL).spef $(RESULTS)/views/$(DESIGN).spef
+	for view in func_ss func_tt func_ff shift_ss shift_tt shift_ff; do \
+	  cp $(RESULTS)/7_view_$$view.lib $(RESULTS)/views/$(DESIGN)_$$view.lib || exit 1; \
+	done
+	cp $(RESULTS)/7_view_func.sdc $(RESULTS)/views/$(DESIGN)_func.sdc
+	cp $(RESULTS)/7_view_shift.sdc $(RESULTS)/views/$(DESIGN)_shift.sdc
+	cat $(RESULTS)/7_view_{func,shift}_{ss,tt,ff}_insertion.rpt > $(RESULTS)/views/$(DESIGN)_clock_insertion.rpt
 	cp $(RESULTS)/6_eco_scan_chains.txt $(RESULTS)/views/$(DESIGN)_scan_chains.txt
-	cp constraints/quartz_vsb_*.sdc $(RESULTS)/views/
+	cp $(RESULTS)/7_view_scan_protocol.txt $(RESULTS)/views/$(DESIGN)_scan_protocol.txt
+	grep -v '^\[' $(RESULTS)/logs/7_hold_share.log > $(RESULTS)/views/$(DESIGN)_hold_buffers.rpt
+	set -o pipefail; $(PYTHON_EXE) tests/views_check.py $(RESULTS)/views $(RESULTS)/$(FINAL).odb 2>&1 | tee $(RESULTS)/logs/7_views_check.log
 
 # SIGN-OFF
 # The sign-off command judges the routed design. The project's own scripts cover what it does not

@@ -1,31 +1,161 @@
 Quartz-VSB integration notes
 ============================
 
-Quartz-VSB is a flat hard block of 257.04 x 172.8 um, routed on M1 to M7. Its AXI4 pins face the
-fabric router on the north edge, live video enters on the west edge, the emulator's pixel bus and
-command channel leave on the east edge toward the pad ring, and clocks, resets and scan enter on
-the south edge. The chip's fabric bus crosses over the block on M7. The LEF abstract gives the
-outline and pins.
+Quartz-VSB is a flat hard block of 257.04 x 172.80 um in ASAP7, routed on M1 to M7, with 16 SRAM
+macros and about 49,000 placed cells. Its AXI4 pins face the fabric router on the north edge, live
+video enters on the west edge, the emulator's pixel bus and command channel leave on the east edge
+toward the pad ring, and clocks, resets and scan enter on the south edge. The chip's fabric bus
+crosses over the block on reserved M7 tracks.
+
+Figures name the run that produced them, and places that still need a figure from the release run
+are marked RELEASE-FIGURE. The block is not signed off yet. In signoff-3, 12 pins were over the
+320 ps slew limit at SS, and ``tests/clock_tree.tcl`` found the clock trees over the plan's skew
+and insertion limits on the signoff-2 layout (``signoff/pending`` gives the details). The views are
+built the same way from whichever layout is final.
 
 
 Placement
 ---------
 
-- The block is placed in N orientation only, since its pin sides follow the data flow.
-- The block's reserved M7 tracks lie at x = 0.016 + 0.192 k um from its origin. The origin must sit
-  on the chip's M7 track grid (a multiple of 0.064 um in x), with the three-track phase that puts
-  the fabric bus on the reserved tracks.
+- The block is placed in N orientation only, because its pin sides follow the data flow. The LEF
+  abstract gives no symmetry.
+- The reserved M7 tracks lie at x = 0.016 + 0.192 k um from the block's origin. The origin must
+  sit on the chip's M7 track grid (a multiple of 0.064 um in x), with the three-track phase that
+  puts the fabric bus on the reserved tracks.
 - In y the origin sits on the standard-cell row grid (0.27 um).
+
+
+Pins
+----
+
+Signal pins sit on routing tracks at the die edge, and buses keep their bit order along the edge.
+Every port but the three AXI ready inputs is registered next to its pin.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 10 80
+
+   * - Edge
+     - Layer
+     - Pins
+   * - North
+     - M5
+     - ``axi_*``, 696 pins, the write channel over the west half and the read channel over the
+       east half
+   * - West
+     - M4
+     - ``vid_data[239:0]``, ``vid_valid``, ``vid_sof``, ``vid_sol``, ``vid_eol``
+   * - East
+     - M4
+     - ``emu_pix_*``, ``emu_rb_valid``, ``emu_cmd_*`` on the lower half, near the replay FIFO
+   * - South
+     - M5
+     - the clocks, resets and scan ports, with ``core_clk`` and ``fab_clk`` side by side at the
+       centre, ``scan_in[15:0]``, ``scan_en``, ``test_mode``, ``scan_clk`` and ``sys_rst_n``
+       west of them, ``scan_out[15:0]`` east of them, ``vid_rst_n`` toward the west end and
+       ``emu_rst_n`` toward the east end
+
+The LEF abstract gives the place of every pin, vid_clk and emu_clk among them. The supply pins VDD
+and VSS are M7 straps over the whole block (see Power). The views check holds every signal pin of
+the abstract and every GDS label to the edges and layers of this table and to the routed database.
+
+
+M7 reservation and routing over the block
+-----------------------------------------
+
+One M7 track in three is reserved for the chip's fabric bus over the whole block. Our own routing
+keeps off these tracks. The abstract obstructs M1 to M6 whole and M7 only under our own wires, so
+every reserved track is open from the south edge to the north edge. The other two tracks of every
+three carry our M7 signal wires and our supply pins.
+
+- The top may route on every reserved M7 track over the block, and on M8 and above anywhere.
+- The top must not route on M1 to M6 over the block.
+- The M7 obstructions are the exact shapes of our wires, not bloated, so the top's router keeps
+  its own spacing to them.
+- There are 1,339 reserved tracks over the die width. ``flow/reserved_tracks.py`` fails the
+  finishing stage, the abstract stage and the views check if any of them is blocked.
+
+
+Power
+-----
+
+The supply pins are VDD and VSS straps on M7, 0.032 um wide (the only width that fits between two
+reserved tracks), each on the first free track after a reserved one. VDD pins repeat every
+10.752 um across the block and VSS pins lie half a pitch (5.376 um) from them, about 24 of each.
+Each runs the height of the core and connects to every M6 strap of its net below it.
+
+The top drops its grid onto these pins. A minimum-width M7 wire has about 12.5 ohm/um, and over the
+bank row each pin feeds a 10.752 um wide column of about 3.1 uA/um2, about 33 uA per um of pin. The
+drop along a pin between two connections d apart is then about ``5.2e-5 * d^2`` volts, 1.3 mV at
+5 um and 5.2 mV at 10 um (estimate, from the macros' power alone). We recommend a connection to
+every pin at least every 5 um along its length.
+
+Our 3% IR limit (21 mV at the typical 0.7 V) is counted from our pins down, with the block fed over
+the whole length of every pin. In signoff-3 the static drop was 0.25% on VDD and 0.30% on VSS
+(2.1 mV at worst), about a tenth of the budget (estimate, see Estimates, RELEASE-FIGURE). The drop
+along our pins and in the top's grid is the top's share of the chip's budget, because the two add.
+
+For the chip's own IR analysis the macros draw 3 mW per 256x128, 1.5 mW per 128x64 and 0.8 mW per
+64x64, 37.6 mW in all. The standard-cell power comes from the workload's activity. The whole block
+drew 41.2 mW in signoff-3 (estimate, macro power as specified, RELEASE-FIGURE).
 
 
 Clocks
 ------
 
+.. list-table::
+   :header-rows: 1
+   :widths: 14 14 72
+
+   * - Clock
+     - At our pin
+     - What the top must provide
+   * - core_clk
+     - 1.0 GHz
+     - from the PLL, balanced with fab_clk at our pins
+   * - fab_clk
+     - 500 MHz
+     - from the same PLL, rising edges aligned with every other core_clk edge at our pins
+   * - vid_clk
+     - 25 to 300 MHz
+     - recovered link clock, asynchronous, no balance needed
+   * - emu_clk
+     - 1 to 50 MHz
+     - from the cable through the pads, asynchronous
+   * - scan_clk
+     - 100 MHz
+     - from the tester, used only in shift
+
 Each functional clock enters through a clock mux at the root of its tree, near the south centre.
-The trees were planned for one insertion target of about 300 ps from the pin, with at most 40 ps
-of skew in each. As built (run signoff-2, extracted, with the 5% late derate, lockup latches and
-macro clock pins included) they reach their sinks as follows, so the top must allow for the later
-figures:
+emu_clk may stop at any time and without notice. Every high and low phase must still last at least
+10 ns, so no runt pulse reaches our pin.
+
+**core_clk and fab_clk.** Data between the two crosses in one core period with no FIFO and no
+multicycle path. The top must therefore balance the pair at our ports, so that the arrival at our
+core_clk pin plus our core_clk mean insertion equals the arrival at our fab_clk pin plus our fab_clk
+mean insertion, at every corner. Any mismatch that the top leaves at our pins comes straight out of
+the 1 ns crossing paths. Inside the block the two means were 5.9 ps apart at SS in signoff-2. The
+clock insertion report of the views gives, for each corner, which of the two clocks must arrive
+first and by how much (RELEASE-FIGURE for SS, TT and FF).
+
+**Insertion to balance against.** ``quartz_vsb_clock_insertion.rpt`` lists every clock in func and
+scan_clk in shift, at SS, TT and FF. It is measured in the same session as each Liberty view, from
+our clock pin to every register and macro clock pin, on the extracted layout, with our 5% late
+derate and without our port driver, as the timing model sees the pin. For each clock it gives the
+first, last and mean arrival. The top balances core_clk and fab_clk on the means and allows for the
+spread between first and last (RELEASE-FIGURE for every row).
+
+The Liberty views also carry the insertion. ``write_timing_model`` writes a
+``min_clock_tree_path`` and a ``max_clock_tree_path`` arc on each clock pin, for the rising and the
+falling source edge. OpenROAD's ``clock_tree_synthesis`` reads them as the insertion of a macro's
+clock pin unless ``-no_insertion_delay`` is given, so a top built with OpenROAD sees them without
+further work. The maximum is the arrival at our latest sink without the 5% late derate (the report
+shows both), and the views give no mean. The top must therefore take the core/fab balance from the
+report and not from the Liberty arcs.
+
+As built in signoff-2, measured by ``tests/clock_tree.tcl`` (extracted, 5% late derate, with our
+BUFx4 port driver counted, lockup latches and macro clock pins included, RELEASE-FIGURE from the
+report above):
 
 .. list-table::
    :header-rows: 1
@@ -49,35 +179,8 @@ figures:
      - 314 to 425 (348)
      - 209 to 314 (232)
 
-.. list-table::
-   :header-rows: 1
-   :widths: 14 20 66
-
-   * - Clock
-     - At our pin
-     - What the top must provide
-   * - core_clk
-     - 1.0 GHz
-     - from the PLL, balanced with fab_clk at our pins
-   * - fab_clk
-     - 500 MHz
-     - from the same PLL, rising edges aligned with every other core_clk edge at our pins
-   * - vid_clk
-     - 25 to 300 MHz
-     - recovered link clock, asynchronous, no balance needed
-   * - emu_clk
-     - 1 to 50 MHz
-     - from the cable through the pads, asynchronous. It may stop at any time, but every high and
-       low phase must last at least 10 ns, so no runt pulse reaches the pin.
-   * - scan_clk
-     - 100 MHz
-     - from the tester, used only in shift
-
-Data between core_clk and fab_clk crosses in one core period with no FIFO and no multicycle path.
-Inside the block the means of the two trees match within 40 ps (6 ps apart at SS). The top balances the pair at our
-ports, so that the arrival at our core_clk pin plus our core insertion matches the arrival at our
-fab_clk pin plus our fab insertion. The Liberty view carries our insertion for each clock pin, and
-any mismatch that the top leaves at our pins comes straight out of the 1 ns crossing paths.
+The trees were planned for 300 ps of insertion and 40 ps of skew in each. They miss both (see
+``signoff/pending``), so the top must allow for the later figures above.
 
 
 Resets
@@ -86,95 +189,227 @@ Resets
 All three resets are active low and asynchronous at our pins, and their assertion reaches every
 asynchronous clear inside within one core period. They must be free of glitches.
 
-- ``sys_rst_n`` must be asserted together with the fabric's reset, as AXI4 expects of both ends
-  of an interface. Our AXI valid and ready outputs fall asynchronously when it is asserted, so no
+- ``sys_rst_n`` must be asserted together with the fabric's reset, as AXI4 expects of both ends of
+  an interface. Our AXI valid and ready outputs fall asynchronously when it is asserted, so no
   handshake completes after that, and bursts in flight are abandoned. A fabric that is not reset
   with us would keep half-finished bursts and put every later W burst out of step. We release
   sys_rst_n no earlier than the fabric's reset. The manager offers its first transfer two fab_clk
   edges after the release at the earliest.
 - ``vid_rst_n`` and ``emu_rst_n`` may be asserted at any time, alone or together, in mid-traffic.
   The block handles each crossing itself.
-- Each reset must stay low for at least four periods of emu_clk and of vid_clk, at their actual
-  frequencies, and at least 16 ns. A reset controller that does not know the emulator's clock holds
-  every reset for 4 us.
 - A reset asserted while emu_clk or vid_clk is stopped is kept, and that side clears when its clock
   runs again.
-- During scan shift and capture the tester holds all three resets high. The reset synchronizers are
-  bypassed to the raw pins in test mode, and the AXI handshake flops keep their asynchronous clear.
+
+Each reset must stay low for at least four periods of emu_clk and of vid_clk, at their actual
+frequencies, and at least 16 ns:
+
+.. list-table::
+   :header-rows: 1
+
+   * - emu_clk
+     - vid_clk
+     - Shortest reset
+   * - 50 MHz
+     - 300 MHz
+     - 80 ns
+   * - 50 MHz
+     - 25 MHz
+     - 160 ns
+   * - 1 MHz
+     - any
+     - 4 us
+
+A reset controller that does not know the emulator's clock holds every reset for 4 us.
 
 
-Power and the M7 reservation
-----------------------------
+Port budgets
+------------
 
-One M7 track in three is reserved for the chip's fabric bus over the whole block. Our own routing
-keeps off these tracks, and the LEF abstract obstructs M7 only where the block has wires, so every
-reserved track is open from the south edge to the north edge. The other two tracks of every three
-carry our signal wires and our supply pins.
+Port delays count from the mean clock arrival at our registers, with a BUFx4_ASAP7_75t_R driving
+every input and the loads below on the outputs. The block met every budget at SS, TT and FF in both
+modes in signoff-3 (worst setup slack +0.8 ps on core_clk at SS, worst hold slack +3.7 ps at FF,
+RELEASE-FIGURE).
 
-The supply pins are VDD and VSS straps on M7, 0.032 um wide (the only width that fits between two
-reserved tracks), each on the first free track after a reserved one. VDD pins repeat every
-10.752 um across the block and VSS pins lie half a pitch (5.376 um) from them, about 24 of each,
-each running the full height of the block. Every pin connects to every M6 strap of its net below
-it.
+.. list-table::
+   :header-rows: 1
 
-The top drops its grid onto these pins. A minimum-width M7 wire has about 12.5 ohm/um, and over the
-bank row each pin feeds a 10.752 um wide column of about 3.1 uA/um2, about 33 uA per um of pin. The
-drop along a pin between two connections d apart is then about ``5.2e-5 * d^2`` volts, 1.3 mV at
-5 um and 5.2 mV at 10 um (estimate, from the macros' power alone). We recommend a connection to
-every pin at least every 5 um along its length. Our 3% IR limit is counted from our pins down,
-with the block fed over the whole pin. The drop along our pins and in the top's grid is the top's
-share of the chip's budget, because the two add.
+   * - Ports
+     - Clock
+     - Outside the block, max
+     - Outside the block, min
+     - Load
+   * - AXI inputs
+     - fab_clk
+     - 0.8 ns
+     - 0
+     - none
+   * - AXI outputs
+     - fab_clk
+     - 1.0 ns
+     - 0
+     - 10 fF
+   * - video inputs
+     - vid_clk
+     - 1.5 ns
+     - 0
+     - none
+   * - emulator inputs and outputs
+     - emu_clk
+     - 11 ns
+     - 0
+     - 20 fF
+   * - every pin in shift
+     - scan_clk
+     - 2.0 ns
+     - 0
+     - as in func, 10 fF on scan_out
 
-For the chip's own IR analysis the macros draw 3 mW per 256x128, 1.5 mW per 128x64 and 0.8 mW per
-64x64, 37.6 mW in all. The standard-cell power comes from the workload's activity.
+axi_awready, axi_wready and axi_arready drive the load enables of our two-entry output skids
+directly, so the top must deliver them within the 0.8 ns above.
 
 
 Scan
 ----
 
-- Sixteen chains, balanced within 10%, on scan_in[15:0] and scan_out[15:0], shifted by scan_clk.
-  Every flop is on a chain. The chains and their order come with the netlist.
+Sixteen chains run from ``scan_in[i]`` to ``scan_out[i]``, shifted by scan_clk. Every flop is on a
+chain, and chains cross the clock trees through three lockup latches, so the tester sees one clean
+scan_clk domain. The chains held 619 to 620 flops each, 9,916 in all, and every chain shifted on
+the final netlist in signoff-2 (RELEASE-FIGURE).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Shift
+     - Capture
+     - Functional
+   * - test_mode
+     - 1
+     - 1
+     - 0
+   * - scan_en
+     - 1
+     - 0
+     - 0
+   * - sys_rst_n, vid_rst_n, emu_rst_n
+     - 1
+     - 1
+     - from the system
+   * - scan_clk
+     - clock
+     - clock
+     - unused
+
 - test_mode = 1 selects scan_clk for all four functional trees and bypasses the reset
   synchronizers, and it stays static through a test.
-- scan_en = 1 shifts and enables every clock gate. scan_en = 0 with test_mode = 1 is capture.
-- Chains cross the clock trees through lockup latches, so the tester sees one clean scan_clk
-  domain.
-- In functional operation test_mode and scan_en must be held at 0.
+- scan_en = 1 shifts and enables every clock gate.
+- The tester holds all three resets high while shifting and in capture.
+- Every scan flop has only an inverting output, so a chain of odd length returns its data
+  inverted.
+- In functional operation test_mode and scan_en must be held at 0, and the scan inputs tied low.
+- Only func and shift are timed. Capture runs at the shift clock and is not timed.
+
+``quartz_vsb_scan_protocol.txt`` states the protocol with the length and polarity of each chain.
+``flow/views.tcl`` writes it after tracing every chain through the netlist from its scan_in port to
+its scan_out port and holding the trace to the stitch's chain file, so it cannot disagree with the
+netlist.
 
 
 Hand-off views
 --------------
 
-The Makefile builds every view from the routed database of a clean checkout.
+``make views`` builds every view from the routed database of ``make finish`` into
+``build/quartz_vsb/views/`` (or ``RESULTS/views/`` with ``RESULTS=``). Each Liberty view is written
+in an OpenROAD session of its own, and only stages whose inputs changed run again. The folder is
+filled afresh on every run, and the last step checks it.
 
 .. list-table::
    :header-rows: 1
-   :widths: 22 78
+   :widths: 32 68
 
-   * - View
+   * - File
      - Contents
-   * - GDS
-     - final layout with fill
-   * - LEF abstract
-     - outline, pins (signal pins on M4 and M5 at the edges, supply pins on M7), M1 to M6
-       obstructed, M7 obstructed only under our own wires
-   * - Liberty
-     - timing model of the block in ``func`` at SS, TT and FF, each corner written in a session of
-       its own and without our port drivers. No shift view is written, so the top times shift on
-       the netlist and SPEF.
-   * - netlist
-     - final Verilog netlist with scan chains, clock trees and hold buffers
-   * - SPEF
+   * - ``quartz_vsb.gds``
+     - final layout with fill, top cell ``quartz_vsb``, pin labels on M4, M5 and M7. The
+       fakeram and fakeregfile macros ship no layout and stay black boxes, so the top merges
+       their layouts.
+   * - ``quartz_vsb.lef``
+     - outline, signal pins on their edges, VDD and VSS as M7 straps, M1 to M6 obstructed whole,
+       M7 obstructed only under our own wires
+   * - ``quartz_vsb_func_ss.lib``, ``_tt``, ``_ff``
+     - timing model in func at each corner, without our port drivers, with the insertion of every
+       clock on its pin and VDD and VSS as power and ground pins
+   * - ``quartz_vsb_shift_ss.lib``, ``_tt``, ``_ff``
+     - timing model in shift at each corner, with the scan ports and every other pin timed against
+       scan_clk
+   * - ``quartz_vsb.v``
+     - final netlist with scan chains, clock trees and hold buffers
+   * - ``quartz_vsb.spef``
      - parasitics of the routed block
-   * - SDC
-     - sign-off constraints for func and for shift, arranged by clock and interface
-   * - hold-buffer report
-     - hold buffers per clock pair and for shift, with their share of standard-cell area, written
-       by ``make signoff``
-   * - scan chains
-     - the order of every chain and its lockup latches
+   * - ``quartz_vsb_func.sdc``, ``quartz_vsb_shift.sdc``
+     - our constraints of each mode, for the top to read (see below)
+   * - ``quartz_vsb_clock_insertion.rpt``
+     - first, last and mean insertion of every clock at SS, TT and FF in both modes
+   * - ``quartz_vsb_scan_chains.txt``
+     - order of every chain and its lockup latches
+   * - ``quartz_vsb_scan_protocol.txt``
+     - test_mode, scan_en, resets and clocks in each mode, and each chain's length and polarity
+   * - ``quartz_vsb_hold_buffers.rpt``
+     - hold buffers per clock pair and for scan shift against the standard-cell area, from
+       ``tests/hold_share.tcl``. ``make signoff`` writes it again with its own run of the script.
 
-The SDC for shift sets case values on the scan flops' SE pins and on the scan mux selects, and
-leaves the clock gates' SE pins free. At the top, shift must be timed the same way, because the
-timer passes no clock edge through a clock gate whose SE is held at 1 and would leave every gated
-register untimed.
+**Constraints for the top.** Each SDC file of the views is one mode's sign-off constraints with
+every file that it sources taken in, so it reads on its own. The port delays of our SDC count from
+the mean clock arrival, which the sign-off helper finds in each session. In the views each of them
+names instead the register whose clock arrival was nearest the mean at SS. The clocks are
+propagated, because our trees are built. The files keep the block's exceptions with their reasons:
+
+- the resets bounded to one core period, with no hold or removal check
+- every path into a synchronizer's first stage or a held word bounded to one core period, with no
+  hold check
+- in func, scan data into SI pins and scan_out bounded to one core period, with hold checked in
+  shift
+- in shift, case analysis on the scan flops' SE pins and the scan mux selects, with the clock
+  gates' SE pins left free
+
+The top times shift the same way, because the timer passes no clock edge through a clock gate
+whose SE is held at 1 and would leave every gated register untimed. The driver and loads in the
+files are our budget assumptions, and the top replaces them with its own. Our flow's constraints
+(``constraints/quartz_vsb_flow.sdc``) build and repair both modes at once and are not part of the
+views.
+
+**Views check.** The last step of ``make views`` runs ``tests/views_check.py``, which reads the
+views and the routed database and fails when they disagree:
+
+- the same ports with the same directions in the database, the LEF, each Liberty view, the netlist,
+  the SPEF and the GDS labels, and VDD and VSS as supply pins
+- the LEF's size, and each pin's edge and layer, as in the database and as planned, the supply
+  straps as the database's M7 pins, and the obstructions as above
+- the reserved M7 tracks open in the LEF and in the GDS
+- the clock insertion of each Liberty view as the report gives it, and the scan ports of the shift
+  views timed against scan_clk
+- each SDC file free of outside files and read alone by OpenSTA against the netlist without a
+  warning
+- the scan protocol as the chain file gives it, and every chain element present in the netlist
+
+A missing file, an unparsed line or a tool that cannot run fails the check.
+``bash tests/views_check_bad.sh`` spoils copies of the views (a port dropped from a Liberty view
+and one flipped in another, a pin moved to the wrong edge of the LEF, a reserved track blocked, an
+unknown LEF statement and a missing SDC file) and passes only if the check fails on each. Set
+``VIEWS`` and ``DB`` to check another build.
+
+
+Estimates
+---------
+
+The SRAM macros have typical views only, used at every corner with a 10% derate. The following
+rest on them and are estimates:
+
+- every path into or out of a macro, and with them the setup and hold slack of the block
+- the 55 ps macro hold at every corner, which sets most of the hold buffers and their share in
+  the hold-buffer report
+- the power and IR drop figures, which take the macros' power from the specification
+
+The Liberty arcs at our ports do not pass a macro, because every port is registered next to its
+pin or, for the three AXI ready inputs, drives the skid registers. The clock insertion to a macro's
+clock pin counts only our own tree.

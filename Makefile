@@ -127,6 +127,7 @@ signoff: views
 	bash tests/own_checks.sh || status=1; \
 	grep -v '^\[' build/own_checks/hold_share.log > $(RESULTS)/views/$(DESIGN)_hold_buffers.rpt || status=1; \
 	bash tests/clock_tree_bad.sh || status=1; \
+	bash tests/views_check_bad.sh || status=1; \
 	bash tests/scan_shift/run.sh $(RESULTS)/$(FINAL).v || status=1; \
 	bash tests/four_state/run.sh || status=1; \
 	exit $$status

@@ -198,16 +198,19 @@ foreach left [lrange $banks 0 end-1] right [lrange $banks 1 end] {
   set row_bottom [expr {min($row_bottom, [[$right getBBox] yMin])}]
   set row_top [expr {max($row_top, [[$right getBBox] yMax])}]
 }
-set row_middle [expr {($row_bottom + $row_top) / 2}]
+# The spine runs just south of the bank row. Over the row, M6 carries the banks' data buses, and
+# a spine along the row's middle was detoured by the global router to 78 fF, which made the
+# latest core_clk registers 170 ps later than estimated (cts-5).
+set spine_y [expr {$row_bottom - round($::env(CTS_SPINE_OFFSET) * $dbu)}]
 set centre_channel [lindex $channels 0]
 foreach channel $channels {
   if {abs($channel - $centre_x) < abs($centre_channel - $centre_x)} {
     set centre_channel $channel
   }
 }
-puts [format "CTS: %d channels at x %s um, trunk at y %.2f um" [llength $channels] \
+puts [format "CTS: %d channels at x %s um, spine at y %.2f um" [llength $channels] \
   [join [lmap channel $channels {format %.2f [expr {$channel / double($dbu)}]}] ", "] \
-  [expr {$row_middle / double($dbu)}]]
+  [expr {$spine_y / double($dbu)}]]
 
 # TREE BUILDING
 # A point inside a macro or its halo moves to the nearest free side, so that the legalizer keeps
@@ -302,10 +305,10 @@ proc pin_point {iterm} {
 
 # CLOCK TRUNKS
 # Every register is six buffer stages below its mux: a root buffer beside the mux, a centre
-# buffer in the middle channel, a channel buffer at the middle of the channel nearest the
-# register, a band buffer in that channel at the centre of its registers in the south band, the
-# bank row or the north band, a tap buffer or clock gate near its group, and a leaf buffer beside
-# it. Equal stages with short, lightly loaded nets keep the trees alike, and the remaining
+# buffer at the foot of the middle channel, a channel buffer at the foot of the channel nearest
+# the register, a band buffer in that channel at the centre of its registers in the south band,
+# the bank row or the north band, a tap buffer or clock gate near its group, and a leaf buffer
+# beside it. Equal stages with short, lightly loaded nets keep the trees alike, and the remaining
 # differences are padded after. One buffer for each half of a channel, at the row's middle,
 # drove nets of up to 50 fF over 80 um, whose wire alone took up to 75 ps at SS.
 set trunk_master $::env(CTS_TRUNK_BUFFER)_ASAP7_75t_$vt_tag
@@ -383,14 +386,14 @@ foreach clock $functional_clocks {
   }
 
   set trunk [add_buffer $trunk_master ${clock}_root $mux_x [expr {$mux_y + 270}] $root]
-  set centre [add_buffer $trunk_master ${clock}_centre $centre_channel $row_middle $trunk]
+  set centre [add_buffer $trunk_master ${clock}_centre $centre_channel $spine_y $trunk]
   set taps 0
   set channel_nets {}
   foreach key [lsort [dict keys $columns]] {
     lassign $key channel band
     if {![dict exists $channel_nets $channel]} {
       dict set channel_nets $channel [add_buffer $column_master ${clock}_channel_$channel \
-        [lindex $channels $channel] $row_middle $centre]
+        [lindex $channels $channel] $spine_y $centre]
     }
     set members [dict get $columns $key]
     lassign [centre_of [lmap member $members {lrange $member 1 3}]] x y

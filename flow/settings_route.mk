@@ -10,6 +10,7 @@ export CTS_SCAN_GATE_SIZE := x6
 # Every register sits five buffer stages below its clock mux (root, centre, column, tap or clock
 # gate, leaf). The trunks follow the channels of the bank row.
 export CTS_CHANNEL_MACRO := fakeram_256x128
+export CTS_SPINE_OFFSET  := 3.0
 export CTS_TRUNK_BUFFER  := BUFx24
 export CTS_COLUMN_BUFFER := BUFx16f
 export CTS_TAP_BUFFER    := BUFx12f

@@ -164,13 +164,33 @@ after that. Area is standard cells and taps.
      - 0
      - 0
      - 
+   * - cts-5 (trials v1 to v4)
+     - scratch, on 9e9170f
+     - clock tree, then global route of v4 before repair
+     - +2.7, -178.8
+     - 0.0, -9,405.5
+     - +7.9, -125.4
+     - 
+     - not run
+     - 
+   * - route-2
+     - 165ed71
+     - global route and repair
+     - +16.0
+     - 0.0
+     - +10.0
+     - 0
+     - not run
+     - 
 
 Records: ``place-1.rst``, ``place-3.rst``, ``place-6.rst``, ``cts-1.rst``, ``cts-2.rst`` (trials A
 to C and the tree stage of ``make``, cts-3), ``route-1.rst``, ``cts-4.rst``, ``signoff-1.rst``,
-``signoff-2.rst``, ``signoff-3.rst`` and ``signoff-4.rst``. place-2 changed only the floorplan
+``signoff-2.rst``, ``signoff-3.rst``, ``signoff-4.rst`` and ``cts-5.rst`` (its trials and
+route-2). place-2 changed only the floorplan
 margin and is covered by place-3. place-4 is described in ``place-3.rst``. place-5 stopped with
 ``u_core_x_vid.held has no scan input`` because the stitch script was read while it was being
 changed; the same inputs passed in place-6. place-7 is the netlist of the last RTL change. Rerun on
 a new machine at 5ceb5c2, every stage through global routing gave the same figures as before, at the
 same thread count. cts-1 and cts-2 report the tree before timing repair. In cts-4 the two figures
-are trials F and G. signoff-4 was timed by our own extracted report alone.
+are trials F and G. signoff-4 was timed by our own extracted report alone. In cts-5 the two figures
+are trial v4 after the tree's repair and at global route before repair.

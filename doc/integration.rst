@@ -50,12 +50,12 @@ Every port but the three AXI ready inputs is registered next to its pin.
      - ``emu_pix_*``, ``emu_rb_valid``, ``emu_cmd_*`` on the lower half, near the replay FIFO
    * - South
      - M5
-     - the clocks, resets and scan ports, with ``core_clk`` and ``fab_clk`` side by side at the
-       centre, ``scan_in[15:0]``, ``scan_en``, ``test_mode``, ``scan_clk`` and ``sys_rst_n``
-       west of them, ``scan_out[15:0]`` east of them, ``vid_rst_n`` toward the west end and
-       ``emu_rst_n`` toward the east end
+     - the clocks, resets and scan ports, with ``vid_clk``, ``core_clk``, ``fab_clk`` and
+       ``emu_clk`` side by side at the centre, ``scan_in[15:0]``, ``scan_en``, ``test_mode``,
+       ``scan_clk`` and ``sys_rst_n`` west of them, ``scan_out[15:0]`` east of them,
+       ``vid_rst_n`` toward the west end and ``emu_rst_n`` toward the east end
 
-The LEF abstract gives the place of every pin, vid_clk and emu_clk among them. The supply pins VDD
+The LEF abstract gives the exact place of every pin. The supply pins VDD
 and VSS are M7 straps over the whole block (see Power). The views check holds every signal pin of
 the abstract and every GDS label to the edges and layers of this table and to the routed database.
 

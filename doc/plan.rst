@@ -832,10 +832,9 @@ Pins
 - North (M5): the AXI write channel over the west half, the read channel over the east half.
 - West (M4): ``vid_*`` along the edge.
 - East (M4): ``emu_*`` on the lower half of the edge, near the replay FIFO.
-- South (M5): core_clk and fab_clk side by side at the centre, scan_in, scan_en, test_mode,
-  scan_clk and sys_rst_n west of them, scan_out east of them, vid_clk and vid_rst_n at the west end
-  and emu_clk and emu_rst_n at the east end. vid_clk and emu_clk run from their pins to their muxes
-  at the centre.
+- South (M5): vid_clk, core_clk, fab_clk and emu_clk side by side at the centre beside their
+  muxes, scan_in, scan_en, test_mode, scan_clk and sys_rst_n west of them, scan_out east of them,
+  vid_rst_n at the west end and emu_rst_n at the east end.
 
 Pins sit on routing tracks, and buses keep their bit order along the edge.
 

@@ -127,6 +127,7 @@ proc stronger_cell {lib_cell} {
 }
 
 set dbu [$block getDbUnitsPerMicron]
+set logic_vt [string map {VT ""} [lindex $::env(VT_LIST) 0]]
 set split_buffer [lindex [get_lib_cells */$::env(ECO_SPLIT_BUFFER)_ASAP7_75t_$logic_vt] 0]
 set split_nets {}
 set stronger 0

@@ -697,7 +697,8 @@ step (up to 22 ps), so about 50 ps against 80. We read skew as the spread of lat
 corner, with the derate on every sink alike. The 5% OCV between two registers is carried by the
 setup and hold checks of sign-off, which remove the common path's pessimism. core_clk and fab_clk match by construction, since
 both are padded to one branch. We judge each tree on global-route parasitics before detailed
-routing.
+routing. Routed wire still moves a few branches, so the ECO stage sets every branch's pads once
+more on the extracted layout, taking pads off late branches and adding them to early ones.
 
 Our script measures skew and insertion per clock in both modes at every corner, with the core/fab
 match.

@@ -87,3 +87,17 @@ gate) sat behind a band buffer whose feed up the channel at x 87 um took 90.5 ps
 clock nets came out shorter: skew fell to 55 ps and every clock met 350 ps of insertion at SS,
 scan_clk with 9 ps to spare. That margin is small, because the routed tail is not yet balanced
 on routed wire. Detailed routing started from this database.
+
+Detailed routing and extraction (``6_final`` of the release run) moved a few branches again:
+
+.. code-block:: text
+
+   stage                          core last  core skew  scan last  scan skew  setup WNS  hold WNS
+   routed and extracted               332.4       84.0      352.3       84.8      +17.4     -14.3
+
+The latest registers were again those of the stage writer's data gate clone, behind the band
+buffer of the bank row at x 87 um, whose input stage took 65 ps, and the earliest were two free
+taps of the south band at 248 ps. The ECO stage now sets every branch's pads on the extracted
+layout (commit 0e2b8e5). Run alone on this database with its SPEF, before the ECO's repair, it
+removed 2 pads, added 156 and gave core_clk 265.3 to 318.1 ps (52.8 ps of skew) and scan_clk
+285.2 to 338.0 ps at SS.

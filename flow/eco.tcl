@@ -327,7 +327,42 @@ dict for {name net} $touched_nets {
 }
 global_connect
 global_route -end_incremental -congestion_report_file $results/reports/6_eco_congestion.rpt
-detailed_route -output_drc $results/reports/6_eco_drc.rpt -droute_end_iter $::env(DRT_END_ITERATION) -verbose 1
+
+# A new or moved cell can take the access point of a neighbour's pin whose wire was kept, and the
+# router then stops with DRT-1231 on that pin. The neighbour's nets lose their wires too, and the
+# router starts again.
+set reopened {}
+set retries 20
+for {set attempt 0} {$attempt <= $retries} {incr attempt} {
+  utl::redirectStringBegin
+  set failed [catch {detailed_route -output_drc $results/reports/6_eco_drc.rpt \
+    -droute_end_iter $::env(DRT_END_ITERATION) -verbose 1} message]
+  set text [utl::redirectStringEnd]
+  puts $text
+  if {!$failed} {
+    break
+  }
+  if {![regexp {Pin (\S+)/[^/\s]+ does not have access point} $text -> name] || $attempt == $retries} {
+    error $message
+  }
+  set inst ""
+  foreach candidate [$block getInsts] {
+    if {[string map {\\ ""} [$candidate getName]] eq $name} {
+      set inst $candidate
+    }
+  }
+  if {$inst eq ""} {
+    error "DRT-1231 on $name, which is no instance"
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  lappend reopened $name
+  puts "ECO: no access point on $name, its nets are routed again"
+}
 write_db $results/6_eco.odb
 
 # REPORT
@@ -341,6 +376,7 @@ if {[file exists $results/reports/6_eco_drc.rpt]} {
 set report [open $results/reports/6_eco.rpt w]
 puts $report [format "changed cells           %d (%d moved)" [llength $changed] $moved]
 puts $report [format "nets routed again       %d" [dict size $touched_nets]]
+puts $report [format "pins given new access   %d" [llength $reopened]]
 puts $report [format "DRC violations          %d" $violations]
 puts $report [format "ECO time                %d s" [expr {[clock seconds] - $start}]]
 close $report

@@ -315,7 +315,36 @@ foreach inst $changed {
     touch_net [$iterm getNet]
   }
 }
-puts "ECO: [llength $changed] new, resized or moved cells ($moved moved),\
+
+# A changed cell can take the access point of a pin of the cell beside it in its row, whose wire
+# would otherwise be kept, so the signal nets of those neighbours are routed again too. Their clock
+# nets keep their wires, which the balance above has just timed.
+set rows {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock] && [$inst isPlaced]} {
+    set box [$inst getBBox]
+    dict lappend rows [$box yMin] [list [$box xMin] [$box xMax] $inst]
+  }
+}
+set neighbours 0
+foreach inst $changed {
+  set box [$inst getBBox]
+  if {![dict exists $rows [$box yMin]]} {
+    continue
+  }
+  foreach entry [dict get $rows [$box yMin]] {
+    lassign $entry left right other
+    if {$other ne $inst && $right >= [$box xMin] - $dbu / 2 && $left <= [$box xMax] + $dbu / 2} {
+      foreach iterm [$other getITerms] {
+        if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] ne "CLOCK"} {
+          touch_net [$iterm getNet]
+        }
+      }
+      incr neighbours
+    }
+  }
+}
+puts "ECO: [llength $changed] new, resized or moved cells ($moved moved), $neighbours neighbours,\
   [dict size $touched_nets] nets routed again"
 
 # ROUTE THE TOUCHED NETS
@@ -347,7 +376,7 @@ for {set attempt 0} {$attempt <= $retries} {incr attempt} {
   }
   set inst ""
   foreach candidate [$block getInsts] {
-    if {[string map {\\ ""} [$candidate getName]] eq $name} {
+    if {[string map {\\ ""} [$candidate getName]] eq [string map {\\ ""} $name]} {
       set inst $candidate
     }
   }

@@ -315,51 +315,26 @@ foreach inst $changed {
     touch_net [$iterm getNet]
   }
 }
+puts "ECO: [llength $changed] new, resized or moved cells ($moved moved),\
+  [dict size $touched_nets] nets changed"
 
-# A changed cell can take the access point of a pin of the cell beside it in its row, whose wire
-# would otherwise be kept, so the signal nets of those neighbours are routed again too. Their clock
-# nets keep their wires, which the balance above has just timed.
-set rows {}
-foreach inst [$block getInsts] {
-  if {![[$inst getMaster] isBlock] && [$inst isPlaced]} {
-    set box [$inst getBBox]
-    dict lappend rows [$box yMin] [list [$box xMin] [$box xMax] $inst]
-  }
-}
-set neighbours 0
-foreach inst $changed {
-  set box [$inst getBBox]
-  if {![dict exists $rows [$box yMin]]} {
-    continue
-  }
-  foreach entry [dict get $rows [$box yMin]] {
-    lassign $entry left right other
-    if {$other ne $inst && $right >= [$box xMin] - $dbu / 2 && $left <= [$box xMax] + $dbu / 2} {
-      foreach iterm [$other getITerms] {
-        if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] ne "CLOCK"} {
-          touch_net [$iterm getNet]
-        }
-      }
-      incr neighbours
-    }
-  }
-}
-puts "ECO: [llength $changed] new, resized or moved cells ($moved moved), $neighbours neighbours,\
-  [dict size $touched_nets] nets routed again"
-
-# ROUTE THE TOUCHED NETS
-dict for {name net} $touched_nets {
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
+# ROUTE AGAIN
+# With only the touched nets routed again, the router stopped with DRT-1231 four times in three
+# attempts, each on a pin of a cell beside the changed ones whose access the kept wires around it
+# blocked. Every signal and clock wire is therefore taken out, the global route guides are kept,
+# and the whole block is routed again in detail.
+set rerouted 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+    incr rerouted
   }
 }
 global_connect
 global_route -end_incremental -congestion_report_file $results/reports/6_eco_congestion.rpt
 
-# A new or moved cell can take the access point of a neighbour's pin whose wire was kept, and the
-# router then stops with DRT-1231 on that pin. The neighbour's nets lose their wires too, and the
-# router starts again.
+# Should a pin still lack an access point, its cell's nets lose their wires and the router starts
+# again.
 set reopened {}
 set retries 20
 for {set attempt 0} {$attempt <= $retries} {incr attempt} {
@@ -404,7 +379,8 @@ if {[file exists $results/reports/6_eco_drc.rpt]} {
 }
 set report [open $results/reports/6_eco.rpt w]
 puts $report [format "changed cells           %d (%d moved)" [llength $changed] $moved]
-puts $report [format "nets routed again       %d" [dict size $touched_nets]]
+puts $report [format "nets changed            %d" [dict size $touched_nets]]
+puts $report [format "nets routed again       %d" $rerouted]
 puts $report [format "pins given new access   %d" [llength $reopened]]
 puts $report [format "DRC violations          %d" $violations]
 puts $report [format "ECO time                %d s" [expr {[clock seconds] - $start}]]

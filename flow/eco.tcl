@@ -19,6 +19,15 @@ foreach corner $::env(CORNERS) {
 
 set block [ord::get_db_block]
 set start [clock seconds]
+
+# NAMES
+# The tree stage names each root buffer after its clock, as the RTL names the clock mux's output
+# net, and a Verilog reader rejects a cell and a net of one name. Such a cell takes a suffix.
+foreach inst [$block getInsts] {
+  if {[$block findNet [$inst getName]] ne "NULL"} {
+    $inst rename [$inst getName]_buffer
+  }
+}
 write_stage_report $results/reports/6_eco_before.rpt "routed, before the ECO"
 
 # Nets whose wires are rebuilt at the end
@@ -166,7 +175,7 @@ foreach branch $branches {
     set pad [odb::dbInst_create $block $pad_master eco_pad_$added]
     $pad setLocation $x $y
     $pad setPlacementStatus PLACED
-    set net [odb::dbNet_create $block eco_pad_$added]
+    set net [odb::dbNet_create $block clknet_eco_pad_$added]
     $net setSigType CLOCK
     $input disconnect
     $input connect $net

@@ -6,16 +6,16 @@ quartz_vsb,bench_live_words_per_cycle,1
 quartz_vsb,bench_staging_banks,10
 quartz_vsb,bench_workload_from_ns,6.63875e+06
 quartz_vsb,bench_workload_to_ns,6.72087e+06
-quartz_vsb,cell_area_um2,7512.52
+quartz_vsb,cell_area_um2,7217.07
 quartz_vsb,core_area_um2,42578.3
 quartz_vsb,die_area_um2,44416.5
-quartz_vsb,excepted_endpoints,21176
+quartz_vsb,excepted_endpoints,20544
 quartz_vsb,exceptions,17
-quartz_vsb,hold_slack_ns,0.003663
+quartz_vsb,hold_slack_ns,0.00142
 quartz_vsb,max_delays_ns,1
 quartz_vsb,period_ns,1
-quartz_vsb,power_mw,41.1665
-quartz_vsb,setup_slack_ns,0.00078
-quartz_vsb,synth_cells,39603
-quartz_vsb,timed_endpoints,44309
-quartz_vsb,wire_length_um,516483
+quartz_vsb,power_mw,41.0976
+quartz_vsb,setup_slack_ns,0.015503
+quartz_vsb,synth_cells,39933
+quartz_vsb,timed_endpoints,44548
+quartz_vsb,wire_length_um,515860

@@ -133,8 +133,8 @@ foreach inst [$block getInsts] {
     set paths [[lindex [$pin vertices] 0] path_iterator rise max]
     while {[$paths has_next]} {
       set path [$paths next]
-      set start [$path start_path]
-      if {$start ne "NULL" && [get_full_name [$start pin]] in $sources} {
+      set origin [$path start_path]
+      if {$origin ne "NULL" && [get_full_name [$origin pin]] in $sources} {
         set time [sta::time_sta_ui [$path arrival]]
         if {$latest eq "" || $time > $latest} {
           set latest $time

@@ -116,37 +116,6 @@ set arrivals {}
 foreach clock {core_clk fab_clk vid_clk emu_clk} {
   set arrivals [dict merge $arrivals [clock_arrivals $clock $corner]]
 }
-# The timer lists no register clock pin for the write clock of a two-clock register file, or for
-# the read clock of the replay FIFO, so those SRAM clock pins were never padded and arrived about
-# 100 ps early. Their arrivals are read at the pin, from the functional clock that reaches it.
-set sources [lmap clock {core_clk fab_clk vid_clk emu_clk} {get_full_name [get_property [get_clocks $clock] sources]}]
-foreach inst [$block getInsts] {
-  if {![[$inst getMaster] isBlock]} {
-    continue
-  }
-  foreach iterm [$inst getITerms] {
-    if {[dict exists $arrivals $iterm] || [$iterm getNet] eq "NULL" || [[$iterm getNet] getSigType] ne "CLOCK"} {
-      continue
-    }
-    set pin [get_pins -of_objects [get_cells [$inst getName]] -filter "lib_pin_name == [[$iterm getMTerm] getName]"]
-    set latest ""
-    set paths [[lindex [$pin vertices] 0] path_iterator rise max]
-    while {[$paths has_next]} {
-      set path [$paths next]
-      set origin [$path start_path]
-      if {$origin ne "NULL" && [get_full_name [$origin pin]] in $sources} {
-        set time [sta::time_sta_ui [$path arrival]]
-        if {$latest eq "" || $time > $latest} {
-          set latest $time
-        }
-      }
-    }
-    $paths finish
-    if {$latest ne ""} {
-      dict set arrivals $iterm $latest
-    }
-  }
-}
 set step $::env(CTS_PAD_STEP_PS)
 set branches {}
 foreach inst [$block getInsts] {
@@ -324,11 +293,6 @@ unset_dont_use $::env(HOLD_DELAY_CELLS)
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN_PS) -max_buffer_percent $::env(HOLD_MAX_BUFFER_PCT) \
   -verbose
 set_dont_use $::env(HOLD_DELAY_CELLS)
-
-# The hold cells' nets carry no extracted wire, and one HB4xp67 on a long scan net reached 455 ps
-# at SS once routed (signoff-5). Slew is repaired once more on placement estimates.
-estimate_parasitics -placement
-repair_design
 
 # LEGALIZE THE CHANGED CELLS
 set changed {}

@@ -200,11 +200,20 @@ after that. Area is standard cells and taps.
      - 0
      - not run
      - 
+   * - signoff-7
+     - 07369f9 (ECO only, a branch), not kept
+     - ECO, partial sign-off
+     - +11.6
+     - 0.0
+     - +4.6
+     - 0
+     - not run
+     - 
 
 Records: ``place-1.rst``, ``place-3.rst``, ``place-6.rst``, ``cts-1.rst``, ``cts-2.rst`` (trials A
 to C and the tree stage of ``make``, cts-3), ``route-1.rst``, ``cts-4.rst``, ``signoff-1.rst``,
 ``signoff-2.rst``, ``signoff-3.rst``, ``signoff-4.rst``, ``cts-5.rst`` (its trials and
-route-2), ``signoff-5.rst`` and ``signoff-6.rst``. place-2 changed only the floorplan
+route-2), ``signoff-5.rst`` and ``signoff-6.rst`` (with signoff-7). place-2 changed only the floorplan
 margin and is covered by place-3. place-4 is described in ``place-3.rst``. place-5 stopped with
 ``u_core_x_vid.held has no scan input`` because the stitch script was read while it was being
 changed; the same inputs passed in place-6. place-7 is the netlist of the last RTL change. Rerun on

@@ -56,3 +56,26 @@ estimate lies under the limit, and its new buffers added 14 slew misses. The flo
 ECO of signoff-5 (commit 0daf9fd). The next ECO should keep the SRAM pin balance, give the hold
 repair a larger margin on the SRAM write ports, and fix the hold cell's net by its extracted slew,
 for example by taking a stronger delay cell, rather than by a second repair on estimates.
+
+A second try (signoff-7)
+------------------------
+
+Commit 07369f9, on a branch of its own, kept the SRAM pin balance, dropped the repair on
+estimates, gave every hold cell with loads over 40 um away a BUFx4 to drive the wire, and raised
+the ECO's hold margin from 8 to 14 ps. It ran in the same way from the stages of signoff-5, with
+``make finish`` this time, and was judged by ``--only electrical,slack`` and our own scripts:
+
+.. code-block:: text
+
+   ECO: 0 hold cells given a buffer for their wire
+   PASS  slack        45 of 45 items passed (setup +11.6 ps, hold +4.6 ps)
+   FAIL  electrical   slew/func/SS: 18 pins over; worst sw_wdata[54]$_DFF_P_/SI 0.4595 ns
+                      slew/func/TT: 2 pins over; worst _63912_/A1 0.3242 ns
+   PASS  clock_tree in func and shift at SS, TT and FF (skew at most 50.6 ps, insertion 349.0 ps)
+   FAIL  hold_share   10.76 % of the standard-cell area (8.01 % for shift)
+
+Hold and the clock targets were met, but 14 ps of margin took the hold cells past 10% of the cell
+area, and the new rule found no hold cell with far loads, so the HB4xp67 behind ``sw_wdata[54]``
+must sit near its load with the long wire on its input side, or be placed far from where the
+check looked. That net's route was not read. Neither try was kept; the flow stays at the ECO of
+signoff-5.

@@ -537,11 +537,16 @@ for {set pass 0} {$pass < 3} {incr pass} {
     }
     close $report
   }
+  set missing [lsearch -all -exact $means -1]
+  if {[llength $missing]} {
+    foreach index $missing {
+      puts "CTS: branch [[[lindex $branches $index 0] getInst] getName] of [lindex $branches $index 1] has no\
+        clock arrival"
+    }
+    error "[llength $missing] clock branches have no arrival to balance"
+  }
   set added 0
   foreach branch $branches mean $means {
-    if {$mean < 0} {
-      continue
-    }
     lassign $branch input clock
     set moves [expr {int(floor(($target - $mean) / $step + 0.25))}]
     for {set move 0} {$move < $moves} {incr move} {

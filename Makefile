@@ -45,11 +45,11 @@ PLACE_SCRIPTS     := flow/place.tcl flow/scan_stitch.tcl flow/corners.tcl flow/c
 PICTURE_SCRIPTS   := flow/picture.tcl
 ROUTE_PICTURE_SCRIPTS := flow/picture_route.tcl
 CTS_SCRIPTS       := flow/cts.tcl flow/clock_vt.tcl flow/corners.tcl flow/checks.tcl flow/stage_report.tcl
-GRT_SCRIPTS       := flow/global_route.tcl flow/clock_vt.tcl flow/corners.tcl flow/checks.tcl flow/stage_report.tcl
+GRT_SCRIPTS       := flow/global_route.tcl flow/clock_balance.tcl flow/clock_vt.tcl flow/corners.tcl flow/checks.tcl flow/stage_report.tcl
 DRT_SCRIPTS       := flow/detail_route.tcl flow/checks.tcl
 VIEW_SCRIPTS      := flow/views.tcl
 ABSTRACT_SCRIPTS  := flow/abstract.tcl flow/reserved_tracks.py
-ECO_SCRIPTS       := flow/eco.tcl flow/corners.tcl flow/clock_vt.tcl flow/checks.tcl flow/stage_report.tcl
+ECO_SCRIPTS       := flow/eco.tcl flow/clock_balance.tcl flow/corners.tcl flow/clock_vt.tcl flow/checks.tcl flow/stage_report.tcl
 FINISH_SCRIPTS    := flow/finish.tcl flow/clock_vt.tcl flow/stream.py flow/reserved_tracks.py flow/corners.tcl flow/checks.tcl \
                      flow/stage_report.tcl
 

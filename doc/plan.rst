@@ -373,6 +373,10 @@ and far-reset latches are bypassed to the raw reset pins, so that scan controls 
 - Flops are swapped to ``SDFHx1`` by an odb script after the floorplan and stitched by placement
   after global placement. A chain that crosses clock trees gets a lockup latch at each crossing.
   No chain ends on a synchronizer's first stage.
+- The stitch walks each clock's flops along horizontal bands south and north of the bank row and
+  along vertical bands inside it, so that hops between the row's channels mostly run along its
+  edges, where the lower layers are free. On the placement of signoff-5 this left 5 hops across a
+  bank, against 31 for horizontal bands through the row.
 - Flops with an asynchronous clear (reset synchronizers, far-reset latches, AXI handshake outputs)
   have no scan twin. Each gets a scan mux in front of D.
 - Clock gates are ``ICGx1`` behind ``vsb_clk_gate``, with SE driven by scan_en.
@@ -632,9 +636,10 @@ differences that remain are padded out after.
 - All four clock pins enter side by side at the south centre, where the four ``vsb_clk_mux``
   gates and the scan clock gate sit. scan_clk reaches the muxes through one AND gate with
   ``test_mode``.
-- A root buffer beside each mux drives a trunk up the middle channel of the bank row to a centre
-  buffer at the row's middle. The centre buffer drives a spine along the row's middle to one
-  channel buffer in each of the five bank channels.
+- A root buffer beside each mux drives a trunk north to a centre buffer at the foot of the middle
+  channel. The centre buffer drives a spine 3 um south of the bank row to one channel buffer at
+  the foot of each of the five bank channels. Over the row, M6 carries the banks' data buses, and
+  a spine along the row's middle was detoured there.
 - Each channel buffer serves the registers whose centre lies nearest its channel, through one band
   buffer for each of the south band, the bank row and the north band, placed in the channel at
   the centre of that band's registers.
@@ -642,10 +647,33 @@ differences that remain are padded out after.
   with more than 4 leaves of registers is cloned on the same enables, one copy for each 4 leaves.
 - A leaf buffer drives at most 24 registers of one tap or gate, placed at their centre.
 - SRAM clock pins are taken off before the trees are built and each is driven by a BUFx16f beside
-  the macro, fed from the band net of the nearest free register of its clock.
-- Every tap, gate and SRAM buffer is then a branch. Branches are padded at their input with BUFx4
-  steps (about 22 ps at SS) toward the mean arrival of the latest branch of any of the four
-  trees, so the trees share one insertion and scan_clk sees them as one tree.
+  the macro, fed from the band net of the nearest free register of its clock. Lockup latches are
+  taken off the same way and each gets a BUFx8 of its own.
+- Every tap, gate, SRAM buffer and latch buffer is then a branch. Branches are padded at their
+  input with BUFx4 steps (about 22 ps at SS) toward the mean arrival of the latest branch of any
+  of the four trees, so the trees share one insertion and scan_clk sees them as one tree.
+- A sink is every clock pin on the distribution's nets, register and macro pins alike, and each
+  is timed on the edge that it acts on. The timer lists no register-file clock pin among the
+  registers, so those pins are taken from the macros' clock pins. A branch with no arrival stops
+  the stage.
+
+The SRAM clock pins land at the same target as every other branch, so the register files and the
+banks sit inside the registers' window. A later pin costs hold buffers on the macro's inputs,
+which need 55 ps of hold at every corner, and gives the write paths time. An earlier one does the
+reverse, and left unpadded the eight register-file pins arrived about 100 ps early, which set the
+skew of core_clk, vid_clk and scan_clk (124 to 142 ps). Skew has no room for an early pin, and
+the read paths out of the register files keep their time: with the pins aligned by the ECO
+(signoff-6) the line FIFO's read data had 525 ps of setup slack at SS and its write ports 347 ps.
+The same run took the hold-buffer share from 7.78% to 8.17%. With the pins aligned at the tree,
+and hold repaired against them at the tree and global-route stages, we expect about half a point
+more than signoff-5 (estimate). The ECO of signoff-6 was too late a place for it, because hold
+had already been repaired against the early arrivals and missed by 5.1 ps at FF.
+
+A lockup latch opens at the falling edge, and a falling edge takes about 40 ps longer than a
+rising one through the distribution at SS (the mux, the pads and each buffer stage). One latch on
+a leaf of its flops therefore opened at 350.1 ps, the latest sink of scan_clk, while every flop
+arrived by 347.6 ps. With a branch of its own, balanced on its falling edge, the latch lands in
+the window with the flops and keeps the stage budget's margin.
 
 Buffers are SLVT: BUFx24 for root and centre, BUFx16f for channel, band and SRAM buffers, BUFx12f
 for taps, BUFx8 for leaves, with ICGx4 gates. The clock nets are routed on M4 to M7 and stay off
@@ -697,8 +725,10 @@ step (up to 22 ps), so about 50 ps against 80. We read skew as the spread of lat
 corner, with the derate on every sink alike. The 5% OCV between two registers is carried by the
 setup and hold checks of sign-off, which remove the common path's pessimism. core_clk and fab_clk match by construction, since
 both are padded to one branch. We judge each tree on global-route parasitics before detailed
-routing. Routed wire still moves a few branches, so the ECO stage sets every branch's pads once
-more on the extracted layout, taking pads off late branches and adding them to early ones.
+routing. The global-route stage sets every branch's pads again on its wire before it repairs hold,
+so that hold repair sees the arrivals of the routed layout. Routed wire still moves a few
+branches, so the ECO stage sets every branch's pads once more on the extracted layout, taking
+pads off late branches and adding them to early ones.
 
 Our script measures skew and insertion per clock in both modes at every corner, with the core/fab
 match.
@@ -719,7 +749,12 @@ main sources are the macro inputs, whose 55 ps hold applies at every corner (est
 The core/fab crossing adds a few, since the light fab tree is matched to the heavy core tree within
 40 ps. Scan chains that cross trees get lockup latches rather than buffers. The report lists
 core/core, core/fab, fab/core, fab/fab, vid/vid, emu/emu, the macro pins by clock, and scan_clk in
-``shift``.
+``shift``. We read it after the tree, after global route and on the final layout.
+
+Shift hold is repaired at the tree and global-route stages on their own wire. The ECO adds what
+the extracted layout still needs, and its new cells are timed again on their routed wire before
+the stage ends: a net over the slew or capacitance limit gets a buffer beside its driver and is
+routed again.
 
 SLVT
 ~~~~

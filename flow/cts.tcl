@@ -146,33 +146,50 @@ foreach inst [$block getInsts] {
 }
 puts "CTS: $gates clock gates now [$gate_master getName]"
 
-# MACRO CLOCK PINS
-# The SRAM clock pins are taken off the trees while they are built and hung on the register tree
-# after, each behind a buffer of its own at the level of the leaf buffers.
-set macro_pins {}
+# MACRO CLOCK PINS AND LOCKUP LATCHES
+# The SRAM clock pins and the lockup latches are taken off the trees while they are built and
+# hung on the register tree after, each behind a buffer of its own at the level of the leaf
+# buffers, so that each is a branch that the balance pads on its own edge. A latch sits on the net
+# of the flop before it, which may be a clock gate's output, and so belongs to the tree above it.
+proc tree_of {net} {
+  global tree_roots
+  dict for {name root} $tree_roots {
+    if {$root eq $net} {
+      return $name
+    }
+  }
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal] && [string match ICG* [[[$iterm getInst] getMaster] getName]]} {
+      return [tree_of [[[$iterm getInst] findITerm CLK] getNet]]
+    }
+  }
+  return ""
+}
+set held_pins {}
 foreach inst [$block getInsts] {
-  if {![[$inst getMaster] isBlock]} {
+  set master [$inst getMaster]
+  if {[$master isBlock]} {
+    set kind macro
+  } elseif {[string match DLL* [$master getName]]} {
+    set kind lockup
+  } else {
     continue
   }
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
-    if {$net eq "NULL" || [$net getSigType] ne "CLOCK"} {
+    if {$net eq "NULL" || [$net getSigType] ne "CLOCK" || ![$iterm isInputSignal]} {
       continue
     }
-    set clock ""
-    dict for {name root} $tree_roots {
-      if {$root eq $net} {
-        set clock $name
-      }
-    }
+    set clock [tree_of $net]
     if {$clock eq ""} {
-      error "[$inst getName]/[[$iterm getMTerm] getName] is on [$net getName], not on a tree root"
+      error "[$inst getName]/[[$iterm getMTerm] getName] is on [$net getName], not on a tree"
     }
-    lappend macro_pins [list $iterm $clock]
+    lappend held_pins [list $iterm $clock $kind]
     $iterm disconnect
   }
 }
-puts "CTS: [llength $macro_pins] macro clock pins held off the tree"
+puts "CTS: [llength [lsearch -all -index 2 $held_pins macro]] macro clock pins and\
+  [llength [lsearch -all -index 2 $held_pins lockup]] lockup latches held off the tree"
 
 # BANK ROW CHANNELS
 # The trunks run up the channel at the centre of the bank row and along the row's middle, and each
@@ -436,14 +453,14 @@ foreach clock $functional_clocks {
     [dict size $columns] $taps]
 }
 
-# MACRO CLOCK PINS ON THE REGISTER TREE
-# Each macro pin gets a buffer of its own at the pin, fed from the column net above the tap of the
+# MACRO CLOCK PINS AND LOCKUP LATCHES ON THE REGISTER TREE
+# Each held pin gets a buffer of its own beside it, fed from the band net above the tap of the
 # nearest free register of its clock. It is a branch of its own, balanced like a tap, and loads no
-# register's net. The buffer is strong, because a macro clock pin takes 25 fF.
+# register's net. A macro's buffer is strong, because a macro clock pin takes 25 fF.
 set macro_buffer [[ord::get_db] findMaster $::env(CTS_MACRO_BUFFER)_ASAP7_75t_$vt_tag]
-set macro_buffers 0
-foreach entry $macro_pins {
-  lassign $entry iterm clock
+set held_buffers {macro 0 lockup 0}
+foreach entry $held_pins {
+  lassign $entry iterm clock kind
   set box [$iterm getBBox]
   set pin_x [expr {([$box xMin] + [$box xMax]) / 2}]
   set pin_y [expr {([$box yMin] + [$box yMax]) / 2}]
@@ -466,17 +483,24 @@ foreach entry $macro_pins {
       }
     }
   }
-  set name clkbuf_macro_$macro_buffers
-  set macro_box [[$iterm getInst] getBBox]
-  set x [expr {$pin_x > ([$macro_box xMin] + [$macro_box xMax]) / 2 ? [$macro_box xMax] + $dbu : \
-    [$macro_box xMin] - $dbu - [$macro_buffer getWidth]}]
-  set y [expr {min($pin_y, [$macro_box yMax] - [$macro_buffer getHeight])}]
+  set name clkbuf_${kind}_[dict get $held_buffers $kind]
+  if {$kind eq "macro"} {
+    set buffer $macro_buffer
+    set macro_box [[$iterm getInst] getBBox]
+    set x [expr {$pin_x > ([$macro_box xMin] + [$macro_box xMax]) / 2 ? [$macro_box xMax] + $dbu : \
+      [$macro_box xMin] - $dbu - [$macro_buffer getWidth]}]
+    set y [expr {min($pin_y, [$macro_box yMax] - [$macro_buffer getHeight])}]
+  } else {
+    set buffer [[ord::get_db] findMaster $leaf_master]
+    lassign [[$iterm getInst] getLocation] x y
+  }
   $iterm connect $column
-  add_clock_buffer $macro_buffer $name $x $y [list $iterm]
+  add_clock_buffer $buffer $name $x $y [list $iterm]
   lappend branches [list [[$block findInst $name] findITerm A] $clock]
-  incr macro_buffers
+  dict incr held_buffers $kind
 }
-puts "CTS: $macro_buffers macro clock buffers, $clones clock gate clones"
+puts "CTS: [dict get $held_buffers macro] macro clock buffers, [dict get $held_buffers lockup] lockup latch\
+  buffers, $clones clock gate clones"
 global_connect
 estimate_parasitics -placement
 
@@ -488,9 +512,9 @@ estimate_parasitics -placement
 write_stage_report $results/reports/5_cts_tree.rpt "clock tree before padding"
 
 # BRANCH BALANCE
-# Each branch (a tap buffer, a clock gate or a macro buffer) is padded at its input toward the
-# mean arrival of the latest branch of any tree at the slow corner, which gives the four trees one
-# insertion. The target stays that of the first pass, and a pass adds no more pads than fit below
+# Each branch (a tap buffer, a clock gate, a macro buffer or a latch buffer) is padded at its input
+# toward the mean arrival of the latest branch of any tree at the slow corner, which gives the four
+# trees one insertion. The target stays that of the first pass, and a pass adds no more pads than fit below
 # it, so that a pad slower than the step cannot raise the target for the others.
 set corner [string tolower $::env(SETUP_CORNER)]
 set step $::env(CTS_PAD_STEP_PS)

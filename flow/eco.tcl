@@ -1,5 +1,6 @@
 source flow/checks.tcl
 source flow/stage_report.tcl
+source flow/clock_balance.tcl
 
 set results $::env(RESULTS)
 read_db $results/6_final.odb
@@ -80,115 +81,9 @@ foreach inst [$block getInsts] {
 }
 
 # CLOCK BRANCHES ON EXTRACTED WIRE
-# The tree stage padded each branch (a tap buffer, a clock gate or a macro buffer) on estimated
-# wire. Routed, a few branches behind band nets that were detoured in crowded channels came out
-# up to 30 ps later than the rest, which set both the skew and the insertion. Each branch now gets
-# the number of pads that brings the mean arrival of its registers at the slow corner nearest the
-# latest branch without its pads: pads come off the late branches and go in front of the early
-# ones.
-proc branch_sinks {net} {
-  set sinks {}
-  foreach iterm [$net getITerms] {
-    if {![$iterm isInputSignal]} {
-      continue
-    }
-    set inst [$iterm getInst]
-    if {[string match BUFx* [[$inst getMaster] getName]]} {
-      set sinks [concat $sinks [branch_sinks [[$inst findITerm Y] getNet]]]
-    } else {
-      lappend sinks $iterm
-    }
-  }
-  return $sinks
+foreach net [balance_branches eco] {
+  touch_net $net
 }
-
-proc net_driver {net} {
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      return [$iterm getInst]
-    }
-  }
-  return ""
-}
-
-set corner [string tolower $::env(SETUP_CORNER)]
-set arrivals {}
-foreach clock {core_clk fab_clk vid_clk emu_clk} {
-  set arrivals [dict merge $arrivals [clock_arrivals $clock $corner]]
-}
-set step $::env(CTS_PAD_STEP_PS)
-set branches {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[string match ICG* [[$inst getMaster] getName]]} {
-    set input [$inst findITerm CLK]
-    set output [$inst findITerm GCLK]
-  } elseif {[regexp {_tap_\d+$} $name] || [string match clkbuf_macro_* $name]} {
-    set input [$inst findITerm A]
-    set output [$inst findITerm Y]
-  } else {
-    continue
-  }
-  set total 0.0
-  set count 0
-  foreach sink [branch_sinks [$output getNet]] {
-    if {[dict exists $arrivals $sink]} {
-      set total [expr {$total + [dict get $arrivals $sink]}]
-      incr count
-    }
-  }
-  if {!$count} {
-    continue
-  }
-  set pads {}
-  set net [$input getNet]
-  while {[llength [$net getITerms]] == 2 && [set driver [net_driver $net]] ne "" &&
-         [regexp {^(clkbuf|eco)_pad_} [$driver getName]]} {
-    lappend pads $driver
-    set net [[$driver findITerm A] getNet]
-  }
-  set mean [expr {$total / $count}]
-  lappend branches [list $input $pads $mean [expr {$mean - [llength $pads] * $step}]]
-}
-set target [tcl::mathfunc::max {*}[lmap branch $branches {lindex $branch 3}]]
-set pad_master [[ord::get_db] findMaster $::env(CTS_PAD_BUFFER)_ASAP7_75t_$clock_vt_tag]
-set removed 0
-set added 0
-foreach branch $branches {
-  lassign $branch input pads mean bare
-  set wanted [expr {max(0, round(($target - $bare) / $step))}]
-  while {[llength $pads] > $wanted} {
-    set pad [lindex $pads 0]
-    set pads [lrange $pads 1 end]
-    set upstream [[$pad findITerm A] getNet]
-    set output [[$pad findITerm Y] getNet]
-    $input disconnect
-    odb::dbInst_destroy $pad
-    odb::dbNet_destroy $output
-    $input connect $upstream
-    touch_net $upstream
-    incr removed
-  }
-  while {[llength $pads] < $wanted} {
-    set upstream [$input getNet]
-    lassign [[$input getInst] getLocation] x y
-    set pad [odb::dbInst_create $block $pad_master eco_pad_$added]
-    $pad setLocation $x $y
-    $pad setPlacementStatus PLACED
-    set net [odb::dbNet_create $block clknet_eco_pad_$added]
-    $net setSigType CLOCK
-    $input disconnect
-    $input connect $net
-    [$pad findITerm A] connect $upstream
-    [$pad findITerm Y] connect $net
-    touch_net $upstream
-    lappend pads $pad
-    incr added
-  }
-}
-global_connect
-puts [format "ECO: %d clock branches toward %.1f ps at %s, %d pads removed, %d added" [llength $branches] \
-  $target $corner $removed $added]
 
 # LONG NETS
 # Extracted wire slows the far loads of a few long nets past the slew limit while their drivers
@@ -295,22 +190,35 @@ repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN_PS) -max_buffer_percent 
 set_dont_use $::env(HOLD_DELAY_CELLS)
 
 # LEGALIZE THE CHANGED CELLS
+# Only the given cells move. Every other placed cell is locked while the legalizer runs.
+proc legalize_only {movable} {
+  set block [ord::get_db_block]
+  set free {}
+  foreach inst $movable {
+    dict set free [$inst getName] 1
+  }
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED" && ![dict exists $free [$inst getName]]} {
+      $inst setPlacementStatus LOCKED
+    }
+  }
+  detailed_placement
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "LOCKED" && ![[$inst getMaster] isBlock]} {
+      $inst setPlacementStatus PLACED
+    }
+  }
+  check_placement -verbose
+}
+
 set changed {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {![dict exists $before $name] || [lindex [dict get $before $name] 0] ne [[$inst getMaster] getName]} {
     lappend changed $inst
-  } elseif {[$inst getPlacementStatus] eq "PLACED"} {
-    $inst setPlacementStatus LOCKED
   }
 }
-detailed_placement
-foreach inst [$block getInsts] {
-  if {[$inst getPlacementStatus] eq "LOCKED" && ![[$inst getMaster] isBlock]} {
-    $inst setPlacementStatus PLACED
-  }
-}
-check_placement -verbose
+legalize_only $changed
 set moved 0
 foreach inst [$block getInsts] {
   set name [$inst getName]
@@ -345,37 +253,119 @@ global_route -end_incremental -congestion_report_file $results/reports/6_eco_con
 # Should a pin still lack an access point, its cell's nets lose their wires and the router starts
 # again.
 set reopened {}
-set retries 20
-for {set attempt 0} {$attempt <= $retries} {incr attempt} {
-  utl::redirectStringBegin
-  set failed [catch {detailed_route -output_drc $results/reports/6_eco_drc.rpt \
-    -droute_end_iter $::env(DRT_END_ITERATION) -verbose 1} message]
-  set text [utl::redirectStringEnd]
-  puts $text
-  if {!$failed} {
+proc route_in_detail {} {
+  global results reopened
+  set block [ord::get_db_block]
+  set retries 20
+  for {set attempt 0} {$attempt <= $retries} {incr attempt} {
+    utl::redirectStringBegin
+    set failed [catch {detailed_route -output_drc $results/reports/6_eco_drc.rpt \
+      -droute_end_iter $::env(DRT_END_ITERATION) -verbose 1} message]
+    set text [utl::redirectStringEnd]
+    puts $text
+    if {!$failed} {
+      return
+    }
+    if {![regexp {Pin (\S+)/[^/\s]+ does not have access point} $text -> name] || $attempt == $retries} {
+      error $message
+    }
+    set inst ""
+    foreach candidate [$block getInsts] {
+      if {[string map {\\ ""} [$candidate getName]] eq [string map {\\ ""} $name]} {
+        set inst $candidate
+      }
+    }
+    if {$inst eq ""} {
+      error "DRT-1231 on $name, which is no instance"
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+    }
+    lappend reopened $name
+    puts "ECO: no access point on $name, its nets are routed again"
+  }
+}
+route_in_detail
+
+# CHANGED NETS ON EXTRACTED WIRE
+# The repairs above placed their cells without the wire that the router then gave them, and in
+# signoff-5 a hold buffer so placed drove a long scan net to 457 ps. The routed layout is extracted
+# and checked for slew and capacitance at every corner. Each net over a limit gets a buffer beside
+# its driver, which then drives only that buffer, and is routed again. The stage fails if a pin is
+# still over after ECO_EXTRACT_ROUNDS rounds.
+proc electrical_violators {} {
+  set found {}
+  foreach corner $::env(CORNERS) {
+    utl::redirectStringBegin
+    report_check_types -max_slew -max_capacitance -violators -corner [string tolower $corner]
+    set text [utl::redirectStringEnd]
+    set parsed 0
+    foreach line [split $text "\n"] {
+      if {[regexp {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> name]} {
+        dict set found [get_full_name [get_nets -of_objects [get_pins $name]]] $corner
+        incr parsed
+      }
+    }
+    if {$parsed != [regexp -all {\(VIOLATED\)} $text]} {
+      error "unparsed violation lines in report_check_types at $corner"
+    }
+  }
+  return $found
+}
+
+define_process_corner -ext_model_index 0 X
+set drive_buffer [lindex [get_lib_cells */$::env(ECO_DRIVE_BUFFER)_ASAP7_75t_$logic_vt] 0]
+set drive_buffers 0
+for {set round 0} {1} {incr round} {
+  extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+  write_spef $results/6_eco_check.spef
+  foreach corner $::env(CORNERS) {
+    read_spef -corner [string tolower $corner] $results/6_eco_check.spef
+  }
+  set over [electrical_violators]
+  puts "ECO: round $round on extracted wire, [dict size $over] nets over the slew or capacitance limit"
+  if {![dict size $over]} {
     break
   }
-  if {![regexp {Pin (\S+)/[^/\s]+ does not have access point} $text -> name] || $attempt == $retries} {
-    error $message
+  if {$round == $::env(ECO_EXTRACT_ROUNDS)} {
+    error "[dict size $over] nets still over the slew or capacitance limit: [dict keys $over]"
   }
-  set inst ""
-  foreach candidate [$block getInsts] {
-    if {[string map {\\ ""} [$candidate getName]] eq [string map {\\ ""} $name]} {
-      set inst $candidate
+  global_route -start_incremental
+  set added {}
+  foreach net_name [dict keys $over] {
+    set net [get_nets $net_name]
+    if {[[sta::sta_to_db_net $net] getSigType] eq "CLOCK"} {
+      error "clock net $net_name is over the slew or capacitance limit"
+    }
+    set driver [lindex [get_pins -of_objects $net -filter "direction == output"] 0]
+    set loads [get_pins -of_objects $net -filter "direction == input"]
+    if {$driver eq "" || ![llength $loads]} {
+      error "net $net_name is over a limit with no driver pin or no load pin"
+    }
+    lassign [pin_location $driver] x y
+    insert_buffer -buffer_cell $drive_buffer -load_pins $loads \
+      -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
+      -buffer_name eco_drive_$drive_buffers -net_name eco_drive_$drive_buffers
+    lappend added [$block findInst eco_drive_$drive_buffers]
+    incr drive_buffers
+  }
+  legalize_only $added
+  foreach inst $added {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
     }
   }
-  if {$inst eq ""} {
-    error "DRT-1231 on $name, which is no instance"
-  }
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-    }
-  }
-  lappend reopened $name
-  puts "ECO: no access point on $name, its nets are routed again"
+  global_connect
+  global_route -end_incremental
+  route_in_detail
 }
+file delete $results/6_eco_check.spef
 write_db $results/6_eco.odb
 
 # REPORT
@@ -391,6 +381,7 @@ puts $report [format "changed cells           %d (%d moved)" [llength $changed] 
 puts $report [format "nets changed            %d" [dict size $touched_nets]]
 puts $report [format "nets routed again       %d" $rerouted]
 puts $report [format "pins given new access   %d" [llength $reopened]]
+puts $report [format "drive buffers           %d, in %d rounds on extracted wire" $drive_buffers $round]
 puts $report [format "DRC violations          %d" $violations]
 puts $report [format "ECO time                %d s" [expr {[clock seconds] - $start}]]
 close $report

@@ -1,5 +1,6 @@
 source flow/checks.tcl
 source flow/stage_report.tcl
+source flow/clock_balance.tcl
 
 set results $::env(RESULTS)
 read_db $results/5_cts.odb
@@ -70,6 +71,16 @@ if {[catch {global_route -congestion_iterations $::env(GRT_ITERATIONS) -verbose 
 }
 estimate_parasitics -global_routing
 write_stage_report $results/reports/6_grt_before_repair.rpt "global route before repair"
+
+# CLOCK BRANCHES ON GLOBAL-ROUTE WIRE
+# The branches are padded again on the wire of the global route before hold is repaired, so that
+# hold repair here sees the arrivals that the routed layout will have.
+balance_branches grt
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental
+estimate_parasitics -global_routing
+write_stage_report $results/reports/6_grt_balanced.rpt "global route after the branch balance"
 
 # REPAIR AFTER GLOBAL ROUTE
 # Wire parasitics from the global route replace the placement estimate. Moved and new cells are

@@ -31,42 +31,85 @@ foreach cell [concat [get_cells -filter "ref_name =~ $twin_family*"] [get_cells 
 }
 
 # ORDER ALONG BANDS
-# Flops are walked clock by clock, each clock's along horizontal bands in alternating directions,
-# and the walk is then cut into equal chains.
+# Flops are walked clock by clock. Below and above the bank row each clock's flops are walked
+# along horizontal bands in alternating directions, and inside the row along vertical bands, so
+# that few steps cross a bank. A horizontal walk through the row stepped from channel to channel
+# over the banks, and one such hop of 42 um, with a hold buffer in front of it, broke the slew
+# limit (signoff-5). The walk is then cut into equal chains.
 set flop_count 0
 dict for {domain flops} $domains {
   incr flop_count [llength $flops]
 }
 set core [$block getCoreArea]
 set band [expr {round(2.0 * sqrt([$core dx] * double([$core dy]) / max($flop_count, 1)))}]
-# Each clock's walk starts from the end nearer the last flop of the clock before, so that the
-# lockup latch and the wire to the next tree stay short.
+set row_bottom ""
+set row_top ""
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq $::env(SCAN_COLUMN_MACRO)} {
+    set box [$inst getBBox]
+    set row_bottom [expr {$row_bottom eq "" ? [$box yMin] : min($row_bottom, [$box yMin])}]
+    set row_top [expr {$row_top eq "" ? [$box yMax] : max($row_top, [$box yMax])}]
+  }
+}
+if {$row_bottom eq ""} {
+  error "no $::env(SCAN_COLUMN_MACRO) bank found"
+}
+
+# A stretch, or a clock's whole walk, is reversed where its far end lies nearer the point that the
+# walk has reached, so that the step between stretches, the lockup latch and the wire to the next
+# tree stay short.
+proc join_stretch {sequence stretch} {
+  if {![llength $stretch]} {
+    return $sequence
+  }
+  if {[llength $sequence]} {
+    lassign [lrange [lindex $sequence end] 2 3] last_x last_y
+    lassign [lrange [lindex $stretch 0] 2 3] first_x first_y
+    lassign [lrange [lindex $stretch end] 2 3] end_x end_y
+    if {abs($end_x - $last_x) + abs($end_y - $last_y) < abs($first_x - $last_x) + abs($first_y - $last_y)} {
+      set stretch [lreverse $stretch]
+    }
+  }
+  return [concat $sequence $stretch]
+}
+
+# A stretch is walked line by line, each occupied line in the direction opposite to the one before.
+proc serpentine {entries} {
+  set lines {}
+  foreach entry $entries {
+    dict lappend lines [lindex $entry 0] $entry
+  }
+  set walk {}
+  set reverse 0
+  foreach line [lsort -integer [dict keys $lines]] {
+    set ordered [lsort -integer -index 1 [dict get $lines $line]]
+    lappend walk {*}[expr {$reverse ? [lreverse $ordered] : $ordered}]
+    set reverse [expr {!$reverse}]
+  }
+  return [lmap entry $walk {lrange $entry 2 5}]
+}
+
 set sequence {}
-set last_x 0
-set last_y 0
 dict for {domain flops} $domains {
-  set keyed {}
+  set stretches {}
   foreach flop $flops {
     lassign $flop inst x y
-    set row [expr {($y - [$core yMin]) / $band}]
-    set along [expr {$row % 2 ? -$x : $x}]
-    lappend keyed [list $row $along $inst $domain $x $y]
+    if {$y >= $row_bottom && $y < $row_top} {
+      dict lappend stretches 1 [list [expr {($x - [$core xMin]) / $band}] $y $inst $domain $x $y]
+    } else {
+      dict lappend stretches [expr {$y < $row_bottom ? 0 : 2}] \
+        [list [expr {($y - [$core yMin]) / $band}] $x $inst $domain $x $y]
+    }
   }
-  set walk [lsort -integer -index 0 [lsort -integer -index 1 $keyed]]
-  if {![llength $walk]} {
-    continue
+  set walk {}
+  foreach part {0 1 2} {
+    if {[dict exists $stretches $part]} {
+      set walk [join_stretch $walk [serpentine [dict get $stretches $part]]]
+    }
   }
-  lassign [lrange [lindex $walk 0] 4 5] first_x first_y
-  lassign [lrange [lindex $walk end] 4 5] end_x end_y
-  if {$sequence ne "" &&
-      abs($end_x - $last_x) + abs($end_y - $last_y) < abs($first_x - $last_x) + abs($first_y - $last_y)} {
-    set walk [lreverse $walk]
-  }
-  foreach entry $walk {
-    lappend sequence [lrange $entry 2 3]
-  }
-  lassign [lrange [lindex $walk end] 4 5] last_x last_y
+  set sequence [join_stretch $sequence $walk]
 }
+set sequence [lmap entry $sequence {lrange $entry 0 1}]
 
 # CUT INTO CHAINS
 # A chain never ends on a flop that a synchronizer samples (stage1 registers and the far-reset

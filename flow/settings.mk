@@ -74,6 +74,7 @@ export SCAN_CLOCK     := scan_clk
 export SCAN_IN_PORT   := scan_in
 export SCAN_OUT_PORT  := scan_out
 export SCAN_CHAINS    := 16
+export SCAN_COLUMN_MACRO := fakeram_256x128
 
 # PLACEMENT
 # The SDC carries the 5% derates and the 10% on the macros.

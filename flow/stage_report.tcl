@@ -1,6 +1,34 @@
+# CLOCK SINKS
+# Every register clock pin and every macro clock pin, each with the edge that it acts on. The timer
+# lists no register-file clock pin among the registers, so macro pins are taken from the macros'
+# own clock pins. A lockup latch opens at the falling edge, which is slower than the rising one
+# through the distribution.
+proc clock_sinks {} {
+  set sinks {}
+  foreach pin [all_registers -clock_pins] {
+    set master [get_property [get_cells -of_objects $pin] ref_name]
+    dict set sinks [get_full_name $pin] [list $pin [expr {[string match DLL* $master] ? "fall" : "rise"}]]
+  }
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+      continue
+    }
+    set cell [get_cells [$inst getName]]
+    set clock_pins [lmap lib_pin [get_lib_pins -of_objects [get_lib_cells -of_objects $cell] -filter "is_clock"] {
+      get_property $lib_pin name
+    }]
+    foreach pin [get_pins -of_objects $cell] {
+      if {[get_property $pin lib_pin_name] in $clock_pins} {
+        dict set sinks [get_full_name $pin] [list $pin rise]
+      }
+    }
+  }
+  return [dict values $sinks]
+}
+
 # CLOCK ARRIVALS
-# Late arrival of a rising clock edge at each register and macro clock pin of one clock at one
-# corner, in ps, keyed by the database pin. Derates widen a window taken from early to late
+# Late arrival of the active clock edge at each clock sink of one clock at one corner, in ps from
+# the source edge, keyed by the database pin. Derates widen a window taken from early to late
 # arrivals by about 10% of the latency, so skew and insertion are read from late arrivals alone.
 # Paths are told apart by their start pin, because rendering a path's tag spells out every
 # exception on it and takes minutes here. Of the two corners the slow one gives the later arrival.
@@ -9,13 +37,15 @@ proc clock_arrivals {clock corner} {
   set slow [expr {$corner eq [string tolower $::env(SETUP_CORNER)]}]
   sta::worst_slack_cmd max
   set arrivals {}
-  foreach pin [all_registers -clock_pins] {
+  foreach sink [clock_sinks] {
+    lassign $sink pin edge
+    set offset [[sta::find_clock $clock] time $edge]
     set times {}
-    set paths [[lindex [$pin vertices] 0] path_iterator rise max]
+    set paths [[lindex [$pin vertices] 0] path_iterator $edge max]
     while {[$paths has_next]} {
       set path [$paths next]
       if {[get_full_name [[$path start_path] pin]] eq $source} {
-        lappend times [$path arrival]
+        lappend times [expr {[$path arrival] - $offset}]
       }
     }
     $paths finish
@@ -31,7 +61,7 @@ proc clock_arrivals {clock corner} {
 proc clock_latency {clock corner} {
   set arrivals [dict values [clock_arrivals $clock $corner]]
   if {![llength $arrivals]} {
-    error "$clock reaches no register at $corner"
+    error "$clock reaches no clock sink at $corner"
   }
   set sorted [lsort -real $arrivals]
   return [list [lindex $sorted 0] [lindex $sorted end] \

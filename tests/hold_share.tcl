@@ -74,7 +74,8 @@ proc edges_of {pin direction} {
 # CAPTURE
 # From a driver pin forward through wires and combinational cells to the pins that carry a timing
 # check. Each endpoint gives the clock that captures it in functional mode, or shift where it only
-# takes scan data: an SI pin, a scan mux's B1, a lockup latch or a scan_out port.
+# takes scan data: an SI pin, a scan mux's B1, a lockup latch or a scan_out port. Macro inputs are
+# counted apart, by the clock of their macro.
 proc captures {driver} {
   upvar #0 capture_memo memo
   if {[dict exists $memo $driver]} {
@@ -103,11 +104,14 @@ proc captures {driver} {
       lappend found shift
       continue
     }
-    set onward {}
+    set macro [[[sta::sta_to_db_inst [$load instance]] getMaster] isBlock]
     foreach load_edge [edges_of $load in] {
       lassign $load_edge load_role clock_pin
       if {$load_role in {setup hold recovery removal}} {
         set clocks [clock_names $clock_pin clocks]
+        if {$macro} {
+          set clocks [lmap clock $clocks {string cat $clock " macro pins"}]
+        }
         lappend found {*}[expr {[llength $clocks] ? $clocks : "unclocked"}]
       }
     }
@@ -215,19 +219,19 @@ dict for {name area} $hold_buffers {
 set hold_area [tcl::mathop::+ 0.0 {*}[dict values $hold_buffers]]
 puts [format "HOLD SHARE: %d hold buffers, %.1f um2 of %.1f um2 standard-cell area (taps included, macros and fillers not)" \
   [dict size $hold_buffers] $hold_area $cell_area]
-puts [format "%-24s %8s %10s %8s" pair buffers um2 %]
+puts [format "%-34s %8s %10s %8s" pair buffers um2 %]
 set failed 0
 foreach label [lsort [dict keys $rows]] {
   lassign [dict get $rows $label] count area
   set share [expr {100.0 * $area / $cell_area}]
-  puts [format "%-24s %8d %10.1f %8.2f" $label $count $area $share]
+  puts [format "%-34s %8d %10.1f %8.2f" $label $count $area $share]
   if {$share >= 10} {
     puts [format "HOLD SHARE FAIL: %s hold buffers take %.2f %% of the standard-cell area" $label $share]
     set failed 1
   }
 }
 set share [expr {100.0 * $hold_area / $cell_area}]
-puts [format "%-24s %8d %10.1f %8.2f" total [dict size $hold_buffers] $hold_area $share]
+puts [format "%-34s %8d %10.1f %8.2f" total [dict size $hold_buffers] $hold_area $share]
 if {$share >= 10} {
   puts [format "HOLD SHARE FAIL: hold buffers take %.2f %% of the standard-cell area" $share]
   set failed 1

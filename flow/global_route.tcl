@@ -74,9 +74,11 @@ write_stage_report $results/reports/6_grt_before_repair.rpt "global route before
 
 # CLOCK BRANCHES ON GLOBAL-ROUTE WIRE
 # The branches are padded again on the wire of the global route before hold is repaired, so that
-# hold repair here sees the arrivals that the routed layout will have.
-balance_branches grt
+# hold repair here sees the arrivals that the routed layout will have. The router must be told of
+# the change before it, because a routed net that is destroyed outside an incremental route
+# crashed it at the next legalization.
 global_route -start_incremental
+balance_branches grt
 detailed_placement
 global_route -end_incremental
 estimate_parasitics -global_routing

@@ -345,11 +345,24 @@ for {set round 0} {1} {incr round} {
     if {$driver eq "" || ![llength $loads]} {
       error "net $net_name is over a limit with no driver pin or no load pin"
     }
+    puts "ECO: $net_name over a limit at [dict get $over $net_name], driven by [get_full_name $driver]"
+    set db_net [sta::sta_to_db_net $net]
     lassign [pin_location $driver] x y
     insert_buffer -buffer_cell $drive_buffer -load_pins $loads \
       -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
       -buffer_name eco_drive_$drive_buffers -net_name eco_drive_$drive_buffers
-    lappend added [$block findInst eco_drive_$drive_buffers]
+    # The new buffer is found as the only load left on the driver's net, since insert_buffer may
+    # add a number to the names that it is given.
+    set new ""
+    foreach iterm [$db_net getITerms] {
+      if {[$iterm isInputSignal]} {
+        set new [$iterm getInst]
+      }
+    }
+    if {$new eq "" || [[$new getMaster] getName] ne [get_name $drive_buffer]} {
+      error "no drive buffer found on $net_name"
+    }
+    lappend added $new
     incr drive_buffers
   }
   legalize_only $added

@@ -72,27 +72,21 @@ if {[catch {global_route -congestion_iterations $::env(GRT_ITERATIONS) -verbose 
 estimate_parasitics -global_routing
 write_stage_report $results/reports/6_grt_before_repair.rpt "global route before repair"
 
-# CLOCK BRANCHES ON GLOBAL-ROUTE WIRE
-# The branches are padded again on the wire of the global route before hold is repaired, so that
-# hold repair here sees the arrivals that the routed layout will have. The router must be told of
-# the change before it, because a routed net that is destroyed outside an incremental route
-# crashed it at the next legalization.
-global_route -start_incremental
-balance_branches grt
-detailed_placement
-global_route -end_incremental
-estimate_parasitics -global_routing
-write_stage_report $results/reports/6_grt_balanced.rpt "global route after the branch balance"
-
 # REPAIR AFTER GLOBAL ROUTE
 # Wire parasitics from the global route replace the placement estimate. Moved and new cells are
-# legalized and their nets routed again incrementally.
+# legalized and their nets routed again incrementally. The clock branches are padded again on the
+# global route's wire before hold is repaired, so that hold repair here sees the arrivals that the
+# routed layout will have. The balance destroys routed pad nets, so it runs inside the incremental
+# route: outside it the router crashed at the next legalization, and repair_design after a second
+# incremental route stopped with EST-0104.
 set cells_before [llength [$block getInsts]]
 repair_design -slew_margin $::env(REPAIR_SLEW_MARGIN_PCT) -cap_margin $::env(REPAIR_CAP_MARGIN_PCT)
 global_route -start_incremental
+balance_branches grt
 detailed_placement
 global_route -end_incremental -congestion_report_file [lindex $congestion 1]
 estimate_parasitics -global_routing
+write_stage_report $results/reports/6_grt_balanced.rpt "global route after the branch balance"
 repair_timing -setup -setup_margin $::env(GRT_SETUP_MARGIN_PS) -repair_tns 100 -verbose
 set cells_setup [llength [$block getInsts]]
 unset_dont_use $::env(HOLD_DELAY_CELLS)

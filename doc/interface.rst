@@ -411,6 +411,14 @@ and has 1 to 16 beats, so no burst crosses a 512 B boundary and none crosses 4 K
 - **Handshakes.** The ready inputs act in the cycle they arrive, so a beat transfers in every fab
   cycle in which valid and ready are both high. axi_bready is high whenever the fab logic is out of
   reset. axi_rready falls while the four-beat buffer behind it may fill.
+- **Idle payloads.** axi_awaddr, axi_awlen, axi_wdata, axi_araddr and axi_arlen come from
+  registers without a reset. A payload changes only at a fab_clk edge after which its valid is
+  high. While the valid is low it therefore holds the last request offered on its channel, and it
+  is unknown until the first one. The one exception is the first fab_clk edge after sys_rst_n
+  falls, at which a payload can still take a request that was queued behind the one on the pins.
+  From the second edge of the reset on the payloads hold, through the release and until the next
+  request. axi_wstrb and axi_wlast are 0 whenever axi_wvalid is low, in reset too, and the
+  constant fields do not change.
 
 DRAM layout
 ~~~~~~~~~~~
@@ -571,10 +579,10 @@ The reset bases lie 2 MiB apart, which holds the reset geometry (480 lines at a 
 
 Status registers are read only. Counters are 16 bits and saturate at 0xFFFF. The core and vid
 counters reach the emu domain as snapshots, refreshed continuously, so a READ returns values a few
-emu_clk cycles old. Every status value reads 0 after the reset of its own domain or of the emu
-domain, until the first snapshot arrives. Once the reset that clears a counter (column Cleared by
-below) has ended, a READ returns only what was counted after that reset and never a value from
-before it.
+emu_clk cycles old (Status snapshots below gives the exact timing of the core values). Every
+status value reads 0 after the reset of its own domain or of the emu domain, until the first
+snapshot arrives. Once the reset that clears a counter (column Cleared by below) has ended, a READ
+returns only what was counted after that reset and never a value from before it.
 
 .. list-table::
    :header-rows: 1
@@ -650,6 +658,47 @@ before it.
 The stage writer has the top bank priority, so CONFLICTS_0 reads 0. LIVE_PERIOD and EMU_PERIOD
 are bits 19:4 of the 20-bit period counters, so their 16 bits cover the whole counted range of
 1.05 ms. The projection and both periods are defined in ``plan.rst`` (Rate tracker).
+
+Status snapshots
+~~~~~~~~~~~~~~~~
+
+The core_clk status values (FRAMES_STORED to BROKEN_FRAMES, CONFLICTS_0 to 3, LIVE_PERIOD,
+EMU_PERIOD and PROJECTION) cross to the emu domain together as one status word. The core side
+takes a new word as soon as the previous one has arrived, so words arrive at a fixed pitch of
+emu_clk edges, counted from the release of sys_rst_n or emu_rst_n. Edges are rising edges. The
+timing below holds while core_clk and emu_clk run within the ranges of the Quartz-VSB plan
+(Clocks), because the core side then finishes its part of each transfer within one emu_clk cycle.
+It assumes emu_clk running through the release and the other reset inactive. An emu_clk stop
+later only delays the next edge.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 76
+
+   * - Event
+     - Instant
+   * - first word after a reset
+     - arrives at the seventh emu_clk edge after sys_rst_n or emu_rst_n rises and is read from the
+       eighth
+   * - later words
+     - arrive at every third emu_clk edge after that (the 10th, 13th and so on) and are read from
+       the edge at which they arrive
+   * - a word is taken
+     - at the third core_clk edge after the emu_clk edge at which the previous word arrived, so it
+       holds every count change made at or before the second of those core_clk edges, and none
+       made later
+   * - READ
+     - returns the newest word that can be read at the emu_clk edge that takes its command word
+   * - FRAMES_STORED rises
+     - at the fifth core_clk edge after the fab_clk edge that accepts the B response of the
+       frame's last burst
+
+A READ therefore returns counts taken between three and five emu_clk cycles before the edge that
+takes its command word, less two to three core cycles. After sys_rst_n the first word is the
+cleared one, so the core status reads 0 until the second word arrives. After emu_rst_n the first
+word is the one taken after the last arrival before the reset, and it can be older than the reset.
+An emu_clk edge within the setup window of a core_clk edge may be counted from the next core_clk
+edge.
 
 
 Configuration commit

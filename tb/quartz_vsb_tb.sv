@@ -21,6 +21,7 @@ module quartz_vsb_tb;
   wire  hold_request;
   real  hold_from = 0.0;
   real  held_ns = 0.0;
+  real  emu_shift_ns = 0.0;           // added once to the next emu_clk half period
   bit   emu_stop = 1'b0;
   bit   vid_stop = 1'b0;
   logic emu_stop_level = 1'b0;
@@ -37,6 +38,7 @@ module quartz_vsb_tb;
   int   reset_kind [$];
   real  reset_from [$];
   real  reset_to [$];                 // 0 while the reset is held
+  int   emu_since_release = 0;        // emu_clk edges since sys_rst_n or emu_rst_n rose
 
   // DUT PORTS
   logic         test_mode = 1'b0;
@@ -258,6 +260,8 @@ module quartz_vsb_tb;
     forever begin
       half = (!fast_fills ? emu_period : u_emu.fast_fill ? emu_fill_period
               : u_emu.fill_blanking && emu_period > emu_blank_period ? emu_blank_period : emu_period) / 2.0;
+      half += emu_shift_ns;
+      emu_shift_ns = 0.0;
       #(half);
       emu_clk = ~emu_clk;
       while (emu_stop && emu_clk == emu_stop_level)
@@ -318,6 +322,8 @@ module quartz_vsb_tb;
       vid_rst_n = 1'b1;
     else
       emu_rst_n = 1'b1;
+    if (kind != KIND_VID)
+      emu_since_release = 0;
     for (int index = 0; index < reset_kind.size(); index++)
       if (reset_kind[index] == kind && reset_to[index] == 0.0)
         reset_to[index] = $realtime;
@@ -738,6 +744,8 @@ module quartz_vsb_tb;
     step = "final checks";
     check_stored();
     check_choices();
+    if (!u_axi.hold_armed)
+      fail("the AXI payload hold check never started");
     if (!failed) begin
       $display("BENCH PASS");
       $finish;
@@ -1576,6 +1584,234 @@ module quartz_vsb_tb;
     pulse_reset(KIND_SYS, min_reset_ns());
     check_cleared_status(48);
     wait_replayed_after(u_live.frame, 200.0);
+    check_status_instant(compact);
+  endtask
+
+  // Status word timing alone
+  task automatic test_status_instant();
+    vsb_config_t compact;
+    watchdog_us = 600.0;
+    compact = compact_config();
+    start_clocks(5.0, 20.0);
+    boot(compact, 1, 2);
+    wait_showing_after(0, 100.0);
+    check_status_instant(compact);
+  endtask
+
+  // STATUS WORD TIMING
+  // Core status words reach the emu domain at the seventh emu_clk edge after a release of sys_rst_n
+  // or emu_rst_n and then at every third edge. A word is taken at the third core_clk edge after the
+  // arrival of the word before it, so it holds the count changes made up to the second of those
+  // edges. FRAMES_STORED counts a frame at the fifth core_clk edge after the fab_clk edge that
+  // accepts the B of its last burst.
+  localparam int STATUS_FIRST = 7;
+  localparam int STATUS_EVERY = 3;
+  localparam int STATUS_TAKEN = 2;
+  localparam int STORED_DELAY = 5;
+
+  real fab_rise_ns = 0.0;
+
+  always @(posedge emu_clk)
+    emu_since_release++;
+
+  always @(posedge fab_clk)
+    fab_rise_ns = $realtime;
+
+  // Core edges are counted from the last fab_clk rising edge, which is also a core_clk rising edge.
+  function automatic real core_edge_after(real time_ns, int count);
+    return fab_rise_ns + ($floor((time_ns - fab_rise_ns) / core_period) + real'(count)) * core_period;
+  endfunction
+
+  function automatic bit on_fab_edge(real time_ns);
+    return $rtoi($floor((time_ns - fab_rise_ns) / core_period + 0.5)) % 2 == 0;
+  endfunction
+
+  function automatic int next_arrival(int edges);
+    int arrival;
+    arrival = STATUS_FIRST;
+    while (arrival < edges)
+      arrival += STATUS_EVERY;
+    return arrival;
+  endfunction
+
+  // Emu edge count since the release, read just after an edge
+  task automatic wait_emu_count(int edges);
+    do begin
+      @(posedge emu_clk);
+      #(SKEW);
+    end while (emu_since_release < edges);
+  endtask
+
+  task automatic wait_completion_held(real timeout_us);
+    real deadline;
+    deadline = run_ns() + 1000.0 * timeout_us;
+    while (!u_axi.completion_held) begin
+      if (run_ns() > deadline)
+        fail($sformatf("watchdog: the last B of frame %0d not due within %0.0f us", u_live.frame, timeout_us));
+      @(posedge fab_clk);
+    end
+  endtask
+
+  // Shift that puts an emu_clk edge 0.3 ns after a core_clk edge
+  function automatic real grid_shift(real edge_ns);
+    real shift;
+    shift = 0.3 - (edge_ns - core_edge_after(edge_ns, 0));
+    return shift < 0.0 ? shift + core_period : shift;
+  endfunction
+
+  // Resets start 0.7 ns after a core_clk edge, away from every clock edge and from the AXI model's
+  // sample once emu_clk is on the grid.
+  task automatic status_reset(int kind);
+    @(posedge emu_clk);
+    repeat (1 + $urandom % 16)
+      @(posedge core_clk);
+    #(0.7);
+    pulse_reset(kind, min_reset_ns());
+  endtask
+
+  // Releases the held B so that FRAMES_STORED changes offset core cycles from the instant of the
+  // word taken after the given arrival. emu_clk is moved first, by less than two core cycles, so
+  // that its edges stay on the grid and the B lands on a fab_clk edge. Called just after an emu_clk
+  // edge, at least three edges before the arrival.
+  task automatic plan_change(int arrival, int offset, output real instant_ns, output real accept_ns);
+    real edge_ns;
+    real shift;
+    edge_ns = $realtime - SKEW + real'(arrival - emu_since_release) * emu_period;
+    shift = grid_shift(edge_ns);
+    instant_ns = core_edge_after(edge_ns + shift, STATUS_TAKEN);
+    accept_ns = instant_ns + real'(offset - STORED_DELAY) * core_period;
+    if (!on_fab_edge(accept_ns)) begin
+      shift += core_period;
+      instant_ns += core_period;
+      accept_ns += core_period;
+    end
+    emu_shift_ns = shift;
+    u_axi.completion_release_ns = accept_ns - 2.0 * core_period;
+  endtask
+
+  task automatic check_stored_reads(int first, logic [15:0] expected [0:3], int offset, string what);
+    string values;
+    bit bad;
+    values = "";
+    bad = 1'b0;
+    for (int index = 0; index < 4; index++) begin
+      values = $sformatf("%s %0d", values, u_emu.readback_log[first + index][15:0]);
+      if (u_emu.readback_log[first + index][15:0] != expected[index])
+        bad = 1'b1;
+    end
+    note($sformatf("FRAMES_STORED changed %0d core cycles from the instant of %s, reads%s", offset, what, values));
+    if (bad)
+      fail($sformatf("FRAMES_STORED read%s at four emu edges with the count changed %0d core cycles from the instant of %s, expected %0d %0d %0d %0d",
+                     values, offset, what, expected[0], expected[1], expected[2], expected[3]));
+  endtask
+
+  task automatic check_accepted(int frame, real accept_ns);
+    if (u_axi.complete_ns[frame] - 0.5 * core_period < accept_ns - 0.01 || u_axi.complete_ns[frame] - 0.5 * core_period > accept_ns + 0.01)
+      fail($sformatf("the last B of frame %0d was accepted at %0.3f ns instead of %0.3f ns", frame,
+                     u_axi.complete_ns[frame] - 0.5 * core_period, accept_ns));
+  endtask
+
+  // One live frame, stored up to its last B
+  task automatic send_held_frame(output int frame);
+    u_axi.completion_release_ns = 1.0e18;
+    frame = u_live.frame + 1;
+    u_live.running = 1'b1;
+    while (u_live.frame < frame)
+      @(posedge vid_clk);
+    u_live.running = 1'b0;
+    wait_completion_held(40.0);
+  endtask
+
+  // The count change is swept over the core cycles around the instant of a word in the steady
+  // loop after sys_rst_n, and around the instant of the last word taken before emu_rst_n, which is
+  // the first word sent after that reset.
+  task automatic check_status_instant(vsb_config_t config_value);
+    int frame;
+    int arrival;
+    int first;
+    real instant_ns;
+    real accept_ns;
+    logic [15:0] expected [0:3];
+
+    // Fill frames are not run fast here, because each holds core_clk through its first line and so
+    // moves the arrivals.
+    fast_fills = 1'b0;
+    u_live.running = 1'b0;
+    wait_live_frame_end();
+    @(posedge emu_clk);
+    #(SKEW);
+    emu_shift_ns = grid_shift($realtime - SKEW + emu_period);
+    for (int offset = -5; offset <= 5; offset++) begin
+      step = $sformatf("FRAMES_STORED %0d core cycles from a status instant", offset);
+      status_reset(KIND_SYS);
+      #(2000.0);
+      send_held_frame(frame);
+      @(posedge emu_clk);
+      #(SKEW);
+      arrival = next_arrival(emu_since_release + 3);
+      plan_change(arrival, offset, instant_ns, accept_ns);
+      wait_emu_count(arrival + STATUS_EVERY - 1);
+      first = u_emu.readback_log.size();
+      repeat (4)
+        u_cmd.send_read('h21, 0, 0);
+      wait_readback(u_emu.readback_words + 4, 100.0);
+      for (int index = 0; index < 3; index++)
+        expected[index] = offset <= 0 ? 16'd1 : 16'd0;
+      expected[3] = 16'd1;
+      check_accepted(frame, accept_ns);
+      check_stored_reads(first, expected, offset, $sformatf("the word arriving at emu edge %0d", arrival + STATUS_EVERY));
+    end
+
+    // emu_rst_n falls 35 ns after an arrival. The first word after its release arrives at the seventh
+    // edge, is read from the eighth and is the one taken after that arrival. The next word arrives at
+    // the tenth edge. The fill frame of the reset geometry that follows is run fast once the reads are
+    // taken, so each step starts with sys_rst_n to set the arrivals again, and one frame is stored
+    // before the held one.
+    for (int offset = 0; offset <= 1; offset++) begin
+      step = $sformatf("FRAMES_STORED %0d core cycles from the last status instant before emu_rst_n", offset);
+      while (u_emu.fast_fill || u_emu.fill_blanking || holding)
+        poll(100.0);
+      fast_fills = 1'b0;
+      @(posedge emu_clk);
+      #(SKEW);
+      emu_shift_ns = grid_shift($realtime - SKEW + emu_period);
+      status_reset(KIND_SYS);
+      #(2000.0);
+      frame = u_live.frame + 1;
+      u_live.running = 1'b1;
+      while (u_live.frame < frame)
+        @(posedge vid_clk);
+      u_live.running = 1'b0;
+      wait_complete(frame, 40.0);
+      send_held_frame(frame);
+      @(posedge emu_clk);
+      #(SKEW);
+      arrival = next_arrival(emu_since_release + 3);
+      plan_change(arrival, offset, instant_ns, accept_ns);
+      wait_emu_count(arrival);
+      #(35.0 - SKEW);
+      pulse_reset(KIND_EMU, min_reset_ns());
+      wait_emu_count(STATUS_FIRST - 1);
+      first = u_emu.readback_log.size();
+      repeat (4)
+        u_cmd.send_read('h21, 0, 0);
+      wait_emu_count(STATUS_FIRST + 4);
+      fast_fills = 1'b1;
+      wait_readback(u_emu.readback_words + 4, 200.0);
+      expected[0] = 16'd0;
+      expected[1] = offset <= 0 ? 16'd2 : 16'd1;
+      expected[2] = expected[1];
+      expected[3] = 16'd2;
+      check_accepted(frame, accept_ns);
+      check_stored_reads(first, expected, offset, "the first word after emu_rst_n");
+      wait_command_port();
+      apply_config(config_value);
+      wait_commands(20000.0);
+      #(2000.0);
+    end
+    u_axi.completion_release_ns = 0.0;
+    u_live.running = 1'b1;
+    wait_replayed_after(u_live.frame, 200.0);
   endtask
 
   // Reads after a sys_rst_n that has just ended may show only frames stored since it.
@@ -1769,6 +2005,25 @@ module quartz_vsb_tb;
       wait_stored_after(frame, 100.0);
     end
 
+    // With the write channels stalled, the W skid holds two beats behind the one on the pins, which
+    // the fab side must drop at the first fab edge of a reset. sys_rst_n falls in each core cycle of a
+    // fab cycle.
+    for (int offset = 0; offset < 4; offset++) begin
+      step = $sformatf("sys_rst_n %0d core cycles into a write stall", offset);
+      while (!(u_axi.burst_open && u_axi.burst_beat >= 1))
+        @(posedge fab_clk);
+      u_axi.write_stall = 1'b1;
+      repeat (16)
+        @(posedge fab_clk);
+      repeat (offset)
+        @(posedge core_clk);
+      #(0.3);
+      frame = u_live.frame;
+      pulse_reset(KIND_SYS, min_reset_ns());
+      u_axi.write_stall = 1'b0;
+      wait_stored_after(frame, 100.0);
+    end
+
     // The same across a read burst, from its AR through its last R beat. Reads start again only
     // at the next emulated boundary, and the AR made there is the first read after the reset.
     for (int offset = 0; offset < 36; offset++) begin
@@ -1944,9 +2199,12 @@ module quartz_vsb_tb;
     step = "slow clocks";
     wait_showing_after(0, 400.0);
 
-    // Status is cleared by sys_rst_n and measured again within a few emulated lines.
+    // Status is cleared by sys_rst_n and measured again within a few emulated lines. The wait above
+    // can end on a fab_clk edge while the clocks are held, and a reset released on that edge races
+    // the reset synchronizer, so the pulse starts 0.3 ns later.
     step = "sys_rst_n at 4 us";
     frame = u_live.frame;
+    #(0.3);
     pulse_reset(KIND_SYS, min_reset_ns());
     #(40000.0);
     read_status('h2D, 'h2F);
@@ -2006,6 +2264,8 @@ module quartz_vsb_tb;
       test_dropout();
     else if (test_name == "slow_clocks")
       test_slow_clocks();
+    else if (test_name == "status_instant")
+      test_status_instant();
     else
       fail($sformatf("no test named %s", test_name));
     finish_run();

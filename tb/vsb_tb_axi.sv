@@ -62,6 +62,7 @@ module vsb_tb_axi
   bit  write_stall = 1'b0;            // AW and W not ready, B held
   bit  read_stall = 1'b0;             // AR not ready, R held
   bit  track_words = 1'b0;            // per-word record for the stall measurement
+  real completion_release_ns = 0.0;   // a B that completes a frame is held until this time
 
   // OBSERVED ACTIVITY
   longint cycle = 0;
@@ -75,6 +76,7 @@ module vsb_tb_axi
   int     burst_beat = 0;
   int     burst_len = 0;
   real    stall_start_ns = 0.0;
+  bit     completion_held = 1'b0;     // the B that completes a frame is due and held
 
   // DRAM
   logic [27:0]  page_tag [0:PAGES-1];
@@ -122,6 +124,14 @@ module vsb_tb_axi
   logic [255:0] seen_wdata;
   logic [31:0] seen_wstrb;
   logic        seen_wlast;
+
+  // Payloads at the last fab edge, for the hold check
+  logic [63:0]  held_aw, held_ar;     // {addr, len, id, size, burst, cache, prot}
+  logic [255:0] held_wdata;
+  real          fab_edge_ns = 0.0;
+  real          fall_ns = -1.0;
+  int           edges_since_fall = 2;
+  bit           hold_armed = 1'b0;
 
   initial begin
     for (int index = 0; index < MAX_FRAMES; index++) begin
@@ -343,6 +353,27 @@ module vsb_tb_axi
     end
   endtask
 
+  // A burst whose response leaves no word of its frame unacknowledged
+  function automatic bit completes_frame(logic [39:0] address, logic [7:0] length);
+    int slot;
+    int frame;
+    int words;
+    vsb_config_t config_value;
+    frame = 0;
+    words = 0;
+    for (int beat = 0; beat <= int'(length); beat++) begin
+      slot = word_slot(address + 40'(32 * beat), 1'b0);
+      if (slot >= 0 && word_in_flight[slot]) begin
+        frame = word_frame[slot];
+        words++;
+      end
+    end
+    if (frame == 0 || frame_config[frame] < 0)
+      return 1'b0;
+    config_value = quartz_vsb_tb.configs[frame_config[frame]];
+    return words_acked[frame] + words == height(config_value) * width_words(config_value);
+  endfunction
+
   // Segment length of a burst
   task automatic check_segment(string channel, logic [39:0] address, int length, int frame);
     vsb_config_t config_value;
@@ -389,6 +420,8 @@ module vsb_tb_axi
   // The fabric is reset with sys_rst_n, and its valid and ready outputs drop at once.
   always @(negedge sys_rst_n) begin
     reset_seen = 1'b1;
+    fall_ns = $realtime;
+    edges_since_fall = 0;
     drive_idle();
     fork
       begin
@@ -407,6 +440,53 @@ module vsb_tb_axi
   always @(posedge fab_clk)
     if (sys_rst_n && release_edges < 3)
       release_edges++;
+
+  // PAYLOAD HOLD
+  // A payload output moves only at a fab edge that leaves its valid high, and at the first fab edge
+  // after sys_rst_n falls, which can still load a request queued behind the one on the pins. WSTRB
+  // and WLAST are low whenever WVALID is. The outputs are judged from the first release of
+  // sys_rst_n on, and a sample taken just after sys_rst_n fell is skipped, because the valids it
+  // shows were cleared after the edge that set the payloads.
+  always @(posedge fab_clk) begin
+    fab_edge_ns = $realtime;
+    if (edges_since_fall < 2)
+      edges_since_fall++;
+  end
+
+  always @(negedge core_clk)
+    if (fab_clk) begin
+      if (hold_armed && fall_ns < fab_edge_ns) begin
+        if (edges_since_fall != 1)
+          check_hold();
+        if (!wvalid && (wstrb !== '0 || wlast !== 1'b0))
+          quartz_vsb_tb.fail($sformatf("WSTRB %08h and WLAST %b with WVALID low", wstrb, wlast));
+      end
+      held_aw = {awaddr, awlen, awid, awsize, awburst, awcache, awprot};
+      held_ar = {araddr, arlen, arid, arsize, arburst, arcache, arprot};
+      held_wdata = wdata;
+      if (sys_rst_n && release_edges == 3)
+        hold_armed = 1'b1;
+    end
+
+  task automatic check_hold();
+    if (!awvalid && {awaddr, awlen, awid, awsize, awburst, awcache, awprot} !== held_aw)
+      quartz_vsb_tb.fail($sformatf("AW payload moved from %s length %0d to %s length %0d with AWVALID low%s",
+                                   hex40(held_aw[63:24]), held_aw[23:16], hex40(awaddr), awlen, reset_text()));
+    if (!arvalid && {araddr, arlen, arid, arsize, arburst, arcache, arprot} !== held_ar)
+      quartz_vsb_tb.fail($sformatf("AR payload moved from %s length %0d to %s length %0d with ARVALID low%s",
+                                   hex40(held_ar[63:24]), held_ar[23:16], hex40(araddr), arlen, reset_text()));
+    if (!wvalid && wdata !== held_wdata)
+      quartz_vsb_tb.fail($sformatf("WDATA moved from slot 0 %08h to %08h with WVALID low%s",
+                                   held_wdata[31:0], wdata[31:0], reset_text()));
+  endtask
+
+  function automatic string reset_text();
+    if (sys_rst_n && release_edges < 3)
+      return $sformatf(", %0d fab edges after sys_rst_n rose", release_edges);
+    if (!sys_rst_n || edges_since_fall < 2)
+      return $sformatf(", %0d fab edges after sys_rst_n fell", edges_since_fall);
+    return "";
+  endfunction
 
   task automatic reset_channels();
     for (int index = 0; index < b_address.size(); index++)
@@ -576,8 +656,12 @@ module vsb_tb_axi
     awready = !write_stall && ready_policy(aw_mode);
     wready = !write_stall && ready_policy(w_mode);
     arready = !read_stall && ready_policy(ar_mode);
-    if (!bvalid || hs_b)
+    if (!bvalid || hs_b) begin
       bvalid = b_address.size() > 0 && b_due[0] <= cycle && !write_stall;
+      completion_held = bvalid && $realtime < completion_release_ns && completes_frame(b_address[0], b_length[0]);
+      if (completion_held)
+        bvalid = 1'b0;
+    end
     if (!rvalid || hs_r) begin
       rvalid = r_address.size() > 0 && r_due[0] <= cycle && !read_stall && ready_policy(r_mode);
       if (rvalid) begin

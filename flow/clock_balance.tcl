@@ -2,9 +2,10 @@
 # The tree stage pads each branch (a tap buffer, a clock gate, a macro buffer or a latch buffer) on
 # estimated wire. Routed, a few branches behind band nets that were detoured in crowded channels
 # came out up to 30 ps later than the rest, which set both the skew and the insertion. Each branch
-# gets the number of pads that brings the mean arrival of its sinks at the slow corner nearest the
-# latest branch without its pads: pads come off the late branches and go in front of the early
-# ones. Returns the nets whose pins changed.
+# is padded toward the latest branch without its pads, taken at the mean arrival of its sinks at
+# the slow corner: pads come off the late branches and go in front of the early ones. A pad that
+# would pass the target is left out, since every such pad raised the insertion at global route by
+# up to a step. Returns the nets whose pins changed.
 proc branch_sinks {net} {
   set sinks {}
   foreach iterm [$net getITerms] {
@@ -30,6 +31,10 @@ proc net_driver {net} {
   return ""
 }
 
+proc sta_pin {iterm} {
+  return [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+}
+
 proc balance_branches {prefix} {
   set block [ord::get_db_block]
   set corner [string tolower $::env(SETUP_CORNER)]
@@ -53,7 +58,8 @@ proc balance_branches {prefix} {
     }
     set total 0.0
     set count 0
-    foreach sink [branch_sinks [$output getNet]] {
+    set sinks [branch_sinks [$output getNet]]
+    foreach sink $sinks {
       if {[dict exists $arrivals $sink]} {
         set total [expr {$total + [dict get $arrivals $sink]}]
         incr count
@@ -71,20 +77,50 @@ proc balance_branches {prefix} {
       lappend pads $driver
       set net [[$driver findITerm A] getNet]
     }
+    # The delay of the pads is read from the arrivals at both ends of their chain, on the edge
+    # that the branch's sinks act on, because a falling edge takes longer through a pad than the
+    # nominal step and a lockup latch's branch would then seem later than it is.
     set mean [expr {$total / $count}]
-    lappend branches [list $input $pads $mean [expr {$mean - [llength $pads] * $step}]]
+    set chain 0.0
+    if {[llength $pads]} {
+      set edge [expr {[string match DLL* [[[[lindex $sinks 0] getInst] getMaster] getName]] ? "fall" : "rise"}]
+      set chain_end [sta_pin $input]
+      set chain_start [sta_pin [[lindex $pads end] findITerm A]]
+      foreach clock {core_clk fab_clk vid_clk emu_clk} {
+        set late [pin_arrival $chain_end $clock $edge 1]
+        set early [pin_arrival $chain_start $clock $edge 1]
+        if {$late ne "" && $early ne ""} {
+          set chain [expr {$late - $early}]
+        }
+      }
+    }
+    lappend branches [list $input $pads $mean [expr {$mean - $chain}] $name $chain]
   }
   if {$missing} {
     error "$missing clock branches have no arrival to balance"
   }
-  set target [tcl::mathfunc::max {*}[lmap branch $branches {lindex $branch 3}]]
+  # The target is the latest branch without its pads, but never later than the latest branch as it
+  # is, so that the balance cannot raise the insertion.
+  set target [expr {min([tcl::mathfunc::max {*}[lmap branch $branches {lindex $branch 3}]],
+    [tcl::mathfunc::max {*}[lmap branch $branches {lindex $branch 2}]])}]
   set pad_master [[ord::get_db] findMaster $::env(CTS_PAD_BUFFER)_ASAP7_75t_$::clock_vt_tag]
   set changed {}
   set removed 0
   set added 0
+  set report [open $::env(RESULTS)/reports/6_${prefix}_branches.rpt w]
+  puts $report [format "%-8s %8s %6s %8s %8s %6s  %s" "mean ps" "pads ps" pads "bare ps" "target" wanted branch]
   foreach branch $branches {
-    lassign $branch input pads mean bare
-    set wanted [expr {max(0, round(($target - $bare) / $step))}]
+    lassign $branch input pads mean bare name chain
+    # Pads are added while they fit below the target, within a quarter step, and taken off a branch
+    # that lies more than a quarter step above it, each at the delay that its pads have here.
+    set pad_delay [expr {[llength $pads] ? $chain / [llength $pads] : $step}]
+    set steps [expr {($target - $mean) / $pad_delay}]
+    if {$steps >= 0} {
+      set wanted [expr {[llength $pads] + int(floor($steps + 0.25))}]
+    } else {
+      set wanted [expr {max(0, [llength $pads] - int(ceil(-$steps - 0.25)))}]
+    }
+    puts $report [format "%8.1f %8.1f %6d %8.1f %8.1f %6d  %s" $mean $chain [llength $pads] $bare $target $wanted $name]
     while {[llength $pads] > $wanted} {
       set pad [lindex $pads 0]
       set pads [lrange $pads 1 end]
@@ -114,6 +150,7 @@ proc balance_branches {prefix} {
       incr added
     }
   }
+  close $report
   global_connect
   puts [format "BALANCE: %d clock branches toward %.1f ps at %s, %d pads removed, %d added" [llength $branches] \
     $target $corner $removed $added]

@@ -240,13 +240,17 @@ puts "ECO: [llength $changed] new, resized or moved cells ($moved moved),\
 # attempts, each on a pin of a cell beside the changed ones whose access the kept wires around it
 # blocked. Every signal and clock wire is therefore taken out, the global route guides are kept,
 # and the whole block is routed again in detail.
-set rerouted 0
-foreach net [$block getNets] {
-  if {[$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-    incr rerouted
+proc destroy_wires {} {
+  set destroyed 0
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      incr destroyed
+    }
   }
+  return $destroyed
 }
+set rerouted [destroy_wires]
 global_connect
 global_route -end_incremental -congestion_report_file $results/reports/6_eco_congestion.rpt
 
@@ -295,7 +299,8 @@ route_in_detail
 # signoff-5 a hold buffer so placed drove a long scan net to 457 ps. The routed layout is extracted
 # and checked for slew and capacitance at every corner. Each net over a limit gets a buffer beside
 # its driver, which then drives only that buffer, and is routed again. The stage fails if a pin is
-# still over after ECO_EXTRACT_ROUNDS rounds.
+# still over after ECO_EXTRACT_ROUNDS rounds. Each round routes the whole block again, for the
+# same reason as above.
 proc electrical_violators {} {
   set found {}
   foreach corner $::env(CORNERS) {
@@ -366,14 +371,7 @@ for {set round 0} {1} {incr round} {
     incr drive_buffers
   }
   legalize_only $added
-  foreach inst $added {
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-      }
-    }
-  }
+  destroy_wires
   global_connect
   global_route -end_incremental
   route_in_detail

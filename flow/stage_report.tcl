@@ -33,28 +33,37 @@ proc clock_sinks {} {
 # Paths are told apart by their start pin, because rendering a path's tag spells out every
 # exception on it and takes minutes here. Of the two corners the slow one gives the later arrival.
 proc clock_arrivals {clock corner} {
-  set source [get_full_name [get_property [get_clocks $clock] sources]]
   set slow [expr {$corner eq [string tolower $::env(SETUP_CORNER)]}]
   sta::worst_slack_cmd max
   set arrivals {}
   foreach sink [clock_sinks] {
     lassign $sink pin edge
-    set offset [[sta::find_clock $clock] time $edge]
-    set times {}
-    set paths [[lindex [$pin vertices] 0] path_iterator $edge max]
-    while {[$paths has_next]} {
-      set path [$paths next]
-      if {[get_full_name [[$path start_path] pin]] eq $source} {
-        lappend times [expr {[$path arrival] - $offset}]
-      }
-    }
-    $paths finish
-    if {[llength $times]} {
-      set time [expr {$slow ? [tcl::mathfunc::max {*}$times] : [tcl::mathfunc::min {*}$times]}]
-      dict set arrivals [sta::sta_to_db_pin $pin] [sta::time_sta_ui $time]
+    set time [pin_arrival $pin $clock $edge $slow]
+    if {$time ne ""} {
+      dict set arrivals [sta::sta_to_db_pin $pin] $time
     }
   }
   return $arrivals
+}
+
+# Late arrival of one edge of a clock at a pin, in ps from the source edge, or empty where the
+# clock does not reach it.
+proc pin_arrival {pin clock edge slow} {
+  set source [get_full_name [get_property [get_clocks $clock] sources]]
+  set offset [[sta::find_clock $clock] time $edge]
+  set times {}
+  set paths [[lindex [$pin vertices] 0] path_iterator $edge max]
+  while {[$paths has_next]} {
+    set path [$paths next]
+    if {[get_full_name [[$path start_path] pin]] eq $source} {
+      lappend times [expr {[$path arrival] - $offset}]
+    }
+  }
+  $paths finish
+  if {![llength $times]} {
+    return ""
+  }
+  return [sta::time_sta_ui [expr {$slow ? [tcl::mathfunc::max {*}$times] : [tcl::mathfunc::min {*}$times]}]]
 }
 
 # Earliest, latest and mean arrival of one clock at one corner, and the number of pins.

@@ -174,7 +174,9 @@ runs are named by their ``+test`` argument.
        share is nearer 7% than 4.6%. The core/fab crossing needs about one buffer a bit.
      - medium
      - No change to the structure. The share is measured after the tree and after every repair.
-     - our hold-buffer script per clock pair and for ``shift`` (make signoff)
+       The SRAM clock pins land in the registers' window, and their hold buffers are counted apart.
+     - our hold-buffer script per clock pair, for the macro pins by clock and for ``shift`` (make
+       signoff, and by hand after the tree and global route)
    * - R20
      - A reset flop behind a clock gate whose enable is low in reset gets no edge during an 80 ns
        sys_rst_n and leaves reset with its old state.
@@ -186,8 +188,10 @@ runs are named by their ``+test`` argument.
      - Chains are stitched before the tree exists, so neighbours in a chain often sit on
        different branches and each such hop may need a hold buffer in ``shift``.
      - low
-     - No change. Shift hold is repaired with the rest, and its share is reported.
-     - our hold-buffer script for ``shift``; shift hold at SS, TT and FF
+     - Shift hold is repaired with the rest, and its share is reported. The stitch walks the
+       bank row in vertical bands, so that few hops cross a bank, and the ECO checks every net on
+       its extracted wire before it ends.
+     - our hold-buffer script for ``shift``; shift hold at SS, TT and FF; electrical in sign-off
    * - R22
      - The gate stage budget assumes ICGx4, but synthesis maps every gate to ICGx1.
      - low

@@ -325,6 +325,9 @@ define_process_corner -ext_model_index 0 X
 set drive_buffer [lindex [get_lib_cells */$::env(ECO_DRIVE_BUFFER)_ASAP7_75t_$logic_vt] 0]
 set drive_buffers 0
 for {set round 0} {1} {incr round} {
+  # Extraction drops the router's patches from the database, so the layout is written before it.
+  # In signoff-8 a database written after it streamed a GDS with 2,392 of its 80,000 patches.
+  write_db $results/6_eco.odb
   extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
   write_spef $results/6_eco_check.spef
   foreach corner $::env(CORNERS) {
@@ -377,7 +380,6 @@ for {set round 0} {1} {incr round} {
   route_in_detail
 }
 file delete $results/6_eco_check.spef
-write_db $results/6_eco.odb
 
 # REPORT
 # The patched layout is extracted and timed again by the finishing stage.

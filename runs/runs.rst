@@ -209,15 +209,36 @@ after that. Area is standard cells and taps.
      - 0
      - not run
      - 
+   * - cts-6 (trials)
+     - ab5b09b to 4621f3a
+     - clock tree, then global route and repair
+     - +4.7, +15.6
+     - 0.0, 0.0
+     - +9.9, +7.1
+     - 0
+     - not run
+     - 
+   * - signoff-8
+     - 8f53b63 (clean run)
+     - whole sign-off
+     - +24.8
+     - 0.0
+     - +6.9
+     - 0
+     - not judged (patches lost)
+     - 7,256
 
 Records: ``place-1.rst``, ``place-3.rst``, ``place-6.rst``, ``cts-1.rst``, ``cts-2.rst`` (trials A
 to C and the tree stage of ``make``, cts-3), ``route-1.rst``, ``cts-4.rst``, ``signoff-1.rst``,
 ``signoff-2.rst``, ``signoff-3.rst``, ``signoff-4.rst``, ``cts-5.rst`` (its trials and
-route-2), ``signoff-5.rst`` and ``signoff-6.rst`` (with signoff-7). place-2 changed only the floorplan
+route-2), ``signoff-5.rst``, ``signoff-6.rst`` (with signoff-7), ``cts-6.rst`` and
+``signoff-8.rst``. place-2 changed only the floorplan
 margin and is covered by place-3. place-4 is described in ``place-3.rst``. place-5 stopped with
 ``u_core_x_vid.held has no scan input`` because the stitch script was read while it was being
 changed; the same inputs passed in place-6. place-7 is the netlist of the last RTL change. Rerun on
 a new machine at 5ceb5c2, every stage through global routing gave the same figures as before, at the
 same thread count. cts-1 and cts-2 report the tree before timing repair. In cts-4 the two figures
 are trials F and G. signoff-4 was timed by our own extracted report alone. In cts-5 the two figures
-are trial v4 after the tree's repair and at global route before repair.
+are trial v4 after the tree's repair and at global route before repair. In cts-6 the two figures
+are the tree stage of its last placement and the global route of 4621f3a, whose balance was then
+replaced.

@@ -7,12 +7,9 @@ video enters on the west edge, the emulator's pixel bus and command channel leav
 toward the pad ring, and clocks, resets and scan enter on the south edge. The chip's fabric bus
 crosses over the block on reserved M7 tracks.
 
-Figures are from the release run, signoff-5, unless they name another run. The block is not
-signed off: in signoff-5 two pins of one scan net were over the 320 ps slew limit at SS, and
-``tests/clock_tree.tcl`` found eight SRAM clock pins about 100 ps ahead of the registers, which
-puts core_clk, vid_clk and scan_clk over the plan's skew limit (``signoff/pending`` gives the
-details). The views are
-built the same way from whichever layout is final.
+Figures are from the release run, signoff-9, unless they name another run. The block is signed off:
+signoff-9 ended in SIGNOFF PASS, and every project script passed. The views
+are built the same way from whichever layout is final.
 
 
 Placement
@@ -92,13 +89,13 @@ drop along a pin between two connections d apart is then about ``5.2e-5 * d^2`` 
 every pin at least every 5 um along its length.
 
 Our 3% IR limit (21 mV at the typical 0.7 V) is counted from our pins down, with the block fed over
-the whole length of every pin. In signoff-5 the static drop was 0.25% on VDD and 0.30% on VSS
+the whole length of every pin. In signoff-9 the static drop was 0.25% on VDD and 0.30% on VSS
 (2.1 mV at worst), about a tenth of the budget (estimate, see Estimates). The drop
 along our pins and in the top's grid is the top's share of the chip's budget, because the two add.
 
 For the chip's own IR analysis the macros draw 3 mW per 256x128, 1.5 mW per 128x64 and 0.8 mW per
 64x64, 37.6 mW in all. The standard-cell power comes from the workload's activity. The whole block
-drew 41.1 mW in signoff-5 (estimate, macro power as specified).
+drew 41.1 mW in signoff-9 (estimate, macro power as specified).
 
 
 Clocks
@@ -135,18 +132,18 @@ emu_clk may stop at any time and without notice. Every high and low phase must s
 multicycle path. The top must therefore balance the pair at our ports, so that the arrival at our
 core_clk pin plus our core_clk mean insertion equals the arrival at our fab_clk pin plus our fab_clk
 mean insertion, at every corner. Any mismatch that the top leaves at our pins comes straight out of
-the 1 ns crossing paths. Inside the block the two means were 6.9 ps apart at SS, 0.4 ps at TT and
-3.0 ps at FF. The clock insertion report of the views gives, for each corner, which of the two
-clocks must arrive first and by how much (core_clk 6.6 ps before fab_clk at SS, 0.3 ps at TT, and
-fab_clk 3.1 ps before core_clk at FF).
+the 1 ns crossing paths. Inside the block the two means were 1.8 ps apart at SS, 5.2 ps at TT and
+6.5 ps at FF. The clock insertion report of the views gives, for each corner, which of the two
+clocks must arrive first and by how much (fab_clk 2.9 ps before core_clk at SS, 5.7 ps at TT and
+6.9 ps at FF).
 
 **Insertion to balance against.** ``quartz_vsb_clock_insertion.rpt`` lists every clock in func and
 scan_clk in shift, at SS, TT and FF. It is measured in the same session as each Liberty view, from
 our clock pin to every register and macro clock pin, on the extracted layout, with our 5% late
 derate and without our port driver, as the timing model sees the pin. For each clock it gives the
 first, last and mean arrival. The top balances core_clk and fab_clk on the means and allows for the
-spread between first and last (core_clk 188.5 to 313.3 ps, mean 284.5 ps, and fab_clk 269.5 to
-315.8 ps, mean 277.9 ps, at SS).
+spread between first and last (core_clk 255.4 to 290.8 ps, mean 271.9 ps, and fab_clk 260.0 to
+286.7 ps, mean 274.8 ps, at SS).
 
 The Liberty views also carry the insertion. ``write_timing_model`` writes a
 ``min_clock_tree_path`` and a ``max_clock_tree_path`` arc on each clock pin, for the rising and the
@@ -156,7 +153,7 @@ further work. The maximum is the arrival at our latest sink without the 5% late 
 shows both), and the views give no mean. The top must therefore take the core/fab balance from the
 report and not from the Liberty arcs.
 
-As built in signoff-5, measured by ``tests/clock_tree.tcl`` (extracted, 5% late derate, with our
+As built in signoff-9, measured by ``tests/clock_tree.tcl`` (extracted, 5% late derate, with our
 BUFx4 port driver counted, lockup latches and macro clock pins included):
 
 .. list-table::
@@ -166,25 +163,23 @@ BUFx4 port driver counted, lockup latches and macro clock pins included):
      - SS first to last (mean), ps
      - FF first to last (mean), ps
    * - core_clk
-     - 197.7 to 322.1 (293.6)
-     - 134.3 to 221.0 (198.0)
+     - 265.3 to 300.7 (281.8)
+     - 172.0 to 211.0 (191.3)
    * - fab_clk
-     - 278.4 to 324.3 (286.7)
-     - 186.6 to 212.8 (201.1)
+     - 268.8 to 295.5 (283.6)
+     - 166.1 to 206.0 (197.8)
    * - vid_clk
-     - 187.1 to 320.6 (293.2)
-     - 127.5 to 208.6 (193.1)
+     - 270.4 to 296.0 (280.9)
+     - 176.5 to 195.6 (186.6)
    * - emu_clk
-     - 280.5 to 308.7 (292.2)
-     - 178.8 to 203.2 (190.4)
+     - 266.3 to 293.2 (279.0)
+     - 169.2 to 194.3 (182.9)
    * - scan_clk (shift)
-     - 207.8 to 350.1 (312.3)
-     - 140.4 to 235.8 (208.7)
+     - 283.6 to 319.0 (300.4)
+     - 181.0 to 222.6 (201.8)
 
-The earliest sinks of core_clk, vid_clk and scan_clk are SRAM clock pins (the register files'
-write clocks and the replay FIFO's read clocks), about 100 ps ahead of the registers. Across the
-registers alone each clock spreads by at most 45.9 ps at SS. The top must allow for the figures
-above.
+The SRAM clock pins and the lockup latches lie inside these windows. The top must allow for the
+figures above.
 
 
 Resets
@@ -231,7 +226,7 @@ Port budgets
 
 Port delays count from the mean clock arrival at our registers, with a BUFx4_ASAP7_75t_R driving
 every input and the loads below on the outputs. The block met every budget at SS, TT and FF in both
-modes in signoff-5 (worst setup slack +15.5 ps on core_clk at SS, worst hold slack +1.4 ps at
+modes in signoff-9 (worst setup slack +24.8 ps on core_clk at SS, worst hold slack +6.9 ps at
 FF).
 
 .. list-table::
@@ -278,7 +273,7 @@ Scan
 Sixteen chains run from ``scan_in[i]`` to ``scan_out[i]``, shifted by scan_clk. Every flop is on a
 chain, and chains cross the clock trees through three lockup latches, so the tester sees one clean
 scan_clk domain. The chains hold 621 flops each, 9,936 in all, and every chain shifted on
-the final netlist in signoff-5.
+the final netlist in signoff-9.
 
 .. list-table::
    :header-rows: 1

@@ -45,3 +45,16 @@ four-state reset run, the views check, and the clock tree and views scripts on b
 The lock check is not applicable in a checkout without the lock's folder beside it. The DRC deck
 ran on 94 of the die's 468 windows, as it does by default, and 36,030 markers fall in the 15 rules
 that stock blocks break too.
+
+The release bars
+----------------
+
+``signoff run signoff/quartz_vsb.toml --release`` then ran on the same build, from that checkout
+moved forward to the release commit 15bd8c8, whose pending list is empty:
+
+.. code-block:: text
+
+   SIGNOFF PASS quartz_vsb: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+
+CI (``.ci/run`` from a fresh clone of 15bd8c8, with an empty HOME) passed 21 of 21 in about 21
+minutes.

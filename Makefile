@@ -1,5 +1,6 @@
 include flow/settings.mk
 include flow/settings_route.mk
+include eco/eco.mk
 
 SHELL := /bin/bash
 .DEFAULT_GOAL := place
@@ -53,7 +54,7 @@ ECO_SCRIPTS       := flow/eco.tcl flow/clock_balance.tcl flow/corners.tcl flow/c
 FINISH_SCRIPTS    := flow/finish.tcl flow/clock_vt.tcl flow/stream.py flow/reserved_tracks.py flow/corners.tcl flow/checks.tcl \
                      flow/stage_report.tcl
 
-.PHONY: synth floorplan scan place cts global-route route finish views signoff ci-flow test-flow-checks clean-flow
+.PHONY: synth floorplan scan place cts global-route route finish views handoff signoff ci-flow test-flow-checks clean-flow
 
 synth:
 	$(call stage,1_synth,$(SYNTH_SCRIPTS),$(RTL_FILES),$(RESULTS)/1_synth.v,$(YOSYS) flow/synth.tcl)
@@ -92,6 +93,9 @@ finish: route
 # one the scan protocol. The hold-buffer report is written whatever its figures show, because make
 # signoff judges their budget. views/ is then filled afresh and checked against the layout.
 views: finish
+	$(MAKE) handoff
+
+handoff:
 	$(call stage,7_abstract,$(ABSTRACT_SCRIPTS),$(RESULTS)/$(FINAL).odb,$(RESULTS)/$(DESIGN).lef,$(OPENROAD) flow/abstract.tcl)
 	$(call stage,7_view_func_ss,$(VIEW_SCRIPTS),$(RESULTS)/$(FINAL).odb $(RESULTS)/$(FINAL).spef $(FLOW_SDC_FILES) constraints/quartz_vsb_func.sdc $(RESULTS)/6_eco_scan_chains.txt,$(RESULTS)/7_view_func_ss.lib,VIEW_MODE=func VIEW_CORNER=SS $(OPENROAD) flow/views.tcl)
 	$(call stage,7_view_func_tt,$(VIEW_SCRIPTS),$(RESULTS)/$(FINAL).odb $(RESULTS)/$(FINAL).spef $(FLOW_SDC_FILES) constraints/quartz_vsb_func.sdc,$(RESULTS)/7_view_func_tt.lib,VIEW_MODE=func VIEW_CORNER=TT $(OPENROAD) flow/views.tcl)
@@ -119,17 +123,29 @@ views: finish
 	set -o pipefail; $(PYTHON_EXE) tests/views_check.py $(RESULTS)/views $(RESULTS)/$(FINAL).odb 2>&1 | tee $(RESULTS)/logs/7_views_check.log
 
 # SIGN-OFF
-# The sign-off command judges the routed design. The project's own scripts cover what it does not
-# measure, and all of them run even when one fails. The hold-buffer share joins the views.
-signoff: views
+# The sign-off command judges release 1.1's layout and the ECO's, side by side, each with its own
+# configuration. The project's own scripts cover what it does not measure, on both layouts, and
+# all of them run even when one fails. Each hold-buffer share joins its views.
+ECO_VIEWS := $(ECO_RESULTS)/views
+
+signoff: views eco-views
 	@status=0; \
-	signoff run signoff/quartz_vsb.toml || status=1; \
+	signoff run signoff/quartz_vsb.toml > build/signoff_quartz_vsb.log 2>&1 & base_run=$$!; \
+	signoff run signoff/quartz_vsb_eco.toml > build/signoff_quartz_vsb_eco.log 2>&1 & eco_run=$$!; \
+	wait $$base_run || status=1; \
+	wait $$eco_run || status=1; \
+	cat build/signoff_quartz_vsb.log build/signoff_quartz_vsb_eco.log; \
 	bash tests/own_checks.sh || status=1; \
 	grep -v '^\[' build/own_checks/hold_share.log > $(RESULTS)/views/$(DESIGN)_hold_buffers.rpt || status=1; \
+	DB=$(ECO_RESULTS)/$(FINAL).odb SPEF=$(ECO_RESULTS)/$(FINAL).spef LOGS=build/own_checks_eco \
+	  bash tests/own_checks.sh || status=1; \
+	grep -v '^\[' build/own_checks_eco/hold_share.log > $(ECO_VIEWS)/$(DESIGN)_hold_buffers.rpt || status=1; \
 	bash tests/clock_tree_bad.sh || status=1; \
 	bash tests/views_check_bad.sh || status=1; \
 	bash tests/scan_shift/run.sh $(RESULTS)/$(FINAL).v || status=1; \
+	WORK=build/scan_shift_eco bash tests/scan_shift/run.sh $(ECO_RESULTS)/$(FINAL).v || status=1; \
 	bash tests/four_state/run.sh || status=1; \
+	FOUR_STATE_BUILD=build/fourstate/eco bash tests/four_state/run.sh $(ECO_SRC)/rtl || status=1; \
 	exit $$status
 
 # CI

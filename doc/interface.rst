@@ -184,7 +184,7 @@ AXI4 write
      - in
      - 2
      - fab_clk
-     - ignored
+     - bit 1 set counts in WRITE_ERRORS, bit 0 ignored
 
 AXI4 read
 ~~~~~~~~~
@@ -267,7 +267,7 @@ AXI4 read
      - in
      - 2
      - fab_clk
-     - ignored
+     - bit 1 set counts in READ_ERRORS, bit 0 ignored
    * - axi_rlast
      - in
      - 1
@@ -406,8 +406,10 @@ and has 1 to 16 beats, so no burst crosses a 512 B boundary and none crosses 4 K
   most two read bursts are outstanding.
 - **Ordering.** With a single ID the fabric returns B responses and R bursts in request order. A
   line is committed when the B response of its last burst returns, which means that every earlier
-  burst of the line, and of the frame, is complete too. BRESP, RRESP, BID and RID are not
-  checked, so a response is taken as OKAY.
+  burst of the line, and of the frame, is complete too. BID and RID are not checked. A line is
+  committed at its last B response whatever its BRESP, and read data is used as returned whatever
+  its RRESP. B responses and R beats with bit 1 of BRESP or RRESP set (SLVERR or DECERR) are
+  counted in WRITE_ERRORS and READ_ERRORS, and the responses are otherwise treated as OKAY.
 - **Handshakes.** The ready inputs act in the cycle they arrive, so a beat transfers in every fab
   cycle in which valid and ready are both high. axi_bready is high whenever the fab logic is out of
   reset. axi_rready falls while the four-beat buffer behind it may fill.
@@ -650,10 +652,18 @@ returns only what was counted after that reset and never a value from before it.
      - RB_DROPPED
      - emu_rst_n
      - readback words dropped from a full queue
+   * - 0x31
+     - WRITE_ERRORS
+     - sys_rst_n
+     - B responses accepted with BRESP[1] set (SLVERR or DECERR)
+   * - 0x32
+     - READ_ERRORS
+     - sys_rst_n
+     - R beats accepted with RRESP[1] set (SLVERR or DECERR)
    * - 0x3F
      - INFO
      - constant
-     - [3:0] STAGE_BANKS, [15:8] version 1
+     - [3:0] STAGE_BANKS, [15:8] version 2
 
 The stage writer has the top bank priority, so CONFLICTS_0 reads 0. LIVE_PERIOD and EMU_PERIOD
 are bits 19:4 of the 20-bit period counters, so their 16 bits cover the whole counted range of
@@ -663,7 +673,7 @@ Status snapshots
 ~~~~~~~~~~~~~~~~
 
 The core_clk status values (FRAMES_STORED to BROKEN_FRAMES, CONFLICTS_0 to 3, LIVE_PERIOD,
-EMU_PERIOD and PROJECTION) cross to the emu domain together as one status word. The core side
+EMU_PERIOD, PROJECTION, WRITE_ERRORS and READ_ERRORS) cross to the emu domain together as one status word. The core side
 takes a new word as soon as the previous one has arrived, so words arrive at a fixed pitch of
 emu_clk edges, counted from the release of sys_rst_n or emu_rst_n. Edges are rising edges. The
 timing below holds while core_clk and emu_clk run within the ranges of the Quartz-VSB plan
@@ -692,6 +702,10 @@ later only delays the next edge.
    * - FRAMES_STORED rises
      - at the fifth core_clk edge after the fab_clk edge that accepts the B response of the
        frame's last burst
+   * - WRITE_ERRORS or READ_ERRORS rises
+     - at the third core_clk edge after the fab_clk edge that accepts the B response or R beat
+       with the error. A B response and an R beat with errors in one fab_clk cycle count in both
+       registers at the same edge
 
 A READ therefore returns counts taken between three and five emu_clk cycles before the edge that
 takes its command word, less two to three core cycles. After sys_rst_n the first word is the
@@ -828,7 +842,9 @@ is given in ``plan.rst``.
      - Command channel
    * - sys_rst_n
      - axi_awvalid, axi_wvalid, axi_arvalid, axi_bready and axi_rready fall at the assertion.
-       Bursts in flight are abandoned, and the fabric must be reset with us.
+       Bursts in flight are abandoned, and the fabric must be reset with us. WRITE_ERRORS and
+       READ_ERRORS restart from 0, and an error accepted before the assertion is not counted
+       after the release.
      - The ingest drops input up to the next vid_sof after its side of the line FIFO reopens.
      - Timing continues. Fill frames are sent until a frame has been stored and chosen.
      - Unaffected. Core status reads 0 until the next snapshot.
@@ -861,3 +877,14 @@ First access after a reset:
   again and the far side has cleared. After sys_rst_n with emu_clk stopped, the pixel output may
   send up to four more pixels of the interrupted line when emu_clk restarts, and then sends fill
   to the end of the frame.
+
+Changes from release 1.1
+------------------------
+
+Release 1.2 is release 1.1 with one functional change, made as an ECO on the routed layout.
+
+- WRITE_ERRORS (0x31) and READ_ERRORS (0x32) count B responses and R beats with BRESP[1] or
+  RRESP[1] set. In release 1.1 both addresses read 0 and BRESP and RRESP were not read.
+- INFO (0x3F) bits 15:8 read 2 (1 in release 1.1).
+
+Every other port, register, packet, reset behaviour and timing is as in release 1.1.

@@ -4,7 +4,8 @@ Quartz-VSB design review
 The plan was reviewed twice before design work, by reading it against the requirements,
 recomputing its budgets and working concrete cases through it. The clock distribution, which we
 later changed from the tree builder's trees to a structure of our own, was reviewed once more in
-the same way (R18 to R23). Each row below is a fault that
+the same way (R18 to R23), and the release 1.2 ECO, with its specification change and plan, before
+it was built (E1 to E7). Each row below is a fault that
 held, with its failing case, the fix now in the plan, and the run or check that covers it. Bench
 runs are named by their ``+test`` argument.
 
@@ -203,3 +204,51 @@ runs are named by their ``+test`` argument.
      - low
      - Clock nets are routed on M4 to M6.
      - the CI floorplan check of the routing layers
+   * - E1
+     - The patched copy ran release 1.1's bench. Five runs failed on INFO (0x3F read 020a where
+       0100 was expected), and the AXI model answered OKAY to every response, so no error count
+       was ever checked.
+     - high
+     - The bench and the reference model are patched in ``eco/``, written from the interface
+       specification's change and not from the RTL patch, with error responses on B and R and
+       checks of WRITE_ERRORS, READ_ERRORS and INFO.
+     - the patched bench in every run of the ECO's sign-off configuration, and its mutants
+   * - E2
+     - The frozen placement check fails on every cell that the ECO removes (530 in a trial on the
+       placed database), and the configuration excepted only fill and the new registers.
+     - high
+     - The ECO's ``[frozen]`` table is written by ``eco/frozen_table.py`` from the ECO stage's
+       list of removed cells and committed.
+     - frozen in the ECO's sign-off run
+   * - E3
+     - The cones took their port inputs from the raw port nets, beside the input buffers, and
+       ``axi_bresp[1]`` and ``axi_rresp[1]``, unread in release 1.1, had no input buffer at all.
+     - medium
+     - A cone takes the output of its port's input buffer, past any hold buffers in front of it,
+       and the two inputs each get a buffer of the same cell beside the pin.
+     - electrical and the port budgets in the ECO's sign-off run
+   * - E4
+     - ``runs/signoff.csv`` holds no figures of the ECO's configuration, so its record check has
+       nothing to compare.
+     - medium
+     - The ECO's sign-off run is recorded with ``--record``.
+     - record in the ECO's sign-off run
+   * - E5
+     - A new flop placed after a chain's last flop would take scan_out onto its functional output
+       net and leave the port's output buffer driving only a shift input.
+     - low
+     - A chain's last flop is never taken as a new flop's neighbour.
+     - scan shift through every chain of the ECO's netlist; electrical
+   * - E6
+     - The new bits of a vector all start at one point, so the 32 counter bits could all join the
+       clock leaf nearest to it, 56 sinks on a leaf built for 24.
+     - low
+     - A leaf takes at most eight new registers, and the next one goes to the nearest leaf with
+       room.
+     - the clock tree script on the ECO's layout in both modes at SS, TT and FF
+   * - E7
+     - With ``views: finish handoff`` a parallel make could start the views before the final
+       layout was written.
+     - low
+     - ``views`` calls the hand-off stages from its recipe, after ``finish``.
+     - ``make signoff``

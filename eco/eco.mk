@@ -41,6 +41,7 @@ eco-stages:
 	$(call stage,8_eco,$(ECO_SCRIPTS_FUNCTION),$(BASE_RESULTS)/$(FINAL).odb $(BASE_RESULTS)/$(FINAL).spef $(BASE_RESULTS)/6_eco_scan_chains.txt $(RESULTS)/8_cones.json $(FLOW_SDC_FILES),$(RESULTS)/8_eco.odb,$(OPENROAD) eco/functional_eco.tcl)
 	$(call stage,7_final,$(FINISH_SCRIPTS),$(RESULTS)/8_eco.odb $(FLOW_SDC_FILES),$(RESULTS)/$(FINAL).gds,FINISH_INPUT=8_eco FINAL=$(FINAL) $(OPENROAD) flow/finish.tcl)
 	$(call stage,7_picture,$(ROUTE_PICTURE_SCRIPTS),$(RESULTS)/$(FINAL).odb,$(RESULTS)/$(FINAL).png,$(PICTURE) flow/picture_route.tcl)
+	$(call stage,8_picture,eco/picture_eco.tcl,$(RESULTS)/$(FINAL).odb $(RESULTS)/8_cones.json,$(RESULTS)/reports/8_eco_cells.png,$(PICTURE) eco/picture_eco.tcl)
 
 eco-views: eco
 	$(MAKE) handoff RESULTS=$(ECO_RESULTS) DESIGN_JSON=eco/design.json

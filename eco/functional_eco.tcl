@@ -128,7 +128,8 @@ proc port_buffer_net {port} {
   $buffer setLocation [$box xMin] [$box yMin]
   $buffer setPlacementStatus PLACED
   lappend ::new_cells $buffer
-  set output [odb::dbNet_create $block eco_input_[string map {[ _ ] ""} $port]]
+  # A Verilog reader rejects a cell and a net of one name.
+  set output [odb::dbNet_create $block eco_input_[string map {[ _ ] ""} $port]_buffered]
   foreach iterm [$buffer getITerms] {
     if {[$iterm isInputSignal]} {
       $iterm connect $net

@@ -105,12 +105,16 @@ which puts the counters beside the core status counters and the status word besi
 Every other new cell starts at the mean place of the pins on its nets, averaged over eight rounds
 so that a cone settles between its leaves and its register. The two pin flops settle beside
 ``axi_bresp`` and ``axi_rresp`` on the north edge, and the read multiplexer between the
-configuration registers and the readback queue on the east side. The legalizer then places only
-the new cells, into the nearest free sites, with every cell of release 1.1 locked.
+configuration registers and the readback queue. In eco-2 the read multiplexer and the status bits
+landed in the south band east of its centre, beside the command logic, with the counters a little
+west of them (``runs/eco-2-cells.png``). The legalizer then places only the new cells, into the
+nearest free sites, with every cell of release 1.1 locked.
 
-Timing repair (slew, capacitance and fanout, setup at SS, hold at FF) runs with every cell of
-release 1.1 set dont-touch, so it can add buffers and size only new cells, and no old cell is
-resized or moved. The stage fails if one has moved.
+Slew, capacitance and fanout are repaired with every cell of release 1.1 set dont-touch, so that
+only new cells are sized and only new nets buffered. Setup is repaired only where the ECO has left
+it worse than release 1.1 did, and by buffering alone, because the repairer's other moves resize
+or rewire old cells. Hold is repaired at FF with an 8 ps margin by delay cells in front of the
+short paths' loads. No old cell is resized or moved, and the stage fails if one has moved.
 
 
 Clock and scan hookup
@@ -122,19 +126,20 @@ fab_clk_root leaf, the snapshot bits a leaf of ``u_snapshot_gate`` and the statu
 leaf of ``u_core_status.u_data_gate``. No clock cell is added, moved or resized. The new bits of
 a vector start at one point, so a leaf takes at most eight new registers, and the next one goes to
 the nearest leaf with room. Against the 24 sinks that the tree stage gives a leaf, eight more
-registers add about 4 fF and a few picoseconds at that leaf. The clock tree script is run on the ECO's layout in both modes at SS, TT and FF, against
-skew within 80 ps, insertion at most 350 ps and the core/fab match within 40 ps.
+registers add about 4 fF and a few picoseconds at that leaf. The clock tree script is run on the
+ECO's layout in both modes at SS, TT and FF, against skew within 80 ps, insertion at most 350 ps
+and the core/fab match within 40 ps.
 
 A new flop goes into a chain right after the nearest scan flop of its own functional clock whose
 successor in the chain has that clock too, and takes that flop's shift enable. No chain then
 gains a clock crossing, so no lockup latch is added. A chain's last flop is not taken, so that
 each scan_out keeps its output buffer, and neither is a flop with an asynchronous reset, which
 shifts through a mux in front of D. Each flop already added to a chain counts as 2 um more
-distance to that chain's slots, which spreads the new flops over the chains that pass them. The 100 new flops go to the chains that pass
-their neighbours. Release 1.1's chains hold 621 flops each, so one chain could take up to 62 of
-them and the chains would still be within 10%. The stage fails if they are not. The listing of the chains is written
-under the name that the view and scan protocol scripts read, and the scan shift simulation runs
-through every chain of the ECO's netlist.
+distance to that chain's slots, which spreads the new flops over the chains that pass them.
+Release 1.1's chains hold 621 flops each, so one chain could take up to 62 new flops and the
+chains would still be within 10%. The stage fails if they are not. The listing of the chains is
+written under the name that the view and scan protocol scripts read, and the scan shift
+simulation runs through every chain of the ECO's netlist.
 
 
 Routing
@@ -173,6 +178,9 @@ Frozen design
 -------------
 
 ``signoff/quartz_vsb_eco.toml`` compares the ECO's final layout with release 1.1's final database.
+Its ``[frozen]`` table is in ``signoff/quartz_vsb_eco_frozen.toml``, which ``make eco-frozen``
+writes from the ECO stage's list of removed cells and the patch's new registers. The frozen check
+does not count fill cells, which the ECO takes out and the finishing stage puts back.
 
 .. list-table::
    :header-rows: 1
@@ -193,8 +201,6 @@ Frozen design
      - Reason
    * - the cells of the old cones and their hold buffers
      - removed by the sweep, listed by the ECO stage in ``reports/8_eco_removed.txt``
-   * - fill cells
-     - taken out before the new cells are placed and put back by the finishing stage
    * - the 100 new registers
      - new sinks of existing clock leaves
 

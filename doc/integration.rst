@@ -7,9 +7,14 @@ video enters on the west edge, the emulator's pixel bus and command channel leav
 toward the pad ring, and clocks, resets and scan enter on the south edge. The chip's fabric bus
 crosses over the block on reserved M7 tracks.
 
-Figures are from the release run, signoff-9, unless they name another run. The block is signed off:
-signoff-9 ended in SIGNOFF PASS, and every project script passed. The views
-are built the same way from whichever layout is final.
+The block is handed off as release 1.1 with the AXI error counters added by an ECO on its routed
+layout (``eco.rst``). Figures are from the ECO's layout of run eco-2 unless they name another run.
+Release 1.1 (signoff-9) is signed off. The ECO's layout passed its own sign-off configuration and
+every project script in eco-2, and release 1.2 waits for one clean ``make signoff`` of both
+layouts. The views are built the same way from either layout, and the ECO's are in
+``build/quartz_vsb_eco/views/``. At the ports the ECO changes only that ``axi_bresp[1]`` and
+``axi_rresp[1]`` are now read, each through an input buffer beside its pin, with the AXI input
+budget below.
 
 
 Placement
@@ -89,13 +94,12 @@ drop along a pin between two connections d apart is then about ``5.2e-5 * d^2`` 
 every pin at least every 5 um along its length.
 
 Our 3% IR limit (21 mV at the typical 0.7 V) is counted from our pins down, with the block fed over
-the whole length of every pin. In signoff-9 the static drop was 0.25% on VDD and 0.30% on VSS
-(2.1 mV at worst), about a tenth of the budget (estimate, see Estimates). The drop
-along our pins and in the top's grid is the top's share of the chip's budget, because the two add.
+the whole length of every pin. In eco-2 the static drop was 0.30% on the worse rail (2.1 mV),
+about a tenth of the budget (estimate, see Estimates). The drop along our pins and in the top's grid is the top's share of the chip's budget, because the two add.
 
 For the chip's own IR analysis the macros draw 3 mW per 256x128, 1.5 mW per 128x64 and 0.8 mW per
 64x64, 37.6 mW in all. The standard-cell power comes from the workload's activity. The whole block
-drew 41.1 mW in signoff-9 (estimate, macro power as specified).
+drew 41.1 mW in eco-2 (estimate, macro power as specified).
 
 
 Clocks
@@ -153,7 +157,7 @@ further work. The maximum is the arrival at our latest sink without the 5% late 
 shows both), and the views give no mean. The top must therefore take the core/fab balance from the
 report and not from the Liberty arcs.
 
-As built in signoff-9, measured by ``tests/clock_tree.tcl`` (extracted, 5% late derate, with our
+As built in eco-2, measured by ``tests/clock_tree.tcl`` (extracted, 5% late derate, with our
 BUFx4 port driver counted, lockup latches and macro clock pins included):
 
 .. list-table::
@@ -163,20 +167,20 @@ BUFx4 port driver counted, lockup latches and macro clock pins included):
      - SS first to last (mean), ps
      - FF first to last (mean), ps
    * - core_clk
-     - 265.3 to 300.7 (281.8)
-     - 172.0 to 211.0 (191.3)
+     - 265.3 to 300.7 (282.2)
+     - 172.2 to 211.0 (191.5)
    * - fab_clk
-     - 268.8 to 295.5 (283.6)
+     - 268.9 to 295.6 (283.8)
      - 166.1 to 206.0 (197.8)
    * - vid_clk
      - 270.4 to 296.0 (280.9)
      - 176.5 to 195.6 (186.6)
    * - emu_clk
-     - 266.3 to 293.2 (279.0)
-     - 169.2 to 194.3 (182.9)
+     - 266.5 to 294.2 (279.4)
+     - 169.3 to 194.4 (183.1)
    * - scan_clk (shift)
-     - 283.6 to 319.0 (300.4)
-     - 181.0 to 222.6 (201.8)
+     - 283.7 to 319.0 (300.7)
+     - 181.0 to 222.6 (202.0)
 
 The SRAM clock pins and the lockup latches lie inside these windows. The top must allow for the
 figures above.
@@ -226,8 +230,7 @@ Port budgets
 
 Port delays count from the mean clock arrival at our registers, with a BUFx4_ASAP7_75t_R driving
 every input and the loads below on the outputs. The block met every budget at SS, TT and FF in both
-modes in signoff-9 (worst setup slack +24.8 ps on core_clk at SS, worst hold slack +6.9 ps at
-FF).
+modes in eco-2 (worst setup slack +17.7 ps on core_clk at SS, worst hold slack +8.0 ps at FF).
 
 .. list-table::
    :header-rows: 1
@@ -272,8 +275,9 @@ Scan
 
 Sixteen chains run from ``scan_in[i]`` to ``scan_out[i]``, shifted by scan_clk. Every flop is on a
 chain, and chains cross the clock trees through three lockup latches, so the tester sees one clean
-scan_clk domain. The chains hold 621 flops each, 9,936 in all, and every chain shifted on
-the final netlist in signoff-9.
+scan_clk domain. The chains hold 621 to 635 flops, 10,036 in all, and every chain shifted on
+the final netlist in eco-2. The ECO's 100 new flops sit in the chains beside flops of their own
+clocks, so the lockup latches are those of release 1.1.
 
 .. list-table::
    :header-rows: 1

@@ -19,3 +19,23 @@ quartz_vsb,setup_slack_ns,0.015503
 quartz_vsb,synth_cells,39933
 quartz_vsb,timed_endpoints,44548
 quartz_vsb,wire_length_um,515860
+quartz_vsb_eco,absorbed_stall_margin_ns,113.3
+quartz_vsb_eco,bench_absorbed_stall_ns,4613.3
+quartz_vsb_eco,bench_emu_pixels_per_cycle,1
+quartz_vsb_eco,bench_live_words_per_cycle,1
+quartz_vsb_eco,bench_staging_banks,10
+quartz_vsb_eco,bench_workload_from_ns,6.63875e+06
+quartz_vsb_eco,bench_workload_to_ns,6.72087e+06
+quartz_vsb_eco,cell_area_um2,7333.14
+quartz_vsb_eco,core_area_um2,42578.3
+quartz_vsb_eco,die_area_um2,44416.5
+quartz_vsb_eco,excepted_endpoints,20786
+quartz_vsb_eco,exceptions,17
+quartz_vsb_eco,hold_slack_ns,0.008021
+quartz_vsb_eco,max_delays_ns,1
+quartz_vsb_eco,period_ns,1
+quartz_vsb_eco,power_mw,41.0939
+quartz_vsb_eco,setup_slack_ns,0.017683
+quartz_vsb_eco,synth_cells,39813
+quartz_vsb_eco,timed_endpoints,44948
+quartz_vsb_eco,wire_length_um,518309

@@ -662,6 +662,8 @@ dict for {name net} $touched_nets {
 global_connect
 global_route -end_incremental -congestion_report_file $results/reports/8_eco_congestion.rpt
 
+# The retry and the violation parser below repeat those of flow/eco.tcl, which builds release
+# 1.1's database and so stays as it is.
 set reopened {}
 proc route_in_detail {} {
   global results reopened

@@ -793,7 +793,9 @@ Where requests meet
      - The frame is chosen if it is complete when the frame manager acts on the boundary. The
        boundary reaches the frame manager three to four core cycles after the emu_clk edge that
        ends the last active line, and a frame that completes inside that window may or may not be
-       chosen.
+       chosen. If the refill of the frame being replayed still has reads to issue or to receive
+       (a fabric read stall, for example), the boundary is held and acted on in the cycle after
+       the last of them returns, so a frame that completes in the meantime can be chosen.
    * - a buffer grant and a boundary in one cycle
      - stage writer, frame manager
      - Either order gives the same rule: the granted buffer is never the one chosen for replay.

@@ -7,14 +7,13 @@ video enters on the west edge, the emulator's pixel bus and command channel leav
 toward the pad ring, and clocks, resets and scan enter on the south edge. The chip's fabric bus
 crosses over the block on reserved M7 tracks.
 
-The block is handed off as release 1.1 with the AXI error counters added by an ECO on its routed
-layout (``eco.rst``). Figures are from the ECO's layout of run eco-2 unless they name another run.
-Release 1.1 (signoff-9) is signed off. The ECO's layout passed its own sign-off configuration and
-every project script in eco-2, and release 1.2 waits for one clean ``make signoff`` of both
-layouts. The views are built the same way from either layout, and the ECO's are in
-``build/quartz_vsb_eco/views/``. At the ports the ECO changes only that ``axi_bresp[1]`` and
-``axi_rresp[1]`` are now read, each through an input buffer beside its pin, with the AXI input
-budget below.
+The block is handed off as release 1.2, which is release 1.1 with the AXI error counters added by
+an ECO on its routed layout (``eco.rst``). Figures are from release 1.2's run signoff-10 unless
+they name another run, and they equal those of eco-2, where the ECO was first signed off. Both
+layouts passed their sign-off configurations and every project script in signoff-10. The views
+are built the same way from either layout, and the ECO's are in ``build/quartz_vsb_eco/views/``.
+At the ports the ECO changes only that ``axi_bresp[1]`` and ``axi_rresp[1]`` are now read, each
+through an input buffer beside its pin, with the AXI input budget below.
 
 
 Placement
@@ -94,12 +93,12 @@ drop along a pin between two connections d apart is then about ``5.2e-5 * d^2`` 
 every pin at least every 5 um along its length.
 
 Our 3% IR limit (21 mV at the typical 0.7 V) is counted from our pins down, with the block fed over
-the whole length of every pin. In eco-2 the static drop was 0.30% on the worse rail (2.1 mV),
+the whole length of every pin. In signoff-10 the static drop was 0.30% on the worse rail (2.1 mV),
 about a tenth of the budget (estimate, see Estimates). The drop along our pins and in the top's grid is the top's share of the chip's budget, because the two add.
 
 For the chip's own IR analysis the macros draw 3 mW per 256x128, 1.5 mW per 128x64 and 0.8 mW per
 64x64, 37.6 mW in all. The standard-cell power comes from the workload's activity. The whole block
-drew 41.1 mW in eco-2 (estimate, macro power as specified).
+drew 41.1 mW in signoff-10 (estimate, macro power as specified).
 
 
 Clocks
@@ -157,7 +156,7 @@ further work. The maximum is the arrival at our latest sink without the 5% late 
 shows both), and the views give no mean. The top must therefore take the core/fab balance from the
 report and not from the Liberty arcs.
 
-As built in eco-2, measured by ``tests/clock_tree.tcl`` (extracted, 5% late derate, with our
+As built in signoff-10, measured by ``tests/clock_tree.tcl`` (extracted, 5% late derate, with our
 BUFx4 port driver counted, lockup latches and macro clock pins included):
 
 .. list-table::
@@ -230,7 +229,7 @@ Port budgets
 
 Port delays count from the mean clock arrival at our registers, with a BUFx4_ASAP7_75t_R driving
 every input and the loads below on the outputs. The block met every budget at SS, TT and FF in both
-modes in eco-2 (worst setup slack +17.7 ps on core_clk at SS, worst hold slack +8.0 ps at FF).
+modes in signoff-10 (worst setup slack +17.7 ps on core_clk at SS, worst hold slack +8.0 ps at FF).
 
 .. list-table::
    :header-rows: 1
@@ -276,7 +275,7 @@ Scan
 Sixteen chains run from ``scan_in[i]`` to ``scan_out[i]``, shifted by scan_clk. Every flop is on a
 chain, and chains cross the clock trees through three lockup latches, so the tester sees one clean
 scan_clk domain. The chains hold 621 to 635 flops, 10,036 in all, and every chain shifted on
-the final netlist in eco-2. The ECO's 100 new flops sit in the chains beside flops of their own
+the final netlist in signoff-10. The ECO's 100 new flops sit in the chains beside flops of their own
 clocks, so the lockup latches are those of release 1.1.
 
 .. list-table::

@@ -1,6 +1,5 @@
 include flow/settings.mk
 include flow/settings_route.mk
-include eco/eco.mk
 
 SHELL := /bin/bash
 .DEFAULT_GOAL := place
@@ -42,13 +41,14 @@ FLOW_SDC_FILES    := $(FLOW_SDC) $(addprefix constraints/quartz_vsb_,clocks.sdc 
 SYNTH_SCRIPTS     := flow/synth.tcl
 FLOORPLAN_SCRIPTS := flow/floorplan.tcl flow/power_grid.tcl flow/corners.tcl flow/checks.tcl
 SCAN_SCRIPTS      := flow/scan_swap.tcl flow/checks.tcl
-PLACE_SCRIPTS     := flow/place.tcl flow/scan_stitch.tcl flow/corners.tcl flow/checks.tcl
+PLACE_SCRIPTS     := flow/place.tcl flow/spare_cells.tcl flow/scan_stitch.tcl flow/corners.tcl flow/checks.tcl
 PICTURE_SCRIPTS   := flow/picture.tcl
 ROUTE_PICTURE_SCRIPTS := flow/picture_route.tcl
-CTS_SCRIPTS       := flow/cts.tcl flow/clock_vt.tcl flow/corners.tcl flow/checks.tcl flow/stage_report.tcl
+CTS_SCRIPTS       := flow/cts.tcl flow/scan_restitch.tcl flow/scan_chains.tcl flow/clock_vt.tcl flow/corners.tcl flow/checks.tcl flow/stage_report.tcl
+CTS_REPAIR_SCRIPTS := flow/cts_repair.tcl flow/clock_vt.tcl flow/corners.tcl flow/checks.tcl flow/stage_report.tcl
 GRT_SCRIPTS       := flow/global_route.tcl flow/clock_balance.tcl flow/clock_vt.tcl flow/corners.tcl flow/checks.tcl flow/stage_report.tcl
 DRT_SCRIPTS       := flow/detail_route.tcl flow/checks.tcl
-VIEW_SCRIPTS      := flow/views.tcl
+VIEW_SCRIPTS      := flow/views.tcl flow/scan_chains.tcl
 ABSTRACT_SCRIPTS  := flow/abstract.tcl flow/reserved_tracks.py
 ECO_SCRIPTS       := flow/eco.tcl flow/clock_balance.tcl flow/corners.tcl flow/clock_vt.tcl flow/checks.tcl flow/stage_report.tcl
 FINISH_SCRIPTS    := flow/finish.tcl flow/clock_vt.tcl flow/stream.py flow/reserved_tracks.py flow/corners.tcl flow/checks.tcl \
@@ -70,7 +70,9 @@ place: scan
 	$(call stage,4_picture,$(PICTURE_SCRIPTS),$(RESULTS)/4_place.odb,$(RESULTS)/4_place.png,$(PICTURE) flow/picture.tcl)
 
 cts: place
-	$(call stage,5_cts,$(CTS_SCRIPTS),$(RESULTS)/4_place.odb $(FLOW_SDC_FILES),$(RESULTS)/5_cts.odb,$(OPENROAD) flow/cts.tcl)
+	$(call stage,5_cts_tree,$(CTS_SCRIPTS),$(RESULTS)/4_place.odb $(RESULTS)/4_scan_chains.txt $(RESULTS)/4_spare_cells.txt $(FLOW_SDC_FILES),$(RESULTS)/5_cts_tree.odb,$(OPENROAD) flow/cts.tcl)
+	$(call stage,5_cts,$(CTS_REPAIR_SCRIPTS),$(RESULTS)/5_cts_tree.odb $(RESULTS)/4_spare_cells.txt $(FLOW_SDC_FILES),$(RESULTS)/5_cts.odb,$(OPENROAD) flow/cts_repair.tcl)
+	$(call stage,5_hold_classes,$(HOLD_CLASS_SCRIPTS),$(RESULTS)/5_cts_tree.odb $(RESULTS)/5_cts.odb $(RESULTS)/5_scan_chains.txt $(FLOW_SDC_FILES),$(RESULTS)/reports/5_hold_classes.rpt,$(HOLD_CLASSES))
 
 global-route: cts
 	$(call stage,6_grt,$(GRT_SCRIPTS),$(RESULTS)/5_cts.odb $(FLOW_SDC_FILES),$(RESULTS)/6_grt.odb,$(OPENROAD) flow/global_route.tcl)
@@ -78,14 +80,19 @@ global-route: cts
 route: global-route
 	$(call stage,6_route,$(DRT_SCRIPTS),$(RESULTS)/6_grt.odb,$(RESULTS)/6_route.odb,$(OPENROAD) flow/detail_route.tcl)
 
-# FINISHING AND ECO
-# The routed layout is filled and extracted, the ECO repairs it on those parasitics and routes the
-# touched nets again, and the patched layout is finished the same way as the final one.
+# FINISHING AND TIMING ECO
+# The routed layout is filled and extracted, the timing ECO repairs it on those parasitics and
+# routes the touched nets again, and the repaired layout is finished the same way.
 finish: route
 	$(call stage,6_final,$(FINISH_SCRIPTS),$(RESULTS)/6_route.odb $(FLOW_SDC_FILES),$(RESULTS)/6_final.gds,FINISH_INPUT=6_route FINAL=6_final $(OPENROAD) flow/finish.tcl)
-	$(call stage,6_eco,$(ECO_SCRIPTS),$(RESULTS)/6_final.odb $(RESULTS)/6_final.spef $(RESULTS)/4_scan_chains.txt $(FLOW_SDC_FILES),$(RESULTS)/6_eco.odb,$(OPENROAD) flow/eco.tcl)
+	$(call stage,6_eco,$(ECO_SCRIPTS),$(RESULTS)/6_final.odb $(RESULTS)/6_final.spef $(RESULTS)/5_scan_chains.txt $(RESULTS)/4_spare_cells.txt $(FLOW_SDC_FILES),$(RESULTS)/6_eco.odb,$(OPENROAD) flow/eco.tcl)
 	$(call stage,7_final,$(FINISH_SCRIPTS),$(RESULTS)/6_eco.odb $(FLOW_SDC_FILES),$(RESULTS)/$(FINAL).gds,FINISH_INPUT=6_eco FINAL=$(FINAL) $(OPENROAD) flow/finish.tcl)
-	$(call stage,7_picture,$(ROUTE_PICTURE_SCRIPTS),$(RESULTS)/$(FINAL).odb,$(RESULTS)/$(FINAL).png,$(PICTURE) flow/picture_route.tcl)
+	$(call stage,7_picture,$(ROUTE_PICTURE_SCRIPTS),$(RESULTS)/$(FINAL).odb $(RESULTS)/4_spare_cells.txt,$(RESULTS)/$(FINAL).png,$(PICTURE) flow/picture_route.tcl)
+
+# HOLD BUFFERS BY CLASS
+# Shift endpoints are timed on the tree before repair, and their hold buffers counted after it.
+HOLD_CLASS_SCRIPTS := flow/hold_classes.tcl flow/scan_chains.tcl flow/corners.tcl flow/clock_vt.tcl flow/checks.tcl
+HOLD_CLASSES := { HOLD_PHASE=tree DB=$(RESULTS)/5_cts_tree.odb CHAINS=$(RESULTS)/5_scan_chains.txt SLACKS=$(RESULTS)/reports/5_hold_slacks.txt $(CHECKER) flow/hold_classes.tcl && HOLD_PHASE=repaired HOLD_MARGIN_PS=$(CTS_HOLD_MARGIN_PS) DB=$(RESULTS)/5_cts.odb TREE_DB=$(RESULTS)/5_cts_tree.odb CHAINS=$(RESULTS)/5_scan_chains.txt SLACKS=$(RESULTS)/reports/5_hold_slacks.txt OUT=$(RESULTS)/reports/5_hold_classes.rpt $(CHECKER) flow/hold_classes.tcl; }
 
 # HAND-OFF VIEWS
 # The LEF abstract and one Liberty view per mode and corner, each in a session of its own. The
@@ -123,30 +130,32 @@ handoff:
 	set -o pipefail; $(PYTHON_EXE) tests/views_check.py $(RESULTS)/views $(RESULTS)/$(FINAL).odb 2>&1 | tee $(RESULTS)/logs/7_views_check.log
 
 # SIGN-OFF
-# The sign-off command judges release 1.1's layout and the ECO's, side by side, each with its own
-# configuration. The project's own scripts cover what it does not measure, on both layouts, and
-# all of them run even when one fails. Each hold-buffer share joins its views.
-ECO_VIEWS := $(ECO_RESULTS)/views
-
-signoff: views eco-views
+# The sign-off command judges the final layout while the project's own scripts cover what it does
+# not measure, and all of them run even when one fails. The hold-buffer share joins the views.
+signoff: views
 	@status=0; \
-	signoff run signoff/quartz_vsb.toml > build/signoff_quartz_vsb.log 2>&1 & base_run=$$!; \
-	signoff run signoff/quartz_vsb_eco.toml > build/signoff_quartz_vsb_eco.log 2>&1 & eco_run=$$!; \
-	wait $$base_run || status=1; \
-	wait $$eco_run || status=1; \
-	cat build/signoff_quartz_vsb.log build/signoff_quartz_vsb_eco.log; \
+	signoff run signoff/quartz_vsb.toml > build/signoff_quartz_vsb.log 2>&1 & signoff_run=$$!; \
 	bash tests/own_checks.sh || status=1; \
 	grep -v '^\[' build/own_checks/hold_share.log > $(RESULTS)/views/$(DESIGN)_hold_buffers.rpt || status=1; \
-	DB=$(ECO_RESULTS)/$(FINAL).odb SPEF=$(ECO_RESULTS)/$(FINAL).spef LOGS=build/own_checks_eco \
-	  bash tests/own_checks.sh || status=1; \
-	grep -v '^\[' build/own_checks_eco/hold_share.log > $(ECO_VIEWS)/$(DESIGN)_hold_buffers.rpt || status=1; \
 	bash tests/clock_tree_bad.sh || status=1; \
 	bash tests/views_check_bad.sh || status=1; \
+	bash tests/spare_cells_bad.sh || status=1; \
+	bash tests/scan_chains_bad.sh || status=1; \
 	bash tests/scan_shift/run.sh $(RESULTS)/$(FINAL).v || status=1; \
-	WORK=build/scan_shift_eco bash tests/scan_shift/run.sh $(ECO_RESULTS)/$(FINAL).v || status=1; \
 	bash tests/four_state/run.sh || status=1; \
-	FOUR_STATE_BUILD=build/fourstate/eco bash tests/four_state/run.sh $(ECO_SRC)/rtl || status=1; \
+	wait $$signoff_run || status=1; \
+	cat build/signoff_quartz_vsb.log; \
 	exit $$status
+
+# PINS OF RELEASE 1.2
+# The [frozen] start of the sign-off configuration: the die, rows and pins of release 1.2's
+# floorplan stage. Run on a build of release 1.2 and commit the result.
+RELEASE_PINS := tests/cases/quartz_vsb_release_1_2_pins.def
+.PHONY: release-pins
+
+release-pins:
+	RELEASE_FLOORPLAN=$(RELEASE_FLOORPLAN) RELEASE_NAME="release 1.2 (commit f0073d0)" OUT=$(RELEASE_PINS) \
+	  $(CHECKER) tests/release_pins.tcl
 
 # CI
 # Through placement, then the placed database is held again to its constraints, macros and

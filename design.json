@@ -108,7 +108,7 @@
       "+test=slow_clocks"
     ]
   },
-  "spec": "doc/plan.rst",
+  "spec": "doc/interface.rst",
   "model": "model/vsb_model.py",
   "macros": [
     "fakeram_256x128",

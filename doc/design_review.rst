@@ -5,9 +5,12 @@ The plan was reviewed twice before design work, by reading it against the requir
 recomputing its budgets and working concrete cases through it. The clock distribution, which we
 later changed from the tree builder's trees to a structure of our own, was reviewed once more in
 the same way (R18 to R23), and the release 1.2 ECO, with its specification change and plan, before
-it was built (E1 to E7). Each row below is a fault that
-held, with its failing case, the fix now in the plan, and the run or check that covers it. Bench
-runs are named by their ``+test`` argument.
+it was built (E1 to E7). The release 1.3 respin, which orders the chains on the clock tree and adds
+spare cells, was reviewed before its build, once with the work order (S1 to S5) and once, by a
+reviewer who had no part in it, against the requirements and the plan alone (S6 to S11). Each row
+below is a fault that held, with its failing case, the fix now in the plan, and the run or check
+that covers it. Bench runs are named by their ``+test`` argument. Rows E1 to E7 name files of
+release 1.2's ECO, which stay in its commit (f0073d0).
 
 .. list-table::
    :header-rows: 1
@@ -209,7 +212,7 @@ runs are named by their ``+test`` argument.
        0100 was expected), and the AXI model answered OKAY to every response, so no error count
        was ever checked.
      - high
-     - The bench and the reference model are patched in ``eco/``, written from the interface
+     - The bench and the reference model are patched in the ECO's patches, written from the interface
        specification's change and not from the RTL patch, with error responses on B and R and
        checks of WRITE_ERRORS, READ_ERRORS and INFO.
      - the patched bench in every run of the ECO's sign-off configuration, and its mutants
@@ -217,7 +220,7 @@ runs are named by their ``+test`` argument.
      - The frozen placement check fails on every cell that the ECO removes (530 in a trial on the
        placed database), and the configuration excepted only fill and the new registers.
      - high
-     - The ECO's ``[frozen]`` table is written by ``eco/frozen_table.py`` from the ECO stage's
+     - The ECO's ``[frozen]`` table is written by the ECO's own generator from the ECO stage's
        list of removed cells and committed.
      - frozen in the ECO's sign-off run
    * - E3
@@ -252,3 +255,94 @@ runs are named by their ``+test`` argument.
      - low
      - ``views`` calls the hand-off stages from its recipe, after ``finish``.
      - ``make signoff``
+   * - S1
+     - Tying every input of every spare cell leaves a spare scan flop with SI, SE and CLK tied and
+       QN open, so no chain can shift through it and the next flop's SI is undriven. A
+       dont-touch instance also refuses the pin edits of the stitch and the tree builder
+       (ODB-0370).
+     - high
+     - Spare gates are tied and then set dont-touch. Spare flops take D from the tie and CLK, SI,
+       SE and QN on the tree and the chains, and stay free of dont-touch. ASAP7 has no two-input
+       mux, so the mix takes AO22 and inverters.
+     - ``check_spares`` after every stage, seen to fail once (``tests/spare_cells_bad.sh``); the
+       scan shift through every chain
+   * - S2
+     - A restitch that walks nearby leaves in the north band, where core and fab flops sit side
+       by side, adds a clock crossing whose lockup latch has no branch, and the balance steps at
+       global route and in the timing ECO find latches by that branch.
+     - high
+     - The restitch keeps each chain's sequence of functional clocks and its latches, and the
+       stage fails on a clock change without a latch or a latch without its branch.
+     - the chain check in the tree stage and the views, seen to fail once
+       (``tests/scan_chains_bad.sh``); shift hold at FF in sign-off
+   * - S3
+     - fab_clk to fab_clk holds 53.1 of 7,553.0 um2 (0.703%). With the shift target met the
+       denominator falls to about 7,339 um2 and the same buffers read 0.72%, over a 0.70% cap.
+     - medium
+     - The cap on functional pairs is an area, 53.1 um2.
+     - the hold-share script on the final layout, with the respin's targets
+   * - S4
+     - Release 1.2 reads 41.0939 mW, over a 41.09 mW goal, and spare flops on 1 GHz leaves add
+       clock power.
+     - medium
+     - The goal is 41.15 mW (estimate).
+     - goals in sign-off
+   * - S5
+     - The release run starts empty and the ECO build is retired, so no release 1.2 abstract exists
+       in it, and a pin moved by a later commit would still pass.
+     - medium
+     - A ``[frozen]`` table keeps ports, pins, pin order and outline against a committed DEF of
+       release 1.2's die, rows, pins and macros, written by ``tests/release_pins.tcl``. The
+       sign-off command reads a DEF start only if it holds a cell, so the fixed macros stay in it.
+     - frozen in every sign-off run; the run record compares the LEF abstract's pins and size
+       with release 1.2's
+   * - S6
+     - The restitch scores a step from a leaf in one bank channel to a leaf in the next, across two
+       banks, at 41.4 + 20 = 61.4 um, less than a step to the south band, so it has no reason to
+       keep to the row's edges as the placement stitch did. The wire then runs over the banks,
+       where M5 and M6 carry the straps and data buses, or about 125 um around the row.
+     - medium
+     - A step with a bank between its ends is measured around the bank row, past its nearer edge,
+       in the leaf order and inside a leaf. The restitch report counts steps across a bank in the
+       row against the placement stitch.
+     - the tree stage's chain report; slew and capacitance in sign-off
+   * - S7
+     - The plan said only that the walk ends at the old last flop's leaf, so any of 23 other flops
+       could end up beside a lockup latch, and a synchronizer swap could move the one that did.
+     - low
+     - The walk starts with the flop that began the clock's old walk and ends with the one that
+       ended it. The placement stitch already keeps first stages off a latch's input, so no swap
+       falls there.
+     - the chain check (latch clock, first stages) in the tree stage and the views; shift hold at
+       FF in sign-off
+   * - S8
+     - A metal-only fix that takes a spare gate must move its inputs off the tie, and
+       ``check_spares`` fails on that, so the fix's own run would fail.
+     - low
+     - A spare taken into the logic is named in ``4_spare_cells_used.txt`` beside the listing and
+       is then held to its master alone.
+     - ``tests/spare_cells_bad.sh`` (an untied gate fails, and passes once it is named as used)
+   * - S9
+     - One 16-bit counter and its pulse flop are 17 flops, and the south band has 16 spare flops.
+     - low
+     - The plan counts the bank row's 20 core_clk spare flops, south of the row, with the south
+       band's.
+     - none beyond the plan, since no change uses the spares in release 1.3
+   * - S10
+     - The pair cap is release 1.2's own figure for fab_clk to fab_clk, whose cause (256 R data pin
+       registers at 0 ps minimum input delay) the respin keeps, so one buffer more than release
+       1.2 misses it.
+     - low
+     - The cap stays as set. The flow now reads its SDC on the padded tree and after the extracted
+       wire, as sign-off does, so port hold is repaired against the reference register that
+       sign-off takes. Before, the tree stage chose it before padding and the timing ECO before
+       the SPEF, and respin-2's tree stage put 520 buffers on this pair against respin-1's 429.
+     - the hold-share script's targets on the final layout
+   * - S11
+     - The plan still said roughly 470 flops a chain, where the design has 10,036 flops and 76
+       spare flops, and priced hold buffers at 0.058 um2 where release 1.2 averaged 0.102 um2, which
+       puts its likelier estimate for the macro pins at 10.0% instead of 6.9%.
+     - low
+     - Both figures are restated from the measured data.
+     - none beyond the plan
+

@@ -368,8 +368,8 @@ The block has two modes. In ``func`` the four functional clocks run as above. In
 ``test_mode`` and ``scan_en`` are high, every clock mux selects scan_clk and the reset synchronizers
 and far-reset latches are bypassed to the raw reset pins, so that scan controls every flop.
 
-- Sixteen scan chains, balanced within 10%. At the planned size that is roughly 470 flops a chain,
-  and the first synthesis fixes the figure.
+- Sixteen scan chains, balanced within 10%. The design has 10,036 flops and 76 spare flops, about
+  632 a chain.
 - Flops are swapped to ``SDFHx1`` by an odb script after the floorplan and stitched by placement
   after global placement. A chain that crosses clock trees gets a lockup latch at each crossing.
   No chain ends on a synchronizer's first stage.
@@ -377,6 +377,8 @@ and far-reset latches are bypassed to the raw reset pins, so that scan controls 
   along vertical bands inside it, so that hops between the row's channels mostly run along its
   edges, where the lower layers are free. On the placement of signoff-5 this left 5 hops across a
   bank, against 31 for horizontal bands through the row.
+- Once the clock tree is built, the chains are ordered again along its leaves, before any hold
+  repair (Scan chains on the clock tree, below).
 - Flops with an asynchronous clear (reset synchronizers, far-reset latches, AXI handshake outputs)
   have no scan twin. Each gets a scan mux in front of D.
 - Clock gates are ``ICGx1`` behind ``vsb_clk_gate``, with SE driven by scan_en.
@@ -387,6 +389,119 @@ and far-reset latches are bypassed to the raw reset pins, so that scan controls 
   of ``shift`` sets case values on the scan flops' SE pins and the scan mux selects and leaves the
   ICG SE pins free, so scan_clk reaches every flop and sign-off times every one of them. Our TT
   hold script fails on any unclocked register.
+
+
+Scan chains on the clock tree
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Placement stitches the chains before any clock tree exists, so two neighbours on a chain often hang
+on leaves of different taps, whose arrivals differ by up to the tree's skew. In ``shift`` such a
+step has only a scan flop's clock-to-output and a short wire against that skew, and it takes a
+hold buffer. The tree stage therefore orders the chains again (``flow/scan_restitch.tcl``), after
+the tree and its padding are built and before hold repair.
+
+- The stitch's chains are read from its listing and traced through the netlist first. Each chain
+  is a sequence of clock stretches with a lockup latch between two stretches. Every chain keeps its
+  sequence of functional clocks, every stretch its length and every latch its place, its clock and
+  its branch, so the chains stay exactly as balanced as the stitch left them and no clock crossing
+  is added or moved.
+- Each clock's flops are walked leaf by leaf. The walk starts with the flop that began the clock's
+  old walk and ends with the flop that ended it, so the flops on both sides of each lockup latch
+  stay as they were. The placement stitch already keeps a synchronizer's first stage off a latch's
+  input. Leaves follow by nearest neighbour on the distance between leaf buffers, with 20 um added
+  for a step to a leaf of another tap or clock gate, and the order is then shortened by 2-opt
+  moves with both ends fixed. Inside a leaf the flops follow by nearest neighbour.
+- A step with a bank between its ends is measured around the bank row, past its nearer edge,
+  because M5 and M6 over the banks carry the straps and the data buses. The placement stitch left
+  5 such steps in respin-1, and the stage reports its own count.
+- The stretches take their flops from their clock's walk in chain order, so two chains can share
+  a leaf at a cut, which costs nothing, since no shift path joins two chains.
+- No chain and no stretch before a latch ends on a synchronizer's first stage (``stage1`` and the
+  far-reset latches ``u_*_x_*.held``). Such a flop changes places with the nearest flop before it
+  in its stretch that is not one. Flops with an asynchronous reset shift through their scan mux
+  as before.
+- Every shift input moves to the output of its new predecessor, the chain's first input stays on
+  the net of its scan_in port, and the pin that feeds scan_out moves to the new last flop. Buffers
+  that fed only old shift inputs are removed, and slew and capacitance are repaired after it with
+  the rest of the tree stage.
+- The stage then traces every chain from scan_in to scan_out and fails on a chain that differs
+  from the new listing, a scan flop on no chain or on two, chains more than 10% apart, a change of
+  functional clock without a lockup latch, a latch clocked by another tree than the flop before it,
+  a latch that is not alone on its ``clkbuf_lockup_N`` branch buffer, or a stretch ending on a
+  synchronizer's first stage. The views stage runs the same check on the final layout before it
+  writes the scan protocol from the listing.
+
+The lockup latches keep the branch buffer that the tree stage gives each of them, and the balance
+steps at global route and in the timing ECO still find them by that buffer's name. A latch is
+transparent while its launching clock is low, so the step out of it onto the next tree has half a
+scan_clk period of hold margin, whatever the order around it.
+
+Spare cells
+~~~~~~~~~~~
+
+A late change to the logic should be possible in metal alone. Groups of spare cells are placed
+after global placement and before the chains are stitched (``flow/spare_cells.tcl``). Each group
+holds 4 NAND2x1, 4 NOR2x1, 2 AOI22x1, 2 OAI22x1, 4 AO22x1, 4 INVx2, 4 BUFx2, 4 SDFHx1 and one
+TIELOx1, 3.84 um2 in all. ASAP7 has no two-input mux, so AO22 with an inverter stands in for one.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Region
+     - Found from
+     - Spare flops on
+     - Groups
+   * - north band
+     - the AXI manager's registers (``u_axi_mgr.*``)
+     - fab_clk
+     - 4
+   * - south band
+     - command status and replay choice (``u_cfg_sync.*``, ``u_frame_mgr.*``, ``u_rate_tracker.*``)
+     - core_clk
+     - 4
+   * - emulator side
+     - pixel output and command parser (``u_pixel_out.*``, ``u_cmd.*``), which placement puts
+       along the east half of the south band, below the ``emu_*`` pins
+     - emu_clk
+     - 3
+   * - west strip
+     - ingest (``u_ingest.*``)
+     - vid_clk
+     - 3
+   * - bank row
+     - bank request registers (``u_xbar.*``)
+     - core_clk
+     - 5
+
+A region is the set of placed registers of its clock whose names match. Its groups stand at the
+medians of equal slices of those registers, cut along the region's longer side, and the bank
+groups stand 6 um south of the row at the median of their slice, clear of the channel mouths. The
+19 groups take 72.9 um2, about 1% of the standard-cell area, with 76 spare flops.
+
+- A spare gate has every input on its group's tie cell and its output open. Gates, ties and tie
+  nets are set dont-touch once the supplies are connected, because global_connect skips a
+  dont-touch cell, and no repair can then size or remove them.
+- A spare flop takes D from the tie, CLK from its clock's root net, SE from scan_en and SI from the
+  chains. It stays free of dont-touch, because the tree builder and the stitch edit its pins. It
+  is therefore a sink of a leaf of its region's tree from the first run, on a chain like every
+  flop, and counts in chain balance, skew and insertion.
+- ``check_spares`` reads the placement stage's listing after every stage and fails if a spare cell
+  was removed or has another master, if a spare gate lost dont-touch or its tie, or if a spare flop
+  lost its tie, its clock or its chain.
+
+A spare flop adds 0.6 fF to a leaf of 24 sinks, about 1 ps. The 76 flops switch their clock pins
+only, which adds a few microwatts to the clock power at 1 GHz and 500 MHz.
+
+Release 1.2's change, had it been the smallest patch, would have needed the two error pin flops
+(fab_clk, north), the two pulse flops and two 16-bit saturating counters (core_clk, south), the 32
+snapshot bits and 32 status-word bits behind their two clock gates, and one mux stage for 0x31 and
+0x32 in front of the readback queue (16 AO22 and a decoder of about 8 gates, emu_clk, east). That is
+100 flops and about 280 gates (Release 1.2 ECO plan, Cones, in commit f0073d0). The south band's
+16 spare flops, with the 20 core_clk spare flops of the bank groups just south of the row, and
+their gates would hold one counter and its pulse flop. The emulator groups' 72 gates would hold
+the mux stage, with four AOI22 and inverters standing in for the AO22 beyond their twelve. The second counter, the snapshot and status bits, which hang on gated leaves
+that no spare flop sits on, would still have needed new cells. The spares are sized for fixes of a
+few gates and flops in each region, not for a new register.
 
 
 Memories and sizing
@@ -737,14 +852,11 @@ Hold buffers
 ~~~~~~~~~~~~
 
 Hold buffers must stay under 10% of standard-cell area, reported per clock pair and for ``shift``.
-At about 7,000 um2 of cells that is about 700 um2, or some 12,000 HB1xp67 (0.058 um2 each). The
-main sources are the macro inputs, whose 55 ps hold applies at every corner (estimate):
-
-- 10 banks x 138 inputs (8 address, 128 write data, enable, write enable) = 1,380 pins
-- line FIFO 4 x 80 and replay FIFO 2 x 78 inputs = 476 pins, on two unrelated trees each
-- at three buffers a pin about 325 um2 (4.6%), at five about 540 um2 (7.7%)
-- a request flop and its bank share only the centre buffer of the clock distribution, so four
-  buffers a pin is the likelier figure, about 430 um2 (6.9% of the 6,290 um2 placed)
+At about 7,500 um2 of cells that is about 750 um2, or some 7,400 buffers at release 1.2's average
+of 0.102 um2. The plan first took the macro inputs as the main source, 1,380 bank pins and 476
+line and replay FIFO pins, at three to five buffers a pin. Release 1.2 measured far less there,
+413 buffers (42.1 um2) on every macro pin together, because the tree hangs each macro on a branch
+of its own near its registers.
 
 The core/fab crossing adds a few, since the light fab tree is matched to the heavy core tree within
 40 ps. Scan chains that cross trees get lockup latches rather than buffers. The report lists
@@ -755,6 +867,135 @@ Shift hold is repaired at the tree and global-route stages on their own wire. Th
 the extracted layout still needs, and its new cells are timed again on their routed wire before
 the stage ends: a net over the slew or capacitance limit gets a buffer beside its driver and is
 routed again.
+
+Release 1.2 met the 10% with 8.44%, and 5.74% of it was for ``shift`` alone (4,249 of its 6,244
+buffers, 433.7 of 637.3 um2). We sorted every shift endpoint of the respin's tree stage, built
+with the placement's chain order (run respin-1), by the clock pins at the two ends of its chain
+step, timed it at FF before repair, and counted the buffers on its path after repair
+(``flow/hold_classes.tcl``). The tree stage repairs to a 10 ps margin.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Shift step
+     - Endpoints
+     - Under 0 ps
+     - Under 10 ps
+     - Worst (ps)
+     - Buffers
+     - um2
+   * - both flops on one leaf
+     - 4,631
+     - 0
+     - 0
+     - 12.4
+     - 0
+     - 0.0
+   * - two leaves of one tap or clock gate
+     - 904
+     - 0
+     - 37
+     - 5.9
+     - 37
+     - 3.8
+   * - leaves of two taps of one tree
+     - 4,482
+     - 284
+     - 3,449
+     - -12.8
+     - 3,475
+     - 354.7
+   * - into a lockup latch
+     - 3
+     - 0
+     - 0
+     - 16.9
+     - 0
+     - 0.0
+   * - lockup latch to the next tree
+     - 3
+     - 0
+     - 0
+     - 5,040
+     - 0
+     - 0.0
+   * - two trees without a latch
+     - 0
+     - 0
+     - 0
+     -
+     - 0
+     - 0.0
+   * - scan_in port to the first flop
+     - 16
+     - 2
+     - 6
+     - -6.2
+     - 7
+     - 0.7
+   * - last flop to scan_out port
+     - 16
+     - 0
+     - 0
+     - 44.8
+     - 0
+     - 0.0
+
+The cause is the stitch order. 3,475 of the tree stage's 3,519 shift buffers sit on steps between
+leaves of different taps, which make up 45% of the steps, while a step on one leaf never fell below
+the margin. The lockup latches cost nothing, and so do the ports. The functional pairs that take
+the most buffers are unrelated to the chains:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pair, tree stage of respin-1
+     - Endpoints under 0 ps
+     - Worst (ps)
+     - Buffers after repair
+     - um2
+   * - fab_clk to fab_clk
+     - 263
+     - -42.4
+     - 429
+     - 43.8
+   * - vid_clk to the line FIFO macro inputs
+     - 213
+     - -26.6
+     - 256
+     - 26.1
+   * - core_clk to the bank macro inputs
+     - 91
+     - -23.4
+     - 174
+     - 17.8
+   * - core_clk to fab_clk
+     - 3
+     - -0.5
+     - 286
+     - 29.2
+   * - fab_clk to core_clk
+     - 2
+     - -1.3
+     - 38
+     - 3.9
+
+256 of the 263 fab_clk endpoints are the R data pin registers (``u_axi_mgr.r_data_pin``), which
+take ``axi_rdata`` at its minimum input delay of 0 ps from the mean clock arrival through one input
+buffer. The vid_clk macro endpoints are the line FIFO's write data. The core/fab pair fails little
+before repair and takes most of its buffers for the 10 ps margin. These stay as they are in the
+respin.
+
+The respin restitches the chains on the tree (Scan chains on the clock tree). Its targets, measured
+by the hold-share script on the final layout, are:
+
+- ``shift`` hold buffers at most 2.0% of standard-cell area (5.74% in release 1.2)
+- all hold buffers at most 5.5% (8.44%)
+- no functional clock pair with more than 53.1 um2 of hold buffers, release 1.2's largest (fab_clk
+  to fab_clk). The cap is an area, because the script's denominator shrinks with the recovery.
+
+A miss of these targets stays in ``signoff/pending`` with its figure and cause. The
+specification's 10% stays the limit.
 
 SLVT
 ~~~~
@@ -938,6 +1179,10 @@ The testbench is self-checking against the reference model and is limited to twe
      - vid_clk at 25 MHz and emu_clk at 1 MHz, a 4 us sys_rst_n, the emulated period and the
        projection read back
 
+Driving both AXI error counters to 0xFFFF takes 65,535 error responses, more than the twelve
+runs' time allows, so ``+test=error_saturation`` is an extra bench run of the sign-off
+configuration.
+
 The bench cannot reach the divider alone, so ``tests/divider`` checks it against integer division
 at 4, 6 and 16 bits, exhaustively at the small widths and at both ends of the range at 16 bits.
 
@@ -948,5 +1193,6 @@ cycles only, not at a legal emu_clk rate.
 
 Our own scripts cover the scan shift simulation through every chain, a four-state Icarus run in
 which no control output is unknown after reset, TT hold in both modes, the hold-buffer and SLVT
-shares, utilization, skew and insertion per clock, the open M7 tracks, and the floorplan and scan
-rules that CI holds the placed design to.
+shares with the respin's hold-buffer targets, utilization, skew and insertion per clock, the open
+M7 tracks, the floorplan and scan rules that CI holds the placed design to, the spare cells after
+every stage, and the chains after the restitch and in the views.

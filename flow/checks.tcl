@@ -159,3 +159,86 @@ proc check_reserved_tracks {} {
   }
   puts "M7: $shapes supply shapes clear of the reserved tracks"
 }
+
+# SPARE CELLS
+# Every spare cell of the placement stage's listing is still there with its master, every spare
+# gate is dont-touch with its inputs on its group's tie, and every spare flop takes D from a tie
+# and a clock on CLK. After the stitch, a spare flop's SI is on a chain. A spare that a metal-only
+# change has taken into the logic is named in a file beside the listing (4_spare_cells_used.txt)
+# and is held to its master alone.
+proc check_spares {listing {stitched 1}} {
+  set block [ord::get_db_block]
+  if {![file readable $listing]} {
+    error "no spare cell listing at $listing"
+  }
+  set used {}
+  set used_listing [file rootname $listing]_used.txt
+  if {[file exists $used_listing]} {
+    set file [open $used_listing]
+    foreach name [split [string trim [read $file]] "\n"] {
+      dict set used $name 1
+    }
+    close $file
+  }
+  set file [open $listing]
+  set faults {}
+  set count 0
+  while {[gets $file line] >= 0} {
+    if {[llength $line] != 5} {
+      error "unreadable line in $listing: $line"
+    }
+    lassign $line name master kind region clock
+    incr count
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+      lappend faults "$name was removed"
+      continue
+    }
+    if {[[$inst getMaster] getName] ne $master} {
+      lappend faults "$name is [[$inst getMaster] getName], placed as $master"
+      continue
+    }
+    if {[dict exists $used $name]} {
+      continue
+    }
+    if {$kind eq "gate"} {
+      if {![$inst isDoNotTouch]} {
+        lappend faults "$name is not dont-touch"
+      }
+      foreach iterm [$inst getITerms] {
+        if {[$iterm isInputSignal] && ([$iterm getNet] eq "NULL" || ![string match spare_*_low [[$iterm getNet] getName]])} {
+          lappend faults "$name/[[$iterm getMTerm] getName] is not on its tie"
+        }
+      }
+      continue
+    }
+    set data [[$inst findITerm D] getNet]
+    if {$data eq "NULL" || ![string match spare_*_low [$data getName]]} {
+      lappend faults "$name/D is not on its tie"
+    }
+    set clk [[$inst findITerm CLK] getNet]
+    set driven 0
+    if {$clk ne "NULL"} {
+      foreach iterm [$clk getITerms] {
+        if {[$iterm isOutputSignal]} {
+          set driven 1
+        }
+      }
+    }
+    if {!$driven} {
+      lappend faults "$name/CLK is on no driven clock net"
+    }
+    set si [[$inst findITerm SI] getNet]
+    if {$stitched && ($si eq "NULL" || [$si getName] eq "scan_si_low")} {
+      lappend faults "$name/SI is on no chain"
+    }
+  }
+  close $file
+  foreach fault [lrange $faults 0 19] {
+    puts "SPARE: $fault"
+  }
+  if {[llength $faults]} {
+    error "[llength $faults] faults on the $count spare cells"
+  }
+  puts "SPARE: $count spare cells as placed, [dict size $used] of them taken into the logic"
+}

@@ -645,54 +645,12 @@ detailed_placement
 estimate_parasitics -placement
 write_stage_report $results/reports/5_cts_padded.rpt "clock tree after padding"
 puts "CTS: tree built in [expr {[clock seconds] - $start}] s"
-write_db $results/5_cts_tree.odb
 
-# TIMING REPAIR
-# Setup at the slow corner and hold at the fast one, with a hold margin for the step from
-# estimated to extracted parasitics.
-set cells_before [llength [$block getInsts]]
-repair_design -slew_margin $::env(REPAIR_SLEW_MARGIN_PCT) -cap_margin $::env(REPAIR_CAP_MARGIN_PCT)
-repair_timing -setup -setup_margin $::env(CTS_SETUP_MARGIN_PS) -repair_tns 100 -verbose
-set cells_setup [llength [$block getInsts]]
-# The platform bars the *xp* cells, the HB delay cells among them. They are freed for hold repair
-# alone, where one delay cell takes the place of several buffers.
-unset_dont_use $::env(HOLD_DELAY_CELLS)
-repair_timing -hold -hold_margin $::env(CTS_HOLD_MARGIN_PS) -max_buffer_percent $::env(HOLD_MAX_BUFFER_PCT) \
-  -verbose
-set_dont_use $::env(HOLD_DELAY_CELLS)
-set cells_hold [llength [$block getInsts]]
-
-# DETAILED PLACEMENT
-detailed_placement
-optimize_mirroring
-check_placement -verbose
-global_connect
-write_db $results/5_cts.odb
-
-# REPORTS
+# SCAN CHAINS ON THE TREE
+# The placement stage stitched the chains before any tree existed, so neighbours on a chain often
+# hang on different leaves and need hold buffers in shift. The chains are ordered again along the
+# leaves before hold repair.
+source flow/scan_restitch.tcl
+check_spares $results/4_spare_cells.txt
 estimate_parasitics -placement
-write_stage_report $results/reports/5_cts.rpt "clock tree and repair"
-set hold_buffers 0
-set hold_area 0.0
-set cell_area 0.0
-foreach inst [$block getInsts] {
-  set master [$inst getMaster]
-  if {[$master isBlock]} {
-    continue
-  }
-  set area [expr {[$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
-  set cell_area [expr {$cell_area + $area}]
-  if {[string match hold* [$inst getName]]} {
-    incr hold_buffers
-    set hold_area [expr {$hold_area + $area}]
-  }
-}
-set report [open $results/reports/5_cts.rpt a]
-puts $report ""
-puts $report [format "clock pad buffers       %d branch, %d tree" $pads $scan_pads]
-puts $report [format "cells added by setup    %d" [expr {$cells_setup - $cells_before}]]
-puts $report [format "hold buffers            %d, %.1f um2, %.2f %% of cell area" $hold_buffers $hold_area \
-  [expr {100.0 * $hold_area / $cell_area}]]
-puts $report [format "run time                %d s" [expr {[clock seconds] - $start}]]
-close $report
-puts [exec tail -n 5 $results/reports/5_cts.rpt]
+write_db $results/5_cts_tree.odb

@@ -24,6 +24,7 @@ set start [clock seconds]
 detailed_route -output_drc $results/reports/6_route_drc.rpt -output_maze $results/6_route_maze.log \
   -droute_end_iter $::env(DRT_END_ITERATION) -verbose 1
 check_antennas -report_file $results/reports/6_route_antennas.rpt
+check_spares $results/4_spare_cells.txt
 write_db $results/6_route.odb
 
 # ROUTE REPORT

@@ -12,6 +12,11 @@ set_dont_use $::env(PLACE_DONT_USE)
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
   -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_CLK_ROUTING_LAYER)
 
+# The extracted wire is read before the SDC, so that each port delay counts from the register that
+# sign-off takes as nearest the mean clock arrival, and again after it for the SDC's port loads.
+foreach corner $::env(CORNERS) {
+  read_spef -corner [string tolower $corner] $results/6_final.spef
+}
 set ::clock_tree_built 1
 read_flow_sdc $::env(FLOW_SDC)
 foreach corner $::env(CORNERS) {
@@ -41,8 +46,8 @@ proc touch_net {net} {
 }
 
 # SCAN CHAINS AT LOCKUP LATCHES
-# The stitch step keeps every synchronizer's first stage off the input of a lockup latch, and the
-# ECO leaves the chains as they are.
+# The stitch and the restitch keep every synchronizer's first stage off the input of a lockup
+# latch, and the ECO leaves the chains as they are.
 foreach latch [$block getInsts] {
   if {![string match scan_lockup_* [$latch getName]]} {
     continue
@@ -53,7 +58,7 @@ foreach latch [$block getInsts] {
     }
   }
 }
-file copy -force $results/4_scan_chains.txt $results/6_eco_scan_chains.txt
+file copy -force $results/5_scan_chains.txt $results/6_eco_scan_chains.txt
 
 # TIMING REPAIR ON EXTRACTED PARASITICS
 # Setup at the slow corner and hold at the fast one, on the parasitics of the routed layout. The
@@ -327,6 +332,7 @@ set drive_buffers 0
 for {set round 0} {1} {incr round} {
   # Extraction drops the router's patches from the database, so the layout is written before it.
   # In signoff-8 a database written after it streamed a GDS with 2,392 of its 80,000 patches.
+  check_spares $results/4_spare_cells.txt
   write_db $results/6_eco.odb
   extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
   write_spef $results/6_eco_check.spef

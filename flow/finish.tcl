@@ -28,6 +28,7 @@ filler_placement $fillers
 check_placement -verbose
 global_connect
 check_supplies
+check_spares $::env(RESULTS)/4_spare_cells.txt
 
 # FINAL DATABASE, DEF AND NETLIST
 # Both are written before extraction, which drops the router's patches.

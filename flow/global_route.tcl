@@ -13,6 +13,9 @@ set_dont_use $::env(PLACE_DONT_USE)
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
   -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_CLK_ROUTING_LAYER)
 
+# Each port delay counts from the register nearest the mean clock arrival when the SDC is read, so
+# the tree's wire is estimated first.
+estimate_parasitics -placement
 set ::clock_tree_built 1
 read_flow_sdc $::env(FLOW_SDC)
 
@@ -107,6 +110,7 @@ check_antennas -report_file $results/reports/6_grt_antennas.rpt
 estimate_parasitics -global_routing
 write_stage_report $results/reports/6_grt.rpt "global route and repair"
 write_guides $results/6_route.guide
+check_spares $results/4_spare_cells.txt
 write_db $results/6_grt.odb
 
 # GATE TO DETAILED ROUTE

@@ -21,6 +21,19 @@ if {[catch {
   gui::set_display_controls "Nets/Clock" visible true
   save_image -width 1800 -area $area $::env(RESULTS)/reports/$::env(FINAL)_clock.png
   save_image -width 700 -area $area $::env(RESULTS)/reports/$::env(FINAL)_clock_small.png
+
+  # SPARE CELLS
+  # The placement stage's spare cells, highlighted over the cells without wires.
+  gui::set_display_controls "Nets/*" visible false
+  set file [open $::env(RESULTS)/4_spare_cells.txt]
+  set spares 0
+  while {[gets $file line] >= 0} {
+    gui::highlight_inst [lindex $line 0] 0
+    incr spares
+  }
+  close $file
+  save_image -width 1800 -area $area $::env(RESULTS)/reports/$::env(FINAL)_spares.png
+  puts "PICTURE: $spares spare cells highlighted"
 } message]} {
   puts "ERROR: $message"
   exit 1

@@ -19,8 +19,11 @@ check_constrained
 global_placement -timing_driven -routability_driven -density $::env(PLACE_DENSITY)
 write_db $results/4_global.odb
 
-# SCAN CHAINS
+# SPARE CELLS AND SCAN CHAINS
+source flow/spare_cells.tcl
+check_spares $results/4_spare_cells.txt 0
 source flow/scan_stitch.tcl
+check_spares $results/4_spare_cells.txt
 
 # REPAIR
 estimate_parasitics -placement
@@ -38,6 +41,7 @@ optimize_mirroring
 check_placement -verbose
 check_macros
 check_supplies
+check_spares $results/4_spare_cells.txt
 write_db $results/4_place.odb
 
 # TIMING AT THE SETUP CORNER

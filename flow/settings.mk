@@ -75,6 +75,20 @@ export SCAN_IN_PORT   := scan_in
 export SCAN_OUT_PORT  := scan_out
 export SCAN_CHAINS    := 16
 export SCAN_COLUMN_MACRO := fakeram_256x128
+export SCAN_BALANCE_PCT  := 10
+# The restitch after the tree walks leaves by distance, and a step to a leaf of another tap or
+# clock gate counts this much more, so that a tap's leaves follow each other.
+export SCAN_PARENT_PENALTY_UM := 20
+export SCAN_TWO_OPT_PASSES    := 20
+
+# SPARE CELLS
+# Region name, clock of its spare flops, register name patterns and number of groups. About 1% of
+# the standard-cell area in all.
+export SPARE_REGIONS := north fab_clk u_axi_mgr.* 4 \
+                        south core_clk u_cfg_sync.*,u_frame_mgr.*,u_rate_tracker.* 4 \
+                        east emu_clk u_pixel_out.*,u_cmd.* 3 \
+                        west vid_clk u_ingest.* 3 \
+                        banks core_clk u_xbar.* 5
 
 # PLACEMENT
 # The SDC carries the 5% derates and the 10% on the macros.

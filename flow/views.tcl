@@ -219,88 +219,11 @@ if {$corner eq $::env(SETUP_CORNER)} {
 }
 
 # SCAN PROTOCOL
-# Traced through the netlist from each scan_in port to its scan_out, and held to the stitch's
-# chain file, which gives the order.
+# Traced through the netlist from each scan_in port to its scan_out, and held to the chain file of
+# the layout, which gives the order.
 if {$mode eq "func" && $corner eq $::env(SETUP_CORNER)} {
-  proc plain {name} {
-    return [string map {\\ ""} $name]
-  }
-
-  # The next chain element from a net: an SI pin, a scan mux's B1 behind the flop that it feeds, a
-  # lockup latch or a scan_out port, past buffers and hold delay cells.
-  proc next_elements {net} {
-    set found {}
-    foreach port [$net getBTerms] {
-      if {[string match $::env(SCAN_OUT_PORT)* [$port getName]]} {
-        lappend found [list port [$port getName]]
-      }
-    }
-    foreach iterm [$net getITerms] {
-      if {![$iterm isInputSignal]} {
-        continue
-      }
-      set inst [$iterm getInst]
-      set master [[$inst getMaster] getName]
-      set pin [[$iterm getMTerm] getName]
-      if {[string match SDFH* $master] && $pin eq "SI"} {
-        lappend found [list flop [plain [$inst getName]]]
-      } elseif {[string match scan_lockup_* [$inst getName]] && $pin eq "D"} {
-        lappend found [list lockup [$inst getName]]
-      } elseif {[string match *_scan_mux [$inst getName]] && $pin eq "B1"} {
-        foreach load [[[$inst findITerm Y] getNet] getITerms] {
-          if {[$load isInputSignal] && [[$load getMTerm] getName] eq "D"} {
-            lappend found [list flop [plain [[$load getInst] getName]]]
-          }
-        }
-      } elseif {[regexp {^(BUFx|HB[0-9]xp)} $master]} {
-        foreach output [$inst getITerms] {
-          if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
-            lappend found {*}[next_elements [$output getNet]]
-          }
-        }
-      }
-    }
-    return $found
-  }
-
-  set chains {}
-  set file [open $results/6_eco_scan_chains.txt]
-  while {[gets $file line] >= 0} {
-    if {[regexp {^chain (\d+) (\S+) (\S+)$} $line -> chain scan_in scan_out]} {
-      dict set chains $chain [list $scan_in $scan_out {}]
-    } elseif {[regexp {^  lockup (\S+)$} $line -> name]} {
-      dict update chains $chain entry {lset entry 2 end+1 [list lockup $name]}
-    } elseif {[regexp {^  (\S+)$} $line -> name]} {
-      dict update chains $chain entry {lset entry 2 end+1 [list flop $name]}
-    } else {
-      error "unreadable line in 6_eco_scan_chains.txt: $line"
-    }
-  }
-  close $file
-
-  set rows {}
-  dict for {chain entry} $chains {
-    lassign $entry scan_in scan_out elements
-    set net [[$block findBTerm $scan_in] getNet]
-    foreach element [concat $elements [list [list port $scan_out]]] {
-      set next [next_elements $net]
-      if {[llength $next] != 1 || [lindex $next 0] ne $element} {
-        error "chain $chain: after [plain [$net getName]] the netlist has {$next}, the chain file $element"
-      }
-      lassign $element kind name
-      if {$kind eq "port"} {
-        break
-      }
-      set inst [$block findInst $name]
-      if {$inst eq "NULL"} {
-        set inst [$block findInst [string map {\[ \\\[ \] \\\]} $name]]
-      }
-      set net [[$inst findITerm [expr {$kind eq "lockup" ? "Q" : "QN"}]] getNet]
-    }
-    set flops [llength [lsearch -all -index 0 $elements flop]]
-    set lockups [llength [lsearch -all -index 0 $elements lockup]]
-    lappend rows [list $chain $scan_in $scan_out $flops $lockups]
-  }
+  source flow/scan_chains.tcl
+  set rows [check_scan_chains $results/6_eco_scan_chains.txt $::env(SCAN_CHAINS) $::env(SCAN_BALANCE_PCT) 1]
 
   set lengths [lmap row $rows {lindex $row 3}]
   set file [open $results/7_view_scan_protocol.txt w]

@@ -191,6 +191,54 @@ class Commands(unittest.TestCase):
             self.assertEqual(model.Config.from_registers({**model.RESET_VALUES, **config.registers()}), config)
 
 
+class ErrorCounts(unittest.TestCase):
+    def test_bit_one_counts(self):
+        counts = model.ErrorCounts()
+        for response in (model.OKAY, model.EXOKAY, model.SLVERR, model.DECERR):
+            counts.accept(bresp=response)
+            counts.accept(rresp=response)
+        self.assertEqual((counts.writes, counts.reads), (2, 2))
+
+    def test_first_middle_and_last_beat(self):
+        # The bench's read bursts of 16 beats with an error on beat 0, 8 and 15
+        counts = model.ErrorCounts()
+        for errored in (0, 8, 15):
+            for beat in range(16):
+                counts.accept(rresp=model.SLVERR if beat == errored else model.OKAY)
+        self.assertEqual((counts.writes, counts.reads), (0, 3))
+
+    def test_both_in_one_cycle(self):
+        counts = model.ErrorCounts()
+        counts.accept(bresp=model.DECERR, rresp=model.SLVERR)
+        self.assertEqual(counts.registers(), {model.WRITE_ERRORS: 1, model.READ_ERRORS: 1})
+
+    def test_saturates_and_holds(self):
+        counts = model.ErrorCounts()
+        for _ in range(model.COUNTER_LIMIT - 1):
+            counts.accept(bresp=model.SLVERR, rresp=model.DECERR)
+        self.assertEqual((counts.writes, counts.reads), (0xFFFE, 0xFFFE))
+        for _ in range(100):
+            counts.accept(bresp=model.SLVERR, rresp=model.DECERR)
+        self.assertEqual((counts.writes, counts.reads), (0xFFFF, 0xFFFF))
+
+    def test_reset_clears(self):
+        counts = model.ErrorCounts()
+        counts.accept(bresp=model.SLVERR, rresp=model.SLVERR)
+        counts.reset()
+        counts.accept(rresp=model.DECERR)
+        self.assertEqual((counts.writes, counts.reads), (0, 1))
+
+    def test_read_packets(self):
+        registers = model.Registers()
+        counts = model.ErrorCounts()
+        counts.accept(bresp=model.SLVERR)
+        registers.status.update(counts.registers())
+        for address in (model.INFO, model.WRITE_ERRORS, model.READ_ERRORS, model.STRIDE):
+            registers.apply(model.read_packet(address))
+        self.assertEqual(registers.readback, [(model.INFO, 0x020A), (model.WRITE_ERRORS, 1), (model.READ_ERRORS, 0),
+                                              (model.STRIDE, 5)])
+
+
 class Vectors(unittest.TestCase):
     def test_check_finds_a_changed_vector(self):
         with tempfile.TemporaryDirectory() as folder:

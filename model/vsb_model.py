@@ -15,7 +15,11 @@ BASE_LO = (0x04, 0x06, 0x08)
 BASE_HI = (0x05, 0x07, 0x09)
 H_FRONT, H_SYNC, H_BACK, V_FRONT, V_SYNC, V_BACK = range(0x10, 0x16)
 GEN = 0x20
+WRITE_ERRORS = 0x31
+READ_ERRORS = 0x32
 INFO = 0x3F
+VERSION = 2
+STAGE_BANKS = 10
 
 RESET_VALUES = {
     CTRL: 0, LIVE_WIDTH: 640, LIVE_HEIGHT: 480, STRIDE: 5,
@@ -24,6 +28,7 @@ RESET_VALUES = {
 }
 
 OPCODE_WRITE, OPCODE_COMMIT, OPCODE_READ = 1, 2, 3
+OKAY, EXOKAY, SLVERR, DECERR = 0, 1, 2, 3
 SUBSAMPLE_CODES = {1: 0, 2: 1, 4: 2}
 
 # SIZES
@@ -334,6 +339,44 @@ def projection(live_time, emulated_time, committed, writing=True):
     return PROJECTION_NONE if quotient == PROJECTION_NONE else quotient + 1
 
 
+# STATUS
+COUNTER_LIMIT = 0xFFFF
+
+
+def info_value(stage_banks=STAGE_BANKS):
+    return VERSION << 8 | stage_banks
+
+
+def is_error(response):
+    """Bit 1 of BRESP or RRESP tells SLVERR and DECERR from OKAY and EXOKAY."""
+    return bool(response & 2)
+
+
+class ErrorCounts:
+    """WRITE_ERRORS and READ_ERRORS, cleared by sys_rst_n and held at 0xFFFF.
+
+    A response counts when it is accepted with bit 1 of its response set. It is otherwise taken as
+    OKAY, so the counts change no commit and no data.
+    """
+
+    def __init__(self):
+        self.writes = 0
+        self.reads = 0
+
+    def reset(self):
+        self.writes = self.reads = 0
+
+    def accept(self, bresp=None, rresp=None):
+        """One fab_clk cycle: the B response and the R beat accepted in it, None for none."""
+        if bresp is not None and is_error(bresp):
+            self.writes = min(self.writes + 1, COUNTER_LIMIT)
+        if rresp is not None and is_error(rresp):
+            self.reads = min(self.reads + 1, COUNTER_LIMIT)
+
+    def registers(self):
+        return {WRITE_ERRORS: self.writes, READ_ERRORS: self.reads}
+
+
 # COMMAND PACKETS
 def write_packet(address, data):
     return [(OPCODE_WRITE << 12) | address, data & 0xFFFF]
@@ -360,6 +403,7 @@ class Registers:
         self.generation = 0
         self.bad_packets = 0
         self.readback = []
+        self.status = {INFO: info_value()}
 
     def store(self, address, data):
         """A WRITE's value as the register keeps it: unused bits cleared, codes and sizes limited."""
@@ -371,6 +415,12 @@ class Registers:
         elif address == LIVE_HEIGHT:
             data = min(data, 4320)
         return data
+
+    def read(self, address):
+        """A READ returns the staged copy of a configuration register, else the status value."""
+        if address in self.staged:
+            return self.staged[address]
+        return self.status.get(address, 0)
 
     def apply(self, words):
         words = list(words)
@@ -388,7 +438,7 @@ class Registers:
             elif opcode == OPCODE_COMMIT:
                 self.pending = dict(self.staged)
             elif opcode == OPCODE_READ:
-                self.readback = readback_queue(self.readback + [(address, self.staged.get(address, 0))])
+                self.readback = readback_queue(self.readback + [(address, self.read(address))])
             else:
                 self.bad_packets += 1
 

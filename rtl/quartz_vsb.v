@@ -198,7 +198,7 @@ module quartz_vsb #(
   wire [202:0] held_cfg;
   wire         held_update;
   wire         held_idle;
-  wire [191:0] core_status;
+  wire [223:0] core_status;
   wire [19:0]  vid_status;
   wire         cfg_valid;
   wire [202:0] cfg_data;
@@ -213,6 +213,8 @@ module quartz_vsb #(
   wire [15:0]  st_live_period;
   wire [15:0]  st_emu_period;
   wire [15:0]  st_projection;
+  wire         st_write_error;
+  wire         st_read_error;
   wire [15:0]  underruns;
   wire         rb_valid;
   wire [7:0]   rb_addr;
@@ -268,7 +270,9 @@ module quartz_vsb #(
     .st_conflict       (st_conflict),
     .st_live_period    (st_live_period),
     .st_emu_period     (st_emu_period),
-    .st_projection     (st_projection)
+    .st_projection     (st_projection),
+    .st_write_error    (st_write_error),
+    .st_read_error     (st_read_error)
   );
 
   // INGEST AND LINE FIFO
@@ -547,6 +551,7 @@ module quartz_vsb #(
     .w_pad       (w_pad),
     .w_last      (w_last),
     .b_done      (b_done),
+    .b_error     (st_write_error),
     .ar_valid    (ar_valid),
     .ar_ready    (ar_ready),
     .ar_addr     (ar_addr),
@@ -555,6 +560,7 @@ module quartz_vsb #(
     .r_ready     (r_ready),
     .r_data      (r_data),
     .r_last      (r_last),
+    .r_error     (st_read_error),
     .axi_awvalid (axi_awvalid),
     .axi_awready (axi_awready),
     .axi_awid    (axi_awid),
@@ -571,6 +577,7 @@ module quartz_vsb #(
     .axi_wlast   (axi_wlast),
     .axi_bvalid  (axi_bvalid),
     .axi_bready  (axi_bready),
+    .axi_bresp   (axi_bresp),
     .axi_arvalid (axi_arvalid),
     .axi_arready (axi_arready),
     .axi_arid    (axi_arid),
@@ -583,6 +590,7 @@ module quartz_vsb #(
     .axi_rvalid  (axi_rvalid),
     .axi_rready  (axi_rready),
     .axi_rdata   (axi_rdata),
+    .axi_rresp   (axi_rresp),
     .axi_rlast   (axi_rlast)
   );
 

@@ -18,6 +18,7 @@ module vsb_axi_mgr (
   input  wire         w_pad,
   input  wire         w_last,
   output reg          b_done,
+  output reg          b_error,
 
   // READ REQUESTS (core_clk)
   input  wire         ar_valid,
@@ -28,6 +29,7 @@ module vsb_axi_mgr (
   input  wire         r_ready,
   output wire [255:0] r_data,
   output wire         r_last,
+  output reg          r_error,
 
   // AXI4 WRITE (fab_clk)
   output wire         axi_awvalid,
@@ -46,6 +48,7 @@ module vsb_axi_mgr (
   output wire         axi_wlast,
   input  wire         axi_bvalid,
   output reg          axi_bready,
+  input  wire [1:0]   axi_bresp,
 
   // AXI4 READ (fab_clk)
   output wire         axi_arvalid,
@@ -60,6 +63,7 @@ module vsb_axi_mgr (
   input  wire         axi_rvalid,
   output reg          axi_rready,
   input  wire [255:0] axi_rdata,
+  input  wire [1:0]   axi_rresp,
   input  wire         axi_rlast
 );
 
@@ -170,6 +174,23 @@ module vsb_axi_mgr (
       b_done <= fab_edge_next & b_seen;
   end
 
+  // Responses with BRESP[1] set (SLVERR, DECERR), one core pulse each
+  reg b_error_seen;
+
+  always @(posedge fab_clk) begin
+    if (!fab_rst_n)
+      b_error_seen <= 1'b0;
+    else
+      b_error_seen <= axi_bvalid & axi_bready & axi_bresp[1];
+  end
+
+  always @(posedge core_clk) begin
+    if (!core_rst_n)
+      b_error <= 1'b0;
+    else
+      b_error <= fab_edge_next & b_error_seen;
+  end
+
   // READ ADDRESS
   wire [34:0] ar_out;
 
@@ -212,6 +233,23 @@ module vsb_axi_mgr (
   always @(posedge fab_clk) begin
     r_data_pin <= axi_rdata;
     r_last_pin <= axi_rlast;
+  end
+
+  // Beats with RRESP[1] set, one core pulse each
+  reg r_error_seen;
+
+  always @(posedge fab_clk) begin
+    if (!fab_rst_n)
+      r_error_seen <= 1'b0;
+    else
+      r_error_seen <= axi_rvalid & axi_rready & axi_rresp[1];
+  end
+
+  always @(posedge core_clk) begin
+    if (!core_rst_n)
+      r_error <= 1'b0;
+    else
+      r_error <= fab_edge_next & r_error_seen;
   end
 
   // READ DATA BUFFER

@@ -9,7 +9,7 @@ module vsb_cfg_sync (
   input  wire [202:0] held_cfg,
   input  wire         held_update,
   output wire         held_idle,
-  output wire [191:0] core_status,
+  output wire [223:0] core_status,
   output wire [19:0]  vid_status,
 
   input  wire         vid_clk,
@@ -31,7 +31,9 @@ module vsb_cfg_sync (
   input  wire [3:0]   st_conflict,
   input  wire [15:0]  st_live_period,
   input  wire [15:0]  st_emu_period,
-  input  wire [15:0]  st_projection
+  input  wire [15:0]  st_projection,
+  input  wire         st_write_error,
+  input  wire         st_read_error
 );
 
   // HELD SET, EMU TO VID
@@ -131,7 +133,9 @@ module vsb_cfg_sync (
   );
 
   // CORE STATUS COUNTERS
-  wire [8:0] core_events = {
+  wire [10:0] core_events = {
+    st_read_error,
+    st_write_error,
     st_conflict,
     st_frame_broken,
     st_fill_frame,
@@ -140,11 +144,11 @@ module vsb_cfg_sync (
     st_frame_stored
   };
 
-  wire [143:0] core_counts;
+  wire [175:0] core_counts;
 
   genvar counter;
   generate
-    for (counter = 0; counter < 9; counter = counter + 1) begin : g_counter
+    for (counter = 0; counter < 11; counter = counter + 1) begin : g_counter
       reg [15:0] count_q;
 
       always @(posedge core_clk) begin
@@ -162,8 +166,8 @@ module vsb_cfg_sync (
   reg          core_send;
   wire         core_idle;
   wire         snapshot_clk;
-  reg  [191:0] core_snapshot;
-  wire [191:0] core_status_q;
+  reg  [223:0] core_snapshot;
+  wire [223:0] core_status_q;
   wire         core_status_loaded;
 
   always @(posedge core_clk) begin
@@ -181,15 +185,15 @@ module vsb_cfg_sync (
   );
 
   // The snapshot is cleared in reset, because the first status sent after a reset would
-  // otherwise carry counts from before it.
+  // otherwise carry counts from before it. The error counts sit above the release 1.1 word.
   always @(posedge snapshot_clk) begin
     if (!core_rst_n)
-      core_snapshot <= 192'd0;
+      core_snapshot <= 224'd0;
     else
-      core_snapshot <= {st_projection, st_emu_period, st_live_period, core_counts};
+      core_snapshot <= {core_counts[175:144], st_projection, st_emu_period, st_live_period, core_counts[143:0]};
   end
 
-  vsb_req_ack #(.WIDTH(192)) u_core_status (
+  vsb_req_ack #(.WIDTH(224)) u_core_status (
     .scan_en   (scan_en),
     .src_clk   (core_clk),
     .src_rst_n (core_rst_n),
@@ -224,6 +228,6 @@ module vsb_cfg_sync (
   end
 
   assign vid_status  = vid_status_q & {20{emu_vid_seen}};
-  assign core_status = core_status_q & {192{emu_core_seen}};
+  assign core_status = core_status_q & {224{emu_core_seen}};
 
 endmodule

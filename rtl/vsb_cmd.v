@@ -13,7 +13,7 @@ module vsb_cmd #(
   output reg          held_update,
   input  wire         held_idle,
 
-  input  wire [191:0] core_status,
+  input  wire [223:0] core_status,
   input  wire [19:0]  vid_status,
   input  wire [15:0]  underruns,
 
@@ -264,7 +264,9 @@ module vsb_cmd #(
       8'h2E:   read_value = core_status[175:160];
       8'h2F:   read_value = core_status[191:176];
       8'h30:   read_value = rb_dropped;
-      8'h3F:   read_value = {8'd1, 4'd0, STAGE_BANKS[3:0]};
+      8'h31:   read_value = core_status[207:192];
+      8'h32:   read_value = core_status[223:208];
+      8'h3F:   read_value = {8'd2, 4'd0, STAGE_BANKS[3:0]};
       default: read_value = 16'd0;
     endcase
   end

@@ -39,6 +39,12 @@ module quartz_vsb_tb;
   real  reset_from [$];
   real  reset_to [$];                 // 0 while the reset is held
   int   emu_since_release = 0;        // emu_clk edges since sys_rst_n or emu_rst_n rose
+  int   last_release = KIND_SYS;      // the one of the two that rose last
+  longint emu_edges = 0;
+  real  emu_edge_ns [0:15];           // last emu_clk rising edges
+  int   stale_errors [0:1];           // error counts when sys_rst_n last fell
+  longint stale_edge = -100;
+  real  emu_reset_words_ns = 0.0;     // fourth emu edge before emu_rst_n last fell
 
   // DUT PORTS
   logic         test_mode = 1'b0;
@@ -302,11 +308,15 @@ module quartz_vsb_tb;
   endfunction
 
   task automatic assert_reset(int kind);
-    if (kind == KIND_SYS)
+    if (kind == KIND_SYS) begin
+      stale_errors[0] = error_count(0, $realtime);
+      stale_errors[1] = error_count(1, $realtime);
+      stale_edge = emu_edges;
       sys_rst_n = 1'b0;
-    else if (kind == KIND_VID)
+    end else if (kind == KIND_VID)
       vid_rst_n = 1'b0;
     else begin
+      emu_reset_words_ns = emu_edges >= 4 ? emu_edge_ns[(emu_edges - 4) % 16] : 0.0;
       emu_rst_n = 1'b0;
       reset_registers();
     end
@@ -322,8 +332,10 @@ module quartz_vsb_tb;
       vid_rst_n = 1'b1;
     else
       emu_rst_n = 1'b1;
-    if (kind != KIND_VID)
+    if (kind != KIND_VID) begin
       emu_since_release = 0;
+      last_release = kind;
+    end
     for (int index = 0; index < reset_kind.size(); index++)
       if (reset_kind[index] == kind && reset_to[index] == 0.0)
         reset_to[index] = $realtime;
@@ -427,10 +439,10 @@ module quartz_vsb_tb;
   // Expected readback
   task automatic read_register(int address);
     if (address == REG_INFO)
-      u_cmd.send_read(address, 'h0100, 'hFF00);
+      u_cmd.send_read(address, INFO_VERSION << 8, 'hFF00);
     else if (is_config_register(address))
       u_cmd.send_read(address, staged[address], 'hFFFF);
-    else if (address >= REG_GEN && address <= 'h30)
+    else if (address >= REG_GEN && address <= REG_READ_ERRORS)
       u_cmd.send_read(address, 0, 0);
     else
       u_cmd.send_read(address, 0, 'hFFFF);
@@ -967,7 +979,7 @@ module quartz_vsb_tb;
     step = "status";
     stored_count = u_axi.frames_completed - stored_before;
     boundary_count = boundaries_passed() - boundaries_before;
-    read_status(REG_GEN, 'h30);
+    read_status(REG_GEN, REG_READ_ERRORS);
     read_status(REG_INFO, REG_INFO);
     if ($realtime < stopped_ns + 3000.0)
       #(stopped_ns + 3000.0 - $realtime);
@@ -988,7 +1000,7 @@ module quartz_vsb_tb;
                    active_cycles, shown_first, shown_first + 2, pattern_pixels));
     if (sent == 0 || active_cycles == 0)
       fail("the measurement window holds no traffic");
-    for (int address = REG_GEN; address <= 'h30; address++)
+    for (int address = REG_GEN; address <= REG_READ_ERRORS; address++)
       note($sformatf("register %02h reads %04h", address, u_emu.readback_value[address]));
     expect_status('h25, 0, "BROKEN_FRAMES");
     expect_status('h26, 0, "DROPPED_WORDS");
@@ -996,6 +1008,8 @@ module quartz_vsb_tb;
     expect_status('h28, 0, "BAD_PACKETS");
     expect_status('h29, 0, "CONFLICTS_0");
     expect_status('h2F, 'hFFFF, "PROJECTION");
+    expect_status(REG_WRITE_ERRORS, 0, "WRITE_ERRORS with every B OKAY");
+    expect_status(REG_READ_ERRORS, 0, "READ_ERRORS with every R beat OKAY");
     check_counts(stored_count, boundary_count, counts_before);
     if (u_emu.readback_value['h2A] > u_axi.w_beats / 5 || u_emu.readback_value['h2B] > u_axi.r_beats
         || u_emu.readback_value['h2C] > u_axi.r_beats)
@@ -1121,6 +1135,8 @@ module quartz_vsb_tb;
     vsb_config_t steps [0:3];
     vsb_config_t long_lines;
     string names [0:3];
+    int writes;
+    int reads;
     int underruns;
     int beats;
     int frame;
@@ -1142,6 +1158,11 @@ module quartz_vsb_tb;
     u_axi.b_latency_max = 40;
     u_axi.r_latency_min = 4;
     u_axi.r_latency_max = 40;
+
+    // A fifth of all responses are errors, which must change no stored or replayed pixel.
+    u_axi.b_error_percent = 20;
+    u_axi.r_error_percent = 20;
+    u_axi.response_noise = 1'b1;
     fill_lead_ns = 5000.0;
     start_clocks(6.667, 20.0);
     boot(steps[0], 2, 4);
@@ -1155,6 +1176,12 @@ module quartz_vsb_tb;
       compare_stored(names[index], u_emu.current_tag);
       wait_shown(1, 100.0);
     end
+    step = "error counts";
+    u_axi.b_error_percent = 0;
+    u_axi.r_error_percent = 0;
+    check_error_counts("after frames of four geometries with random errors");
+    if (u_axi.b_error_ns.size() == 0 || u_axi.r_error_ns.size() == 0)
+      fail("no B or no R error was answered");
 
     // Stored lines of 17 words with 4 pixels in the last, each written and read as a burst of 16
     // beats and one of a single beat. Line 0 of every frame ends after 5 words and is padded.
@@ -1167,8 +1194,30 @@ module quartz_vsb_tb;
     switch_config(long_lines, 2, 4);
     wait_showing(long_lines, 150.0);
 
-    // Read data is held from the end of line 0 of the next frame to its blanking, so line 1 has no
-    // data and ends in fill, with one underrun counted for each line cut so.
+    // The last B of every line, a burst of a single beat, is an error until a frame started after
+    // that is replayed, and the first, middle and last beats of three read bursts of 16 are errors.
+    step = "errors at line ends and within read bursts";
+    writes = u_axi.b_error_ns.size();
+    reads = u_axi.r_error_ns.size();
+    u_axi.b_error_line_end = 1'b1;
+    u_axi.r_error_plan = '{0, 1, 2};
+    frame = u_live.frame;
+    wait_replayed_after(frame, 100.0);
+    u_axi.b_error_line_end = 1'b0;
+    wait_read_errors(reads + 3, 100.0);
+    check_error_counts("after errors at line ends and within read bursts");
+    for (int index = 0; index < 3; index++)
+      if (u_axi.r_error_beats[reads + index] != {16'(index == 0 ? 0 : index == 1 ? 8 : 15), 16'd16})
+        fail($sformatf("read error %0d fell on beat %0d of a %0d-beat burst", index, u_axi.r_error_beats[reads + index] >> 16,
+                       u_axi.r_error_beats[reads + index] & 'hFFFF));
+    note($sformatf("%0d line ends answered with errors before frame %0d was replayed", u_axi.b_error_ns.size() - writes, frame + 1));
+    if (u_axi.b_error_ns.size() - writes < 2 * height(long_lines))
+      fail("fewer line ends than two frames' lines were answered with errors");
+
+    // Read data is held from the end of line 0 of the next frame to late in line 1, so line 1 has
+    // no data and ends in fill, with one underrun counted for each line cut so. The hold ends 40
+    // cycles before the boundary, because a boundary that finds reads of the frame before it still
+    // owed is not specified, and the block then makes its choice only once they have returned.
     step = "replay underrun";
     wait_emu_boundary(0);
     frame = u_emu.shown + 1;
@@ -1179,8 +1228,9 @@ module quartz_vsb_tb;
     u_emu.underruns_allowed = 1'b1;
     read_status('h27, 'h27);
     underruns = u_emu.readback_value['h27];
-    wait_blanking(frame, 100.0);
+    wait_emu_boundary(-40);
     u_axi.read_stall = 1'b0;
+    wait_blanking(frame, 100.0);
     u_emu.underruns_allowed = 1'b0;
     read_status('h27, 'h27);
     note($sformatf("%0d lines of emulated frame %0d ended in fill, UNDERRUNS rose by %0d", u_emu.cut_lines[frame], frame,
@@ -1407,6 +1457,7 @@ module quartz_vsb_tb;
     stage(compact);
     read_status(REG_H_BACK, REG_H_BACK);
     wait_new_frames(1, 100.0);
+    check_error_instant();
   endtask
 
   // Each reset alone
@@ -1418,6 +1469,8 @@ module quartz_vsb_tb;
     int replayed;
     int newest;
     bit ahead;
+    bit found;
+    real deadline;
     watchdog_us = 1200.0;
     compact = compact_config();
     moved = compact;
@@ -1473,7 +1526,10 @@ module quartz_vsb_tb;
     emu_stop = 1'b0;
     wait_stored_after(u_live.frame, 100.0);
 
+    // Errors counted from here on must survive the vid_rst_n and the two emu_rst_n that follow.
     step = "vid_rst_n between a commit and a frame start";
+    u_axi.b_errors_due = 3;
+    u_axi.r_errors_due = 2;
     u_live.running = 1'b0;
     wait_live_frame_end();
     apply_config(moved);
@@ -1498,7 +1554,7 @@ module quartz_vsb_tb;
     u_cmd.send_read(REG_LIVE_HEIGHT, 480, 'hFFFF);
     u_cmd.send_read(REG_STRIDE, 5, 'hFFFF);
     u_cmd.send_read(REG_H_FRONT, 16, 'hFFFF);
-    u_cmd.send_read(REG_INFO, 'h0100, 'hFF00);
+    u_cmd.send_read(REG_INFO, INFO_VERSION << 8, 'hFF00);
     apply_config(compact);
     #(2000.0);
     vid_stop = 1'b0;
@@ -1571,6 +1627,75 @@ module quartz_vsb_tb;
     #(300.0);
     read_status(REG_GEN, REG_GEN);
     expect_status(REG_GEN, 'h0011, "GEN after emu_rst_n, a commit and a live frame start");
+    check_error_counts("after vid_rst_n and two emu_rst_n");
+    if (u_axi.b_error_ns.size() != 3 || u_axi.r_error_ns.size() != 2)
+      fail("the errors answered since the last sys_rst_n are not the three B and two R errors asked for");
+
+    // Every response is an error up to the reset. A write stall holds a burst open, with the B
+    // errors of earlier bursts owed, until the refill reads the next frame early in a vertical
+    // blanking. The reset falls just after a fab edge that takes an R error, so that both counts
+    // can be read in every emu cycle after it while the blanking lasts.
+    step = "sys_rst_n in a burst with errors in flight";
+    u_axi.b_error_percent = 100;
+    u_axi.r_error_percent = 100;
+    u_axi.response_noise = 1'b1;
+    u_axi.b_latency_min = 300;
+    u_axi.b_latency_max = 300;
+    u_axi.r_latency_min = 30;
+    u_axi.r_latency_max = 30;
+    wait_shown(1, 100.0);
+    read_status(REG_WRITE_ERRORS, REG_READ_ERRORS);
+    if (u_emu.readback_value[REG_WRITE_ERRORS] == 0 || u_emu.readback_value[REG_READ_ERRORS] == 0)
+      fail("no error was counted before sys_rst_n, so the reset would clear nothing");
+    wait_emu_position(1, 0);
+    while (!(u_axi.burst_open && u_axi.burst_beat >= 1 && u_axi.b_address.size() > 0))
+      @(posedge fab_clk);
+    u_axi.write_stall = 1'b1;
+    wait_emu_position(height(compact), 0);
+    deadline = $realtime + 40.0 * emu_period;
+    found = 1'b0;
+    while (!found && $realtime < deadline) begin
+      @(posedge fab_clk);
+      found = axi_rvalid && u_axi.seen_rready && is_error(axi_rresp);
+    end
+    if (!found)
+      fail("no R error was taken early in the blanking");
+    #(0.3);
+    note($sformatf("sys_rst_n falls with %0d B and %0d R errors taken, %0d B owed, beat %0d of an open write burst",
+                   u_axi.b_error_ns.size(), u_axi.r_error_ns.size() + 1, u_axi.b_address.size(), u_axi.burst_beat));
+    assert_reset(KIND_SYS);
+    u_axi.b_error_percent = 0;
+    u_axi.r_error_percent = 0;
+    u_axi.write_stall = 1'b0;
+    #(2.0 * min_reset_ns());
+    release_at_edge(KIND_SYS);
+
+    // The first B and the first R beat after the reset are errors, each taken in the first fab
+    // cycle that the protocol allows.
+    u_axi.b_errors_due = 1;
+    u_axi.r_errors_due = 1;
+    u_axi.b_latency_min = 0;
+    u_axi.b_latency_max = 0;
+    u_axi.r_latency_min = 0;
+    u_axi.r_latency_max = 0;
+    u_live.restart_request = 1'b1;
+    frame = u_live.frame;
+    check_cleared_errors(24);
+    wait_showing_after(frame, 150.0);
+    step = "errors in the first responses after sys_rst_n";
+    note($sformatf("first B after sys_rst_n %0d, taken %0.1f ns after its burst, first R beat %0d, taken %0.1f ns after its AR",
+                   u_axi.first_bresp, u_axi.first_b_wait_ns, u_axi.first_rresp, u_axi.first_r_wait_ns));
+    if (!is_error(u_axi.first_bresp) || !is_error(u_axi.first_rresp) || u_axi.first_b_wait_ns > 2.0 * core_period + 0.01
+        || u_axi.first_r_wait_ns > 2.0 * core_period + 0.01)
+      fail("the first B and R beat after sys_rst_n were not errors taken in the first fab cycle allowed");
+    u_axi.b_latency_min = 6;
+    u_axi.b_latency_max = 6;
+    u_axi.r_latency_min = 8;
+    u_axi.r_latency_max = 8;
+    u_axi.response_noise = 1'b0;
+    check_error_counts("after the first B and R beat after sys_rst_n");
+    if (u_axi.b_error_ns.size() != 1 || u_axi.r_error_ns.size() != 1)
+      fail("more errors were answered after sys_rst_n than its first B and R beat");
 
     // The core status pair reopens some ten emu cycles after the release, so FRAMES_STORED is
     // read in every emu cycle from the release on. The reset starts a blanking period, which
@@ -1611,8 +1736,15 @@ module quartz_vsb_tb;
 
   real fab_rise_ns = 0.0;
 
-  always @(posedge emu_clk)
+  always @(posedge emu_clk) begin
     emu_since_release++;
+    emu_edges++;
+    emu_edge_ns[emu_edges % 16] = $realtime;
+    if (u_cmd.bounds_due) begin
+      u_cmd.bounds_due = 1'b0;
+      bound_error_read();
+    end
+  end
 
   always @(posedge fab_clk)
     fab_rise_ns = $realtime;
@@ -1832,6 +1964,199 @@ module quartz_vsb_tb;
       if (int'(u_emu.readback_log[index][15:0]) > u_axi.frames_completed - completed)
         fail($sformatf("read %0d of FRAMES_STORED after sys_rst_n returned %0d, with %0d frames stored since the reset",
                        index - first + 1, u_emu.readback_log[index][15:0], u_axi.frames_completed - completed));
+  endtask
+
+  // ERROR COUNTS
+  // WRITE_ERRORS and READ_ERRORS rise at the third core_clk edge after the fab_clk edge that takes
+  // the error. A READ returns a word taken between the edge that takes it and six emu edges before,
+  // so every READ of the two is held to the counts at those two instants.
+  localparam int ERROR_DELAY = 3;
+
+  function automatic int error_count(int kind, real time_ns);
+    int count;
+    if (kind == 0) begin
+      count = u_axi.b_error_ns.size();
+      while (count > 0 && u_axi.b_error_ns[count - 1] + real'(ERROR_DELAY) * core_period > time_ns + 0.01)
+        count--;
+    end else begin
+      count = u_axi.r_error_ns.size();
+      while (count > 0 && u_axi.r_error_ns[count - 1] + real'(ERROR_DELAY) * core_period > time_ns + 0.01)
+        count--;
+    end
+    return saturated(count);
+  endfunction
+
+  // Called at the emu edge that takes a READ of an error count. Just after sys_rst_n falls a READ
+  // may still return the last word from before it. After a release the first word is the cleared
+  // one for sys_rst_n, or for emu_rst_n the one taken after the last arrival before the reset.
+  function automatic void bound_error_read();
+    int last;
+    int kind;
+    int low;
+    int high;
+    last = u_cmd.expect_address.size() - 1;
+    if (last < 0)
+      return;
+    kind = u_cmd.expect_address[last] == REG_READ_ERRORS ? 1 : 0;
+    high = error_count(kind, $realtime);
+    if (emu_edges <= stale_edge + 4 && stale_errors[kind] > high)
+      high = stale_errors[kind];
+    if (emu_since_release < 10 && (last_release == KIND_SYS || emu_since_release < 8))
+      low = 0;
+    else if (emu_since_release < 10)
+      low = error_count(kind, emu_reset_words_ns);
+    else
+      low = error_count(kind, emu_edges >= 6 ? emu_edge_ns[(emu_edges - 6) % 16] : 0.0);
+    u_cmd.expect_low[last] = low;
+    u_cmd.expect_high[last] = high;
+  endfunction
+
+  function automatic void check_error_read(int address, logic [15:0] value, int low, int high);
+    if (int'(value) < low || int'(value) > high)
+      fail($sformatf("%s reads %0d, expected %0d to %0d from the errors answered",
+                     address == REG_WRITE_ERRORS ? "WRITE_ERRORS" : "READ_ERRORS", value, low, high));
+  endfunction
+
+  task automatic wait_read_errors(int count, real timeout_us);
+    real deadline;
+    deadline = run_ns() + 1000.0 * timeout_us;
+    while (u_axi.r_error_ns.size() < count) begin
+      if (run_ns() > deadline)
+        fail($sformatf("watchdog: %0d R errors not answered within %0.0f us", count, timeout_us));
+      poll(100.0);
+    end
+  endtask
+
+  // Exact counts, read once no error has been answered for ten emu cycles
+  task automatic check_error_counts(string what);
+    int writes;
+    int reads;
+    repeat (10)
+      @(posedge emu_clk);
+    writes = saturated(u_axi.b_error_ns.size());
+    reads = saturated(u_axi.r_error_ns.size());
+    read_status(REG_WRITE_ERRORS, REG_READ_ERRORS);
+    note($sformatf("WRITE_ERRORS %0d and READ_ERRORS %0d %s, with %0d B and %0d R errors answered", u_emu.readback_value[REG_WRITE_ERRORS],
+                   u_emu.readback_value[REG_READ_ERRORS], what, u_axi.b_error_ns.size(), u_axi.r_error_ns.size()));
+    expect_status(REG_WRITE_ERRORS, writes, $sformatf("WRITE_ERRORS %s", what));
+    expect_status(REG_READ_ERRORS, reads, $sformatf("READ_ERRORS %s", what));
+  endtask
+
+  // Both counts in every emu cycle after a sys_rst_n that has just ended, in vertical blanking.
+  // Each read is also held to the errors answered by the edge that took it.
+  task automatic check_cleared_errors(int reads);
+    int first;
+    int since;
+    string values;
+    first = u_emu.readback_log.size();
+    for (int index = 0; index < reads; index++)
+      read_register(index % 2 == 0 ? REG_WRITE_ERRORS : REG_READ_ERRORS);
+    wait_readback(u_emu.readback_words + reads, 100.0);
+    values = "";
+    for (int index = first; index < first + reads; index++)
+      values = $sformatf("%s %0d", values, u_emu.readback_log[index][15:0]);
+    note($sformatf("WRITE_ERRORS and READ_ERRORS in turn in the emu cycles after sys_rst_n:%s", values));
+    for (int index = first; index < first + reads; index++) begin
+      since = (index - first) % 2 == 0 ? u_axi.b_error_ns.size() : u_axi.r_error_ns.size();
+      if (int'(u_emu.readback_log[index][15:0]) > since)
+        fail($sformatf("read %0d of the error counts after sys_rst_n returned %0d, with %0d errors answered since the reset",
+                       index - first + 1, u_emu.readback_log[index][15:0], since));
+    end
+  endtask
+
+  // A B and an R error are taken at one fab_clk edge, offset core cycles from the instant of a
+  // status word, and the two counts are read in turn at the four emu edges from its arrival. Both
+  // responses are held from the end of the last active line, when the refill is about to read the
+  // frame again, and released so that they are taken at that edge.
+  task automatic check_error_instant();
+    int frame;
+    int arrival;
+    int first;
+    int writes;
+    int reads;
+    real instant_ns;
+    real accept_ns;
+    real deadline;
+    int expected [0:3];
+    string values;
+    bit bad;
+    fast_fills = 1'b0;
+    u_cmd.gap_percent = 0;
+    step = "sys_rst_n ahead of the error count sweep";
+    frame = u_live.frame;
+    status_reset(KIND_SYS);
+    wait_showing_after(frame, 100.0);
+    for (int offset = -2; offset <= 2; offset++) begin
+      step = $sformatf("B and R errors %0d core cycles from a status instant", offset);
+      wait_emu_boundary(-4);
+      u_axi.b_hold_ns = 1.0e18;
+      u_axi.r_hold_ns = 1.0e18;
+      deadline = $realtime + 2000.0;
+      while (!(u_axi.r_address.size() > 0 && u_axi.r_due[0] <= u_axi.cycle && u_axi.b_address.size() > 0
+               && u_axi.b_due[0] <= u_axi.cycle)) begin
+        if ($realtime > deadline)
+          fail("watchdog: no B and R response due together after the boundary");
+        @(posedge fab_clk);
+      end
+      @(posedge emu_clk);
+      #(SKEW);
+      arrival = next_arrival(emu_since_release + 3);
+      writes = error_count(0, $realtime);
+      reads = error_count(1, $realtime);
+      plan_errors(arrival, offset, instant_ns, accept_ns);
+      wait_emu_count(arrival + STATUS_EVERY - 1);
+      first = u_emu.readback_log.size();
+      for (int index = 0; index < 4; index++)
+        read_register(index % 2 == 0 ? REG_WRITE_ERRORS : REG_READ_ERRORS);
+      wait_readback(u_emu.readback_words + 4, 100.0);
+      if (u_axi.b_hold_accept_ns < accept_ns - 0.01 || u_axi.b_hold_accept_ns > accept_ns + 0.01
+          || u_axi.r_hold_accept_ns < accept_ns - 0.01 || u_axi.r_hold_accept_ns > accept_ns + 0.01)
+        fail($sformatf("the B and R errors were taken at %0.3f and %0.3f ns instead of %0.3f ns", u_axi.b_hold_accept_ns,
+                       u_axi.r_hold_accept_ns, accept_ns));
+
+      // The first three reads return the word arriving at the first of the four edges.
+      expected[0] = writes + (offset <= 0 ? 1 : 0);
+      expected[1] = reads + (offset <= 0 ? 1 : 0);
+      expected[2] = expected[0];
+      expected[3] = reads + 1;
+      values = "";
+      bad = 1'b0;
+      for (int index = 0; index < 4; index++) begin
+        values = $sformatf("%s %0d", values, u_emu.readback_log[first + index][15:0]);
+        if (u_emu.readback_log[first + index][15:0] != 16'(expected[index]))
+          bad = 1'b1;
+      end
+      note($sformatf("errors taken %0d core cycles from the instant of the word arriving at emu edge %0d, WRITE_ERRORS and READ_ERRORS read%s",
+                     offset, arrival + STATUS_EVERY, values));
+      if (bad)
+        fail($sformatf("error counts read%s with the errors taken %0d core cycles from a status instant, expected %0d %0d %0d %0d",
+                       values, offset, expected[0], expected[1], expected[2], expected[3]));
+    end
+    u_axi.b_hold_ns = 0.0;
+    u_axi.r_hold_ns = 0.0;
+    fast_fills = 1'b1;
+  endtask
+
+  // Holds the next B and R until the fab edge at which they must be taken, so that both counts
+  // change offset core cycles from the instant of the word taken after the given arrival. emu_clk
+  // is moved first, as plan_change does.
+  task automatic plan_errors(int arrival, int offset, output real instant_ns, output real accept_ns);
+    real edge_ns;
+    real shift;
+    edge_ns = $realtime - SKEW + real'(arrival - emu_since_release) * emu_period;
+    shift = grid_shift(edge_ns);
+    instant_ns = core_edge_after(edge_ns + shift, STATUS_TAKEN);
+    accept_ns = instant_ns + real'(offset - ERROR_DELAY) * core_period;
+    if (!on_fab_edge(accept_ns)) begin
+      shift += core_period;
+      instant_ns += core_period;
+      accept_ns += core_period;
+    end
+    emu_shift_ns = shift;
+    u_axi.b_hold_error = 1'b1;
+    u_axi.r_hold_error = 1'b1;
+    u_axi.b_hold_ns = accept_ns - 2.0 * core_period;
+    u_axi.r_hold_ns = accept_ns - 2.0 * core_period;
   endtask
 
   // Reset sets at minimum length
@@ -2216,6 +2541,41 @@ module quartz_vsb_tb;
     wait_replayed_after(frame, 400.0);
   endtask
 
+  // Error counts to saturation. Each count needs 65,535 responses, here one B for every line of two
+  // words and one R beat for every replayed word, with emu_clk at 1 GHz while they are answered.
+  // That is about 700 us of traffic, far beyond the time of the twelve runs, so it runs only when
+  // asked for.
+  task automatic test_error_saturation();
+    vsb_config_t narrow;
+    int target;
+    real deadline;
+    watchdog_us = 20000.0;
+    narrow = make_config(16, 64, 1, 1, 1, 40'h1100000, 40'h1140000, 40'h1180000, 1, 1, 1, 1, 1, 1);
+    u_axi.b_latency_min = 2;
+    u_axi.b_latency_max = 2;
+    u_axi.r_latency_min = 2;
+    u_axi.r_latency_max = 2;
+    u_emu.underruns_allowed = 1'b1;
+    start_clocks(3.333, 20.0);
+    boot(narrow, 1, 2);
+    wait_showing_after(0, 200.0);
+    for (int level = 0; level < 3; level++) begin
+      target = level == 0 ? 'hFFFE : level == 1 ? 'hFFFF : 'hFFFF + 100;
+      step = $sformatf("%0d errors of each kind", target);
+      u_axi.b_errors_due = target - u_axi.b_error_ns.size();
+      u_axi.r_errors_due = target - u_axi.r_error_ns.size();
+      emu_period = 1.0;
+      deadline = run_ns() + 10.0e6;
+      while (u_axi.b_error_ns.size() < target || u_axi.r_error_ns.size() < target) begin
+        if (run_ns() > deadline)
+          fail($sformatf("watchdog: %0d errors of each kind not answered", target));
+        poll(1000.0);
+      end
+      emu_period = 20.0;
+      check_error_counts($sformatf("after %0d errors of each kind", target));
+    end
+  endtask
+
   // MAIN
   initial begin
     real value;
@@ -2266,6 +2626,8 @@ module quartz_vsb_tb;
       test_slow_clocks();
     else if (test_name == "status_instant")
       test_status_instant();
+    else if (test_name == "error_saturation")
+      test_error_saturation();
     else
       fail($sformatf("no test named %s", test_name));
     finish_run();

@@ -64,6 +64,20 @@ module vsb_tb_axi
   bit  track_words = 1'b0;            // per-word record for the stall measurement
   real completion_release_ns = 0.0;   // a B that completes a frame is held until this time
 
+  // ERROR RESPONSES
+  int  b_error_percent = 0;           // B responses answered SLVERR or DECERR at random
+  int  r_error_percent = 0;
+  int  b_errors_due = 0;              // the next B responses answered with an error
+  int  r_errors_due = 0;
+  bit  b_error_line_end = 1'b0;       // every burst that ends a line answered with an error
+  int  r_error_plan [$];              // beat to answer with an error in each coming read burst of three or more beats
+  real b_hold_ns = 0.0;               // B held until this time, and the first one after it answered with an error
+  real r_hold_ns = 0.0;               // the same for R beats
+  bit  b_hold_error = 1'b0;
+  bit  r_hold_error = 1'b0;
+  bit  response_noise = 1'b0;         // BRESP and RRESP random while their valid is low
+  int unsigned error_random = 32'h2545F491; // own generator, so that errors leave the run's other draws as they were
+
   // OBSERVED ACTIVITY
   longint cycle = 0;
   int     aw_count = 0;
@@ -77,6 +91,22 @@ module vsb_tb_axi
   int     burst_len = 0;
   real    stall_start_ns = 0.0;
   bit     completion_held = 1'b0;     // the B that completes a frame is due and held
+
+  // Fab edges that accepted an error, since sys_rst_n last fell
+  real    b_error_ns [$];
+  real    r_error_ns [$];
+  int     r_error_beats [$];          // {beat, beats} of each R error accepted
+  real    b_hold_accept_ns = 0.0;     // fab edge that accepted the error released after a hold
+  real    r_hold_accept_ns = 0.0;
+  bit     first_b_open = 1'b0;        // no B or R accepted since sys_rst_n
+  bit     first_r_open = 1'b0;
+  logic [1:0] first_bresp, first_rresp;
+  real    first_b_wait_ns = 0.0;      // from the edge that completed the burst to the edge that took its B
+  real    first_r_wait_ns = 0.0;      // from the edge that took the AR to the edge that took its first beat
+  bit     b_hold_sent = 1'b0;
+  bit     r_hold_sent = 1'b0;
+  int     r_planned_beat = -1;
+  bit     error_code = 1'b0;
 
   // DRAM
   logic [27:0]  page_tag [0:PAGES-1];
@@ -106,13 +136,16 @@ module vsb_tb_axi
   logic [39:0] b_address [$];
   logic [7:0]  b_length [$];
   longint      b_due [$];
+  real         b_ready_ns [$];
   logic [39:0] r_address [$];
   logic [7:0]  r_length [$];
   longint      r_due [$];
+  real         r_ready_ns [$];
   int          r_beat = 0;
   logic [39:0] burst_address;
   bit          reset_seen = 1'b0;
   int          release_edges = 3;     // fab edges since sys_rst_n rose, up to 3
+  real         rise_ns = -1.0;        // last fab edge
   int          write_frame = 0;        // frame of the last word written
   bit          toggle_phase = 1'b0;
   bit          stall_before = 1'b0;
@@ -391,6 +424,84 @@ module vsb_tb_axi
                                    frame, length + 1, beats));
   endtask
 
+  // ERROR RESPONSES
+  function automatic int unsigned next_random();
+    error_random ^= error_random << 13;
+    error_random ^= error_random >> 17;
+    error_random ^= error_random << 5;
+    return error_random;
+  endfunction
+
+  // Errors alternate between SLVERR and DECERR.
+  function automatic logic [1:0] error_response();
+    error_code = ~error_code;
+    return error_code ? RESP_SLVERR : RESP_DECERR;
+  endfunction
+
+  function automatic logic [1:0] noise();
+    return response_noise ? 2'(next_random()) : RESP_OKAY;
+  endfunction
+
+  // A burst that ends its line
+  function automatic bit ends_line(logic [39:0] address, logic [7:0] length);
+    int slot;
+    int frame;
+    longint offset;
+    vsb_config_t config_value;
+    slot = word_slot(address, 1'b0);
+    if (slot < 0)
+      return 1'b0;
+    frame = word_frame[slot];
+    if (frame == 0 || frame_config[frame] < 0)
+      return 1'b0;
+    config_value = quartz_vsb_tb.configs[frame_config[frame]];
+    offset = longint'(address) - buffer_base(config_value, frame_buffer[frame]);
+    return int'((offset % line_bytes(config_value)) / WORD_BYTES) + int'(length) + 1 == width_words(config_value);
+  endfunction
+
+  function automatic logic [1:0] write_response(logic [39:0] address, logic [7:0] length);
+    if (b_hold_error) begin
+      b_hold_error = 1'b0;
+      b_hold_sent = 1'b1;
+      return error_response();
+    end
+    if (b_errors_due > 0) begin
+      b_errors_due--;
+      return error_response();
+    end
+    if (b_error_line_end && ends_line(address, length))
+      return error_response();
+    if (b_error_percent > 0 && next_random() % 100 < b_error_percent)
+      return error_response();
+    return RESP_OKAY;
+  endfunction
+
+  // The plan names the first (0), middle (1) or last (2) beat of a burst.
+  function automatic logic [1:0] read_response(int beat, int length);
+    if (beat == 0) begin
+      r_planned_beat = -1;
+      if (length >= 2 && r_error_plan.size() > 0) begin
+        r_planned_beat = r_error_plan[0];
+        r_planned_beat = r_planned_beat == 0 ? 0 : r_planned_beat == 1 ? (length + 1) / 2 : length;
+        void'(r_error_plan.pop_front());
+      end
+    end
+    if (r_hold_error) begin
+      r_hold_error = 1'b0;
+      r_hold_sent = 1'b1;
+      return error_response();
+    end
+    if (r_errors_due > 0) begin
+      r_errors_due--;
+      return error_response();
+    end
+    if (beat == r_planned_beat)
+      return error_response();
+    if (r_error_percent > 0 && next_random() % 100 < r_error_percent)
+      return error_response();
+    return RESP_OKAY;
+  endfunction
+
   // CHANNEL CHECKS
   task automatic check_request(string channel, logic [39:0] address, logic [7:0] length, logic [3:0] id,
                                logic [2:0] size, logic [1:0] burst, logic [3:0] cache, logic [2:0] protection);
@@ -420,6 +531,11 @@ module vsb_tb_axi
   // The fabric is reset with sys_rst_n, and its valid and ready outputs drop at once.
   always @(negedge sys_rst_n) begin
     reset_seen = 1'b1;
+    b_error_ns.delete();
+    r_error_ns.delete();
+    r_error_beats.delete();
+    first_b_open = 1'b1;
+    first_r_open = 1'b1;
     fall_ns = $realtime;
     edges_since_fall = 0;
     drive_idle();
@@ -433,13 +549,16 @@ module vsb_tb_axi
   end
 
   // The fab logic leaves reset two fab edges after sys_rst_n rises at the earliest, and offers
-  // nothing before that.
+  // nothing before that. A fab edge at the very instant of the release is always counted, whatever
+  // order the simulator runs the two events in, because the reset synchronizer may take it.
   always @(posedge sys_rst_n)
-    release_edges = 0;
+    release_edges = rise_ns == $realtime ? 1 : 0;
 
-  always @(posedge fab_clk)
+  always @(posedge fab_clk) begin
+    rise_ns = $realtime;
     if (sys_rst_n && release_edges < 3)
       release_edges++;
+  end
 
   // PAYLOAD HOLD
   // A payload output moves only at a fab edge that leaves its valid high, and at the first fab edge
@@ -501,9 +620,12 @@ module vsb_tb_axi
     b_address.delete();
     b_length.delete();
     b_due.delete();
+    b_ready_ns.delete();
     r_address.delete();
     r_length.delete();
     r_due.delete();
+    r_ready_ns.delete();
+    r_planned_beat = -1;
     r_beat = 0;
     burst_open = 1'b0;
     burst_beat = 0;
@@ -575,22 +697,49 @@ module vsb_tb_axi
       r_address.push_back(seen_araddr);
       r_length.push_back(seen_arlen);
       r_due.push_back(cycle + latency(r_latency_min, r_latency_max));
+      r_ready_ns.push_back(fab_edge_ns);
       ar_count++;
     end
     if (hs_b) begin
       take_response(b_address[0], b_length[0]);
+      if (is_error(bresp))
+        b_error_ns.push_back(fab_edge_ns);
+      if (b_hold_sent) begin
+        b_hold_sent = 1'b0;
+        b_hold_accept_ns = fab_edge_ns;
+      end
+      if (first_b_open) begin
+        first_b_open = 1'b0;
+        first_bresp = bresp;
+        first_b_wait_ns = fab_edge_ns - b_ready_ns[0];
+      end
       void'(b_address.pop_front());
       void'(b_length.pop_front());
       void'(b_due.pop_front());
+      void'(b_ready_ns.pop_front());
     end
     if (hs_r) begin
       r_beats++;
+      if (is_error(rresp)) begin
+        r_error_ns.push_back(fab_edge_ns);
+        r_error_beats.push_back({16'(r_beat), 16'(int'(r_length[0]) + 1)});
+      end
+      if (r_hold_sent) begin
+        r_hold_sent = 1'b0;
+        r_hold_accept_ns = fab_edge_ns;
+      end
+      if (first_r_open) begin
+        first_r_open = 1'b0;
+        first_rresp = rresp;
+        first_r_wait_ns = fab_edge_ns - r_ready_ns[0];
+      end
       r_beat++;
       if (r_beat > int'(r_length[0])) begin
         r_beat = 0;
         void'(r_address.pop_front());
         void'(r_length.pop_front());
         void'(r_due.pop_front());
+        void'(r_ready_ns.pop_front());
       end
     end
 
@@ -616,6 +765,7 @@ module vsb_tb_axi
         b_address.push_back(burst_address);
         b_length.push_back(8'(burst_len));
         b_due.push_back(cycle + latency(b_latency_min, b_latency_max));
+        b_ready_ns.push_back(fab_edge_ns);
         burst_open = 1'b0;
         burst_beat = 0;
       end
@@ -657,19 +807,22 @@ module vsb_tb_axi
     wready = !write_stall && ready_policy(w_mode);
     arready = !read_stall && ready_policy(ar_mode);
     if (!bvalid || hs_b) begin
-      bvalid = b_address.size() > 0 && b_due[0] <= cycle && !write_stall;
+      bvalid = b_address.size() > 0 && b_due[0] <= cycle && !write_stall && $realtime >= b_hold_ns;
       completion_held = bvalid && $realtime < completion_release_ns && completes_frame(b_address[0], b_length[0]);
       if (completion_held)
         bvalid = 1'b0;
+      bresp = bvalid ? write_response(b_address[0], b_length[0]) : noise();
     end
     if (!rvalid || hs_r) begin
-      rvalid = r_address.size() > 0 && r_due[0] <= cycle && !read_stall && ready_policy(r_mode);
+      rvalid = r_address.size() > 0 && r_due[0] <= cycle && !read_stall && $realtime >= r_hold_ns && ready_policy(r_mode);
       if (rvalid) begin
         rdata = read_word(r_address[0] + 40'(32 * r_beat));
         rlast = r_beat == int'(r_length[0]);
+        rresp = read_response(r_beat, int'(r_length[0]));
       end else begin
         rdata = '0;
         rlast = 1'b0;
+        rresp = noise();
       end
     end
   endtask

@@ -19,6 +19,9 @@ module vsb_tb_cmd
   logic [7:0]  expect_address [$];
   logic [15:0] expect_value [$];
   logic [15:0] expect_mask [$];
+  int          expect_low [$];         // range of an error count, set at the edge that takes the READ
+  int          expect_high [$];
+  bit          bounds_due = 1'b0;
 
   initial begin
     emu_cmd_valid = 1'b0;
@@ -41,6 +44,9 @@ module vsb_tb_cmd
     expect_address.delete();
     expect_value.delete();
     expect_mask.delete();
+    expect_low.delete();
+    expect_high.delete();
+    bounds_due = 1'b0;
   end
 
   function automatic bit idle();
@@ -57,6 +63,9 @@ module vsb_tb_cmd
         expect_address.push_back(emu_cmd_data[7:0]);
         expect_value.push_back(read[31:16]);
         expect_mask.push_back(read[15:0]);
+        expect_low.push_back(0);
+        expect_high.push_back('hFFFF);
+        bounds_due = is_error_register(emu_cmd_data[7:0]);
       end
       sent++;
     end else begin

@@ -173,11 +173,15 @@ module vsb_tb_emu
         if ((value & quartz_vsb_tb.u_cmd.expect_mask[0]) != (quartz_vsb_tb.u_cmd.expect_value[0] & quartz_vsb_tb.u_cmd.expect_mask[0]))
           quartz_vsb_tb.fail($sformatf("readback of register %02h gave %04h, expected %04h under mask %04h", address, value,
                                        quartz_vsb_tb.u_cmd.expect_value[0], quartz_vsb_tb.u_cmd.expect_mask[0]));
+        if (is_error_register(address))
+          quartz_vsb_tb.check_error_read(address, value, quartz_vsb_tb.u_cmd.expect_low[0], quartz_vsb_tb.u_cmd.expect_high[0]);
       end else
         readback_skipped++;
       void'(quartz_vsb_tb.u_cmd.expect_address.pop_front());
       void'(quartz_vsb_tb.u_cmd.expect_value.pop_front());
       void'(quartz_vsb_tb.u_cmd.expect_mask.pop_front());
+      void'(quartz_vsb_tb.u_cmd.expect_low.pop_front());
+      void'(quartz_vsb_tb.u_cmd.expect_high.pop_front());
     end
     if (!matched)
       quartz_vsb_tb.fail($sformatf("readback word for register %02h (%04h) was never asked for", address, value));

@@ -14,11 +14,18 @@ package vsb_tb_pkg;
   localparam int REG_V_SYNC      = 'h14;
   localparam int REG_V_BACK      = 'h15;
   localparam int REG_GEN         = 'h20;
+  localparam int REG_WRITE_ERRORS = 'h31;
+  localparam int REG_READ_ERRORS = 'h32;
   localparam int REG_INFO        = 'h3F;
+  localparam int INFO_VERSION    = 2;
 
   localparam logic [3:0] OPCODE_WRITE  = 4'd1;
   localparam logic [3:0] OPCODE_COMMIT = 4'd2;
   localparam logic [3:0] OPCODE_READ   = 4'd3;
+
+  localparam logic [1:0] RESP_OKAY   = 2'b00;
+  localparam logic [1:0] RESP_SLVERR = 2'b10;
+  localparam logic [1:0] RESP_DECERR = 2'b11;
 
   // SIZES
   localparam int STRIDE_UNIT   = 512;
@@ -148,6 +155,21 @@ package vsb_tb_pkg;
 
   function automatic bit is_config_register(int address);
     return address <= 'h09 || (address >= REG_H_FRONT && address <= REG_V_BACK);
+  endfunction
+
+  function automatic bit is_error_register(int address);
+    return address == REG_WRITE_ERRORS || address == REG_READ_ERRORS;
+  endfunction
+
+  // ERROR COUNTS
+  // A response counts when bit 1 of BRESP or RRESP is set, and a count holds at 0xFFFF, as in the
+  // reference model.
+  function automatic bit is_error(logic [1:0] response);
+    return response[1];
+  endfunction
+
+  function automatic int saturated(int count);
+    return count > 'hFFFF ? 'hFFFF : count;
   endfunction
 
   // PIXEL PATTERN

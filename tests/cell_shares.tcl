@@ -15,8 +15,8 @@ foreach file [list $::env(DB) $starting] {
 # apart from the logic cells.
 proc tally {block} {
   set dbu [$block getDbUnitsPerMicron]
-  set counts {cells 0 slvt 0 taps 0 macros 0 fillers 0}
-  set areas {cells 0.0 slvt 0.0 taps 0.0 macros 0.0 fillers 0.0}
+  set counts {cells 0 slvt 0 taps 0 macros 0 fillers 0 spares 0}
+  set areas {cells 0.0 slvt 0.0 taps 0.0 macros 0.0 fillers 0.0 spares 0.0}
   foreach inst [$block getInsts] {
     set master [$inst getMaster]
     set area [expr {[$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
@@ -28,6 +28,10 @@ proc tally {block} {
       set kind taps
     } else {
       set kind cells
+      if {[string match spare_* [$inst getName]]} {
+        dict incr counts spares
+        dict set areas spares [expr {[dict get $areas spares] + $area}]
+      }
       if {[string match *_ASAP7_75t_SL [$master getName]]} {
         dict incr counts slvt
         dict set areas slvt [expr {[dict get $areas slvt] + $area}]
@@ -65,6 +69,9 @@ set slvt_area_share [expr {100.0 * [dict get $areas slvt] / [dict get $areas cel
 puts [format "CELL SHARES: %d standard cells (%.1f um2), %d taps (%.1f um2), %d macros (%.1f um2), %d fillers left out" \
   $cells [dict get $areas cells] [dict get $counts taps] [dict get $areas taps] [dict get $counts macros] \
   [dict get $areas macros] [dict get $counts fillers]]
+puts [format "CELL SHARES: %d spare cells (%.1f um2) among them, %d logic cells (%.1f um2) beside them" \
+  [dict get $counts spares] [dict get $areas spares] [expr {$cells - [dict get $counts spares]}] \
+  [expr {[dict get $areas cells] - [dict get $areas spares]}]]
 puts [format "CELL SHARES: SLVT %d of %d standard cells, %.2f %% by count (%.2f %% by area), taps not counted" \
   [dict get $counts slvt] $cells $slvt_share $slvt_area_share]
 puts [format "CELL SHARES: utilization %.2f %% of the %.1f um2 core in %s" $utilization $core_area $::env(DB)]

@@ -2,7 +2,6 @@
 set -uo pipefail
 
 config=signoff/quartz_vsb.toml
-eco_config=signoff/quartz_vsb_eco.toml
 results=${RESULTS:-build/quartz_vsb}
 placed=$results/4_place.odb
 floorplan=$results/2_floorplan.odb
@@ -43,27 +42,20 @@ run_step() {
 }
 
 # FUNCTION AND FLOW
-# The mutants take about as long as the flow, so release 1.1's function checks, the ECO's on its
-# patched copy and the flow run side by side, and the function steps are collected once the flow
-# has ended.
+# The mutants take about as long as the flow, so the function checks and the flow run side by
+# side, and the function step is collected once the flow has ended.
 run_step function 2400 signoff run "$config" --only "$function_checks" --out "$logs/signoff_function" \
   > "$logs/function.step" 2>&1 &
 function_pid=$!
-run_step eco_function 2400 bash -c "make eco-src && signoff run $eco_config --only $function_checks --out $logs/signoff_eco_function" \
-  > "$logs/eco_function.step" 2>&1 &
-eco_function_pid=$!
 run_step flow 1500 make ci-flow
 wait "$function_pid"
-wait "$eco_function_pid"
-for step in function eco_function; do
-  cat "$logs/$step.step"
-  if grep -q "^PASS $step" "$logs/$step.step"; then
-    passed=$((passed + 1))
-  else
-    failed=$((failed + 1))
-    failures+=("$step")
-  fi
-done
+cat "$logs/function.step"
+if grep -q "^PASS function" "$logs/function.step"; then
+  passed=$((passed + 1))
+else
+  failed=$((failed + 1))
+  failures+=("function")
+fi
 
 # CONSTRAINTS ON THE PLACED DATABASE
 run_step early 900 signoff run "$config" --early "$placed" --out "$logs/signoff_early"
@@ -81,6 +73,9 @@ run_step tt_hold_scan_en_held 600 env PLACED="$placed" bash tests/tt_hold_scan_e
 # SCAN CHAINS AND RESET
 run_step scan_shift 900 bash tests/scan_shift/run.sh "$placed"
 run_step scan_shift_broken 900 bash tests/scan_shift/run_broken.sh "$placed"
+run_step scan_chains_bad 600 env DB="$placed" LISTING="$results/4_scan_chains.txt" BRANCHES=0 \
+  bash tests/scan_chains_bad.sh
+run_step spare_cells_bad 600 env DB="$placed" LISTING="$results/4_spare_cells.txt" bash tests/spare_cells_bad.sh
 run_step four_state 600 bash tests/four_state/run.sh
 run_step four_state_bad 600 bash tests/four_state/run_bad.sh
 

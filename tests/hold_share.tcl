@@ -236,6 +236,40 @@ if {$share >= 10} {
   puts [format "HOLD SHARE FAIL: hold buffers take %.2f %% of the standard-cell area" $share]
   set failed 1
 }
+# RESPIN TARGETS
+# Where given, the shift share, the total share and the area of the largest functional pair are held
+# to targets of their own, inside the 10 % limit.
+set targets {HOLD_TARGET_SHIFT_PCT HOLD_TARGET_TOTAL_PCT HOLD_TARGET_PAIR_UM2}
+if {[info exists ::env(HOLD_TARGET_SHIFT_PCT)]} {
+  foreach name $targets {
+    if {![info exists ::env($name)] || ![string is double -strict $::env($name)]} {
+      puts "HOLD SHARE FAIL: target $name is not set to a number"
+      exit 2
+    }
+  }
+  set shift_share 0.0
+  if {[dict exists $rows "scan shift"]} {
+    set shift_share [expr {100.0 * [lindex [dict get $rows "scan shift"] 1] / $cell_area}]
+  }
+  set largest_pair ""
+  set largest_area 0.0
+  dict for {label row} $rows {
+    if {$label ne "scan shift" && [lindex $row 1] > $largest_area} {
+      set largest_pair $label
+      set largest_area [lindex $row 1]
+    }
+  }
+  foreach {figure value target unit} [list "shift share" $shift_share $::env(HOLD_TARGET_SHIFT_PCT) % \
+      "total share" $share $::env(HOLD_TARGET_TOTAL_PCT) % "largest pair ($largest_pair)" $largest_area \
+      $::env(HOLD_TARGET_PAIR_UM2) um2] {
+    if {$value > $target} {
+      puts [format "HOLD SHARE FAIL: target missed, %s %.2f %s over %s %s" $figure $value $unit $target $unit]
+      set failed 1
+    } else {
+      puts [format "HOLD TARGET: %s %.2f %s, target %s %s" $figure $value $unit $target $unit]
+    }
+  }
+}
 if {![dict size $hold_buffers]} {
   puts "HOLD SHARE FAIL: no instance named hold<number>, so the database is before hold repair or its buffers are named otherwise"
   set failed 1

@@ -61,7 +61,20 @@ for expected in "^scan shift  *2000 " \
     failed=1
   fi
 done
+# RESPIN TARGETS
+# The same copy against the respin's targets: its shift share and total are over them.
+DB=$work/spoiled.odb HOLD_TARGET_SHIFT_PCT=2.0 HOLD_TARGET_TOTAL_PCT=5.5 HOLD_TARGET_PAIR_UM2=53.1 \
+  openroad -exit -no_init -no_splash tests/hold_share.tcl > "$work/targets.log" 2>&1
+status=$?
+grep -E "^HOLD (SHARE FAIL: target|TARGET)" "$work/targets.log"
+for expected in "HOLD SHARE FAIL: target missed, shift share [0-9.]* % over 2.0 %" \
+  "HOLD SHARE FAIL: target missed, total share [0-9.]* % over 5.5 %"; do
+  if [ "$status" -ne 1 ] || ! grep -q "$expected" "$work/targets.log"; then
+    echo "FAIL: the hold share script missed: $expected (exit $status)"
+    failed=1
+  fi
+done
 if [ "$failed" -eq 0 ]; then
-  echo "PASS: the hold share script rejects a database before hold repair, a scan shift share over 10% and an open hold buffer"
+  echo "PASS: the hold share script rejects a database before hold repair, a scan shift share over 10%, an open hold buffer and shares over the respin's targets"
 fi
 exit $failed

@@ -34,7 +34,7 @@ for mode in func shift; do
   done
   run "tt_hold_$mode" MODE=$mode $openroad tests/tt_hold.tcl
 done
-run hold_share $openroad tests/hold_share.tcl
+run hold_share HOLD_TARGET_SHIFT_PCT=2.0 HOLD_TARGET_TOTAL_PCT=5.5 HOLD_TARGET_PAIR_UM2=53.1 $openroad tests/hold_share.tcl
 run cell_shares $openroad tests/cell_shares.tcl
 run scan_enable $openroad tests/scan_enable.tcl
 wait

@@ -41,9 +41,12 @@ foreach macro $macros {
 source $::env(FLOW_HOME)/platforms/asap7/liberty_suppressions.tcl
 
 # CONSTRAINTS AND PARASITICS
-# Without extracted parasitics the clocks stay ideal and wires are estimated from placement.
+# Without extracted parasitics the clocks stay ideal and wires are estimated from placement. With
+# them, the SPEF is read first, as sign-off reads it, because each port delay counts from the
+# register nearest the mean clock arrival when the SDC is read, and again after the SDC's loads.
 if {$spef ne ""} {
   set ::clock_tree_built 1
+  read_spef $spef
 }
 read_sdc $sdc
 if {$spef ne ""} {

@@ -401,6 +401,81 @@ unknown LEF statement and a missing SDC file) and passes only if the check fails
 ``VIEWS`` and ``DB`` to check another build.
 
 
+Spare cells
+-----------
+
+Nineteen groups of spare cells stand in five regions for a later metal-only change. Spare gates
+have every input on their group's TIELOx1 and their outputs open, and are dont-touch. Spare flops
+(SDFHx1) take D from the tie and hang on a clock leaf of their region's clock, on a scan chain
+like every flop. Every spare cell's name begins with ``spare_`` and the region, for example
+``spare_north_2_ao22x1_1``, and all of them are LVT.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Region
+     - Clock of its flops
+     - Groups
+     - Cells
+     - Area (um2)
+   * - ``north``, under the AXI manager
+     - fab_clk
+     - 4
+     - 116
+     - 15.3
+   * - ``south``, configuration status and replay choice
+     - core_clk
+     - 4
+     - 116
+     - 15.3
+   * - ``east``, pixel output and command parser, in the east half of the south band
+     - emu_clk
+     - 3
+     - 87
+     - 11.5
+   * - ``west``, ingest
+     - vid_clk
+     - 3
+     - 87
+     - 11.5
+   * - ``banks``, 6 um south of the bank row, one group for each channel
+     - core_clk
+     - 5
+     - 145
+     - 19.2
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cell
+     - Count
+     - Area (um2)
+   * - NAND2x1, NOR2x1
+     - 76 each
+     - 6.6 each
+   * - AOI22x1, OAI22x1
+     - 38 each
+     - 5.5 each
+   * - AO22x1
+     - 76
+     - 10.0
+   * - INVx2, BUFx2
+     - 76 each
+     - 4.4 and 5.5
+   * - SDFHx1
+     - 76
+     - 27.7
+   * - TIELOx1
+     - 19
+     - 0.8
+   * - total
+     - 551
+     - 72.9
+
+A change that takes a spare gate lists it in ``4_spare_cells_used.txt`` beside the listing, so
+that the spare check then holds it to its master alone.
+
+
 Estimates
 ---------
 

@@ -697,6 +697,12 @@ inputs is registered next to its pin.
      - 9.0 ns
      - 8.4 ns
 
+The minimum input and output delays are 0 ps from the same reference. The sign-off helper takes
+as reference the register whose clock arrival is nearest the mean at every corner, and chooses it
+when the SDC is read, so every stage of our flow that repairs hold reads its SDC on the tree and
+wire that it repairs: the repair after the tree on the padded tree's estimate, global route on the
+tree's estimate, and the timing ECO after its SPEF, as sign-off does (``runs/respin-2.rst``).
+
 Bank request path
 ~~~~~~~~~~~~~~~~~
 

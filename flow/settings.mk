@@ -84,11 +84,7 @@ export SCAN_TWO_OPT_PASSES    := 20
 # SPARE CELLS
 # Region name, clock of its spare flops, register name patterns and number of groups. About 1% of
 # the standard-cell area in all.
-export SPARE_REGIONS := north fab_clk u_axi_mgr.* 4 \
-                        south core_clk u_cfg_sync.*,u_frame_mgr.*,u_rate_tracker.* 4 \
-                        east emu_clk u_pixel_out.*,u_cmd.* 3 \
-                        west vid_clk u_ingest.* 3 \
-                        banks core_clk u_xbar.* 5
+export SPARE_REGIONS := north fab_clk u_axi_mgr.* 4 south core_clk u_cfg_sync.*,u_frame_mgr.*,u_rate_tracker.* 4 east emu_clk u_pixel_out.*,u_cmd.* 3 west vid_clk u_ingest.* 3 banks core_clk u_xbar.* 5
 
 # PLACEMENT
 # The SDC carries the 5% derates and the 10% on the macros.

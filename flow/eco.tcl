@@ -75,8 +75,9 @@ global_route -start_incremental
 
 # TIES
 # The floorplan gives each tie load a cell of its own, and any repair since must have kept it so.
+# A spare group's tie holds every spare input of its group, and it and its net are dont-touch.
 foreach inst [$block getInsts] {
-  if {[string match TIE* [[$inst getMaster] getName]]} {
+  if {[string match TIE* [[$inst getMaster] getName]] && ![string match spare_* [$inst getName]]} {
     foreach iterm [$inst getITerms] {
       if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && [llength [[$iterm getNet] getITerms]] > 2} {
         error "tie [$inst getName] still drives more than one pin"

@@ -7,13 +7,11 @@ video enters on the west edge, the emulator's pixel bus and command channel leav
 toward the pad ring, and clocks, resets and scan enter on the south edge. The chip's fabric bus
 crosses over the block on reserved M7 tracks.
 
-The block is handed off as release 1.2, which is release 1.1 with the AXI error counters added by
-an ECO on its routed layout (``eco.rst``). Figures are from release 1.2's run signoff-10 unless
-they name another run, and they equal those of eco-2, where the ECO was first signed off. Both
-layouts passed their sign-off configurations and every project script in signoff-10. The views
-are built the same way from either layout, and the ECO's are in ``build/quartz_vsb_eco/views/``.
-At the ports the ECO changes only that ``axi_bresp[1]`` and ``axi_rresp[1]`` are now read, each
-through an input buffer beside its pin, with the AXI input budget below.
+The block is handed off as release 1.3, a new layout of release 1.2's function from synthesis to
+GDS, with the scan chains ordered on the clock tree and spare cells for metal-only changes. Its
+ports, pin shapes, pin order and outline are those of release 1.2, which the sign-off
+configuration holds against a DEF of release 1.2's pins, so the top keeps its floorplan and swaps
+the views. Figures are from run respin-3 unless they name another run.
 
 
 Placement

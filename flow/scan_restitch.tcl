@@ -298,19 +298,44 @@ proc flop_output {inst} {
   return $net
 }
 
-# The pin on the old last element's output net that leads to the scan_out port, past port buffers.
+# The pin that leads from the old last element's output to the scan_out port alone: back from the
+# port through buffers whose output drives nothing else. A buffer that also drives logic stays on
+# its net, and the port or the buffer after it moves instead.
 proc scan_out_feed {port_name} {
-  set port [[ord::get_db_block] findBTerm $port_name]
-  set net [$port getNet]
-  set feed $port
-  while {1} {
+  set feed [[ord::get_db_block] findBTerm $port_name]
+  set net [$feed getNet]
+  while {[llength [$net getITerms]] + [llength [$net getBTerms]] == 2} {
     set driver [net_driver_inst $net]
     if {$driver eq "" || ![string match BUFx* [[$driver getMaster] getName]] || [string match spare_* [$driver getName]]} {
-      return $feed
+      break
     }
     set feed [$driver findITerm A]
     set net [$feed getNet]
   }
+  return $feed
+}
+
+# Every input pin but the shift inputs and the scan_out feeds keeps its net, so that the restitch
+# cannot touch the logic.
+proc logic_inputs {skip} {
+  set pins {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set name [$inst getName]
+    set master [[$inst getMaster] getName]
+    foreach iterm [$inst getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set pin [[$iterm getMTerm] getName]
+      if {($pin eq "SI" && [string match SDFH* $master]) || ($pin eq "B1" && [string match *_scan_mux $name]) ||
+          ($pin eq "D" && [string match scan_lockup_* $name]) || [dict exists $skip $name/$pin]} {
+        continue
+      }
+      set net [$iterm getNet]
+      dict set pins $name/$pin [expr {$net eq "NULL" ? "" : [$net getName]}]
+    }
+  }
+  return $pins
 }
 
 set feeds {}
@@ -321,6 +346,43 @@ dict for {chain entry} $old_chains {
   dict set inputs $chain [[shift_input [find_instance $name]] getNet]
   dict set feeds $chain [scan_out_feed $scan_out]
 }
+
+# A feed that is a buffer's input must reach its port through buffers that drive nothing else.
+proc feeds_port_alone {feed port_name} {
+  set inst [$feed getInst]
+  while {1} {
+    set net [[$inst findITerm Y] getNet]
+    set loads [$net getITerms]
+    set ports [$net getBTerms]
+    if {[llength $ports] == 1 && [llength $loads] == 1} {
+      return [expr {[[lindex $ports 0] getName] eq $port_name}]
+    }
+    if {[llength $ports] || [llength $loads] != 2} {
+      return 0
+    }
+    set inst ""
+    foreach iterm $loads {
+      if {[$iterm isInputSignal]} {
+        set inst [$iterm getInst]
+      }
+    }
+    if {$inst eq "" || ![string match BUFx* [[$inst getMaster] getName]]} {
+      return 0
+    }
+  }
+}
+
+set feed_pins {}
+dict for {chain feed} $feeds {
+  if {![catch {$feed getInst} inst]} {
+    set port_name [lindex [dict get $old_chains $chain] 1]
+    if {![feeds_port_alone $feed $port_name]} {
+      error "the pin [$inst getName]/[[$feed getMTerm] getName] that feeds $port_name also drives logic"
+    }
+    dict set feed_pins [$inst getName]/[[$feed getMTerm] getName] 1
+  }
+}
+set logic_before [logic_inputs $feed_pins]
 
 set moved 0
 dict for {chain entry} $new_chains {
@@ -367,6 +429,17 @@ while {$again} {
     incr removed
     set again 1
   }
+}
+
+set changed 0
+dict for {pin net} [logic_inputs $feed_pins] {
+  if {[dict exists $logic_before $pin] && [dict get $logic_before $pin] ne $net} {
+    puts "RESTITCH: $pin moved from [dict get $logic_before $pin] to $net"
+    incr changed
+  }
+}
+if {$changed} {
+  error "the restitch moved $changed logic input pins"
 }
 
 # CHECK AND LISTING

@@ -333,11 +333,13 @@ release 1.2's ECO, which stay in its commit (f0073d0).
        registers at 0 ps minimum input delay) the respin keeps, so one buffer more than release
        1.2 misses it.
      - low
-     - The cap stays as set. The flow now reads its SDC on the padded tree and after the extracted
-       wire, as sign-off does, so port hold is repaired against the reference register that
-       sign-off takes. Before, the tree stage chose it before padding and the timing ECO before
-       the SPEF, and respin-2's tree stage put 520 buffers on this pair against respin-1's 429.
-     - the hold-share script's targets on the final layout
+     - The cap stays as set. The repair after the tree now reads its SDC on the padded tree and
+       the timing ECO after its SPEF, as sign-off does, so port hold is repaired against the
+       reference register that sign-off takes. Before, the tree stage chose it before padding, and
+       respin-2's tree stage put 520 buffers on this pair against respin-1's 429. Global route and
+       the timing ECO still read it before their branch balance, and respin-4 missed the cap by
+       0.3 um2 after global route. The miss stands in ``signoff/pending``.
+     - the hold-share script's targets on the final layout (missed in respin-4)
    * - S11
      - The plan still said roughly 470 flops a chain, where the design has 10,036 flops and 76
        spare flops, and priced hold buffers at 0.058 um2 where release 1.2 averaged 0.102 um2, which

@@ -2,7 +2,7 @@ Quartz-VSB integration notes
 ============================
 
 Quartz-VSB is a flat hard block of 257.04 x 172.80 um in ASAP7, routed on M1 to M7, with 16 SRAM
-macros and about 49,000 placed cells. Its AXI4 pins face the fabric router on the north edge, live
+macros and about 45,000 placed cells. Its AXI4 pins face the fabric router on the north edge, live
 video enters on the west edge, the emulator's pixel bus and command channel leave on the east edge
 toward the pad ring, and clocks, resets and scan enter on the south edge. The chip's fabric bus
 crosses over the block on reserved M7 tracks.
@@ -11,7 +11,10 @@ The block is handed off as release 1.3, a new layout of release 1.2's function f
 GDS, with the scan chains ordered on the clock tree and spare cells for metal-only changes. Its
 ports, pin shapes, pin order and outline are those of release 1.2, which the sign-off
 configuration holds against a DEF of release 1.2's pins, so the top keeps its floorplan and swaps
-the views. Figures are from run respin-3 unless they name another run.
+the views. Figures are from run respin-4, the build of release 1.3, unless they name another run.
+Release 1.3 is not yet signed off: respin-4 gave SIGNOFF PASS but missed one of the respin's own
+hold-buffer targets, and its release run is still to come. Until then release 1.2 (commit
+f0073d0) is the signed-off hand-off, with the same pins.
 
 
 Placement
@@ -91,12 +94,12 @@ drop along a pin between two connections d apart is then about ``5.2e-5 * d^2`` 
 every pin at least every 5 um along its length.
 
 Our 3% IR limit (21 mV at the typical 0.7 V) is counted from our pins down, with the block fed over
-the whole length of every pin. In signoff-10 the static drop was 0.30% on the worse rail (2.1 mV),
+the whole length of every pin. In respin-4 the static drop was 0.30% on the worse rail (2.1 mV),
 about a tenth of the budget (estimate, see Estimates). The drop along our pins and in the top's grid is the top's share of the chip's budget, because the two add.
 
 For the chip's own IR analysis the macros draw 3 mW per 256x128, 1.5 mW per 128x64 and 0.8 mW per
 64x64, 37.6 mW in all. The standard-cell power comes from the workload's activity. The whole block
-drew 41.1 mW in signoff-10 (estimate, macro power as specified).
+drew 41.1 mW in respin-4 (estimate, macro power as specified).
 
 
 Clocks
@@ -133,18 +136,18 @@ emu_clk may stop at any time and without notice. Every high and low phase must s
 multicycle path. The top must therefore balance the pair at our ports, so that the arrival at our
 core_clk pin plus our core_clk mean insertion equals the arrival at our fab_clk pin plus our fab_clk
 mean insertion, at every corner. Any mismatch that the top leaves at our pins comes straight out of
-the 1 ns crossing paths. Inside the block the two means were 1.8 ps apart at SS, 5.2 ps at TT and
-6.5 ps at FF. The clock insertion report of the views gives, for each corner, which of the two
-clocks must arrive first and by how much (fab_clk 2.9 ps before core_clk at SS, 5.7 ps at TT and
-6.9 ps at FF).
+the 1 ns crossing paths. Inside the block the two means were 1.1 ps apart at SS, 2.3 ps at TT and
+3.9 ps at FF. The clock insertion report of the views gives, for each corner, which of the two
+clocks must arrive first and by how much (core_clk 1.3 ps before fab_clk at SS, fab_clk 2.1 ps
+before core_clk at TT and 3.8 ps at FF).
 
 **Insertion to balance against.** ``quartz_vsb_clock_insertion.rpt`` lists every clock in func and
 scan_clk in shift, at SS, TT and FF. It is measured in the same session as each Liberty view, from
 our clock pin to every register and macro clock pin, on the extracted layout, with our 5% late
 derate and without our port driver, as the timing model sees the pin. For each clock it gives the
 first, last and mean arrival. The top balances core_clk and fab_clk on the means and allows for the
-spread between first and last (core_clk 255.4 to 290.8 ps, mean 271.9 ps, and fab_clk 260.0 to
-286.7 ps, mean 274.8 ps, at SS).
+spread between first and last (core_clk 264.1 to 294.7 ps, mean 278.5 ps, and fab_clk 266.6 to
+293.4 ps, mean 277.1 ps, at SS).
 
 The Liberty views also carry the insertion. ``write_timing_model`` writes a
 ``min_clock_tree_path`` and a ``max_clock_tree_path`` arc on each clock pin, for the rising and the
@@ -154,7 +157,7 @@ further work. The maximum is the arrival at our latest sink without the 5% late 
 shows both), and the views give no mean. The top must therefore take the core/fab balance from the
 report and not from the Liberty arcs.
 
-As built in signoff-10, measured by ``tests/clock_tree.tcl`` (extracted, 5% late derate, with our
+As built in respin-4, measured by ``tests/clock_tree.tcl`` (extracted, 5% late derate, with our
 BUFx4 port driver counted, lockup latches and macro clock pins included):
 
 .. list-table::
@@ -164,20 +167,20 @@ BUFx4 port driver counted, lockup latches and macro clock pins included):
      - SS first to last (mean), ps
      - FF first to last (mean), ps
    * - core_clk
-     - 265.3 to 300.7 (282.2)
-     - 172.2 to 211.0 (191.5)
+     - 270.8 to 301.4 (285.2)
+     - 173.1 to 213.5 (193.1)
    * - fab_clk
-     - 268.9 to 295.6 (283.8)
-     - 166.1 to 206.0 (197.8)
+     - 273.6 to 300.4 (284.1)
+     - 165.4 to 217.2 (196.9)
    * - vid_clk
-     - 270.4 to 296.0 (280.9)
-     - 176.5 to 195.6 (186.6)
+     - 273.4 to 299.7 (282.6)
+     - 177.1 to 200.2 (188.3)
    * - emu_clk
-     - 266.5 to 294.2 (279.4)
-     - 169.3 to 194.4 (183.1)
+     - 273.0 to 304.1 (288.4)
+     - 174.1 to 201.3 (189.6)
    * - scan_clk (shift)
-     - 283.7 to 319.0 (300.7)
-     - 181.0 to 222.6 (202.0)
+     - 291.3 to 324.7 (305.6)
+     - 180.5 to 229.7 (204.7)
 
 The SRAM clock pins and the lockup latches lie inside these windows. The top must allow for the
 figures above.
@@ -227,7 +230,7 @@ Port budgets
 
 Port delays count from the mean clock arrival at our registers, with a BUFx4_ASAP7_75t_R driving
 every input and the loads below on the outputs. The block met every budget at SS, TT and FF in both
-modes in signoff-10 (worst setup slack +17.7 ps on core_clk at SS, worst hold slack +8.0 ps at FF).
+modes in respin-4 (worst setup slack +20.8 ps on core_clk at SS, worst hold slack +6.3 ps at FF).
 
 .. list-table::
    :header-rows: 1
@@ -271,10 +274,10 @@ Scan
 ----
 
 Sixteen chains run from ``scan_in[i]`` to ``scan_out[i]``, shifted by scan_clk. Every flop is on a
-chain, and chains cross the clock trees through three lockup latches, so the tester sees one clean
-scan_clk domain. The chains hold 621 to 635 flops, 10,036 in all, and every chain shifted on
-the final netlist in signoff-10. The ECO's 100 new flops sit in the chains beside flops of their own
-clocks, so the lockup latches are those of release 1.1.
+chain, the 76 spare flops too, and chains cross the clock trees through three lockup latches, so
+the tester sees one clean scan_clk domain. The chains hold 632 flops each, 10,112 in all. They are
+ordered along the clock leaves once the trees are built, so their order differs from release 1.2's
+and the views' chain listing gives it.
 
 .. list-table::
    :header-rows: 1

@@ -890,3 +890,7 @@ Release 1.2 is release 1.1 with one functional change, made as an ECO on the rou
 - INFO (0x3F) bits 15:8 read 2 (1 in release 1.1).
 
 Every other port, register, packet, reset behaviour and timing is as in release 1.1.
+
+Release 1.3 is a new layout of release 1.2's function, with the same ports and pins. Nothing that
+this specification describes changes, and only the scan chains' order does, which the scan chain
+listing of the views gives.

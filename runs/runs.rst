@@ -271,7 +271,7 @@ after that. Area is standard cells and taps.
      - +1.3 (flow)
      - not run
      - not run
-     - 7,443
+     - 7,223
    * - respin-2
      - working tree before 12b7d46, with the restitch and spare cells
      - clock tree and repair
@@ -280,14 +280,33 @@ after that. Area is standard cells and taps.
      - +5.3 (flow)
      - not run
      - not run
-     - 7,219
+     - 6,999
+
+   * - respin-3
+     - 12b7d46, then 8f13e57 from the timing ECO (clean build)
+     - sign-off, stopped on FAIL (equiv, workload on the final netlist)
+     - +12.0
+     - 0.0
+     - +0.5
+     - 0
+     - not run
+     - 7,046
+   * - respin-4
+     - 8beddbe, from the tree stage on respin-3's build
+     - whole sign-off, SIGNOFF PASS with --record, hold-buffer pair cap missed
+     - +20.8
+     - 0.0
+     - +6.3
+     - 0
+     - 0
+     - 7,058
 
 Records: ``place-1.rst``, ``place-3.rst``, ``place-6.rst``, ``cts-1.rst``, ``cts-2.rst`` (trials A
 to C and the tree stage of ``make``, cts-3), ``route-1.rst``, ``cts-4.rst``, ``signoff-1.rst``,
 ``signoff-2.rst``, ``signoff-3.rst``, ``signoff-4.rst``, ``cts-5.rst`` (its trials and
 route-2), ``signoff-5.rst``, ``signoff-6.rst`` (with signoff-7), ``cts-6.rst``,
 ``signoff-8.rst``, ``signoff-9.rst``, ``eco-1.rst``, ``eco-2.rst``, ``signoff-10.rst``, ``respin-1.rst`` and
-``respin-2.rst``. place-2 changed only the floorplan
+``respin-2.rst``, ``respin-3.rst`` and ``respin-4.rst``. place-2 changed only the floorplan
 margin and is covered by place-3. place-4 is described in ``place-3.rst``. place-5 stopped with
 ``u_core_x_vid.held has no scan input`` because the stitch script was read while it was being
 changed; the same inputs passed in place-6. place-7 is the netlist of the last RTL change. Rerun on

@@ -412,8 +412,8 @@ the tree and its padding are built and before hold repair.
   for a step to a leaf of another tap or clock gate, and the order is then shortened by 2-opt
   moves with both ends fixed. Inside a leaf the flops follow by nearest neighbour.
 - A step with a bank between its ends is measured around the bank row, past its nearer edge,
-  because M5 and M6 over the banks carry the straps and the data buses. The placement stitch left
-  5 such steps in respin-1, and the stage reports its own count.
+  because M5 and M6 over the banks carry the straps and the data buses. The stage reports such
+  steps before and after, one and one in respin-4.
 - The stretches take their flops from their clock's walk in chain order, so two chains can share
   a leaf at a cut, which costs nothing, since no shift path joins two chains.
 - No chain and no stretch before a latch ends on a synchronizer's first stage (``stage1`` and the

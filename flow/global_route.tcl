@@ -89,6 +89,7 @@ balance_branches grt
 detailed_placement
 global_route -end_incremental -congestion_report_file [lindex $congestion 1]
 estimate_parasitics -global_routing
+read_port_constraints
 write_stage_report $results/reports/6_grt_balanced.rpt "global route after the branch balance"
 repair_timing -setup -setup_margin $::env(GRT_SETUP_MARGIN_PS) -repair_tns 100 -verbose
 set cells_setup [llength [$block getInsts]]

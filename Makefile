@@ -143,6 +143,7 @@ signoff: views
 	bash tests/scan_chains_bad.sh || status=1; \
 	bash tests/scan_shift/run.sh $(RESULTS)/$(FINAL).v || status=1; \
 	bash tests/four_state/run.sh || status=1; \
+	bash tests/bench_cases/run.sh || status=1; \
 	wait $$signoff_run || status=1; \
 	cat build/signoff_quartz_vsb.log; \
 	exit $$status

@@ -79,6 +79,12 @@ run_step spare_cells_bad 600 env DB="$placed" LISTING="$results/4_spare_cells.tx
 run_step four_state 600 bash tests/four_state/run.sh
 run_step four_state_bad 600 bash tests/four_state/run_bad.sh
 
+# BENCH CASES
+# The extra bench runs of the sign-off configuration, which its bench check leaves to coverage and
+# mutants.
+run_step bench_cases 900 bash tests/bench_cases/run.sh
+run_step bench_cases_bad 900 bash tests/bench_cases/run_bad.sh
+
 # OWN SIGN-OFF SCRIPTS ON BAD INPUTS
 # The clock tree script's bad input needs the tree database, so it runs with make signoff alone.
 run_step hold_share_bad 600 env PLACED="$placed" bash tests/hold_share_bad.sh

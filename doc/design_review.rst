@@ -102,7 +102,7 @@ release 1.2's ECO, which stay in its commit (f0073d0).
        any halo.
      - medium
      - The line FIFO macros move to the south band, the strips narrow, pair backs abut, and the
-       row is checked against the outline first (17.3 um spare at 10 banks).
+       row is checked against the outline first (12.56 um spare at 10 banks).
      - floorplan script (bank row checked before placement), CI floorplan check, run place-6
    * - R11
      - A flow that reads a shift SDC with scan_en held at 1 sees every gated register unclocked,

@@ -371,15 +371,18 @@ Live video
 A word is taken when vid_valid is high. vid_sof, vid_sol and vid_eol are read only with vid_valid.
 There is no backpressure, and gaps with vid_valid low are allowed anywhere.
 
-- A frame starts at a word with vid_sof, which also starts line 0. Any other line starts at a word
-  with vid_sol and ends at a word with vid_eol (one word may carry both).
+- A frame starts at a word with vid_sof, which also starts line 0, and any other line starts at a
+  word with vid_sol. Every line, line 0 included, ends at a word with vid_eol, which may also be the
+  word that starts it.
 - Live pixel p of line l is kept when p mod h = 0 and l mod v = 0, with h and v the horizontal
   and vertical factors (1, 2 or 4). The stored frame has ``width_px = LIVE_WIDTH >> hsub`` pixels
   by ``height = LIVE_HEIGHT >> vsub`` lines (rounded down), packed eight to a word.
 - Pixels past the stored width of a line are dropped. A line that ends early is completed with
   zero pixels. Its padding words follow at one per vid_clk cycle, and a line start that arrives
   before they are done breaks the frame.
-- A line start without a vid_eol for the previous, still unfilled line breaks the frame.
+- A line start without a vid_eol for the previous, still unfilled line breaks the frame. A line is
+  filled once the live words of all its width_words stored words have arrived, h live words to a
+  stored word.
 - Lines past the stored height are dropped. A frame that is followed by the next vid_sof before
   all its lines are stored is never completed.
 - A frame is stored only if, at its vid_sof, the ingest holds a configuration set with CTRL[0]
@@ -403,7 +406,8 @@ and has 1 to 16 beats, so no burst crosses a 512 B boundary and none crosses 4 K
   its frame breaks. W bursts follow the order of AW, and W beats may be offered before their AW is
   accepted, as AXI4 allows.
 - **Reads.** The refill reads the lines of the chosen frame with the same segments, in order. At
-  most two read bursts are outstanding.
+  most two read bursts are outstanding. The refill issues its first read burst within 400 core_clk
+  cycles of the choice.
 - **Ordering.** With a single ID the fabric returns B responses and R bursts in request order. A
   line is committed when the B response of its last burst returns, which means that every earlier
   burst of the line, and of the frame, is complete too. BID and RID are not checked. A line is
@@ -456,13 +460,16 @@ blanking lines.
 - A replayed frame takes width_px, height and all six blanking values from the configuration it
   was written with. A fill frame takes them from the emu domain's held set at the moment it starts
   (the end of the previous frame's last blanking line).
-- The header of the next frame is taken during vertical blanking. A frame whose header has not
-  arrived by the end of the previous frame's last blanking line becomes a fill frame and counts
-  one underrun.
+- The header of the next frame is taken during vertical blanking. With the refill idle at the
+  boundary, the chosen frame's header reaches the pixel output within 300 core_clk and 6 emu_clk
+  cycles of the boundary's edge (Where requests meet), whichever ends later. A frame whose header
+  has not arrived by the end of the previous frame's last blanking line becomes a fill frame and
+  counts one underrun.
 - A fill pixel is 30'h0 with emu_pix_de high. A fill frame sends fill pixels on every active line.
 - A replayed frame's pixels are sent in order, each exactly once. If a pixel is due and its data
   has not arrived, the rest of that line is sent as fill and one underrun is counted. The next
-  line starts with its own data when that has arrived.
+  line starts with its own data when that has arrived. An R beat reaches the pixel output within
+  200 core_clk and 4 emu_clk cycles, whichever ends later.
 - emu_pix_data is meaningful only while emu_pix_de or emu_rb_valid is high.
 - The end of the last active line of a frame is the emulated frame boundary at which the next
   frame is chosen.
@@ -503,8 +510,9 @@ handled in order, one per cycle.
      - ignored
      - counted as a bad packet
 
-Bits 11:8 of a header are ignored. A WRITE to an address that has no writable register changes
-nothing and counts as a bad packet. A READ of an address without a register returns 0.
+Bits 11:8 of a header, and bits 7:0 of a COMMIT, are ignored. A WRITE to an address that has no
+writable register changes nothing and counts as a bad packet. A READ of an address without a
+register returns 0.
 
 
 Registers
@@ -513,6 +521,8 @@ Registers
 Configuration registers are 16 bits wide. A WRITE changes the staged copy and a READ returns the
 staged copy. Unused bits read as 0. Writes are adjusted as they are stored: a subsample code of 3
 is stored as 2, LIVE_WIDTH above 7680 is stored as 7680 and LIVE_HEIGHT above 4320 as 4320.
+LIVE_WIDTH and LIVE_HEIGHT must give a width_px and height of at least 1, and every blanking value
+must be at least 1.
 
 .. list-table::
    :header-rows: 1
@@ -598,7 +608,9 @@ returns only what was counted after that reset and never a value from before it.
      - GEN
      - emu_rst_n
      - [3:0] held generation, [7:4] generation the ingest applied at its last live frame start,
-       [8] a commit is pending
+       [8] a commit is pending. GEN[7:4] is not cleared by emu_rst_n. After the first vid snapshot
+       it shows the last live frame start's generation, which is one from before the reset until a
+       frame start applies the reset set.
    * - 0x21
      - FRAMES_STORED
      - sys_rst_n
@@ -731,11 +743,12 @@ COMMIT), held (emu domain, with a generation) and the ingest's copy (vid domain)
   replayed with one set. The pixel bus switches width, height and blanking at the first active
   line of the first replayed frame that was written with the new set.
 - A commit lands in the first live frame whose vid_sof the ingest sees after it has taken the new
-  set. The transfer takes a few cycles of emu_clk and vid_clk, and the ingest takes the set about
-  four vid_clk cycles after it arrives, so that a capture torn by a reset of the emu side is
-  cancelled first. A frame start inside that window may get either
-  the old or the new set, and a generation that is replaced before any frame start is never seen
-  in a frame. GEN[7:4] shows which generation the last frame start applied.
+  set. A COMMIT reaches the ingest within 12 emu_clk and 20 vid_clk cycles, or twice that while an
+  earlier transfer is in flight. The ingest takes a set about four vid_clk cycles after it
+  arrives, so that a capture torn by a reset of the emu side is cancelled first. A frame start
+  inside that window may get either the old or the new set, and a generation that is replaced
+  before any frame start is never seen in a frame. GEN[7:4] shows which generation the last frame
+  start applied.
 - A fill frame takes the held set that is in force when it starts.
 
 After vid_rst_n or emu_rst_n the emu side sends the held set to the vid domain again. A pending
@@ -748,6 +761,8 @@ Readback
 
 A READ captures the register's value when the packet is handled and queues the word. The queue
 holds four words. A READ that finds it full drops the oldest word and counts it in RB_DROPPED.
+The value a READ captures does not count its own drop. A word that leaves in the cycle of a READ
+makes room for it, so nothing is dropped then.
 Queued words leave one per cycle in vertical blanking, oldest first, so with the reset timing (six
 blanking lines) the whole queue leaves in the first four cycles of a blanking period. Readback
 never delays or displaces a pixel, and a READ made during active lines waits for the next vertical
@@ -790,12 +805,16 @@ Where requests meet
      - In request order (single ID). A line is committed on the B of its last burst.
    * - a frame completing and a boundary
      - drain commit, emulated boundary
-     - The frame is chosen if it is complete when the frame manager acts on the boundary. The
-       boundary reaches the frame manager three to four core cycles after the emu_clk edge that
-       ends the last active line, and a frame that completes inside that window may or may not be
-       chosen. If the refill of the frame being replayed still has reads to issue or to receive
-       (a fabric read stall, for example), the boundary is held and acted on in the cycle after
-       the last of them returns, so a frame that completes in the meantime can be chosen.
+     - The frame is chosen if it is complete when the frame manager acts on the boundary. A frame
+       counts as complete for the choice within five core_clk cycles of the fab_clk edge that
+       accepts its last B. The boundary's edge is the emu_clk edge that puts the last h_back cycle
+       of the last active line on the pins, one edge before the emulator samples it. The frame
+       manager acts three to four core cycles after it, and a frame that completes inside that
+       window may or may not be chosen. If the refill of the frame being replayed still has reads
+       to issue or to receive (a fabric read stall, for example), the boundary is held and acted on
+       in the cycle after the last of them returns, so a frame that completes in the meantime can
+       be chosen. Boundaries that end while one is held are merged with it into one choice when
+       the reads return, counted once.
    * - a buffer grant and a boundary in one cycle
      - stage writer, frame manager
      - Either order gives the same rule: the granted buffer is never the one chosen for replay.
@@ -848,7 +867,9 @@ is given in ``plan.rst``.
        READ_ERRORS restart from 0, and an error accepted before the assertion is not counted
        after the release.
      - The ingest drops input up to the next vid_sof after its side of the line FIFO reopens.
-     - Timing continues. Fill frames are sent until a frame has been stored and chosen.
+     - Timing continues. Fill frames are sent until a frame has been stored and chosen. A
+       boundary that falls while sys_rst_n is low, or is held when it is asserted, may be lost or
+       acted on after the release, and then counts once.
      - Unaffected. Core status reads 0 until the next snapshot.
    * - vid_rst_n
      - Unaffected. The frame being written ends as broken, and an announced burst is closed with
@@ -861,7 +882,8 @@ is given in ``plan.rst``.
      - Unaffected. R beats of read bursts in flight are accepted and discarded.
      - Storing goes on until the reset set (CTRL[0] = 0) reaches the ingest, and stops at the next
        vid_sof after that.
-     - Every output is 0 while low. Afterwards a fill frame starts at once with its first active
+     - Every output is 0 from the first emu_clk edge after the assertion, and keeps its value
+       while emu_clk is stopped. Afterwards a fill frame starts at once with its first active
        line, and fill frames follow until a frame is chosen.
      - Ignored while low. All registers return to their reset values.
 
@@ -874,11 +896,12 @@ First access after a reset:
   sys_rst_n rises at the earliest.
 - Live video is stored from the first vid_sof that arrives once the ingest's side of the line FIFO
   is open and the held set has arrived again. Both wait for the far sides of their crossings, so
-  with emu_clk stopped after vid_rst_n no frame is stored until emu_clk runs again.
+  with emu_clk stopped after vid_rst_n no frame is stored until emu_clk runs again. The ingest's
+  side opens within 12 emu_clk, 16 vid_clk and 64 core_clk cycles of the last release.
 - A crossing whose far clock was stopped through the reset stays closed until that clock runs
-  again and the far side has cleared. After sys_rst_n with emu_clk stopped, the pixel output may
-  send up to four more pixels of the interrupted line when emu_clk restarts, and then sends fill
-  to the end of the frame.
+  again and the far side has cleared. After sys_rst_n the pixel output may send up to six more
+  pixels of the interrupted line (four when emu_clk was stopped through the reset), and then sends
+  fill to the end of the frame.
 
 Changes from release 1.1
 ------------------------

@@ -156,7 +156,8 @@ reported in the status registers for the emulator's software.
 
 - Live period per stored line, P_l: the core cycles between stored line starts (the live line
   period times the vertical factor), or the time since the last committed line if that is longer,
-  plus the drain's latency from a line's last word to its commit.
+  plus a fixed 1,024 core cycles (64 units) for the drain's latency. The allowance keeps the
+  projection early only while a line commits within that time of its last word.
 - Emulated period, P_e: the shortest of the last four emulated line periods. A period of 2^20
   cycles or more is taken to contain a stop of emu_clk and is discarded, so a stop never makes the
   emulator look slower than it can run.
@@ -165,11 +166,12 @@ reported in the status registers for the emulator's software.
 - Projection: the first stored line that the replay would reach before the writer commits it.
   At the boundary the writer has committed lines 0 to c - 1 and commits one more every P_l, and
   the replay reaches line y after y * P_e. Line y is missed when ``y * (P_l - P_e) > (c - 1) *
-  P_l``, so the projection is ``floor((c - 1) * P_l / (P_l - P_e)) + 1``. It reads 0 when no
-  line has been committed, and 0xFFFF when P_l <= P_e, when no emulated period has been measured,
-  when no frame is being written, or when the quotient does not fit in 16 bits. The vertical
-  blanking ahead of the first replayed line is left out, so the figure errs early by up to
-  V_b * P_e / (P_l - P_e) lines. It only rules frames out, so the error is on the safe side.
+  P_l``, so the projection is ``floor((c - 1) * P_l / (P_l - P_e)) + 1``. It reads 0xFFFF when
+  no frame is being written (the last frame granted a buffer has all its lines committed, or none
+  has been granted since sys_rst_n), when P_l <= P_e, when no emulated period has been measured,
+  or when the result would be 0xFFFF or more, and otherwise 0 when no line has been committed. The
+  vertical blanking ahead of the first replayed line is left out, so the figure errs early by up
+  to V_b * P_e / (P_l - P_e) lines. It only rules frames out, so the error is on the safe side.
 - Periods enter the projection in units of 16 core cycles, the same units the status registers
   show.
 
@@ -538,9 +540,9 @@ platform ships have other ports than their views, so we write our own (``rtl/mod
 fakeram model ORs writes into the array, and our wrapper model is a plain RAM.
 
 ``STAGE_BANKS`` is the sizing parameter, 10 as planned. The requirement accepts 8 to 12. The
-backpressure budget holds from 8 to 11 banks and the bank row fits the outline from 8 to 11, so 12
-is out (see below). At the first synthesis we count cells and keep the value that comes nearest the
-planned 50,000 cells and 16 SRAMs.
+backpressure budget holds from 8 to 11 banks and the bank row fits the fixed outline from 8 to 10,
+so this layout serves 8 to 10 (see below). At the first synthesis we count cells and keep the
+value that comes nearest the planned 50,000 cells and 16 SRAMs.
 
 
 Budgets
@@ -639,7 +641,7 @@ stall the bridge absorbs at full rate:
      - -60 ns
 
 The required values interpolate the specification's 3.6 us at 8 banks, 4.5 us at 10 and 5.5 us at
-12. This layout serves 8 to 11 banks. The two output registers of the line FIFO and the ingest's
+12. The budget holds up to 11 banks. The two output registers of the line FIFO and the ingest's
 three-word queue hold five more words, which we leave out as margin. The bench measures ``FIGURE absorbed_stall_ns``, from the start of a
 long fabric stall at full live rate, at the worst phase of the burst cycle, to the first live word
 that does not reach the frame buffer, and prints ``FIGURE staging_banks``.
@@ -647,12 +649,17 @@ that does not reach the frame buffer, and prints ``FIGURE staging_banks``.
 Replay path
 ~~~~~~~~~~~
 
-At 50 MHz the pixel output takes 50 Mpixel/s, or 1.6 Gb/s of slots. The replay FIFO holds 256
-pixels (5.12 us at 50 MHz) and the replay region 160 pixels. The refill can issue a 16-beat burst
-(32 bank words) once no more than 8 bank words remain in the region, so at that moment 288 pixels
-are buffered. The fabric's read latency must stay below 5.76 us at 50 MHz to avoid an underrun in
-mid-frame. At a frame start the first line must arrive within the vertical blanking, which is
-81.6 us with the reset timing (6 blanking lines of 680 cycles) at 50 MHz.
+At 50 MHz the pixel output takes 50 Mpixel/s, or 1.6 Gb/s of slots. The replay FIFO holds 256 pixels
+(5.12 us at 50 MHz). The replay region holds 40 bank words at ten banks and 32 at eight, room for
+one 16-beat burst (32 bank words, 128 pixels), so the refill keeps one full burst in flight and
+issues the next once no more than 8 (ten banks) or none (eight) of the previous burst's words remain
+in the region. The buffers only delay an underrun, so over a line wider than them each burst must
+arrive within the 2.56 us that 128 pixels last at 50 MHz. The path's own delay takes about 0.15 us
+of that (16 beats at 2 ns, 32 bank words through the region into the replay FIFO, and the next
+request through the fab crossing), so the fabric's read latency must stay below about 2.4 us at
+50 MHz to avoid an underrun in mid-frame. At a frame start the first line must arrive within the
+vertical blanking, which is 81.6 us with the reset timing (6 blanking lines of 680 cycles) at
+50 MHz.
 
 Throughput
 ~~~~~~~~~~
@@ -797,8 +804,8 @@ arrived by 347.6 ps. With a branch of its own, balanced on its falling edge, the
 the window with the flops and keeps the stage budget's margin.
 
 Buffers are SLVT: BUFx24 for root and centre, BUFx16f for channel, band and SRAM buffers, BUFx12f
-for taps, BUFx8 for leaves, with ICGx4 gates. The clock nets are routed on M4 to M7 and stay off
-the reserved M7 tracks like every other net.
+for taps, BUFx8 for leaves, with ICGx4 gates. The clock nets are routed on M4 to M6, because every
+free M7 track lies beside a reserved track of the fabric bus.
 
 The stage budget at SS, as late arrival with the 5% derate, is:
 
@@ -1031,9 +1038,9 @@ Outline
 ~~~~~~~
 
 The core is a 1.5:1 rectangle with the long side north, sized for 52% starting utilization (cells,
-taps and macros over the core area, flops counted at their scan twin's area). Its height is a whole
-number of 2.16 um (eight rows) and its width of 1.728 um (32 sites, nine M7 tracks), so the M7
-reservation repeats evenly. The die adds a 2.16 um margin on each side.
+taps and macros over the core area, flops counted at their scan twin's area). Its height and
+width are whole numbers of 2.16 um (eight rows, or 40 sites). The M7 reservation is counted from
+the die origin, so it needs no fit to the core. The die adds a 2.16 um margin on each side.
 
 With about 7,000 um2 of cells (the pre-synthesis estimate) and 15,636.5 um2 of macros:
 
@@ -1048,7 +1055,9 @@ Bank row
 The bank row is the widest object, so its width is checked against the outline before anything
 else is placed. The banks stand in mirrored pairs, each pair's pins facing a shared channel of 8 um
 (7.992 um on the 0.054 um site grid), and the backs of neighbouring pairs abut. The room is the core
-width less the west strip (16 um), the east strip (15 um) and a 1 um halo at each end.
+width less the west strip (16 um), the east strip (15 um) and a 1 um halo at each end. With the
+fixed core of 252.72 um that is ``252.72 - 16 - 15 - 2 x 1.0 = 219.72 um`` at every bank count, so
+this outline holds 8 to 10 banks.
 
 .. list-table::
    :header-rows: 1
@@ -1060,19 +1069,19 @@ width less the west strip (16 um), the east strip (15 um) and a 1 um halo at eac
      - Spare (um)
    * - 8
      - 165.73
-     - 207.19
-     - 41.46
+     - 219.72
+     - 53.99
    * - 10
      - 207.16
-     - 224.47
-     - 17.31
+     - 219.72
+     - 12.56
    * - 11
      - 231.87
-     - 233.11
-     - 1.24
+     - 219.72
+     - does not fit
    * - 12
      - 248.59
-     - 240.02
+     - 219.72
      - does not fit
 
 Regions

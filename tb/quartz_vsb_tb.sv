@@ -2576,6 +2576,275 @@ module quartz_vsb_tb;
     end
   endtask
 
+  // LIVE INGEST, BACK-TO-BACK FRAMES, PADDING AFTER AN OVERFLOW, FILLED LINES WITHOUT VID_EOL AND A SHORT LINE 0
+  task automatic wait_run(real length_ns);
+    real deadline;
+    deadline = run_ns() + length_ns;
+    while (run_ns() < deadline)
+      poll(100.0);
+  endtask
+
+  // Live frame sent to its last word, or cut
+  task automatic wait_sent(int frame, real timeout_us);
+    real deadline;
+    deadline = run_ns() + 1000.0 * timeout_us;
+    while (u_live.frame < frame || u_live.frame == frame && u_live.in_frame) begin
+      if (run_ns() > deadline)
+        fail($sformatf("watchdog: live frame %0d not sent within %0.0f us", frame, timeout_us));
+      poll(10.0);
+    end
+  endtask
+
+  // Stored frame complete within a time limit, else a miss that names what reached DRAM
+  task automatic stored_in_time(int frame, real timeout_us, string what, output string miss);
+    vsb_config_t config_value;
+    real deadline;
+    miss = "";
+    deadline = run_ns() + 1000.0 * timeout_us;
+    while (u_axi.complete_ns[frame] == 0.0 && run_ns() < deadline)
+      poll(100.0);
+    if (u_axi.complete_ns[frame] != 0.0) begin
+      note($sformatf("frame %0d (%s) stored whole, %0d words, %0.1f ns after its vid_sof", frame, what,
+                     u_axi.words_acked[frame], u_axi.complete_ns[frame] - u_live.sof_ns[frame]));
+      return;
+    end
+    if (u_axi.frame_config[frame] < 0) begin
+      miss = $sformatf("frame %0d (%s) was not stored: no word of it reached DRAM within %0.0f us", frame, what, timeout_us);
+      return;
+    end
+    config_value = configs[u_axi.frame_config[frame]];
+    miss = $sformatf("frame %0d (%s) was not stored within %0.0f us: %0d of its %0d words written, %0d acknowledged",
+                     frame, what, timeout_us, u_axi.words_written[frame], height(config_value) * width_words(config_value),
+                     u_axi.words_acked[frame]);
+  endtask
+
+  task automatic expect_stored(int frame, real timeout_us, string what);
+    string miss;
+    stored_in_time(frame, timeout_us, what, miss);
+    if (miss != "")
+      fail(miss);
+  endtask
+
+  // Stored word in DRAM against the live pattern
+  task automatic expect_word(int frame, int line, int word);
+    vsb_config_t config_value;
+    logic [39:0] address;
+    logic [255:0] expected;
+    logic [255:0] actual;
+    if (failed || u_axi.frame_config[frame] < 0)
+      return;
+    config_value = configs[u_axi.frame_config[frame]];
+    address = 40'(buffer_base(config_value, u_axi.frame_buffer[frame]) + line * line_bytes(config_value) + WORD_BYTES * word);
+    expected = stored_word(config_value, frame, line, word, u_live.line_pixels(frame, line * config_value.vsub));
+    actual = pixel_bits(u_axi.read_word(address));
+    if (actual != expected)
+      fail($sformatf("frame %0d line %0d word %0d at %s holds slot 0 %08h, expected %08h", frame, line, word,
+                     u_axi.hex40(address), actual[31:0], expected[31:0]));
+  endtask
+
+  // Status counter change since an earlier read
+  task automatic expect_rise(int address, logic [15:0] earlier, int rise, string name);
+    read_status(address, address);
+    note($sformatf("%s rose from %0d to %0d", name, earlier, u_emu.readback_value[address]));
+    if (int'(u_emu.readback_value[address]) - int'(earlier) != rise)
+      fail($sformatf("%s rose by %0d, expected %0d", name, int'(u_emu.readback_value[address]) - int'(earlier), rise));
+  endtask
+
+  // Eight frames with vid_valid high in every cycle, each vid_sof in the cycle after the last word
+  // of the frame before. The first of them follows the idle cycles of the run so far.
+  // B responses come at once, so that a frame is complete about 100 ns after its vid_sof, before
+  // the header two frames on asks for a buffer. One of the two buffers that are not replayed is
+  // then always free. With B responses 16 fab cycles later that no longer holds.
+  task automatic test_ingest_back_to_back();
+    vsb_config_t gapless;
+    int first;
+    int last;
+    int misses;
+    string miss;
+    logic [15:0] broken;
+    logic [15:0] dropped;
+    watchdog_us = 200.0;
+    gapless = make_config(64, 2, 1, 1, 1, 40'h1300000, 40'h1340000, 40'h1380000, 2, 2, 2, 1, 1, 1);
+    u_axi.b_latency_min = 0;
+    u_axi.b_latency_max = 0;
+    misses = 0;
+    start_clocks(3.333, 20.0);
+    boot(gapless, 2, 4);
+    wait_showing_after(0, 100.0);
+
+    step = "counts before";
+    u_live.running = 1'b0;
+    wait_live_frame_end();
+    read_status('h25, 'h26);
+    broken = u_emu.readback_value['h25];
+    dropped = u_emu.readback_value['h26];
+
+    step = "back-to-back frames";
+    u_live.line_gap = 0;
+    u_live.frame_gap = 0;
+    first = u_live.frame + 1;
+    last = first + 7;
+    u_live.running = 1'b1;
+    while (u_live.frame != last)
+      @(posedge vid_clk);
+    u_live.running = 1'b0;
+    wait_sent(last, 10.0);
+    for (int frame = first; frame <= last; frame++) begin
+      stored_in_time(frame, 5.0, $sformatf("%0d of 8 back to back", frame - first + 1), miss);
+      if (miss != "") begin
+        note(miss);
+        misses++;
+      end
+    end
+    if (misses > 0)
+      fail($sformatf("%0d of 8 frames sent back to back were not stored", misses));
+
+    step = "counts after";
+    wait_run(2000.0);
+    expect_rise('h25, broken, 0, "BROKEN_FRAMES");
+    expect_rise('h26, dropped, 0, "DROPPED_WORDS");
+  endtask
+
+  // After a staging overflow the burst already announced on AW is closed with pad beats, although
+  // the live source sends nothing after the broken frame. The staging holds at most the ring (252
+  // rows of at most 11 banks of half words), the line FIFO with its two output registers and the
+  // ingest's queue, about 1,520 words, which the drain sends in 3.0 us at one beat per fab cycle.
+  // Every burst must be closed 20 us after the stall ends. Where the overflow cuts the input
+  // depends on the stall's start, so up to three starts, five live words apart, are tried until
+  // one cuts a 16-beat burst after its AW. The cuts then lie five words apart, and any eight
+  // consecutive words of a segment hold one of them.
+  task automatic test_ingest_overflow_padding();
+    vsb_config_t full_hd;
+    int frame;
+    int open;
+    longint pads;
+    real released_ns;
+    real closed_ns;
+    bit cut_seen;
+    watchdog_us = 250.0;
+    full_hd = make_config(1920, 12, 1, 1, 15, 40'h2000000, 40'h2040000, 40'h2080000, 2, 2, 2, 1, 1, 1);
+    start_clocks(3.333, 20.0);
+    boot(full_hd, 2, 4);
+    wait_stored_after(0, 100.0);
+    cut_seen = 1'b0;
+    for (int attempt = 0; attempt < 3 && !cut_seen; attempt++) begin
+      step = $sformatf("overflow %0d", attempt + 1);
+      frame = u_live.frame + 1;
+      u_live.running = 1'b1;
+      while (u_live.frame != frame)
+        @(posedge vid_clk);
+      u_live.running = 1'b0;
+      pads = u_axi.pad_beats;
+      #(2000.0 + 5 * attempt * vid_period - ($realtime - u_live.sof_ns[frame]));
+      u_axi.write_stall = 1'b1;
+      #(8000.0);
+      u_axi.write_stall = 1'b0;
+      released_ns = $realtime;
+      if (!u_live.whole[frame])
+        fail($sformatf("live frame %0d was not sent to its end during the stall", frame));
+
+      // An AW taken with no W beat yet and a burst with some of its beats are both open
+      closed_ns = 0.0;
+      while ($realtime < released_ns + 20000.0) begin
+        open = u_axi.aw_address.size() + (u_axi.burst_open ? 1 : 0);
+        if (open == 0 && closed_ns == 0.0)
+          closed_ns = $realtime;
+        else if (open != 0)
+          closed_ns = 0.0;
+        #(100.0);
+      end
+      open = u_axi.aw_address.size() + (u_axi.burst_open ? 1 : 0);
+      if (open != 0) begin
+        if (u_axi.burst_open)
+          fail($sformatf("an announced write burst is still open 20 us after the stall ended, at %s with %0d of %0d beats (frame %0d wrote %0d words)",
+                         u_axi.hex40(u_axi.burst_address), u_axi.burst_beat, u_axi.burst_len + 1, frame, u_axi.words_written[frame]));
+        else
+          fail($sformatf("an announced write burst is still open 20 us after the stall ended, at %s with none of its %0d beats (frame %0d wrote %0d words)",
+                         u_axi.hex40(u_axi.aw_address[0]), u_axi.aw_length[0] + 1, frame, u_axi.words_written[frame]));
+        return;
+      end
+      if (u_axi.complete_ns[frame] != 0.0)
+        fail($sformatf("frame %0d was stored whole although the stall overflowed the staging", frame));
+      note($sformatf("overflow %0d: %0d pad beats, every burst closed %0.1f ns after the stall ended, frame %0d wrote %0d words",
+                     attempt + 1, u_axi.pad_beats - pads, closed_ns - released_ns, frame, u_axi.words_written[frame]));
+      cut_seen = u_axi.pad_beats > pads;
+    end
+    if (!cut_seen)
+      fail("no overflow cut a burst after its AW, so the padding was never needed");
+
+    // The next frame is stored normally.
+    step = "after the overflows";
+    frame = u_live.frame + 1;
+    u_live.running = 1'b1;
+    while (u_live.frame != frame)
+      @(posedge vid_clk);
+    u_live.running = 1'b0;
+    expect_stored(frame, 30.0, "after the overflows");
+  endtask
+
+  // Line 1 of every frame is sent whole but without vid_eol, and line 2 starts with vid_sol. Its
+  // last stored pixel lies in a live word that the horizontal factor does not end on.
+  task automatic test_ingest_filled_line();
+    vsb_config_t steps [0:3];
+    logic [15:0] broken;
+    int frame;
+    int misses;
+    string miss;
+    watchdog_us = 200.0;
+    steps[0] = make_config(34, 3, 2, 1, 1, 40'h1400000, 40'h1440000, 40'h1480000, 2, 2, 2, 1, 1, 1);
+    steps[1] = make_config(19, 3, 4, 1, 1, 40'h1500000, 40'h1540000, 40'h1580000, 2, 2, 2, 1, 1, 1);
+    steps[2] = make_config(20, 3, 4, 1, 1, 40'h1600000, 40'h1640000, 40'h1680000, 2, 2, 2, 1, 1, 1);
+    steps[3] = make_config(43, 3, 4, 1, 1, 40'h1700000, 40'h1740000, 40'h1780000, 2, 2, 2, 1, 1, 1);
+    misses = 0;
+    u_live.open_line = 1;
+    start_clocks(3.333, 20.0);
+    boot(steps[0], 2, 4);
+    step = "counts before";
+    wait_run(2000.0);
+    read_status('h25, 'h25);
+    broken = u_emu.readback_value['h25];
+    for (int index = 0; index < 4; index++) begin
+      step = $sformatf("LIVE_WIDTH %0d by %0d", steps[index].live_width, steps[index].hsub);
+      if (index > 0)
+        switch_config(steps[index], 2, 4);
+      frame = u_live.frame + 1;
+      wait_sent(frame, 20.0);
+      stored_in_time(frame, 5.0, $sformatf("LIVE_WIDTH %0d by %0d, line 1 of %0d live words without vid_eol",
+                                           steps[index].live_width, steps[index].hsub, u_live.frame_words[frame]), miss);
+      if (miss != "") begin
+        note(miss);
+        misses++;
+      end else
+        expect_word(frame, 1, width_words(steps[index]) - 1);
+    end
+    if (misses > 0)
+      fail($sformatf("%0d of 4 widths broke the frame at a filled line without vid_eol", misses));
+    step = "counts after";
+    expect_rise('h25, broken, 0, "BROKEN_FRAMES");
+  endtask
+
+  // Line 0 is one word with vid_sof and vid_eol, then 20 idle cycles, then lines 1 and 2 of four
+  // words. The padding of line 0 must not take line 1's words.
+  task automatic test_ingest_short_first_line();
+    vsb_config_t narrow;
+    int frame;
+    watchdog_us = 200.0;
+    narrow = make_config(32, 3, 1, 1, 1, 40'h1800000, 40'h1840000, 40'h1880000, 2, 2, 2, 1, 1, 1);
+    u_live.short_line = 0;
+    u_live.short_words = 1;
+    start_clocks(3.333, 20.0);
+    boot(narrow, 17, 20);
+    step = "short line 0";
+    wait_run(2000.0);
+    frame = u_live.frame + 1;
+    wait_sent(frame + 1, 20.0);
+    expect_stored(frame, 5.0, "line 0 of one word");
+    for (int word = 0; word < 4; word++)
+      expect_word(frame, 0, word);
+    expect_word(frame, 1, 0);
+    expect_stored(frame + 1, 5.0, "the next one");
+  endtask
+
   // MAIN
   initial begin
     real value;
@@ -2628,6 +2897,14 @@ module quartz_vsb_tb;
       test_status_instant();
     else if (test_name == "error_saturation")
       test_error_saturation();
+    else if (test_name == "ingest_back_to_back")
+      test_ingest_back_to_back();
+    else if (test_name == "ingest_overflow_padding")
+      test_ingest_overflow_padding();
+    else if (test_name == "ingest_filled_line")
+      test_ingest_filled_line();
+    else if (test_name == "ingest_short_first_line")
+      test_ingest_short_first_line();
     else
       fail($sformatf("no test named %s", test_name));
     finish_run();

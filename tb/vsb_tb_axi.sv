@@ -83,6 +83,7 @@ module vsb_tb_axi
   int     aw_count = 0;
   int     ar_count = 0;
   longint w_beats = 0;
+  longint pad_beats = 0;              // W beats with WSTRB 0
   longint r_beats = 0;
   int     frames_completed = 0;
   int     newest_complete = 0;
@@ -680,6 +681,8 @@ module vsb_tb_axi
       w_strobe_queue.push_back(seen_wstrb);
       w_last_queue.push_back(seen_wlast);
       w_beats++;
+      if (seen_wstrb == '0)
+        pad_beats++;
     end
     if (hs_ar) begin
       for (int beat = 0; beat <= int'(seen_arlen); beat++) begin

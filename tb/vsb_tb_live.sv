@@ -20,6 +20,7 @@ module vsb_tb_live
   int  dropout_line = -1;             // cut the next frame in the middle of this line
   int  short_line = -1;               // this line of every frame ends early
   int  short_words = 0;               // after this many words
+  int  open_line = -1;                // this line of every frame is sent whole without vid_eol
   real dropout_ns = 0.0;
   bit  restart_request = 1'b0;        // abandon the frame and start a new one in this cycle
 
@@ -115,7 +116,7 @@ module vsb_tb_live
     vid_valid = 1'b1;
     vid_sof = line == 0 && word == 0;
     vid_sol = word == 0;
-    vid_eol = word == words_in_line(line) - 1;
+    vid_eol = word == words_in_line(line) - 1 && line != open_line;
     vid_data = live_data(frame, line, word);
     valid_cycles++;
     if (word == 0)

@@ -2576,6 +2576,97 @@ module quartz_vsb_tb;
     end
   endtask
 
+  // LATE REPLAY LINES, HELD BOUNDARIES AND READBACK DROPS
+  // R is held from line 3 of a replayed frame for 15 lines, well past the data buffered ahead of
+  // the pixel output. Lines whose first pixel found no data must never show up later, and the
+  // lines after the hold show their own pixels again.
+  task automatic test_replay_late_line();
+    vsb_config_t tall;
+    int index;
+    int cuts;
+    watchdog_us = 400.0;
+    tall = make_config(64, 40, 1, 1, 1, 40'h1300000, 40'h1340000, 40'h1380000, 4, 4, 4, 2, 2, 2);
+    u_emu.underruns_allowed = 1'b1;
+    start_clocks(5.0, 20.0);
+    boot(tall, 1, 2);
+    wait_showing_after(0, 100.0);
+    u_live.running = 1'b0;
+    wait_shown(1, 100.0);
+
+    step = "R held from line 3 for 15 lines";
+    wait_emu_position(3, 0);
+    index = u_emu.shown;
+    u_axi.r_hold_ns = $realtime + 15.0 * real'(line_cycles(tall)) * emu_period;
+    wait_emu_position(25, 10);
+    cuts = u_emu.cut_lines[index];
+    wait_shown(1, 100.0);
+    note($sformatf("emulated frame %0d replays frame %0d with %0d lines cut, %0d of them from line 26 on",
+                   index, u_emu.tag[index], u_emu.cut_lines[index], u_emu.cut_lines[index] - cuts));
+    if (u_emu.tag[index] == 0 || u_emu.cut_lines[index] == 0)
+      fail("holding R for 15 lines cut no line of the replayed frame");
+    if (u_emu.cut_lines[index] != cuts)
+      fail("lines well after the hold still end in fill");
+
+    step = "frame after the hold";
+    wait_shown(1, 100.0);
+    if (u_emu.tag[index + 1] == 0 || u_emu.cut_lines[index + 1] != 0)
+      fail($sformatf("emulated frame %0d after the hold is not replayed whole", index + 1));
+  endtask
+
+  // Reads of 1,720-pixel lines return after 3 us. At most one burst then fits the replay region
+  // ahead of the pixel output, so lines start without their data.
+  task automatic test_replay_slow_reads();
+    vsb_config_t wide;
+    int index;
+    watchdog_us = 700.0;
+    wide = make_config(1720, 4, 1, 1, 14, 40'h1400000, 40'h1410000, 40'h1420000, 4, 4, 4, 1, 1, 1);
+    u_emu.underruns_allowed = 1'b1;
+    u_axi.r_latency_min = 1500;
+    u_axi.r_latency_max = 1500;
+    start_clocks(3.333, 20.0);
+    boot(wide, 1, 2);
+    wait_showing_after(0, 300.0);
+    u_live.running = 1'b0;
+    index = u_emu.shown;
+    step = "replay with 3 us reads";
+    wait_shown(1, 300.0);
+    note($sformatf("emulated frame %0d replays frame %0d with %0d of %0d lines cut", index, u_emu.tag[index],
+                   u_emu.cut_lines[index], height(wide)));
+    if (u_emu.cut_lines[index] == 0)
+      fail("3 us reads cut no line of the replayed frame");
+  endtask
+
+  // Seven READs in consecutive emu_clk cycles of an active line. The fifth and sixth find the
+  // readback queue full, and the seventh reads RB_DROPPED after both drops.
+  task automatic test_drop_count_read();
+    vsb_config_t compact;
+    watchdog_us = 300.0;
+    compact = compact_config();
+    start_clocks(5.0, 20.0);
+    boot(compact, 1, 2);
+    wait_showing_after(0, 100.0);
+
+    step = "reads in consecutive cycles";
+    wait_emu_position(1, 0);
+    if (u_cmd.expect_address.size() != 0)
+      fail("the readback queue is not empty before the reads");
+    for (int address = REG_H_FRONT; address <= REG_V_BACK; address++)
+      read_register(address);
+    u_cmd.send_read('h30, 2, 'hFFFF);
+    while (!u_cmd.idle())
+      @(posedge emu_clk);
+    if (u_emu.line != 1 || u_emu.column > 12)
+      fail($sformatf("the reads ended at line %0d pixel %0d, outside the active line", u_emu.line, u_emu.column));
+    wait_shown(1, 100.0);
+    if (!u_emu.readback_seen['h30])
+      fail("RB_DROPPED read after the drops was not answered");
+
+    step = "later read";
+    u_cmd.send_read('h30, 3, 'hFFFF);
+    wait_readback(u_emu.readback_words + 1, 100.0);
+    note($sformatf("RB_DROPPED reads %0d after three drops", u_emu.readback_value['h30]));
+  endtask
+
   // MAIN
   initial begin
     real value;
@@ -2628,6 +2719,12 @@ module quartz_vsb_tb;
       test_status_instant();
     else if (test_name == "error_saturation")
       test_error_saturation();
+    else if (test_name == "replay_late_line")
+      test_replay_late_line();
+    else if (test_name == "replay_slow_reads")
+      test_replay_slow_reads();
+    else if (test_name == "drop_count_read")
+      test_drop_count_read();
     else
       fail($sformatf("no test named %s", test_name));
     finish_run();

@@ -663,6 +663,18 @@ module quartz_vsb_tb;
     return newest;
   endfunction
 
+  // Fill frames may follow a boundary held by a read stall. A run that holds one checks the frames
+  // from the stall to the recovery itself.
+  real held_from [$];
+  real held_to [$];
+
+  function automatic bit after_held(real time_ns);
+    foreach (held_from[index])
+      if (time_ns >= held_from[index] && time_ns < held_to[index])
+        return 1'b1;
+    return 1'b0;
+  endfunction
+
   // Replay choice at each emulated boundary: the newest complete frame, else the last one again,
   // else fill. A frame completed within the boundary's uncertainty may go either way.
   task automatic check_choices();
@@ -682,7 +694,8 @@ module quartz_vsb_tb;
       if (index == u_emu.shown && !(u_emu.synced && u_emu.current_tag != 0))
         continue;
       if (index < u_emu.shown && u_emu.cut[index] || u_emu.cut[index - 1] || u_emu.blank_ns[index - 1] == 0.0
-          || reset_during(u_emu.start_ns[index - 1] - 2000.0, index < u_emu.shown ? u_emu.end_ns[index] : $realtime, 1'b0))
+          || reset_during(u_emu.start_ns[index - 1] - 2000.0, index < u_emu.shown ? u_emu.end_ns[index] : $realtime, 1'b0)
+          || after_held(u_emu.start_ns[index]))
         continue;
       early_ns = u_emu.last_pixel_ns[index - 1] - 50.0;
       late_ns = u_emu.blank_ns[index - 1] + 60.0;
@@ -2636,6 +2649,171 @@ module quartz_vsb_tb;
       fail("3 us reads cut no line of the replayed frame");
   endtask
 
+  // A third into a replayed frame R is held for 1.05 to 2.5 frame times while a new frame is stored.
+  // Every R beat carries its refill's number, so each emulated frame shows the refill it came from.
+  // Boundaries that end while one is held are merged with it, so a frame may show only the first
+  // refill started after the boundary before it, or fill. In the first hold the choice is made
+  // just ahead of a boundary.
+  task automatic test_held_boundary();
+    vsb_config_t short_frames;
+    real frame_ns;
+    real holds [0:2];
+    int first;
+    int frame;
+    int stored;
+    int recovered;
+    int refills;
+    int choices;
+    int count;
+    int started;
+    watchdog_us = 900.0;
+    short_frames = make_config(64, 12, 1, 1, 1, 40'h1500000, 40'h1540000, 40'h1580000, 4, 4, 4, 1, 1, 1);
+    frame_ns = real'(line_cycles(short_frames) * frame_lines(short_frames)) * 20.0;
+    holds = '{1.05, 1.05, 2.5};
+    u_emu.underruns_allowed = 1'b1;
+    start_clocks(5.0, 20.0);
+    boot(short_frames, 1, 2);
+    wait_showing_after(0, 100.0);
+    u_live.running = 1'b0;
+
+    // Marks from the frame after the next boundary on
+    u_axi.mark_refills = 1'b1;
+    wait_blanking(u_emu.shown, 100.0);
+    u_emu.refill_marks = 1'b1;
+
+    for (int trial = 0; trial <= 3; trial++) begin
+      // Choices against refills, read in a replayed frame
+      step = "choices counted";
+      wait_emu_position(2, 0);
+      started = u_axi.refills;
+      read_status('h22, 'h23);
+      count = int'(u_emu.readback_value['h22]) + int'(u_emu.readback_value['h23]);
+      if (trial > 0) begin
+        note($sformatf("FRAMES_REPLAYED and REPEATS rose by %0d over %0d refills", count - choices, started - refills));
+        if (count - choices != started - refills)
+          fail("boundaries held together are not counted once with the choice made for them");
+      end
+      choices = count;
+      refills = started;
+      if (trial == 3)
+        break;
+
+      step = trial == 0 ? "choice just ahead of a boundary" : $sformatf("R held for %0.2f frame times", holds[trial]);
+      wait_emu_position(4, 0);
+      first = u_emu.shown;
+      frame = u_emu.current_tag;
+      u_axi.r_hold_ns = trial == 0 ? 1.0e18 : $realtime + holds[trial] * frame_ns;
+      held_from.push_back($realtime);
+      held_to.push_back(1.0e18);
+      stored = u_live.frame + 1;
+      u_live.running = 1'b1;
+      while (u_live.frame != stored)
+        @(posedge vid_clk);
+      u_live.running = 1'b0;
+      wait_complete(stored, 50.0);
+      if (trial == 0)
+        choose_before_boundary(frame, held_from[0] + holds[0] * frame_ns);
+      while ($realtime < u_axi.r_hold_ns)
+        poll(100.0);
+
+      recovered = 0;
+      for (int attempt = 0; attempt < 6 && recovered == 0; attempt++) begin
+        wait_shown(1, 100.0);
+        if (u_emu.tag[u_emu.shown - 1] == stored && u_emu.cut_lines[u_emu.shown - 1] == 0)
+          recovered = u_emu.shown - 1;
+      end
+      if (recovered > 0)
+        note($sformatf("R held from emulated frame %0d, frame %0d shown whole from emulated frame %0d", first, stored, recovered));
+      check_refills(first, u_emu.shown, stored);
+      if (recovered == 0)
+        fail($sformatf("frame %0d is not shown whole within six frames after the hold", stored));
+      held_to[held_to.size() - 1] = u_emu.start_ns[recovered];
+    end
+  endtask
+
+  // The held frame's last burst is held again until emu_clk stops one cycle ahead of a boundary.
+  // The choice for the held boundaries is then made before that boundary, and its stream can reach
+  // the pixel output only after it.
+  task automatic choose_before_boundary(int frame, real release_ns);
+    vsb_config_t config_value;
+    logic [39:0] last_segment;
+    int target;
+    int refills;
+    bit requested;
+    real deadline;
+    config_value = configs[u_axi.frame_config[frame]];
+    last_segment = 40'(buffer_base(config_value, u_axi.frame_buffer[frame]) + longint'(height(config_value) - 1) * line_bytes(config_value));
+    while ($realtime < release_ns)
+      poll(100.0);
+    wait_emu_position(1, 0);
+    target = u_emu.shown;
+    if (u_emu.current_tag != 0)
+      fail($sformatf("emulated frame %0d is not fill while R is held", target));
+    refills = u_axi.refills;
+    u_axi.r_hold_ns = 0.0;
+    requested = 1'b0;
+    while (!requested) begin
+      @(posedge fab_clk);
+      foreach (u_axi.r_address[index])
+        if (u_axi.r_address[index] == last_segment)
+          requested = 1'b1;
+      if (u_axi.refills != refills || u_emu.shown != target)
+        fail($sformatf("the last burst of frame %0d was not requested in emulated frame %0d, so the check can't run", frame, target));
+    end
+    u_axi.r_hold_ns = 1.0e18;
+    wait_emu_position(height(config_value) - 1, line_cycles(config_value) - 3);
+    if (u_emu.shown != target)
+      fail("the last burst was held past the boundary");
+    emu_stop_level = 1'b0;
+    emu_stop = 1'b1;
+    u_axi.r_hold_ns = 0.0;
+    deadline = $realtime + 5000.0;
+    while (u_axi.refills == refills) begin
+      if ($realtime > deadline)
+        fail("watchdog: no refill started after the held frame's last burst");
+      @(posedge fab_clk);
+    end
+    note($sformatf("refill %0d of frame %0d started at %0.1f ns with emu_clk stopped one cycle ahead of a boundary",
+                   refills, u_axi.refill_frame[refills], u_axi.refill_ns[refills]));
+    #(500.0);
+    emu_stop = 1'b0;
+  endtask
+
+  // Shown refill against the refills started around the boundary before each frame
+  task automatic check_refills(int first, int last, int stored);
+    real early_ns;
+    real late_ns;
+    int expected;
+    string shown;
+    for (int index = first; index < last; index++) begin
+      shown = "";
+      for (int refill = 0; refill < u_axi.refills; refill++)
+        if (refill % 16 == u_emu.mark[index])
+          shown = {shown, $sformatf(" %0d (frame %0d from %0.1f ns)", refill, u_axi.refill_frame[refill], u_axi.refill_ns[refill])};
+      note($sformatf("emulated frame %0d from %0.1f ns shows frame %0d with %0d lines cut, refill%s", index,
+                     u_emu.start_ns[index], u_emu.tag[index], u_emu.cut_lines[index], u_emu.tag[index] == 0 ? " none" : shown));
+    end
+    for (int index = first; index < last; index++) begin
+      if (u_emu.tag[index] == 0)
+        continue;
+      early_ns = u_emu.boundary_edge_ns[index - 1];
+      late_ns = early_ns + emu_period + 6.0 * core_period;
+      expected = -1;
+      for (int refill = 0; refill < u_axi.refills; refill++)
+        if (u_axi.refill_ns[refill] > early_ns && (refill == 0 || u_axi.refill_ns[refill - 1] <= late_ns)
+            && (expected < 0 || u_emu.mark[index] == refill % 16))
+          expected = refill;
+      if (expected < 0 || u_emu.mark[index] != expected % 16) begin
+        fail($sformatf("emulated frame %0d shows a refill other than the first one started after its boundary at %0.1f ns%s",
+                       index, early_ns, expected < 0 ? ", and none started" : $sformatf(" (refill %0d from %0.1f ns)",
+                       expected, u_axi.refill_ns[expected])));
+        return;
+      end
+      if (index > first && u_emu.tag[index] != stored)
+        fail($sformatf("emulated frame %0d after the hold shows frame %0d, not the newest frame %0d", index, u_emu.tag[index], stored));
+    end
+  endtask
+
   // Seven READs in consecutive emu_clk cycles of an active line. The fifth and sixth find the
   // readback queue full, and the seventh reads RB_DROPPED after both drops.
   task automatic test_drop_count_read();
@@ -2725,6 +2903,8 @@ module quartz_vsb_tb;
       test_replay_slow_reads();
     else if (test_name == "drop_count_read")
       test_drop_count_read();
+    else if (test_name == "held_boundary")
+      test_held_boundary();
     else
       fail($sformatf("no test named %s", test_name));
     finish_run();

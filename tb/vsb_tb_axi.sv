@@ -77,6 +77,7 @@ module vsb_tb_axi
   bit  r_hold_error = 1'b0;
   bit  response_noise = 1'b0;         // BRESP and RRESP random while their valid is low
   int unsigned error_random = 32'h2545F491; // own generator, so that errors leave the run's other draws as they were
+  bit  mark_refills = 1'b0;           // R beats answered SLVERR, with the refill count mod 16 in pixel bits 9:6
 
   // OBSERVED ACTIVITY
   longint cycle = 0;
@@ -107,6 +108,11 @@ module vsb_tb_axi
   bit     r_hold_sent = 1'b0;
   int     r_planned_beat = -1;
   bit     error_code = 1'b0;
+
+  // Refills, each counted at the AR of its frame's first segment
+  int     refills = 0;
+  real    refill_ns [$];
+  int     refill_frame [$];
 
   // DRAM
   logic [27:0]  page_tag [0:PAGES-1];
@@ -141,6 +147,7 @@ module vsb_tb_axi
   logic [7:0]  r_length [$];
   longint      r_due [$];
   real         r_ready_ns [$];
+  int          r_refill [$];
   int          r_beat = 0;
   logic [39:0] burst_address;
   bit          reset_seen = 1'b0;
@@ -424,6 +431,13 @@ module vsb_tb_axi
                                    frame, length + 1, beats));
   endtask
 
+  // First segment of a frame's line 0
+  function automatic bit starts_frame(logic [39:0] address, int frame);
+    if (frame <= 0 || frame_config[frame] < 0)
+      return 1'b0;
+    return longint'(address) == buffer_base(quartz_vsb_tb.configs[frame_config[frame]], frame_buffer[frame]);
+  endfunction
+
   // ERROR RESPONSES
   function automatic int unsigned next_random();
     error_random ^= error_random << 13;
@@ -625,6 +639,7 @@ module vsb_tb_axi
     r_length.delete();
     r_due.delete();
     r_ready_ns.delete();
+    r_refill.delete();
     r_planned_beat = -1;
     r_beat = 0;
     burst_open = 1'b0;
@@ -691,13 +706,20 @@ module vsb_tb_axi
       begin
         int slot;
         slot = word_slot(seen_araddr, 1'b0);
-        if (slot >= 0)
+        if (slot >= 0) begin
           check_segment("AR", seen_araddr, int'(seen_arlen), word_frame[slot]);
+          if (starts_frame(seen_araddr, word_frame[slot])) begin
+            refills++;
+            refill_ns.push_back(fab_edge_ns);
+            refill_frame.push_back(word_frame[slot]);
+          end
+        end
       end
       r_address.push_back(seen_araddr);
       r_length.push_back(seen_arlen);
       r_due.push_back(cycle + latency(r_latency_min, r_latency_max));
       r_ready_ns.push_back(fab_edge_ns);
+      r_refill.push_back(refills - 1);
       ar_count++;
     end
     if (hs_b) begin
@@ -740,6 +762,7 @@ module vsb_tb_axi
         void'(r_length.pop_front());
         void'(r_due.pop_front());
         void'(r_ready_ns.pop_front());
+        void'(r_refill.pop_front());
       end
     end
 
@@ -819,6 +842,11 @@ module vsb_tb_axi
         rdata = read_word(r_address[0] + 40'(32 * r_beat));
         rlast = r_beat == int'(r_length[0]);
         rresp = read_response(r_beat, int'(r_length[0]));
+        if (mark_refills) begin
+          for (int slot = 0; slot < 8; slot++)
+            rdata[32 * slot + 6 +: 4] = 4'(r_refill[0]);
+          rresp = RESP_SLVERR;
+        end
       end else begin
         rdata = '0;
         rlast = 1'b0;

@@ -20,6 +20,7 @@ module vsb_tb_emu
   real start_ns [0:MAX_SHOWN-1];
   real last_pixel_ns [0:MAX_SHOWN-1]; // edge before the last active pixel
   real blank_ns [0:MAX_SHOWN-1];      // two cycles after the horizontal blanking of the last active line
+  real boundary_edge_ns [0:MAX_SHOWN-1]; // rising edge that ends the last active line
   real end_ns [0:MAX_SHOWN-1];
   int  tag [0:MAX_SHOWN-1];           // stored frame shown, 0 for fill
   int  config_index [0:MAX_SHOWN-1];
@@ -34,6 +35,8 @@ module vsb_tb_emu
   bit  fill_blanking = 1'b0;          // vertical blanking after a fill frame of the reset geometry
   bit  quiet = 1'b0;                  // the other clocks may stop
   bit  underruns_allowed = 1'b0;      // a replayed line may end in fill
+  bit  refill_marks = 1'b0;           // pixel bits 9:6 name the refill that read them, in lines under 64 pixels
+  int  mark [0:MAX_SHOWN-1];          // refill shown, -1 for none
 
   // READBACK RECORD
   int          readback_words = 0;
@@ -55,12 +58,14 @@ module vsb_tb_emu
   vsb_config_t timing;
   vsb_config_t stored;
   int  current_tag = 0;
+  int  current_mark = -1;
   bit  fill_seen = 1'b0;
   int  cut_line = -1;
   int  reset_edges = 0;
   int  unsynced_cycles = 0;
   real now_ns = 0.0;
   real before_ns = 0.0;
+  real rise_ns = 0.0;
 
   initial begin
     for (int index = 0; index < 256; index++) begin
@@ -94,6 +99,7 @@ module vsb_tb_emu
     start_ns[shown] = now_ns;
     last_pixel_ns[shown] = 0.0;
     blank_ns[shown] = 0.0;
+    boundary_edge_ns[shown] = 0.0;
     end_ns[shown] = 0.0;
     tag[shown] = 0;
     config_index[shown] = -1;
@@ -108,6 +114,7 @@ module vsb_tb_emu
     column = 0;
     resolved = 1'b0;
     current_tag = 0;
+    current_mark = -1;
     fill_seen = 1'b0;
     fast_fill = 1'b0;
     fill_blanking = 1'b0;
@@ -116,6 +123,7 @@ module vsb_tb_emu
   task automatic finish_frame(bit reset_cut);
     end_ns[shown] = now_ns;
     tag[shown] = current_tag;
+    mark[shown] = current_mark;
     cut[shown] = reset_cut;
     mixed[shown] = fill_seen && current_tag != 0;
     if (mixed[shown] && !reset_cut && !quartz_vsb_tb.excused(shown))
@@ -201,8 +209,16 @@ module vsb_tb_emu
   // Once an underrun has sent fill in a replayed line, the rest of that line is fill too.
   task automatic take_pixel();
     logic [29:0] expected;
+    logic [29:0] value;
     active[shown]++;
-    if (emu_pix_data == '0) begin
+    value = emu_pix_data;
+    if (refill_marks && value != '0) begin
+      if (current_mark >= 0 && current_mark != int'(value[9:6]))
+        quartz_vsb_tb.fail($sformatf("%s shows refill %0d after refill %0d", where(), value[9:6], current_mark));
+      current_mark = int'(value[9:6]);
+      value[9:6] = 4'd0;
+    end
+    if (value == '0) begin
       if (current_tag != 0 && stored_pixel() == '0)
         pixels[shown]++;
       else if (current_tag != 0 && underruns_allowed) begin
@@ -218,9 +234,9 @@ module vsb_tb_emu
       return;
     end
     if (current_tag == 0) begin
-      current_tag = pixel_frame(emu_pix_data);
+      current_tag = pixel_frame(value);
       if (current_tag == 0 || quartz_vsb_tb.u_axi.frame_config[current_tag] < 0) begin
-        quartz_vsb_tb.fail($sformatf("%s shows pixel %08h of a frame that was never stored", where(), emu_pix_data));
+        quartz_vsb_tb.fail($sformatf("%s shows pixel %08h of a frame that was never stored", where(), value));
         return;
       end
       stored = quartz_vsb_tb.configs[quartz_vsb_tb.u_axi.frame_config[current_tag]];
@@ -229,9 +245,9 @@ module vsb_tb_emu
                                      where(), current_tag, width_px(stored), height(stored)));
     end
     expected = stored_pixel();
-    if (emu_pix_data != expected) begin
-      quartz_vsb_tb.fail($sformatf("%s is %08h (frame %0d line %0d pixel %0d), expected %08h", where(), emu_pix_data,
-                                   pixel_frame(emu_pix_data), pixel_line(emu_pix_data), pixel_column(emu_pix_data), expected));
+    if (value != expected) begin
+      quartz_vsb_tb.fail($sformatf("%s is %08h (frame %0d line %0d pixel %0d), expected %08h", where(), value,
+                                   pixel_frame(value), pixel_line(value), pixel_column(value), expected));
       return;
     end
     pixels[shown]++;
@@ -277,6 +293,8 @@ module vsb_tb_emu
       take_pixel();
     if (line == lines - 1 && column == width - 1)
       last_pixel_ns[shown] = before_ns;
+    if (line == lines - 1 && column == line_length - 1)
+      boundary_edge_ns[shown] = rise_ns;
     if (line == lines && column == 0 && fast_fill) begin
       fast_fill = 1'b0;
       fill_blanking = 1'b1;
@@ -293,6 +311,9 @@ module vsb_tb_emu
       line++;
     end
   endtask
+
+  always @(posedge emu_clk)
+    rise_ns = $realtime;
 
   always @(negedge emu_clk) begin
     before_ns = now_ns;

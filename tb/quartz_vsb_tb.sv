@@ -663,18 +663,6 @@ module quartz_vsb_tb;
     return newest;
   endfunction
 
-  // Fill frames may follow a boundary held by a read stall. A run that holds one checks the frames
-  // from the stall to the recovery itself.
-  real held_from [$];
-  real held_to [$];
-
-  function automatic bit after_held(real time_ns);
-    foreach (held_from[index])
-      if (time_ns >= held_from[index] && time_ns < held_to[index])
-        return 1'b1;
-    return 1'b0;
-  endfunction
-
   // Replay choice at each emulated boundary: the newest complete frame, else the last one again,
   // else fill. A frame completed within the boundary's uncertainty may go either way.
   task automatic check_choices();
@@ -2590,6 +2578,18 @@ module quartz_vsb_tb;
   endtask
 
   // LATE REPLAY LINES, HELD BOUNDARIES AND READBACK DROPS
+  // Fill frames may follow a boundary held by a read stall. The run that holds them checks the frames
+  // from the stall to the recovery itself.
+  real held_from [$];
+  real held_to [$];
+
+  function automatic bit after_held(real time_ns);
+    foreach (held_from[index])
+      if (time_ns >= held_from[index] && time_ns < held_to[index])
+        return 1'b1;
+    return 1'b0;
+  endfunction
+
   // R is held from line 3 of a replayed frame for 15 lines, well past the data buffered ahead of
   // the pixel output. Lines whose first pixel found no data must never show up later, and the
   // lines after the hold show their own pixels again.

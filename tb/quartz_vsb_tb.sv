@@ -3114,6 +3114,284 @@ module quartz_vsb_tb;
     note($sformatf("RB_DROPPED reads %0d after three drops", u_emu.readback_value['h30]));
   endtask
 
+  // RESETS WITH A STOPPED CLOCK: LIVE STORING, FILL FRAME, REPLAY COUNTS, LINE PERIODS
+  // Boundaries on the pins since an emulated frame began, read just after an emu_clk edge
+  function automatic int boundaries_from(int first);
+    int count;
+    count = 0;
+    for (int index = first; index <= u_emu.shown && index < 4096; index++)
+      if ((index < u_emu.shown || u_emu.synced) && u_emu.last_pixel_ns[index] != 0.0)
+        count++;
+    return count;
+  endfunction
+
+  // Replay choices counted so far
+  task automatic read_choices(output int total);
+    read_status('h22, 'h24);
+    total = int'(u_emu.readback_value['h22]) + int'(u_emu.readback_value['h23]) + int'(u_emu.readback_value['h24]);
+    note($sformatf("FRAMES_REPLAYED %0d, REPEATS %0d, FILL_FRAMES %0d", u_emu.readback_value['h22],
+                   u_emu.readback_value['h23], u_emu.readback_value['h24]));
+  endtask
+
+  // vid_rst_n with vid_clk stopped, restarts spread over an emu_clk period
+  task automatic test_vid_reset_stopped();
+    vsb_config_t compact;
+    int pulses;
+    int closed;
+    int frame;
+    int line;
+    real length;
+    real deadline;
+    watchdog_us = 600.0;
+    compact = compact_config();
+    start_clocks(3.333, 20.0);
+    boot(compact, 1, 2);
+    wait_showing_after(0, 100.0);
+
+    pulses = 16;
+    closed = 0;
+    for (int index = 0; index < pulses; index++) begin
+      line = 2 + $urandom % 24;
+      length = random_ns(min_reset_ns(), 140.0);
+      step = $sformatf("vid_rst_n %0d of %0.1f ns with vid_clk stopped", index, length);
+      while (!(u_live.in_frame && u_live.line == line))
+        @(posedge vid_clk);
+      vid_stop = 1'b1;
+      #(random_ns(100.0, 400.0));
+      pulse_reset(KIND_VID, length);
+      #(random_ns(100.0, 600.0));
+
+      // vid_clk rises half a period after the next fab_clk edge
+      @(posedge emu_clk);
+      #(0.3 + emu_period * index / pulses);
+      vid_stop = 1'b0;
+      frame = u_live.frame;
+      deadline = $realtime + 20000.0;
+      while (u_axi.newest_complete <= frame && $realtime < deadline)
+        #(100.0);
+      if (u_axi.newest_complete > frame)
+        continue;
+
+      closed++;
+      read_status(REG_GEN, REG_GEN);
+      read_status('h26, 'h26);
+      note($sformatf("no live frame stored in 20 us after restart %0d, GEN %04h, DROPPED_WORDS %0d", index,
+                     u_emu.readback_value[REG_GEN], u_emu.readback_value['h26]));
+
+      // The ingest is reopened with vid_clk running, so that the sweep can go on.
+      pulse_reset(KIND_VID, min_reset_ns());
+      wait_stored_after(u_live.frame, 40.0);
+    end
+
+    step = "GEN after the pulses";
+    wait_stored_after(u_live.frame, 40.0);
+    read_status(REG_GEN, REG_GEN);
+    if (closed > 0)
+      fail($sformatf("%0d of %0d vid_rst_n pulses with vid_clk stopped left live video unstored after the restart",
+                     closed, pulses));
+    expect_status(REG_GEN, 'h0011, "GEN after the last live frame start");
+  endtask
+
+  // emu_rst_n with emu_clk stopped, narrow frames replayed
+  task automatic test_emu_reset_stopped();
+    vsb_config_t narrow;
+    vsb_config_t shown_timing;
+    int fill;
+    watchdog_us = 400.0;
+    narrow = make_config(40, 16, 1, 1, 1, 40'h900000, 40'h940000, 40'h980000, 6, 4, 6, 1, 2, 1);
+    start_clocks(5.0, 20.0);
+    boot(narrow, 1, 2);
+    wait_showing(narrow, 100.0);
+
+    step = "emu_rst_n with emu_clk stopped";
+    wait_emu_position(3, 10);
+    fill = u_emu.shown + 1;
+    emu_stop_level = $urandom % 2;
+    emu_stop = 1'b1;
+    #(1000.0);
+    pulse_reset(KIND_EMU, 1000.0);
+    #(18000.0);
+    emu_stop = 1'b0;
+
+    step = "fill frame after the restart";
+    while (!(u_emu.shown > fill || u_emu.shown == fill && u_emu.synced && u_emu.resolved))
+      poll(50.0);
+    shown_timing = configs[u_emu.config_index[fill]];
+    note($sformatf("fill frame %0d after the restart is %0dx%0d, blanking %0d %0d %0d pixels and %0d %0d %0d lines", fill,
+                   width_px(shown_timing), height(shown_timing), shown_timing.h_front, shown_timing.h_sync,
+                   shown_timing.h_back, shown_timing.v_front, shown_timing.v_sync, shown_timing.v_back));
+    if (u_emu.shown > fill ? u_emu.tag[fill] != 0 : u_emu.current_tag != 0)
+      fail("the first frame after emu_rst_n is not a fill frame");
+    if (!same_timing(shown_timing, reset_config()))
+      fail("the fill frame after emu_rst_n with emu_clk stopped does not have the reset geometry and blanking");
+
+    step = "registers after the restart";
+    read_status(REG_CTRL, 'h09);
+    read_status(REG_H_FRONT, REG_V_BACK);
+    u_cmd.send_read(REG_GEN, 0, 'h010F);
+    wait_readback(u_emu.readback_words + 1, 200.0);
+    wait_shown(2, 200.0);
+  endtask
+
+  // emu_rst_n with emu_clk stopped at a frame start, boundary toggle at 1
+  task automatic test_emu_reset_boundary();
+    vsb_config_t compact;
+    int first;
+    int counted_before;
+    int counted_after;
+    int boundaries;
+    watchdog_us = 400.0;
+    compact = compact_config();
+    start_clocks(5.0, 20.0);
+    boot(compact, 1, 2);
+    wait_showing_after(0, 100.0);
+
+    // The boundary toggle stands at 1 once this frame ends.
+    step = "counts before the stop";
+    do begin
+      first = u_emu.shown;
+      wait_emu_position(height(compact) / 2, 0);
+    end while (boundaries_from(0) % 2 != 0 || u_emu.shown != first);
+    read_choices(counted_before);
+
+    step = "emu_rst_n with emu_clk stopped at a frame start";
+    while (u_emu.shown == first)
+      @(posedge emu_clk);
+    wait_emu_position(0, 2);
+    note($sformatf("%0d boundaries since emu_rst_n rose", boundaries_from(0)));
+    emu_stop_level = 1'b1;
+    emu_stop = 1'b1;
+    #(500.0);
+    pulse_reset(KIND_EMU, min_reset_ns());
+    #(7500.0 - min_reset_ns());
+    emu_stop = 1'b0;
+
+    step = "counts after the fill frame and two more";
+    while (!(u_emu.shown == first + 4 && u_emu.synced && u_emu.resolved && u_emu.line == u_emu.lines / 2))
+      poll(20.0);
+    boundaries = boundaries_from(first);
+    read_choices(counted_after);
+    note($sformatf("replay counts rose by %0d for %0d boundaries on the pins", counted_after - counted_before, boundaries));
+    if (counted_after - counted_before != boundaries)
+      fail("FRAMES_REPLAYED, REPEATS and FILL_FRAMES do not count one choice for every emulated boundary");
+  endtask
+
+  // Emulated line ends since an emulated frame began, read just after an emu_clk edge
+  function automatic int lines_from(int first);
+    int count;
+    count = u_emu.synced ? u_emu.line : 0;
+    for (int index = first; index < u_emu.shown; index++)
+      count += frame_lines(configs[u_emu.config_index[index]]);
+    return count;
+  endfunction
+
+  // emu_rst_n with emu_clk stopped just after a line end, line toggle at 1. The fill frame runs
+  // at 50 MHz until EMU_PERIOD has been read, because a fast fill holds core_clk and the status
+  // words with it.
+  task automatic test_emu_reset_period();
+    vsb_config_t compact;
+    int full_rate;
+    int words;
+    int measured;
+    int gaps [0:3];
+    logic [15:0] value;
+    watchdog_us = 400.0;
+    compact = compact_config();
+    start_clocks(5.0, 20.0);
+    boot(compact, 1, 2);
+    wait_showing_after(0, 100.0);
+    wait_shown(2, 100.0);
+    full_rate = int'(real'(line_cycles(compact)) * emu_period / core_period) / 16;
+
+    step = "emu_rst_n with emu_clk stopped after a line end";
+    wait_emu_position(2, 0);
+    if (lines_from(0) % 2 == 0)
+      wait_emu_position(3, 0);
+    note($sformatf("%0d emulated lines since emu_rst_n rose", lines_from(0)));
+    emu_stop_level = 1'b0;
+    emu_stop = 1'b1;
+    #(100.0);
+    pulse_reset(KIND_EMU, min_reset_ns());
+    #(100.0);
+    fast_fills = 1'b0;
+    emu_stop = 1'b0;
+
+    step = "EMU_PERIOD early in the fill frame";
+    gaps[0] = 12;
+    gaps[1] = 40;
+    gaps[2] = 100;
+    gaps[3] = 250;
+    wait_command_port();
+    words = u_emu.readback_words;
+    for (int index = 0; index < 4; index++) begin
+      repeat (gaps[index])
+        @(posedge emu_clk);
+      read_register('h2E);
+    end
+    wait_commands(2000.0);
+    @(posedge emu_clk);
+    fast_fills = 1'b1;
+    wait_readback(words + 4, 200.0);
+    measured = 0;
+    for (int index = 0; index < 4; index++) begin
+      value = u_emu.readback_log[u_emu.readback_log.size() - 4 + index][15:0];
+      note($sformatf("EMU_PERIOD %0d after the restart, %0d for a line at full rate", value, full_rate));
+      if (value == 0)
+        continue;
+      measured++;
+      if (int'(value) > full_rate + 1 || int'(value) < full_rate - 1)
+        fail("EMU_PERIOD after emu_rst_n with emu_clk stopped is not the shortest of the last four emulated lines");
+    end
+    if (measured == 0)
+      fail("EMU_PERIOD read only its cleared value in the first line after emu_rst_n");
+    wait_shown(2, 200.0);
+  endtask
+
+  // vid_rst_n with vid_clk stopped after the first stored line of a frame, live line toggle at 1.
+  // Write responses are held back, so that the line commits long after its start. Up to the next
+  // stored line LIVE_PERIOD then follows the time since that commit, and two reads 21 emu_clk
+  // edges apart must differ by 420 ns.
+  task automatic test_vid_reset_period();
+    vsb_config_t compact;
+    int first;
+    int growth;
+    watchdog_us = 400.0;
+    compact = compact_config();
+    start_clocks(5.0, 20.0);
+    boot(compact, 1, 2);
+    wait_showing_after(0, 100.0);
+    u_axi.b_latency_min = 300;
+    u_axi.b_latency_max = 300;
+    wait_stored_after(u_live.frame, 100.0);
+
+    step = "vid_rst_n with vid_clk stopped after a stored line";
+    while (!(u_live.in_frame && u_live.line == 1 && u_live.word == 2))
+      @(posedge vid_clk);
+    vid_stop = 1'b1;
+    #(1500.0);
+    pulse_reset(KIND_VID, min_reset_ns());
+    #(1000.0 - min_reset_ns());
+    vid_stop = 1'b0;
+
+    step = "LIVE_PERIOD after the restart";
+    repeat (6)
+      @(posedge emu_clk);
+    first = u_emu.readback_log.size();
+    u_cmd.send_read('h2D, 0, 0);
+    repeat (21)
+      @(posedge emu_clk);
+    u_cmd.send_read('h2D, 0, 0);
+    wait_readback(u_emu.readback_words + 2 - (u_emu.readback_log.size() - first), 200.0);
+    growth = int'(u_emu.readback_log[first + 1][15:0]) - int'(u_emu.readback_log[first][15:0]);
+    note($sformatf("LIVE_PERIOD %0d and %0d in reads 21 emu_clk edges apart after the restart", u_emu.readback_log[first][15:0],
+                   u_emu.readback_log[first + 1][15:0]));
+    if (growth < 25 || growth > 28)
+      fail("LIVE_PERIOD after vid_rst_n with vid_clk stopped does not follow the time since the last committed line");
+    u_axi.b_latency_min = 6;
+    u_axi.b_latency_max = 6;
+    wait_stored_after(u_live.frame, 100.0);
+  endtask
+
   // MAIN
   initial begin
     real value;
@@ -3182,6 +3460,16 @@ module quartz_vsb_tb;
       test_drop_count_read();
     else if (test_name == "held_boundary")
       test_held_boundary();
+    else if (test_name == "vid_reset_stopped")
+      test_vid_reset_stopped();
+    else if (test_name == "emu_reset_stopped")
+      test_emu_reset_stopped();
+    else if (test_name == "emu_reset_boundary")
+      test_emu_reset_boundary();
+    else if (test_name == "emu_reset_period")
+      test_emu_reset_period();
+    else if (test_name == "vid_reset_period")
+      test_vid_reset_period();
     else
       fail($sformatf("no test named %s", test_name));
     finish_run();

@@ -66,6 +66,7 @@ module vsb_tb_emu
   real now_ns = 0.0;
   real before_ns = 0.0;
   real rise_ns = 0.0;
+  bit  reset_taken = 1'b0;            // emu_rst_n fell since the last emu_clk edge
 
   initial begin
     for (int index = 0; index < 256; index++) begin
@@ -315,11 +316,16 @@ module vsb_tb_emu
   always @(posedge emu_clk)
     rise_ns = $realtime;
 
+  // A reset that begins and ends while emu_clk is stopped is taken at the restart.
+  always @(negedge emu_rst_n)
+    reset_taken = 1'b1;
+
   always @(negedge emu_clk) begin
     before_ns = now_ns;
     now_ns = $realtime;
 
-    if (!emu_rst_n) begin
+    if (!emu_rst_n || reset_taken) begin
+      reset_taken = 1'b0;
       reset_edges++;
       if (reset_edges >= 2 && {emu_pix_data, emu_pix_de, emu_pix_hsync, emu_pix_vsync, emu_rb_valid} !== '0)
         quartz_vsb_tb.fail("emulator outputs are not zero during emu_rst_n");

@@ -178,10 +178,17 @@ module vsb_cmd #(
     pending_q <= staged;
   end
 
-  // The held set returns to the reset values of the staged set with its own reset.
+  // The held set loads its reset values directly, not from the staged set,
+  // because a clock that restarts after a reset gets only two edges in reset.
+  localparam [198:0] RESET_SET = {
+    12'd2, 12'd2, 12'd2, 12'd16, 12'd8, 12'd16,
+    12'h000, 16'h0400, 12'h000, 16'h0200, 12'h000, 16'h0000,
+    12'd5, 13'd480, 13'd640, 2'd0, 2'd0, 1'b0
+  };
+
   always @(posedge held_clk) begin
     if (!rst_n)
-      held_q <= staged;
+      held_q <= RESET_SET;
     else
       held_q <= pending_q;
   end

@@ -151,8 +151,15 @@ module vsb_pixel_out (
     .gclk    (timing_clk)
   );
 
+  // The reset timing is loaded directly, because a clock that restarts after
+  // a reset gets only two edges in reset.
+  localparam [97:0] RESET_TIMING = {12'd2, 12'd2, 12'd2, 12'd16, 12'd8, 12'd16, 13'd480, 13'd640};
+
   always @(posedge timing_clk) begin
-    timing_q <= play_next ? next_timing : held_timing;
+    if (!rst_n)
+      timing_q <= RESET_TIMING;
+    else
+      timing_q <= play_next ? next_timing : held_timing;
   end
 
   assign timing = timing_q;

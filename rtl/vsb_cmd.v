@@ -217,7 +217,7 @@ module vsb_cmd #(
   // EMU-DOMAIN COUNTERS
   reg [15:0] bad_packets;
   reg [15:0] rb_dropped;
-  reg        rb_overflow;
+  wire       rb_overflow;
 
   always @(posedge clk) begin
     if (!rst_n)
@@ -226,6 +226,7 @@ module vsb_cmd #(
       bad_packets <= bad_packets + 16'd1;
   end
 
+  // A drop counts at its own edge, after the dropping READ has taken its value.
   always @(posedge clk) begin
     if (!rst_n)
       rb_dropped <= 16'd0;
@@ -295,12 +296,7 @@ module vsb_cmd #(
       rb_count <= rb_base + {2'd0, do_read};
   end
 
-  always @(posedge clk) begin
-    if (!rst_n)
-      rb_overflow <= 1'b0;
-    else
-      rb_overflow <= do_read & rb_full & ~rb_take;
-  end
+  assign rb_overflow = do_read & rb_full & ~rb_take;
 
   genvar entry;
   generate

@@ -48,6 +48,7 @@ module vsb_cfg_sync (
     .src_send  (held_update),
     .src_data  (held_cfg),
     .src_idle  (held_idle),
+    .src_open  (),
     .dst_clk   (vid_clk),
     .dst_rst_n (vid_rst_n),
     .dst_xrst  (vid_x_emu),
@@ -95,7 +96,9 @@ module vsb_cfg_sync (
   reg  [15:0] dropped_words;
   reg  [19:0] vid_snapshot;
   reg         vid_send;
+  reg         vid_stale;
   wire        vid_idle;
+  wire        vid_open;
   wire [19:0] vid_status_q;
   wire        vid_status_loaded;
 
@@ -107,14 +110,27 @@ module vsb_cfg_sync (
   end
 
   always @(posedge vid_clk) begin
-    if (!vid_rst_n) begin
-      vid_snapshot <= 20'd0;
-      vid_send     <= 1'b0;
-    end else begin
+    if (!vid_rst_n)
+      vid_send <= 1'b0;
+    else
       vid_send <= vid_idle & ~vid_send;
-      if (vid_idle & ~vid_send)
-        vid_snapshot <= {dropped_words, cfg_gen_taken};
-    end
+  end
+
+  // A reset leaves the snapshot as it is until the pair reopens, because the
+  // emu side can be taking it until the far reset arrives there. It is
+  // cleared as the pair reopens, so the first word after the reset is 0.
+  always @(posedge vid_clk) begin
+    if (!vid_rst_n)
+      vid_stale <= 1'b1;
+    else if (vid_open)
+      vid_stale <= 1'b0;
+  end
+
+  always @(posedge vid_clk) begin
+    if (vid_stale & vid_open)
+      vid_snapshot <= 20'd0;
+    else if (vid_idle & ~vid_send)
+      vid_snapshot <= {dropped_words, cfg_gen_taken};
   end
 
   vsb_req_ack #(.WIDTH(20)) u_vid_status (
@@ -125,6 +141,7 @@ module vsb_cfg_sync (
     .src_send  (vid_send),
     .src_data  (vid_snapshot),
     .src_idle  (vid_idle),
+    .src_open  (vid_open),
     .dst_clk   (emu_clk),
     .dst_rst_n (emu_rst_n),
     .dst_xrst  (emu_x_vid),
@@ -164,7 +181,9 @@ module vsb_cfg_sync (
 
   // CORE STATUS, CORE TO EMU
   reg          core_send;
+  reg          core_stale;
   wire         core_idle;
+  wire         core_open;
   wire         snapshot_clk;
   reg  [223:0] core_snapshot;
   wire [223:0] core_status_q;
@@ -177,17 +196,25 @@ module vsb_cfg_sync (
       core_send <= core_idle & ~core_send;
   end
 
+  // Counts from before a reset stay in the snapshot until the pair reopens,
+  // for the same reason as the vid snapshot.
+  always @(posedge core_clk) begin
+    if (!core_rst_n)
+      core_stale <= 1'b1;
+    else if (core_open)
+      core_stale <= 1'b0;
+  end
+
   vsb_clk_gate u_snapshot_gate (
     .clk     (core_clk),
-    .en      ((core_idle & ~core_send) | ~core_rst_n),
+    .en      ((core_idle & ~core_send) | (core_stale & core_open)),
     .scan_en (scan_en),
     .gclk    (snapshot_clk)
   );
 
-  // The snapshot is cleared in reset, because the first status sent after a reset would
-  // otherwise carry counts from before it. The error counts sit above the release 1.1 word.
+  // The error counts sit above the release 1.1 word.
   always @(posedge snapshot_clk) begin
-    if (!core_rst_n)
+    if (core_stale)
       core_snapshot <= 224'd0;
     else
       core_snapshot <= {core_counts[175:144], st_projection, st_emu_period, st_live_period, core_counts[143:0]};
@@ -201,6 +228,7 @@ module vsb_cfg_sync (
     .src_send  (core_send),
     .src_data  (core_snapshot),
     .src_idle  (core_idle),
+    .src_open  (core_open),
     .dst_clk   (emu_clk),
     .dst_rst_n (emu_rst_n),
     .dst_xrst  (emu_x_sys),

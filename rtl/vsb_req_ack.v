@@ -10,6 +10,7 @@ module vsb_req_ack #(
   input  wire             src_send,
   input  wire [WIDTH-1:0] src_data,
   output wire             src_idle,
+  output wire             src_open,
 
   input  wire             dst_clk,
   input  wire             dst_rst_n,
@@ -21,7 +22,6 @@ module vsb_req_ack #(
   // CROSSING GATES
   wire src_clear;
   wire src_busy;
-  wire src_open;
   wire dst_clear;
   wire dst_busy;
   wire dst_open;

@@ -101,7 +101,7 @@ reason = "request and acknowledge toggles, crossing-gate busy levels and event t
 scheme = "qualified"
 from = ["held_cfg", "u_cfg_sync.*"]
 to = ["u_cfg_sync.*"]
-reason = "configuration and status words held stable by the source until acknowledged, loaded through a clock gate enabled by the synchronized request"
+reason = "configuration and status words held stable by the source until acknowledged, loaded through a clock gate enabled by the synchronized request. A status word is also kept through a reset of its source until the pair reopens, and a configuration word taken as the emu side enters reset is discarded before the ingest uses it"
 
 [[crossing]]
 scheme = "reset"

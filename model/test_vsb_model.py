@@ -186,6 +186,15 @@ class Commands(unittest.TestCase):
         self.assertEqual([address for address, _ in registers.readback], [4, 5, 6, 0x3A])
         self.assertEqual(registers.readback[-1], (0x3A, 0))
 
+    def test_rb_dropped_counts_earlier_drops(self):
+        registers = model.Registers()
+        for address in range(model.H_FRONT, model.V_BACK + 1):
+            registers.apply(model.read_packet(address))
+        registers.apply(model.read_packet(model.RB_DROPPED))
+        self.assertEqual(registers.readback[-1], (model.RB_DROPPED, 2))
+        registers.apply(model.read_packet(model.RB_DROPPED))
+        self.assertEqual(registers.readback[-1], (model.RB_DROPPED, 3))
+
     def test_config_round_trip(self):
         for config in model.VECTOR_CONFIGS.values():
             self.assertEqual(model.Config.from_registers({**model.RESET_VALUES, **config.registers()}), config)

@@ -15,6 +15,7 @@ BASE_LO = (0x04, 0x06, 0x08)
 BASE_HI = (0x05, 0x07, 0x09)
 H_FRONT, H_SYNC, H_BACK, V_FRONT, V_SYNC, V_BACK = range(0x10, 0x16)
 GEN = 0x20
+RB_DROPPED = 0x30
 WRITE_ERRORS = 0x31
 READ_ERRORS = 0x32
 INFO = 0x3F
@@ -403,6 +404,7 @@ class Registers:
         self.generation = 0
         self.bad_packets = 0
         self.readback = []
+        self.rb_dropped = 0
         self.status = {INFO: info_value()}
 
     def store(self, address, data):
@@ -420,6 +422,8 @@ class Registers:
         """A READ returns the staged copy of a configuration register, else the status value."""
         if address in self.staged:
             return self.staged[address]
+        if address == RB_DROPPED:
+            return self.rb_dropped
         return self.status.get(address, 0)
 
     def apply(self, words):
@@ -438,7 +442,11 @@ class Registers:
             elif opcode == OPCODE_COMMIT:
                 self.pending = dict(self.staged)
             elif opcode == OPCODE_READ:
-                self.readback = readback_queue(self.readback + [(address, self.read(address))])
+                # A READ that finds the queue full takes its value before its own drop counts.
+                value = self.read(address)
+                if len(self.readback) == 4:
+                    self.rb_dropped = min(self.rb_dropped + 1, COUNTER_LIMIT)
+                self.readback = readback_queue(self.readback + [(address, value)])
             else:
                 self.bad_packets += 1
 

@@ -178,10 +178,17 @@ module vsb_cmd #(
     pending_q <= staged;
   end
 
-  // The held set returns to the reset values of the staged set with its own reset.
+  // The held set loads its reset values directly, not from the staged set,
+  // because a clock that restarts after a reset gets only two edges in reset.
+  localparam [198:0] RESET_SET = {
+    12'd2, 12'd2, 12'd2, 12'd16, 12'd8, 12'd16,
+    12'h000, 16'h0400, 12'h000, 16'h0200, 12'h000, 16'h0000,
+    12'd5, 13'd480, 13'd640, 2'd0, 2'd0, 1'b0
+  };
+
   always @(posedge held_clk) begin
     if (!rst_n)
-      held_q <= staged;
+      held_q <= RESET_SET;
     else
       held_q <= pending_q;
   end
@@ -210,7 +217,7 @@ module vsb_cmd #(
   // EMU-DOMAIN COUNTERS
   reg [15:0] bad_packets;
   reg [15:0] rb_dropped;
-  reg        rb_overflow;
+  wire       rb_overflow;
 
   always @(posedge clk) begin
     if (!rst_n)
@@ -219,6 +226,7 @@ module vsb_cmd #(
       bad_packets <= bad_packets + 16'd1;
   end
 
+  // A drop counts at its own edge, after the dropping READ has taken its value.
   always @(posedge clk) begin
     if (!rst_n)
       rb_dropped <= 16'd0;
@@ -288,12 +296,7 @@ module vsb_cmd #(
       rb_count <= rb_base + {2'd0, do_read};
   end
 
-  always @(posedge clk) begin
-    if (!rst_n)
-      rb_overflow <= 1'b0;
-    else
-      rb_overflow <= do_read & rb_full & ~rb_take;
-  end
+  assign rb_overflow = do_read & rb_full & ~rb_take;
 
   genvar entry;
   generate

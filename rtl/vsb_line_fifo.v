@@ -22,16 +22,20 @@ module vsb_line_fifo (
   // CROSSING GATES
   wire wr_clear;
   wire wr_busy;
+  wire wr_echo;
   wire rd_clear;
   wire rd_busy;
+  wire rd_echo;
 
   vsb_crossing_gate u_wr_gate (
     .clk       (wr_clk),
     .own_reset (~wr_rst_n),
     .far_reset (wr_xrst),
     .peer_busy (rd_busy),
+    .peer_echo (rd_echo),
     .clear     (wr_clear),
     .busy      (wr_busy),
+    .echo      (wr_echo),
     .open      (wr_open)
   );
 
@@ -40,8 +44,10 @@ module vsb_line_fifo (
     .own_reset (~rd_rst_n),
     .far_reset (rd_xrst),
     .peer_busy (wr_busy),
+    .peer_echo (wr_echo),
     .clear     (rd_clear),
     .busy      (rd_busy),
+    .echo      (rd_echo),
     .open      (rd_open)
   );
 

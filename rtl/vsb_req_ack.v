@@ -21,9 +21,11 @@ module vsb_req_ack #(
   // CROSSING GATES
   wire src_clear;
   wire src_busy;
+  wire src_echo;
   wire src_open;
   wire dst_clear;
   wire dst_busy;
+  wire dst_echo;
   wire dst_open;
 
   vsb_crossing_gate u_src_gate (
@@ -31,8 +33,10 @@ module vsb_req_ack #(
     .own_reset (~src_rst_n),
     .far_reset (src_xrst),
     .peer_busy (dst_busy),
+    .peer_echo (dst_echo),
     .clear     (src_clear),
     .busy      (src_busy),
+    .echo      (src_echo),
     .open      (src_open)
   );
 
@@ -41,8 +45,10 @@ module vsb_req_ack #(
     .own_reset (~dst_rst_n),
     .far_reset (dst_xrst),
     .peer_busy (src_busy),
+    .peer_echo (src_echo),
     .clear     (dst_clear),
     .busy      (dst_busy),
+    .echo      (dst_echo),
     .open      (dst_open)
   );
 

@@ -325,15 +325,19 @@ module quartz_vsb #(
   );
 
   // EVENTS INTO THE CORE DOMAIN
+  // Each toggle reopens with the core side of the FIFO from its domain.
   wire live_line_event;
   wire emu_boundary_toggle;
   wire emu_line_toggle;
   wire emu_boundary_event;
   wire emu_line_event;
+  wire replay_wr_open;
 
   vsb_toggle_sync u_live_line_sync (
     .clk       (core_clk_root),
     .clear     (~core_rst_n | core_x_vid),
+    .far_reset (core_x_vid),
+    .open      (line_rd_open),
     .toggle    (live_line),
     .event_out (live_line_event)
   );
@@ -341,6 +345,8 @@ module quartz_vsb #(
   vsb_toggle_sync u_emu_boundary_sync (
     .clk       (core_clk_root),
     .clear     (~core_rst_n | core_x_emu),
+    .far_reset (core_x_emu),
+    .open      (replay_wr_open),
     .toggle    (emu_boundary_toggle),
     .event_out (emu_boundary_event)
   );
@@ -348,6 +354,8 @@ module quartz_vsb #(
   vsb_toggle_sync u_emu_line_sync (
     .clk       (core_clk_root),
     .clear     (~core_rst_n | core_x_emu),
+    .far_reset (core_x_emu),
+    .open      (replay_wr_open),
     .toggle    (emu_line_toggle),
     .event_out (emu_line_event)
   );
@@ -500,7 +508,6 @@ module quartz_vsb #(
   wire replay_wr_en;
   wire [127:0] replay_wr_data;
   wire [6:0]   replay_wr_free;
-  wire         replay_wr_open;
   wire         replay_rd_valid;
   wire [127:0] replay_rd_data;
   wire         replay_rd_ready;

@@ -2,6 +2,8 @@
 module vsb_toggle_sync (
   input  wire clk,
   input  wire clear,
+  input  wire far_reset,
+  input  wire open,
   input  wire toggle,
   output reg  event_out
 );
@@ -14,17 +16,25 @@ module vsb_toggle_sync (
     .q   (toggle_sync)
   );
 
-  // The last value follows the synchronized toggle even while the crossing
-  // is cleared, so a source reset that returns the toggle to zero never
-  // shows as an event.
+  // A reset of the source domain returns the toggle to zero, at the first
+  // edge after the restart when its clock was stopped. The last value is
+  // held at zero from the far reset until the crossing reopens, which is
+  // after the source has cleared, so that step never shows as an event and a
+  // toggle taken after it is passed once the crossing opens. After a reset
+  // of this domain alone the last value follows the toggle.
+  reg rebase;
   reg toggle_last;
 
   always @(posedge clk) begin
-    toggle_last <= toggle_sync;
+    rebase <= far_reset | (rebase & ~open);
   end
 
   always @(posedge clk) begin
-    if (clear)
+    toggle_last <= toggle_sync & ~rebase;
+  end
+
+  always @(posedge clk) begin
+    if (clear | rebase)
       event_out <= 1'b0;
     else
       event_out <= toggle_sync ^ toggle_last;

@@ -97,6 +97,12 @@ run_step scan_enable_bad 300 env PLACED="$placed" bash tests/scan_enable_bad.sh
 # REFERENCE MODEL SELF-TEST
 run_step model_check 300 make model-check
 
+# CROSSING GATE PAIR
+# Restarts after resets with a clock stopped, at many phases and clock ratios. run_stops.sh, with
+# stops inside the exchange, still fails and stays out of CI.
+run_step crossing_gate 900 bash tests/crossing_gate/run.sh
+run_step crossing_gate_bad 900 bash tests/crossing_gate/run_bad.sh
+
 # DIVIDER AGAINST INTEGER DIVISION
 run_step divider 600 bash tests/divider/run.sh
 run_step divider_narrow 600 bash tests/divider/run_narrow.sh

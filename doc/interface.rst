@@ -761,8 +761,9 @@ Readback
 
 A READ captures the register's value when the packet is handled and queues the word. The queue
 holds four words. A READ that finds it full drops the oldest word and counts it in RB_DROPPED.
-The value a READ captures does not count its own drop. A word that leaves in the cycle of a READ
-makes room for it, so nothing is dropped then.
+The value a READ captures does not count its own drop. The drop is counted at the emu_clk edge
+that handles the dropping READ, so a READ in the next cycle includes it. A word that leaves in the
+cycle of a READ makes room for it, so nothing is dropped then.
 Queued words leave one per cycle in vertical blanking, oldest first, so with the reset timing (six
 blanking lines) the whole queue leaves in the first four cycles of a blanking period. Readback
 never delays or displaces a pixel, and a READ made during active lines waits for the next vertical
@@ -902,6 +903,9 @@ First access after a reset:
   again and the far side has cleared. After sys_rst_n the pixel output may send up to six more
   pixels of the interrupted line (four when emu_clk was stopped through the reset), and then sends
   fill to the end of the frame.
+- After sys_rst_n or vid_rst_n with emu_clk stopped, a READ of a core or vid status register whose
+  command word is taken at the first or second emu_clk edge after the restart can return the value
+  from before the reset. From the third edge on it returns 0 until the next snapshot.
 
 Changes from release 1.1
 ------------------------

@@ -309,11 +309,31 @@ is asserted, or after its clock restarts.
      - replay FIFO read side, configuration pair source, both status pair destinations
 
 A side of a crossing (``vsb_crossing_gate``) opens only when its own reset and its far-reset signal
-are clear and it has seen the far side clearing since its own clear began. The last condition
-matters when the far clock is stopped through the reset. Without it the near side would reopen on
-the far side's stale pointers or toggles, which the far side only clears once its clock runs
-again. After a crossing reset the stage writer discards words up to the next frame header, and the
-pixel output sends fill pixels up to the next emulated frame.
+are clear and the two sides have finished an exchange of busy levels. Each side raises busy with
+its clear and sends back its synchronized copy of the far busy (the echo). The side whose own reset
+began the exchange holds busy until it has seen the far side busy and sees its own busy echoed.
+The other side holds busy until it has seen that busy fall, and a side opens once it is idle and
+the far busy has fallen. Each level stays up until the far side has seen it, so the exchange ends
+at every clock ratio of the plan. The echo matters when a clock is stopped through its own reset.
+That side is then busy for only the three edges of its reset synchronizer after the restart, and
+the far busy that it sees at once was raised before its own, so only the echo shows that the far
+side has seen it. Without the exchange the near side would reopen on the far side's stale
+pointers or toggles, which the far side only clears once its clock runs again. With both clocks
+running the echo arrives well within the minimum reset length. After a crossing reset the stage
+writer discards words up to the next frame header, and the pixel output sends fill pixels up to
+the next emulated frame.
+
+Event toggles into the core domain pass only while the core side of the FIFO from their domain is
+open (the line FIFO for live_line, the replay FIFO for emu_boundary and emu_line). From a far
+reset until that FIFO reopens, the core side holds its copy of the toggle at 0, the toggle's reset
+value. A stopped source returns its toggle to 0 only at its first edge after the restart, so that
+step is never taken as an event. One toggle made after the source has cleared is passed when the
+FIFO reopens, and a second one in the same window is lost.
+
+A status source keeps its snapshot through its own reset and clears it at the edge at which its
+side of the pair reopens, so the emu side never takes a word that is being cleared. The
+configuration pair instead discards, through its settle, a word taken as the emu side enters
+reset.
 
 **A reset of one domain alone.**
 
@@ -333,7 +353,9 @@ pixel output sends fill pixels up to the next emulated frame.
 
 **Minimum length.** A reset must stay low until every domain it touches has cleared its logic and
 its half of every crossing. The local domain clears at its first edge, since every control flop
-takes the synchronous reset. A far domain clears at its third edge (latch and two synchronizer
+takes the synchronous reset. The held set and the pixel output's frame timing load their reset
+values as constants at that edge too, because a clock that restarts after a reset gets only the
+two edges of its synchronizer in reset. A far domain clears at its third edge (latch and two synchronizer
 flops), and the fourth edge covers the phase of the assertion. Each reset is therefore held low
 for at least four periods of the slowest clock whose logic or crossing it clears, at that clock's
 actual frequency, and for at least 16 core cycles. Each of the three resets has a crossing with

@@ -185,8 +185,10 @@ release 1.2's ECO, which stay in its commit (f0073d0).
      - A reset flop behind a clock gate whose enable is low in reset gets no edge during an 80 ns
        sys_rst_n and leaves reset with its old state.
      - medium
-     - The RTL was read for registers with a reset behind a ``vsb_clk_gate``. The only one is the
-       core status snapshot, whose gate now also opens in reset.
+     - The RTL was read for registers with a reset behind a ``vsb_clk_gate``. The held set and the
+       pixel output's frame timing have one, and both gates open in reset. The status snapshots
+       are not cleared in reset. Each is cleared through its gate at the edge at which its pair
+       reopens.
      - bench runs reset_alone (FRAMES_STORED after sys_rst_n) and reset_min
    * - R21
      - Chains are stitched before the tree exists, so neighbours in a chain often sit on

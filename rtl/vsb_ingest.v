@@ -103,6 +103,7 @@ module vsb_ingest (
   reg [9:0]  width_words;
   reg [12:0] height;
   reg [7:0]  last_mask;
+  reg [1:0]  last_phase;
   reg [1:0]  vphase;
   reg [12:0] stored_lines;
   reg [1:0]  hphase;
@@ -126,15 +127,21 @@ module vsb_ingest (
   wire [9:0]  line_words   = frame_start ? new_width_words : width_words;
   wire [1:0]  hphase_last  = {line_hsub[1], line_hsub[1] | line_hsub[0]};
 
+  // Phase of the last stored pixel of a line
+  wire [2:0]  new_last_slot  = new_width_px[2:0] - 3'd1;
+  wire [1:0]  new_last_phase = cfg_hsub[1] ? new_last_slot[2:1] : {1'b0, cfg_hsub[0] & new_last_slot[2]};
+  wire [1:0]  line_last_phase = frame_start ? new_last_phase : last_phase;
+
   // Pixel cycle of a stored line
   wire        take         = pin_valid & (line_select ? (line_words != 10'd0) : (line_on & ~line_start));
   wire [1:0]  take_phase   = line_select ? 2'd0 : hphase;
   wire [9:0]  take_done    = line_select ? 10'd0 : words_done;
-  wire        word_full    = take & (take_phase == hphase_last);
+  wire [9:0]  done_next    = take_done + 10'd1;
+  wire        last_word    = (done_next == line_words);
+  wire        word_full    = take & ((take_phase == hphase_last) | (last_word & (take_phase == line_last_phase)));
   wire        word_forced  = take & line_end & ~word_full;
   wire        word_out     = word_full | word_forced;
-  wire [9:0]  done_next    = take_done + 10'd1;
-  wire        line_filled  = word_out & (done_next == line_words);
+  wire        line_filled  = word_out & last_word;
   wire [9:0]  pad_next     = line_words - done_next;
 
   // A line shorter than its stored width is padded with zero words
@@ -151,6 +158,7 @@ module vsb_ingest (
       width_words  <= 10'd0;
       height       <= 13'd0;
       last_mask    <= 8'hFF;
+      last_phase   <= 2'd0;
       vphase       <= 2'd0;
       stored_lines <= 13'd0;
       line_on      <= 1'b0;
@@ -169,6 +177,7 @@ module vsb_ingest (
         width_words <= new_width_words;
         height      <= new_height;
         last_mask   <= (new_width_px[2:0] == 3'd0) ? 8'hFF : ~(8'hFF << new_width_px[2:0]);
+        last_phase  <= new_last_phase;
       end
 
       if (line_start) begin
@@ -203,13 +212,14 @@ module vsb_ingest (
     end
   end
 
+  // A line 0 that ends on its vid_sof word starts padding in that cycle
   always @(posedge clk) begin
     if (!rst_n)
       pad_left <= 10'd0;
-    else if (frame_start | pad_clash)
-      pad_left <= 10'd0;
     else if (pad_start)
       pad_left <= pad_next;
+    else if (frame_start | pad_clash)
+      pad_left <= 10'd0;
     else if (padding)
       pad_left <= pad_left - 10'd1;
   end

@@ -70,13 +70,6 @@ module vsb_ingest (
   wire [9:0]  new_width_words = new_width_px[12:3] + {9'd0, new_width_px[2:0] != 3'd0};
 
   // FRAME HEADER
-  // The previous frame is also broken when its last line is still open.
-  reg  broken;
-  reg  storing;
-  reg  line_on;
-  reg  [9:0] pad_left;
-  wire prev_broken = broken | (storing & (line_on | (pad_left != 10'd0)));
-
   wire [255:0] header_word = {
     4'd0,
     cfg_blanking,
@@ -92,12 +85,25 @@ module vsb_ingest (
     new_width_px,
     cfg_vsub,
     cfg_hsub,
-    prev_broken,
+    1'b0,
     cfg_gen
   };
 
+  // A frame whose set the stage writer already holds sends no header word.
+  // Its first word is tagged instead, so gapless frames need no extra write.
+  // Every new set carries the next generation, so a change of cfg_gen
+  // marks each one.
+  reg  [3:0] gen_seen;
+  reg        header_sent;
+
+  wire header_repeat = header_sent & (cfg_gen == gen_seen) & (new_width_words != 10'd0) & (new_height != 13'd0);
+
   // FRAME AND LINE CONTROL
+  reg        storing;
   reg        dropping;
+  reg        frame_first;
+  reg        line_on;
+  reg  [9:0] pad_left;
   reg [1:0]  hsub;
   reg [1:0]  vsub;
   reg [9:0]  width_words;
@@ -282,85 +288,109 @@ module vsb_ingest (
   wire [7:0] fill_mask = line_hsub[1] ? fill_by4 : (line_hsub[0] ? fill_by2 : 8'hFF);
   wire [7:0] line_last_mask = frame_start ? ((new_width_px[2:0] == 3'd0) ? 8'hFF : ~(8'hFF << new_width_px[2:0])) : last_mask;
 
+  wire      frame_tag = frame_start ? (start_new & header_repeat) : frame_first;
+
   reg       emit;
   reg       emit_first;
+  reg       emit_frame;
   reg [7:0] emit_mask;
 
   always @(posedge clk) begin
     if (!rst_n) begin
       emit       <= 1'b0;
       emit_first <= 1'b0;
+      emit_frame <= 1'b0;
       emit_mask  <= 8'h00;
     end else if (word_out) begin
       emit       <= 1'b1;
       emit_first <= (take_done == 10'd0);
+      emit_frame <= frame_tag;
       emit_mask  <= fill_mask & (line_filled ? line_last_mask : 8'hFF);
     end else if (padding & ~pad_clash & ~frame_start) begin
       emit       <= 1'b1;
       emit_first <= 1'b0;
+      emit_frame <= 1'b0;
       emit_mask  <= 8'h00;
     end else begin
       emit       <= 1'b0;
       emit_first <= 1'b0;
+      emit_frame <= 1'b0;
       emit_mask  <= 8'h00;
     end
+  end
+
+  always @(posedge clk) begin
+    if (!rst_n)
+      frame_first <= 1'b0;
+    else if (word_out)
+      frame_first <= 1'b0;
+    else if (frame_start)
+      frame_first <= start_new & header_repeat;
   end
 
   wire [255:0] emit_word;
 
   generate
     for (slot = 0; slot < 8; slot = slot + 1) begin : g_emit
-      wire [1:0] slot_type = (slot == 0) ? {1'b0, emit_first} : 2'b00;
+      wire [1:0] slot_type = (slot == 0) ? {1'b0, emit_first} : ((slot == 1) ? {1'b0, emit_frame} : 2'b00);
       assign emit_word[32*slot +: 32] = {slot_type, pack_q[30*slot +: 30] & {30{emit_mask[slot]}}};
     end
   endgenerate
 
   // OUTPUT QUEUE
-  // Three entries, because the header of a frame can be queued in the same
-  // cycle as the last word of the frame before it.
+  // Three entries, because a header or a break word can be queued in the
+  // same cycle as a pixel word.
   reg  [1:0]   queue_count;
   wire [767:0] queue_data;
+  reg          break_pending;
+
+  wire         header_push = start_new & ~header_repeat;
+  wire         break_push  = break_pending & ~start_new;
+  wire [255:0] extra_word  = {header_word[255:32], 1'b1, ~header_push, header_word[29:0]};
 
   wire         queue_pop   = (queue_count != 2'd0) & fifo_wr_open & ~fifo_wr_full;
   wire [1:0]   queue_base  = queue_count - {1'b0, queue_pop};
   wire         word_push   = emit & ~dropping & fifo_wr_open;
   wire         word_fits   = (queue_base != 2'd3);
   wire         word_in     = word_push & word_fits;
-  wire [2:0]   header_slot = {1'b0, queue_base} + {2'd0, word_in};
-  wire         header_in   = start_new & (header_slot != 3'd3);
+  wire [2:0]   extra_slot  = {1'b0, queue_base} + {2'd0, word_in};
+  wire         extra_fits  = (extra_slot != 3'd3);
+  wire         header_in   = header_push & extra_fits;
+  wire         break_in    = break_push & extra_fits;
+  wire         extra_in    = header_in | break_in;
   wire         overflow    = word_push & ~word_fits;
   wire [1:0]   new_count   = word_in ? 2'd1 : 2'd0;
-  wire [255:0] first_new   = word_in ? emit_word : header_word;
+  wire [255:0] first_new   = word_in ? emit_word : extra_word;
 
   always @(posedge clk) begin
     if (!rst_n | ~fifo_wr_open)
       queue_count <= 2'd0;
     else
-      queue_count <= header_slot[1:0] + {1'b0, header_in};
+      queue_count <= extra_slot[1:0] + {1'b0, extra_in};
   end
 
   generate
     for (slot = 0; slot < 3; slot = slot + 1) begin : g_queue
-      wire from_next   = queue_pop & (slot < queue_base);
-      wire from_first  = (slot == queue_base) & (word_in | header_in);
-      wire from_header = (slot == queue_base + {1'b0, new_count}) & word_in & header_in;
+      wire from_next  = queue_pop & (slot < queue_base);
+      wire from_first = (slot == queue_base) & (word_in | extra_in);
+      wire from_extra = (slot == queue_base + {1'b0, new_count}) & word_in & extra_in;
       wire entry_clk;
       reg  [255:0] entry_q;
 
       vsb_clk_gate u_queue_gate (
         .clk     (clk),
-        .en      (from_next | from_first | from_header),
+        .en      (from_next | from_first | from_extra),
         .scan_en (scan_en),
         .gclk    (entry_clk)
       );
 
       if (slot < 2) begin : g_shift
         always @(posedge entry_clk) begin
-          entry_q <= from_next ? queue_data[256*(slot+1) +: 256] : (from_first ? first_new : header_word);
+          entry_q <= from_next ? queue_data[256*(slot+1) +: 256] : (from_first ? first_new : extra_word);
         end
       end else begin : g_tail
         always @(posedge entry_clk) begin
-          entry_q <= from_first ? first_new : header_word;
+          entry_q <= from_first ? first_new : extra_word;
         end
       end
 
@@ -371,26 +401,47 @@ module vsb_ingest (
   assign fifo_wr_en   = (queue_count != 2'd0);
   assign fifo_wr_data = queue_data[255:0];
 
+  // HEADER TRACKING
+  always @(posedge clk) begin
+    if (!rst_n)
+      gen_seen <= 4'd0;
+    else
+      gen_seen <= cfg_gen;
+  end
+
+  always @(posedge clk) begin
+    if (!rst_n | ~fifo_wr_open | ~cfg_valid)
+      header_sent <= 1'b0;
+    else if (header_in)
+      header_sent <= 1'b1;
+    else if (cfg_gen != gen_seen)
+      header_sent <= 1'b0;
+  end
+
   // DROP TO THE NEXT FRAME
-  wire lost_frame  = storing & (overflow | pad_clash | line_cut | ~fifo_wr_open);
-  wire header_lost = start_new & ~header_in;
+  // A break word follows the last word kept of a lost frame, so the stage
+  // writer ends that frame without waiting for the next frame start.
+  wire frame_lost  = storing & ~dropping & (overflow | pad_clash | line_cut | ~fifo_wr_open);
+  wire header_lost = header_push & ~header_in;
 
   always @(posedge clk) begin
     if (!rst_n)
       dropping <= 1'b0;
     else if (frame_start)
-      dropping <= start_new & ~header_in;
-    else if (lost_frame)
+      dropping <= header_lost;
+    else if (frame_lost)
       dropping <= 1'b1;
   end
 
   always @(posedge clk) begin
-    if (!rst_n)
-      broken <= 1'b0;
-    else if (header_in)
-      broken <= 1'b0;
-    else if (lost_frame | header_lost)
-      broken <= 1'b1;
+    if (!rst_n | ~fifo_wr_open)
+      break_pending <= 1'b0;
+    else if (start_new)
+      break_pending <= header_lost;
+    else if (frame_lost)
+      break_pending <= 1'b1;
+    else if (break_in)
+      break_pending <= 1'b0;
   end
 
   always @(posedge clk) begin

@@ -38,6 +38,7 @@ module vsb_stage_writer #(
   localparam [1:0] MODE_FRAME = 2'd2;
 
   localparam [1:0] TYPE_HEADER = 2'b10;
+  localparam [1:0] TYPE_BREAK  = 2'b11;
   localparam [1:0] TYPE_START  = 2'b10;
   localparam [1:0] TYPE_END    = 2'b11;
 
@@ -48,13 +49,17 @@ module vsb_stage_writer #(
   reg        start_pending;
   reg        close_pending;
   reg        abort_frame;  // crossing reset while waiting for a buffer
+  reg        repeat_taken; // header of the tagged head word already asked for
   reg  [1:0] start_buf;
   reg  [11:0] used;
   reg        room;
 
   // HEAD OF THE LINE FIFO
+  // A tagged first word starts a frame with the header held from before.
   wire head_header = rd_valid & (rd_data[31:30] == TYPE_HEADER);
-  wire head_pixel  = rd_valid & ~rd_data[31];
+  wire head_break  = rd_valid & (rd_data[31:30] == TYPE_BREAK);
+  wire head_repeat = rd_valid & ~rd_data[31] & rd_data[62] & ~repeat_taken;
+  wire head_pixel  = rd_valid & ~rd_data[31] & ~head_repeat;
 
   // ENTRY SEQUENCER
   // An entry is two ring words, always written back to back.
@@ -66,10 +71,12 @@ module vsb_stage_writer #(
   wire begin_entry  = write_start | write_end | write_pixel;
   wire finish_entry = advance & upper_half;
 
-  wire take_header  = free_slot & ~start_pending & ~close_pending & (mode != MODE_WAIT) & head_header;
+  wire head_free    = free_slot & ~start_pending & ~close_pending & (mode != MODE_WAIT);
+  wire take_header  = head_free & (head_header | head_repeat);
+  wire take_break   = head_free & head_break;
   wire drop_pixel   = (mode == MODE_IDLE) & head_pixel;
 
-  assign rd_ready = (finish_entry & ~entry_record) | take_header | drop_pixel;
+  assign rd_ready = (finish_entry & ~entry_record) | (take_header & head_header) | take_break | drop_pixel;
 
   // MODE AND RECORDS
   always @(posedge clk) begin
@@ -81,7 +88,13 @@ module vsb_stage_writer #(
       close_pending <= 1'b0;
       abort_frame   <= 1'b0;
       start_buf     <= 2'd0;
+      repeat_taken  <= 1'b0;
     end else begin
+      if (rd_ready | ~rd_open)
+        repeat_taken <= 1'b0;
+      else if (take_header)
+        repeat_taken <= 1'b1;
+
       if (take_header) begin
         mode       <= MODE_WAIT;
         fm_sof_req <= 1'b1;
@@ -106,6 +119,9 @@ module vsb_stage_writer #(
           mode          <= MODE_IDLE;
           close_pending <= 1'b1;
         end
+      end else if (take_break & (mode == MODE_FRAME)) begin
+        mode          <= MODE_IDLE;
+        close_pending <= 1'b1;
       end
 
       if (write_start) begin
@@ -128,7 +144,7 @@ module vsb_stage_writer #(
 
   vsb_clk_gate u_header_gate (
     .clk     (clk),
-    .en      (take_header),
+    .en      (take_header & head_header),
     .scan_en (scan_en),
     .gclk    (header_clk)
   );
@@ -174,7 +190,7 @@ module vsb_stage_writer #(
     else if (write_end)
       sw_wdata <= end_word;
     else
-      sw_wdata <= rd_data[127:0];
+      sw_wdata <= {rd_data[127:63], 1'b0, rd_data[61:0]};
   end
 
   // The bank pointer is one-hot, so each request leaves a flop per bank.

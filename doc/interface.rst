@@ -381,17 +381,23 @@ There is no backpressure, and gaps with vid_valid low are allowed anywhere.
   zero pixels. Its padding words follow at one per vid_clk cycle, and a line start that arrives
   before they are done breaks the frame.
 - A line start without a vid_eol for the previous, still unfilled line breaks the frame. A line is
-  filled once the live words of all its width_words stored words have arrived, h live words to a
-  stored word.
+  filled once all its width_px stored pixels have arrived. It needs no vid_eol, and its last word
+  is written when the live word that holds its last stored pixel arrives.
 - Lines past the stored height are dropped. A frame that is followed by the next vid_sof before
   all its lines are stored is never completed.
 - A frame is stored only if, at its vid_sof, the ingest holds a configuration set with CTRL[0]
   set and its side of the line FIFO is open, and if the frame manager then grants it a buffer.
   Otherwise the whole frame is ignored.
 
+One live word per vid_clk cycle is stored sustained, also with frames sent back to back without an
+idle cycle. A frame that applies a new configuration set takes one extra line FIFO write for its
+header, which the ingest's queue absorbs.
+
 When a word finds no room (line FIFO and the ingest's queue full), the ingest drops input up to
 the next vid_sof and the frame is broken. A broken frame is never completed or replayed, the next
-frame is stored normally, and the dropped words (after subsampling) are counted.
+frame is stored normally, and the dropped words (after subsampling) are counted. A burst already
+announced on AW is closed with pad beats within 2.8 us of the fabric taking W beats again,
+whatever the live input does afterwards.
 
 
 AXI4 manager
@@ -403,7 +409,7 @@ and has 1 to 16 beats, so no burst crosses a 512 B boundary and none crosses 4 K
 - **Writes.** Line L of a frame is written as bursts over its 16-word segments in order. Segment s
   starts at ``line_address + 512 * s`` and has ``min(16, width_words - 16 * s)`` beats. W beats
   carry full strobes, except the pad beats (WSTRB = 0) that close a burst already announced when
-  its frame breaks. W bursts follow the order of AW, and W beats may be offered before their AW is
+  its frame breaks. The pad beats follow the last word staged before the break. W bursts follow the order of AW, and W beats may be offered before their AW is
   accepted, as AXI4 allows.
 - **Reads.** The refill reads the lines of the chosen frame with the same segments, in order. At
   most two read bursts are outstanding. The refill issues its first read burst within 400 core_clk

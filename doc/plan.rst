@@ -31,20 +31,22 @@ Data path
 
 Every pixel is stored in a 32-bit slot, pixel in bits 29:0 and two spare bits above it. A live
 word is 256 bits (8 slots), a bank word 128 bits (4 slots). The spare bits of slot 0 carry the word
-type through the staging path: pixel word, first word of a line, or frame header.
+type through the staging path: pixel word, first word of a line, frame header, or break.
 
 **Live side.** The ingest registers the video pins, keeps every pixel, every second or every
 fourth pixel of a line and likewise of the lines of a frame, and packs the kept pixels eight to a
-word. A stored line always has ``width_words = ceil(width_px / 8)`` words. At each live frame start
-the ingest writes a frame header word that carries everything the frame needs downstream:
-geometry, stride, the three buffer bases, the replay blanking and the configuration generation.
-Words go into the line FIFO, 128 entries of 256 bits in four two-clock 128x64 macros with Gray
+word. A stored line always has ``width_words = ceil(width_px / 8)`` words. At a live frame start that
+applies a configuration set the stage writer does not yet hold, the ingest writes a frame header
+word that carries everything the frame needs downstream: geometry, stride, the three buffer bases,
+the replay blanking and the configuration generation. Any other frame sends no header. Its first
+word carries a frame tag in bit 30 of slot 1 instead, so frames sent back to back still take one
+line FIFO write per live word. Words go into the line FIFO, 128 entries of 256 bits in four two-clock 128x64 macros with Gray
 pointers.
 
 **Staging.** The stage writer reads the line FIFO and writes each word as two bank words into the
 staging ring, which is rows 0 to 251 of every bank. Ring word i lies in bank i mod STAGE_BANKS, so
-consecutive words go to consecutive banks. On a header it asks the frame manager for a buffer and
-passes what the drain needs (buffer, base, stride, width, height) through the ring in order. The
+consecutive words go to consecutive banks. On a header or a tagged first word it asks the frame manager for a
+buffer, using the header it holds, and passes what the drain needs (buffer, base, stride, width, height) through the ring in order. The
 drain reads staged words in ring order, forms 256-bit beats and writes each 16-word (512 B)
 segment of a line as one burst of at most 16 beats, ending at the next 512 B boundary or at the
 line end. A burst starts once half of its beats (8 for a full burst) or the rest of the line are
@@ -198,7 +200,7 @@ has been acknowledged, the pending set becomes the held set with the next genera
 bits, wrapping) and its transfer starts.
 
 Only the vid domain takes the held set. The ingest applies the newest set it holds at a live frame
-start and writes it into the frame header. Nothing downstream keeps configuration of its own. The
+start, and sends it in a frame header when the set is new to the stage writer. Nothing downstream keeps configuration of its own. The
 frame manager keeps each buffer's header, the replay stream carries it to the pixel output, and the
 pixel output switches geometry and blanking only with the first frame of a new generation. Every
 frame is therefore written and replayed with one configuration. Fill frames take their timing from
@@ -214,11 +216,15 @@ Staging overflow
 ----------------
 
 Live video cannot be stalled. At the first live word that cannot enter the line FIFO, the ingest
-drops all input up to the next frame start and marks the next frame header "previous frame
-broken". The stage writer then ends the open frame as broken, the drain pads any burst already
+drops all input up to the next frame start and queues a break word right behind the last word it
+kept. A line cut, a pad clash or a lost frame header breaks a frame in the same way. On the break
+word the stage writer ends the open frame with an end record, the drain pads any burst already
 announced on AW with WSTRB = 0 beats, and the frame manager returns the buffer to EMPTY without
-ever marking it complete. Line markers lost with the dropped words therefore never join parts of
-different lines, and a lost frame start never lets a frame run past the end of its buffer.
+ever marking it complete. The break follows the words staged ahead of it, at most 2,786 bank words
+at ten banks (the ring's 2,520, the line FIFO's 256 and its output registers, and the queue), so
+the burst is closed within 2.8 us of the fabric taking W beats again, whatever the live input does
+afterwards. Line markers lost with the dropped words therefore never join parts of different
+lines, and a lost frame start never lets a frame run past the end of its buffer.
 
 
 Clocks

@@ -52,7 +52,7 @@ frames included, up to its ``fm_play_done``. A boundary that cannot be served ye
 
 Each buffer keeps the header it was granted with, as far as the refill and the replay stream
 use it. ``fm_play_hdr`` returns it in the layout of the line FIFO header, valid from the
-``fm_play`` cycle to ``fm_play_done``. Its ``prev_broken``, ``hsub`` and ``vsub`` fields and the
+``fm_play`` cycle to ``fm_play_done``. Its bit 4, ``hsub`` and ``vsub`` fields and the
 bases of the other two buffers read as zero.
 
 In one cycle the events apply together, with these priorities:
@@ -73,8 +73,8 @@ The rules are safe only if the other units behave as the models assume:
 
 - The stage writer lowers ``fm_sof_req`` in the cycle after ``fm_sof_grant`` (it may raise it
   again for the next header from the following cycle on).
-- The stage writer closes its open frame in the ring at every header, also when the new frame is
-  dropped, and at a crossing reset of the line FIFO.
+- The stage writer closes its open frame in the ring at every header or tagged first word, also
+  when the new frame is dropped, at every break word and at a crossing reset of the line FIFO.
 - The drain commits only whole lines, in ring order, and reports ``fm_frame_end`` after the
   last B response of the frame. ``fm_frame_end`` may come in the same cycle as the last commit.
 - The refill gives one ``fm_play_done`` for every ``fm_play``, a fill frame and a frame
@@ -167,8 +167,8 @@ Findings and decisions
   release a buffer played after it.
 - The newest-complete pointer replaces per-buffer sequence numbers. Commits arrive in ring
   order, so frames complete in live order, and the order invariant holds with the pointer alone.
-- Completeness is judged by the committed line count. The header's ``prev_broken`` flag is not
-  used by the frame manager, because a frame with every line committed has all its data.
+- Completeness is judged by the committed line count, because a frame with every line committed
+  has all its data.
 - The fill projection of the rate tracker does not feed the frame manager. Only complete frames
   are chosen, and no complete frame can be overtaken by the replay.
 

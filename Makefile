@@ -47,6 +47,7 @@ ROUTE_PICTURE_SCRIPTS := flow/picture_route.tcl
 CTS_SCRIPTS       := flow/cts.tcl flow/scan_restitch.tcl flow/scan_chains.tcl flow/clock_vt.tcl flow/corners.tcl flow/checks.tcl flow/stage_report.tcl
 CTS_REPAIR_SCRIPTS := flow/cts_repair.tcl flow/clock_vt.tcl flow/corners.tcl flow/checks.tcl flow/stage_report.tcl
 GRT_SCRIPTS       := flow/global_route.tcl flow/clock_balance.tcl flow/clock_vt.tcl flow/corners.tcl flow/checks.tcl flow/stage_report.tcl
+GRT_REPAIR_SCRIPTS := flow/grt_repair.tcl flow/clock_vt.tcl flow/corners.tcl flow/checks.tcl flow/stage_report.tcl
 DRT_SCRIPTS       := flow/detail_route.tcl flow/checks.tcl
 VIEW_SCRIPTS      := flow/views.tcl flow/scan_chains.tcl
 ABSTRACT_SCRIPTS  := flow/abstract.tcl flow/reserved_tracks.py
@@ -75,7 +76,8 @@ cts: place
 	$(call stage,5_hold_classes,$(HOLD_CLASS_SCRIPTS),$(RESULTS)/5_cts_tree.odb $(RESULTS)/5_cts.odb $(RESULTS)/5_scan_chains.txt $(FLOW_SDC_FILES),$(RESULTS)/reports/5_hold_classes.rpt,$(HOLD_CLASSES))
 
 global-route: cts
-	$(call stage,6_grt,$(GRT_SCRIPTS),$(RESULTS)/5_cts.odb $(FLOW_SDC_FILES),$(RESULTS)/6_grt.odb,$(OPENROAD) flow/global_route.tcl)
+	$(call stage,6_grt_balance,$(GRT_SCRIPTS),$(RESULTS)/5_cts.odb $(FLOW_SDC_FILES),$(RESULTS)/6_grt_balanced.odb,$(OPENROAD) flow/global_route.tcl)
+	$(call stage,6_grt,$(GRT_REPAIR_SCRIPTS),$(RESULTS)/6_grt_balanced.odb $(FLOW_SDC_FILES),$(RESULTS)/6_grt.odb,$(OPENROAD) flow/grt_repair.tcl)
 
 route: global-route
 	$(call stage,6_route,$(DRT_SCRIPTS),$(RESULTS)/6_grt.odb,$(RESULTS)/6_route.odb,$(OPENROAD) flow/detail_route.tcl)

@@ -113,15 +113,6 @@ proc read_flow_sdc {path} {
   }
 }
 
-# PORT DELAYS AFTER A BRANCH BALANCE
-# Each port delay counts from the register nearest the mean clock arrival when its file is read. A
-# branch balance moves the arrivals, so both files of port delays are read again after it, in their
-# order, because the scan file adds the tester's delays to the functional pins.
-proc read_port_constraints {} {
-  read_flow_sdc constraints/quartz_vsb_ports.sdc
-  read_flow_sdc constraints/quartz_vsb_scan.sdc
-}
-
 # Every endpoint has a constraint.
 proc check_constrained {} {
   utl::redirectStringBegin

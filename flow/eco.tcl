@@ -90,7 +90,6 @@ foreach inst [$block getInsts] {
 foreach net [balance_branches eco] {
   touch_net $net
 }
-read_port_constraints
 
 # LONG NETS
 # Extracted wire slows the far loads of a few long nets past the slew limit while their drivers

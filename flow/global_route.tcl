@@ -21,18 +21,6 @@ read_flow_sdc $::env(FLOW_SDC)
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
-set start [clock seconds]
-
-# Markers in a router report, one for each crowded cell or rule violation.
-proc count_markers {path} {
-  if {![file exists $path]} {
-    return 0
-  }
-  set file [open $path]
-  set count [llength [regexp -all -inline -line {^\s*violation type:} [read $file]]]
-  close $file
-  return $count
-}
 
 # RESERVED M7 TRACKS
 # Every third M7 track from the first must carry a routing obstruction one wire wide from the
@@ -75,66 +63,17 @@ if {[catch {global_route -congestion_iterations $::env(GRT_ITERATIONS) -verbose 
 estimate_parasitics -global_routing
 write_stage_report $results/reports/6_grt_before_repair.rpt "global route before repair"
 
-# REPAIR AFTER GLOBAL ROUTE
-# Wire parasitics from the global route replace the placement estimate. Moved and new cells are
-# legalized and their nets routed again incrementally. The clock branches are padded again on the
-# global route's wire before hold is repaired, so that hold repair here sees the arrivals that the
-# routed layout will have. The balance destroys routed pad nets, so it runs inside the incremental
-# route: outside it the router crashed at the next legalization, and repair_design after a second
-# incremental route stopped with EST-0104.
-set cells_before [llength [$block getInsts]]
+# DESIGN REPAIR AND BRANCH BALANCE
+# Wire parasitics from the global route replace the placement estimate. The clock branches are
+# padded again on the global route's wire, so that the timing repair that follows sees the
+# arrivals that the routed layout will have. The balance destroys routed pad nets, so it runs
+# inside the incremental route: outside it the router crashed at the next legalization.
 repair_design -slew_margin $::env(REPAIR_SLEW_MARGIN_PCT) -cap_margin $::env(REPAIR_CAP_MARGIN_PCT)
 global_route -start_incremental
 balance_branches grt
 detailed_placement
 global_route -end_incremental -congestion_report_file [lindex $congestion 1]
-estimate_parasitics -global_routing
-read_port_constraints
-write_stage_report $results/reports/6_grt_balanced.rpt "global route after the branch balance"
-repair_timing -setup -setup_margin $::env(GRT_SETUP_MARGIN_PS) -repair_tns 100 -verbose
-set cells_setup [llength [$block getInsts]]
-unset_dont_use $::env(HOLD_DELAY_CELLS)
-repair_timing -hold -hold_margin $::env(GRT_HOLD_MARGIN_PS) -max_buffer_percent $::env(HOLD_MAX_BUFFER_PCT) \
-  -verbose
-set_dont_use $::env(HOLD_DELAY_CELLS)
-set cells_hold [llength [$block getInsts]]
-global_route -start_incremental
-detailed_placement
-global_route -end_incremental -congestion_report_file [lindex $congestion 2]
 check_placement -verbose
 global_connect
-
-# ANTENNAS
-# The ASAP7 technology LEF carries no antenna rules, so this only confirms that none apply.
-check_antennas -report_file $results/reports/6_grt_antennas.rpt
-
-estimate_parasitics -global_routing
-write_stage_report $results/reports/6_grt.rpt "global route and repair"
-write_guides $results/6_route.guide
 check_spares $results/4_spare_cells.txt
-write_db $results/6_grt.odb
-
-# GATE TO DETAILED ROUTE
-# Detailed routing starts only from a global route without overflow and with setup nearly met. The
-# router writes its congestion report only while overflow remains, one marker per crowded cell.
-set overflow 0
-foreach path $congestion {
-  incr overflow [count_markers $path]
-}
-utl::redirectStringBegin
-report_worst_slack -max -digits 1
-set text [utl::redirectStringEnd]
-regexp {worst slack max ([-0-9.]+)} $text -> worst
-set report [open $results/reports/6_grt.rpt a]
-puts $report ""
-puts $report [format "cells added by repair   %d setup, %d hold" [expr {$cells_setup - $cells_before}] \
-  [expr {$cells_hold - $cells_setup}]]
-puts $report [format "overflow                %d" $overflow]
-puts $report [format "global route time       %d s" [expr {[clock seconds] - $start}]]
-close $report
-if {$overflow > 0} {
-  error "global route overflow $overflow"
-}
-if {$worst < $::env(DRT_MIN_SLACK_PS)} {
-  error "setup slack $worst ps is below $::env(DRT_MIN_SLACK_PS) ps after global route"
-}
+write_db $results/6_grt_balanced.odb

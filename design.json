@@ -10,6 +10,7 @@
     "rtl/vsb_clk_gate.v",
     "rtl/vsb_clk_mux.v",
     "rtl/vsb_cmd.v",
+    "rtl/vsb_count_sync.v",
     "rtl/vsb_crossing_gate.v",
     "rtl/vsb_divider.v",
     "rtl/vsb_drain.v",

@@ -325,11 +325,14 @@ module quartz_vsb #(
   );
 
   // EVENTS INTO THE CORE DOMAIN
-  wire live_line_event;
-  wire emu_boundary_toggle;
-  wire emu_line_toggle;
-  wire emu_boundary_event;
-  wire emu_line_event;
+  wire        live_line_event;
+  wire [3:0]  emu_boundary_gray;
+  wire        emu_line_toggle;
+  wire [12:0] emu_lines_gray;
+  wire        emu_boundary_event;
+  wire [3:0]  emu_boundary_tag;
+  wire        emu_line_event;
+  wire [12:0] emu_lines_count;
 
   vsb_toggle_sync u_live_line_sync (
     .clk       (core_clk_root),
@@ -338,11 +341,14 @@ module quartz_vsb #(
     .event_out (live_line_event)
   );
 
-  vsb_toggle_sync u_emu_boundary_sync (
+  vsb_count_sync #(
+    .WIDTH (4)
+  ) u_emu_boundary_sync (
     .clk       (core_clk_root),
     .clear     (~core_rst_n | core_x_emu),
-    .toggle    (emu_boundary_toggle),
-    .event_out (emu_boundary_event)
+    .count     (emu_boundary_gray),
+    .event_out (emu_boundary_event),
+    .value     (emu_boundary_tag)
   );
 
   vsb_toggle_sync u_emu_line_sync (
@@ -350,6 +356,14 @@ module quartz_vsb #(
     .clear     (~core_rst_n | core_x_emu),
     .toggle    (emu_line_toggle),
     .event_out (emu_line_event)
+  );
+
+  vsb_sync #(
+    .WIDTH (13)
+  ) u_emu_lines_sync (
+    .clk (core_clk_root),
+    .d   (emu_lines_gray),
+    .q   (emu_lines_count)
   );
 
   // STAGING RING AND FRAME MANAGER
@@ -365,6 +379,7 @@ module quartz_vsb #(
   wire         fm_play;
   wire         fm_play_fill;
   wire [1:0]   fm_play_buf;
+  wire [3:0]   fm_play_tag;
   wire [255:0] fm_play_hdr;
   wire         fm_play_done;
 
@@ -603,7 +618,10 @@ module quartz_vsb #(
     .scan_en      (scan_en),
     .fm_play      (fm_play),
     .fm_play_fill (fm_play_fill),
+    .fm_play_tag  (fm_play_tag),
     .fm_play_hdr  (fm_play_hdr),
+    .emu_boundary (emu_boundary_event),
+    .emu_lines    (emu_lines_count),
     .wr_en        (replay_wr_en),
     .wr_data      (replay_wr_data),
     .wr_free      (replay_wr_free),
@@ -640,7 +658,7 @@ module quartz_vsb #(
     .rst_n            (emu_domain_rst_n),
     .scan_en          (scan_en),
     .fifo_rd_valid    (replay_rd_valid),
-    .fifo_rd_data     (replay_rd_data[125:0]),
+    .fifo_rd_data     (replay_rd_data),
     .fifo_rd_ready    (replay_rd_ready),
     .fifo_rd_open     (replay_rd_open),
     .held_hsub        (held_cfg[2:1]),
@@ -657,8 +675,9 @@ module quartz_vsb #(
     .emu_pix_hsync    (emu_pix_hsync),
     .emu_pix_vsync    (emu_pix_vsync),
     .emu_rb_valid     (emu_rb_valid),
-    .emu_boundary     (emu_boundary_toggle),
+    .emu_boundary     (emu_boundary_gray),
     .emu_line         (emu_line_toggle),
+    .emu_lines        (emu_lines_gray),
     .underruns        (underruns)
   );
 
@@ -680,9 +699,11 @@ module quartz_vsb #(
     .fm_frame_end      (fm_frame_end),
     .fm_end_buf        (fm_end_buf),
     .emu_boundary      (emu_boundary_event),
+    .emu_boundary_tag  (emu_boundary_tag),
     .fm_play           (fm_play),
     .fm_play_fill      (fm_play_fill),
     .fm_play_buf       (fm_play_buf),
+    .fm_play_tag       (fm_play_tag),
     .fm_play_hdr       (fm_play_hdr),
     .fm_play_done      (fm_play_done),
     .replay_xrst       (core_x_emu),

@@ -19,12 +19,14 @@ module vsb_frame_mgr (
 
   // EMULATED SIDE
   input  wire         emu_boundary,
+  input  wire [3:0]   emu_boundary_tag, // count of the newest boundary seen
   input  wire         replay_xrst,
 
   // REFILL
   output reg          fm_play,
   output reg          fm_play_fill,
   output reg  [1:0]   fm_play_buf,
+  output reg  [3:0]   fm_play_tag,
   output wire [255:0] fm_play_hdr,
   input  wire         fm_play_done,
 
@@ -85,6 +87,8 @@ module vsb_frame_mgr (
   assign ending_short = end_hit & writing & ~complete & ~completing;
 
   // REPLAY CHOICE
+  // Boundaries that arrive while one is held share its choice, which carries
+  // the newest boundary's count.
   wire       boundary_seen;
   wire       choose;
   wire       newer;
@@ -262,6 +266,7 @@ module vsb_frame_mgr (
       fm_play <= 1'b0;
       fm_play_fill <= 1'b0;
       fm_play_buf <= 2'd0;
+      fm_play_tag <= 4'd0;
     end else begin
       fm_sof_grant <= try_grant;
       fm_sof_drop <= dropping;
@@ -269,8 +274,10 @@ module vsb_frame_mgr (
         fm_sof_buf <= {grant_pick[2], grant_pick[1]};
       fm_play <= choose;
       fm_play_fill <= choose & pick_fill;
-      if (choose)
+      if (choose) begin
         fm_play_buf <= {pick[2], pick[1]};
+        fm_play_tag <= emu_boundary_tag;
+      end
     end
   end
 

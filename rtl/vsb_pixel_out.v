@@ -5,7 +5,7 @@ module vsb_pixel_out (
   input  wire         scan_en,
 
   input  wire         fifo_rd_valid,
-  input  wire [125:0] fifo_rd_data,
+  input  wire [127:0] fifo_rd_data,
   output wire         fifo_rd_ready,
   input  wire         fifo_rd_open,
 
@@ -26,8 +26,9 @@ module vsb_pixel_out (
   output reg          emu_pix_vsync,
   output reg          emu_rb_valid,
 
-  output reg          emu_boundary,
+  output reg  [3:0]   emu_boundary,     // Gray count of frame boundaries
   output reg          emu_line,
+  output reg  [12:0]  emu_lines,        // Gray count of active line starts
   output reg  [15:0]  underruns
 );
 
@@ -41,6 +42,8 @@ module vsb_pixel_out (
   wire        head_header = fifo_rd_valid & (head_type == 2'b10);
   wire        head_line   = fifo_rd_valid & (head_type == 2'b01);
   wire        head_more   = fifo_rd_valid & (head_type == 2'b00);
+  wire [3:0]  head_tag    = fifo_rd_data[108:105];
+  wire [5:0]  head_number = {fifo_rd_data[127:126], fifo_rd_data[95:94], fifo_rd_data[63:62]};
   wire [97:0] head_timing = {
     fifo_rd_data[104:93],
     fifo_rd_data[92:81],
@@ -93,24 +96,43 @@ module vsb_pixel_out (
     end
   end
 
+  // EVENTS FOR THE CORE
+  reg  [3:0]  boundary_count;
+  reg  [12:0] line_count;
+  wire [3:0]  boundary_next = boundary_count + 4'd1;
+  wire [12:0] line_count_next = line_count + 13'd1;
+  wire        line_start = line_end & (frame_end | (v_count_next < {2'd0, height}));
+
   always @(posedge clk) begin
     if (!rst_n) begin
-      emu_line     <= 1'b0;
-      emu_boundary <= 1'b0;
+      emu_line       <= 1'b0;
+      emu_boundary   <= 4'd0;
+      emu_lines      <= 13'd0;
+      boundary_count <= 4'd0;
+      line_count     <= 13'd0;
     end else begin
-      emu_line     <= emu_line ^ line_end;
-      emu_boundary <= emu_boundary ^ last_active;
+      emu_line <= emu_line ^ line_end;
+      if (last_active) begin
+        boundary_count <= boundary_next;
+        emu_boundary   <= boundary_next ^ {1'b0, boundary_next[3:1]};
+      end
+      if (line_start) begin
+        line_count <= line_count_next;
+        emu_lines  <= line_count_next ^ {1'b0, line_count_next[12:1]};
+      end
     end
   end
 
   // NEXT FRAME HEADER
-  // Taken in vertical blanking, after any words left over from a frame
-  // that was abandoned have been dropped.
+  // Taken in vertical blanking if it carries the boundary that ended the
+  // last frame. Older headers and any words left over from an abandoned
+  // frame are dropped.
   reg         next_valid;
   reg         next_fill;
   reg  [97:0] next_timing;
   wire        next_clk;
-  wire        take_header = ~active_line & ~next_valid & head_header & fifo_rd_open;
+  wire        head_now    = head_header & (head_tag == emu_boundary);
+  wire        take_header = ~active_line & ~next_valid & head_now & fifo_rd_open;
 
   vsb_clk_gate u_next_gate (
     .clk     (clk),
@@ -171,15 +193,22 @@ module vsb_pixel_out (
   end
 
   // LINE DATA
+  // A line-start word carries the low six bits of its line number. Until
+  // the first pixel of line v it may still be shown, after that only line
+  // v + 1 may, so an older start word and its line are dropped.
   reg          line_ok;
-  reg          line_drop;
+  reg          line_drop;                 // words up to the next line start are dropped
+  reg  [5:0]   line_after;                // number of the line after this one
   reg  [89:0]  word_q;
   wire [1:0]   slot       = h_count[1:0];
+  wire [5:0]   line_due   = (h_count == 15'd0) ? v_count[5:0] : line_after;
+  wire         head_due   = head_line & (head_number == line_due);
   wire         want_word  = active & playing & line_ok & (slot == 2'd0);
-  wire         word_hit   = want_word & ((h_count == 15'd0) ? head_line : head_more);
+  wire         word_hit   = want_word & ((h_count == 15'd0) ? head_due : head_more);
   wire         word_miss  = want_word & ~word_hit;
-  wire         drop_more  = line_drop & ~want_word & head_more;
-  wire         drop_stray = ~active_line & ~next_valid & fifo_rd_valid & ~head_header;
+  wire         drop_late  = active_line & playing & head_line & ~head_due;
+  wire         drop_more  = line_drop & head_more;
+  wire         drop_stray = ~active_line & ~next_valid & fifo_rd_valid & ~head_now;
   wire         drop_all   = active_line & discard & fifo_rd_valid;
   wire         word_clk;
 
@@ -193,11 +222,18 @@ module vsb_pixel_out (
       else if (word_miss)
         line_ok <= 1'b0;
 
-      if (word_miss)
-        line_drop <= 1'b1;
-      else if (~want_word & (head_line | head_header))
+      if (take_header | word_hit)
         line_drop <= 1'b0;
+      else if (word_miss | drop_late)
+        line_drop <= 1'b1;
     end
+  end
+
+  always @(posedge clk) begin
+    if (!rst_n)
+      line_after <= 6'd1;
+    else if (line_end)
+      line_after <= (frame_end ? 6'd0 : v_count_next[5:0]) + 6'd1;
   end
 
   vsb_clk_gate u_word_gate (
@@ -211,7 +247,7 @@ module vsb_pixel_out (
     word_q <= {fifo_rd_data[125:96], fifo_rd_data[93:64], fifo_rd_data[61:32]};
   end
 
-  assign fifo_rd_ready = fifo_rd_open & (word_hit | drop_more | drop_stray | drop_all | take_header);
+  assign fifo_rd_ready = fifo_rd_open & (word_hit | drop_late | drop_more | drop_stray | drop_all | take_header);
 
   reg [29:0] pixel;
 

@@ -87,13 +87,13 @@ reason = "flops are swapped to scan flops after the floorplan and stitched after
 # CROSSINGS
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_line_fifo.*", "u_replay_fifo.*"]
-to = ["u_line_fifo.u_*_ptr_sync.stage1", "u_replay_fifo.u_*_ptr_sync.stage1"]
-reason = "Gray-coded FIFO pointers, one bit changing per push or pop, each bit through a two-flop synchronizer"
+from = ["u_line_fifo.*", "u_replay_fifo.*", "emu_boundary_gray", "emu_lines_gray"]
+to = ["u_line_fifo.u_*_ptr_sync.stage1", "u_replay_fifo.u_*_ptr_sync.stage1", "u_emu_boundary_sync.u_sync.stage1", "u_emu_lines_sync.stage1"]
+reason = "Gray-coded FIFO pointers and emulated boundary and line counts, one bit changing per push, pop or step, each bit through a two-flop synchronizer"
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_cfg_sync.*", "u_line_fifo.*", "u_replay_fifo.*", "live_line", "emu_boundary_toggle", "emu_line_toggle"]
+from = ["u_cfg_sync.*", "u_line_fifo.*", "u_replay_fifo.*", "live_line", "emu_line_toggle"]
 to = ["*.u_req_sync.stage1", "*.u_ack_sync.stage1", "*.u_peer_sync.stage1", "u_*_sync.u_sync.stage1"]
 reason = "request and acknowledge toggles, crossing-gate busy levels and event toggles, each one bit held until the far side has seen it"
 

@@ -21,6 +21,20 @@ files = ["tb/vsb_tb_pkg.sv", "tb/vsb_tb_axi.sv", "tb/vsb_tb_live.sv", "tb/vsb_tb
 plusargs = ["+test=error_saturation"]
 timescale = "1ns/1ps"
 
+# PORT CASES
+# Each run holds one rule of the interface specification at the ports, in a case that the twelve
+# runs leave out: resets taken with a stopped clock, late replay lines and held boundaries, live
+# ingest corner cases and readback drops. The twelve runs' 40 s leave no room for them.
+[[extra_bench]]
+top = "quartz_vsb_tb"
+files = ["tb/vsb_tb_pkg.sv", "tb/vsb_tb_axi.sv", "tb/vsb_tb_live.sv", "tb/vsb_tb_emu.sv", "tb/vsb_tb_cmd.sv",
+         "tb/quartz_vsb_tb.sv"]
+plusargs = ["+test=vid_reset_stopped", "+test=emu_reset_stopped", "+test=emu_reset_boundary", "+test=emu_reset_period",
+            "+test=vid_reset_period", "+test=replay_late_line", "+test=replay_slow_reads", "+test=held_boundary",
+            "+test=drop_count_read", "+test=ingest_back_to_back", "+test=ingest_overflow_padding",
+            "+test=ingest_filled_line", "+test=ingest_short_first_line"]
+timescale = "1ns/1ps"
+
 # UNREAD INPUTS
 [[allow]]
 what = "unread_input"

@@ -468,13 +468,16 @@ blanking lines.
   (the end of the previous frame's last blanking line).
 - The header of the next frame is taken during vertical blanking. With the refill idle at the
   boundary, the chosen frame's header reaches the pixel output within 300 core_clk and 6 emu_clk
-  cycles of the boundary's edge (Where requests meet), whichever ends later. A frame whose header
-  has not arrived by the end of the previous frame's last blanking line becomes a fill frame and
-  counts one underrun.
+  cycles of the boundary's edge (Where requests meet), whichever ends later. Each header carries
+  the boundary that it was chosen for, and only the header chosen for the boundary that ended the
+  previous frame is taken. A frame whose header has not arrived by the end of the previous frame's
+  last blanking line becomes a fill frame and counts one underrun. A stream that comes too late
+  for its frame is dropped when it arrives.
 - A fill pixel is 30'h0 with emu_pix_de high. A fill frame sends fill pixels on every active line.
 - A replayed frame's pixels are sent in order, each exactly once. If a pixel is due and its data
-  has not arrived, the rest of that line is sent as fill and one underrun is counted. The next
-  line starts with its own data when that has arrived. An R beat reaches the pixel output within
+  has not arrived, the rest of that line is sent as fill and one underrun is counted. A line whose
+  first pixel was sent as fill is never shown, and its data are dropped when they arrive. Every
+  later line shows its own pixels when they have arrived, and fill otherwise. An R beat reaches the pixel output within
   200 core_clk and 4 emu_clk cycles, whichever ends later.
 - emu_pix_data is meaningful only while emu_pix_de or emu_rb_valid is high.
 - The end of the last active line of a frame is the emulated frame boundary at which the next
@@ -821,7 +824,8 @@ Where requests meet
        to issue or to receive (a fabric read stall, for example), the boundary is held and acted on
        in the cycle after the last of them returns, so a frame that completes in the meantime can
        be chosen. Boundaries that end while one is held are merged with it into one choice when
-       the reads return, counted once.
+       the reads return, counted once, and that choice is shown after the newest of them. Frames
+       that start before it arrives are fill frames.
    * - a buffer grant and a boundary in one cycle
      - stage writer, frame manager
      - Either order gives the same rule: the granted buffer is never the one chosen for replay.

@@ -59,7 +59,9 @@ every bank (40 bank words at ten banks), interleaved across the banks like the r
 burst only when the region has room for all of its beats, counting the bursts still in flight, and
 keeps at most two in flight. The replay reader
 moves the region into the replay FIFO (64 entries of 128 bits in two two-clock 64x64 macros) as a
-stream that starts with a header word for the frame, followed by each line. The pixel output runs
+stream that starts with a header word for the frame, followed by each line. The header carries the
+4-bit count of the boundary that the frame was chosen for, and the first word of each line carries
+the low six bits of its line number in the spare bits of slots 1 to 3. The pixel output runs
 the emulated timing without pause and sends one pixel per active emu_clk cycle.
 
 .. list-table::
@@ -115,7 +117,7 @@ the emulated timing without pause and sends one pixel per active emu_clk cycle.
 
 Every SRAM, clock gate, clock mux and synchronizer sits behind a wrapper (``vsb_sram_*``,
 ``vsb_clk_gate``, ``vsb_clk_mux``, ``vsb_sync``, ``vsb_rst_sync``, ``vsb_xreset``,
-``vsb_toggle_sync``, ``vsb_req_ack``, ``vsb_crossing_gate``).
+``vsb_toggle_sync``, ``vsb_count_sync``, ``vsb_req_ack``, ``vsb_crossing_gate``).
 
 
 Frame buffers and replay choice
@@ -142,6 +144,13 @@ fill frame. A frame is complete when every line has been committed by a B respon
 frame manager acts on the boundary. An unfinished frame is never chosen, so the refill only ever
 reads committed lines and no line of a replayed frame can be missing. R stays reserved from one
 choice to the next, so a repeat is always possible and the stage writer never gets R.
+
+A boundary that finds the refill still reading is held until the last read returns, and
+boundaries that arrive meanwhile are merged with it, so one choice serves them all and counts
+once. The pixel output counts its boundaries and its active line starts in Gray code (4 and 13
+bits), and both counts cross to the core through two-flop synchronizers. Each choice carries the
+newest boundary count. The pixel output compares it with its own before it takes a header, so a
+stream chosen too late for its frame is dropped and the frame is sent as fill.
 
 The protocol models (``protocol_model.rst``) check these rules at the smallest size where requests
 collide: the writer never writes R, only complete frames are replayed, a replayed frame is never
@@ -269,7 +278,8 @@ changes its crossing registers only in the core cycle that ends on a fab edge. T
 crossing as single-cycle paths of 1 ns in both directions.
 
 The two asynchronous pairs (vid to core, core to emu) cross only through the two FIFOs, the
-request and acknowledge pairs (``vsb_req_ack``) and event toggles (``vsb_toggle_sync``). Paths into
+request and acknowledge pairs (``vsb_req_ack``), event toggles (``vsb_toggle_sync``) and the pixel
+output's Gray counts of boundaries and line starts (``vsb_count_sync``, ``vsb_sync``). Paths into
 a synchronizer's first stage or a held word are bounded to one core period, the shortest of the
 four, so the bits of a Gray pointer arrive within one cycle of either clock. Only their hold checks
 are dropped, each with a written reason, and there is no blanket false path.
@@ -304,8 +314,8 @@ is asserted, or after its clock restarts.
      - Crossings cleared with them
    * - core and fab
      - x_vid, x_emu
-     - line FIFO read side, replay FIFO write side, core status pair source, toggles from vid and
-       emu
+     - line FIFO read side, replay FIFO write side, core status pair source, toggles and the
+       boundary count from vid and emu
    * - vid
      - x_sys, x_emu
      - line FIFO write side, configuration pair destination, vid status pair source, toggles to
@@ -688,6 +698,14 @@ request through the fab crossing), so the fabric's read latency must stay below 
 50 MHz to avoid an underrun in mid-frame. At a frame start the first line must arrive within the
 vertical blanking, which is 81.6 us with the reset timing (6 blanking lines of 680 cycles) at
 50 MHz.
+
+Late data are dropped where it costs least. The replay reader knows how many lines of the current
+frame the pixel output has started, a few core cycles late. A line that has started before its
+first word is written is skipped at one region word per core cycle, and once a later boundary has
+passed, the rest of the stream is skipped the same way. Lines that become late inside the replay
+FIFO are dropped by the pixel output at one word per emu_clk cycle, at most the FIFO's 64 words
+and one line. A late word could be taken for a current one only after 64 lines or 16 boundaries,
+and the reader's skipping keeps that from happening.
 
 Throughput
 ~~~~~~~~~~

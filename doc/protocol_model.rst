@@ -43,7 +43,9 @@ frames included, up to its ``fm_play_done``. A boundary that cannot be served ye
      - If the refill is not busy and ``replay_xrst`` is low, we choose at once: the newest
        complete buffer if it is not the replay buffer (``st_frame_replayed``), else the replay
        buffer again (``st_repeat``), else a fill frame (``st_fill_frame``). Otherwise the
-       boundary waits in *pending* and is served in the cycle after ``fm_play_done``.
+       boundary waits in *pending* and is served in the cycle after ``fm_play_done``. Boundaries
+       that arrive while one is pending are merged with it, and the choice carries the newest
+       boundary count (``fm_play_tag``).
    * - ``fm_play_done``
      - Clears *busy* and *reading*.
    * - ``replay_xrst``

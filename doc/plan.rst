@@ -1180,8 +1180,8 @@ M7 reservation and power pins
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Routing uses M1 to M7. Every third M7 track (vertical, at x = 0.016 + 0.192 k um from the die
-origin) is kept free over the whole block for the chip's fabric bus, 1,364 tracks at the planned
-die width. During our own routing a blockage one wire wide sits on each reserved track, so our wires
+origin) is kept free over the whole block for the chip's fabric bus, 1,339 tracks over the
+257.04 um die. During our own routing a blockage one wire wide sits on each reserved track, so our wires
 can still use the two tracks between. The LEF abstract obstructs M7 only where the block has wires,
 so every reserved track is open from edge to edge for the top, and a script checks that on the
 routed layout and on the abstract.

@@ -409,8 +409,8 @@ and has 1 to 16 beats, so no burst crosses a 512 B boundary and none crosses 4 K
 - **Writes.** Line L of a frame is written as bursts over its 16-word segments in order. Segment s
   starts at ``line_address + 512 * s`` and has ``min(16, width_words - 16 * s)`` beats. W beats
   carry full strobes, except the pad beats (WSTRB = 0) that close a burst already announced when
-  its frame breaks. The pad beats follow the last word staged before the break. W bursts follow the order of AW, and W beats may be offered before their AW is
-  accepted, as AXI4 allows.
+  its frame breaks. The pad beats follow the last word staged before the break. W bursts follow
+  the order of AW, and W beats may be offered before their AW is accepted, as AXI4 allows.
 - **Reads.** The refill reads the lines of the chosen frame with the same segments, in order. At
   most two read bursts are outstanding. The refill issues its first read burst within 400 core_clk
   cycles of the choice.
@@ -477,8 +477,8 @@ blanking lines.
 - A replayed frame's pixels are sent in order, each exactly once. If a pixel is due and its data
   has not arrived, the rest of that line is sent as fill and one underrun is counted. A line whose
   first pixel was sent as fill is never shown, and its data are dropped when they arrive. Every
-  later line shows its own pixels when they have arrived, and fill otherwise. An R beat reaches the pixel output within
-  200 core_clk and 4 emu_clk cycles, whichever ends later.
+  later line shows its own pixels when they have arrived, and fill otherwise. An R beat reaches
+  the pixel output within 200 core_clk and 4 emu_clk cycles, whichever ends later.
 - emu_pix_data is meaningful only while emu_pix_de or emu_rb_valid is high.
 - The end of the last active line of a frame is the emulated frame boundary at which the next
   frame is chosen.

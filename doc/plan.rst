@@ -209,9 +209,9 @@ has been acknowledged, the pending set becomes the held set with the next genera
 bits, wrapping) and its transfer starts.
 
 Only the vid domain takes the held set. The ingest applies the newest set it holds at a live frame
-start, and sends it in a frame header when the set is new to the stage writer. Nothing downstream keeps configuration of its own. The
-frame manager keeps each buffer's header, the replay stream carries it to the pixel output, and the
-pixel output switches geometry and blanking only with the first frame of a new generation. Every
+start, and sends it in a frame header when the set is new to the stage writer. Nothing downstream
+keeps configuration of its own. The frame manager keeps each buffer's header, the replay stream
+carries it to the pixel output, and the pixel output switches geometry and blanking only with the first frame of a new generation. Every
 frame is therefore written and replayed with one configuration. Fill frames take their timing from
 the emu domain's copy of the held set.
 

@@ -1306,6 +1306,15 @@ module quartz_vsb_tb;
                    u_emu.readback_value['h2E], full_rate));
     if (int'(u_emu.readback_value['h2E]) > full_rate + 1 || int'(u_emu.readback_value['h2E]) < full_rate - 1)
       fail("EMU_PERIOD is not the shortest of the last four emulated lines");
+
+    // At 300 MHz a restarted vid side is busy for less than an emu_clk period, so the four
+    // restarts, a quarter period apart, include some that no emu_clk edge can see.
+    vid_period = 3.333;
+    resets_with_vid_stopped(4, 1'b1);
+    expect_status(REG_GEN, 'h0011, "GEN after vid_rst_n pulses with vid_clk stopped");
+
+    // Run start to here holds no other emu_rst_n, so boundaries count from index 0.
+    reset_emu_at_boundary(compact);
   endtask
 
   // Configuration commits
@@ -3136,19 +3145,24 @@ module quartz_vsb_tb;
   // vid_rst_n with vid_clk stopped, restarts spread over an emu_clk period
   task automatic test_vid_reset_stopped();
     vsb_config_t compact;
-    int pulses;
-    int closed;
-    int frame;
-    int line;
-    real length;
-    real deadline;
     watchdog_us = 600.0;
     compact = compact_config();
     start_clocks(3.333, 20.0);
     boot(compact, 1, 2);
     wait_showing_after(0, 100.0);
+    resets_with_vid_stopped(16, 1'b0);
+    expect_status(REG_GEN, 'h0011, "GEN after the last live frame start");
+  endtask
 
-    pulses = 16;
+  // Each pulse falls in an active line, and a live frame must be stored within 20 us of each
+  // restart. GEN is read at the end, and after every pulse when asked, because a later pulse can
+  // reopen a vid status pair that an earlier one left closed.
+  task automatic resets_with_vid_stopped(int pulses, bit gen_each);
+    int closed;
+    int frame;
+    int line;
+    real length;
+    real deadline;
     closed = 0;
     for (int index = 0; index < pulses; index++) begin
       line = 2 + $urandom % 24;
@@ -3169,8 +3183,15 @@ module quartz_vsb_tb;
       deadline = $realtime + 20000.0;
       while (u_axi.newest_complete <= frame && $realtime < deadline)
         #(100.0);
-      if (u_axi.newest_complete > frame)
+      if (u_axi.newest_complete > frame) begin
+        if (gen_each) begin
+          read_status(REG_GEN, REG_GEN);
+          if (u_emu.readback_value[REG_GEN][7:4] != u_emu.readback_value[REG_GEN][3:0])
+            fail($sformatf("GEN reads %04h after a live frame stored, so the vid status pair stayed closed",
+                           u_emu.readback_value[REG_GEN]));
+        end
         continue;
+      end
 
       closed++;
       read_status(REG_GEN, REG_GEN);
@@ -3189,7 +3210,6 @@ module quartz_vsb_tb;
     if (closed > 0)
       fail($sformatf("%0d of %0d vid_rst_n pulses with vid_clk stopped left live video unstored after the restart",
                      closed, pulses));
-    expect_status(REG_GEN, 'h0011, "GEN after the last live frame start");
   endtask
 
   // emu_rst_n with emu_clk stopped, narrow frames replayed
@@ -3236,21 +3256,26 @@ module quartz_vsb_tb;
   // emu_rst_n with emu_clk stopped at a frame start, boundary toggle at 1
   task automatic test_emu_reset_boundary();
     vsb_config_t compact;
-    int first;
-    int counted_before;
-    int counted_after;
-    int boundaries;
     watchdog_us = 400.0;
     compact = compact_config();
     start_clocks(5.0, 20.0);
     boot(compact, 1, 2);
     wait_showing_after(0, 100.0);
+    reset_emu_at_boundary(compact);
+  endtask
+
+  // Boundaries are counted from the emu_rst_n release at the start of the run.
+  task automatic reset_emu_at_boundary(vsb_config_t config_value);
+    int first;
+    int counted_before;
+    int counted_after;
+    int boundaries;
 
     // The boundary toggle stands at 1 once this frame ends.
     step = "counts before the stop";
     do begin
       first = u_emu.shown;
-      wait_emu_position(height(compact) / 2, 0);
+      wait_emu_position(height(config_value) / 2, 0);
     end while (boundaries_from(0) % 2 != 0 || u_emu.shown != first);
     read_choices(counted_before);
 

@@ -1129,6 +1129,66 @@ module quartz_vsb_tb;
     emu_stop = 1'b0;
     $display("FIGURE absorbed_stall_ns %0.1f", best);
     $display("FIGURE staging_banks %0d", banks);
+    break_behind_header();
+  endtask
+
+  // A frame that applies a new set leaves two words in the ingest's queue for as long as the input
+  // has no idle cycle. A line start in the padding of a later frame then queues the break word
+  // alone behind one word, and the break must still close the frame's announced burst.
+  task automatic break_behind_header();
+    vsb_config_t gapless;
+    vsb_config_t moved;
+    int index;
+    int cut;
+    real deadline;
+    gapless = make_config(64, 32, 1, 1, 1, 40'h1900000, 40'h1940000, 40'h1980000, 2, 2, 2, 1, 1, 1);
+    moved = gapless;
+    moved.base0 = 40'h19C0000;
+    moved.base1 = 40'h1A00000;
+    moved.base2 = 40'h1A40000;
+
+    // B responses at once keep a buffer free for every gapless frame
+    step = "gapless frames";
+    u_axi.b_latency_min = 0;
+    u_axi.b_latency_max = 0;
+    switch_config(gapless, 0, 0);
+    wait_stored_after(u_live.frame, 40.0);
+
+    step = "new set in a gapless stream";
+    apply_config(moved);
+    index = add_config(moved);
+    deadline = $realtime + 40000.0;
+    while (u_axi.frame_config[u_live.frame] != index && $realtime < deadline)
+      @(posedge vid_clk);
+    if (u_axi.frame_config[u_live.frame] != index)
+      fail("no frame of the new set was written within 40 us of its commit");
+
+    // Line 1 of the next frame ends after three of its eight words, and line 2 follows at once.
+    step = "line start in the padding";
+    u_live.short_line = 1;
+    u_live.short_words = 3;
+    u_live.short_idle = 1'b0;
+    cut = u_live.frame + 1;
+    while (u_live.frame != cut)
+      @(posedge vid_clk);
+    u_live.short_line = -1;
+    u_live.short_words = 0;
+    while (u_live.in_frame && u_live.line < 3)
+      @(posedge vid_clk);
+    u_live.short_idle = 1'b1;
+    u_live.running = 1'b0;
+    wait_sent(cut, 10.0);
+    #(3000.0);
+    if (u_axi.aw_address.size() > 0 || u_axi.burst_open)
+      fail($sformatf("a write burst of frame %0d is still open 3 us after its last live word", cut));
+    if (u_axi.complete_ns[cut] != 0.0)
+      fail($sformatf("frame %0d was stored whole although a line start cut its padding", cut));
+
+    step = "after the broken frame";
+    u_axi.b_latency_min = 6;
+    u_axi.b_latency_max = 6;
+    u_live.running = 1'b1;
+    expect_stored(cut + 1, 30.0, "after the broken frame");
   endtask
 
   // Subsampling, ready inputs at random

@@ -20,6 +20,7 @@ module vsb_tb_live
   int  dropout_line = -1;             // cut the next frame in the middle of this line
   int  short_line = -1;               // this line of every frame ends early
   int  short_words = 0;               // after this many words
+  bit  short_idle = 1'b1;             // the cycles of its missing words stay idle
   int  open_line = -1;                // this line of every frame is sent whole without vid_eol
   real dropout_ns = 0.0;
   bit  restart_request = 1'b0;        // abandon the frame and start a new one in this cycle
@@ -110,7 +111,8 @@ module vsb_tb_live
       done_ns[frame] = $realtime;
   endtask
 
-  // A short line leaves the cycles of its missing words idle, for the ingest's padding.
+  // A short line leaves the cycles of its missing words idle, for the ingest's padding, unless
+  // the next line is to start inside that padding.
   task automatic send_word();
     int pad;
     vid_valid = 1'b1;
@@ -123,7 +125,7 @@ module vsb_tb_live
       line_start_ns[(frame % 8) * 256 + line] = $realtime;
     word++;
     if (word == words_in_line(line)) begin
-      pad = current_words - words_in_line(line);
+      pad = short_idle ? current_words - words_in_line(line) : 0;
       word = 0;
       line++;
       lines_sent[frame] = line;

@@ -1134,7 +1134,8 @@ module quartz_vsb_tb;
 
   // A frame that applies a new set leaves two words in the ingest's queue for as long as the input
   // has no idle cycle. A line start in the padding of a later frame then queues the break word
-  // alone behind one word, and the break must still close the frame's announced burst.
+  // alone behind one word. The frame must end at the break, with its open burst closed and no
+  // pixel word written in place of the padding.
   task automatic break_behind_header();
     vsb_config_t gapless;
     vsb_config_t moved;

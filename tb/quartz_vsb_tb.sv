@@ -1129,6 +1129,67 @@ module quartz_vsb_tb;
     emu_stop = 1'b0;
     $display("FIGURE absorbed_stall_ns %0.1f", best);
     $display("FIGURE staging_banks %0d", banks);
+    break_behind_header();
+  endtask
+
+  // A frame that applies a new set leaves two words in the ingest's queue for as long as the input
+  // has no idle cycle. A line start in the padding of a later frame then queues the break word
+  // alone behind one word. The frame must end at the break, with its open burst closed and no
+  // pixel word written in place of the padding.
+  task automatic break_behind_header();
+    vsb_config_t gapless;
+    vsb_config_t moved;
+    int index;
+    int cut;
+    real deadline;
+    gapless = make_config(64, 32, 1, 1, 1, 40'h1900000, 40'h1940000, 40'h1980000, 2, 2, 2, 1, 1, 1);
+    moved = gapless;
+    moved.base0 = 40'h19C0000;
+    moved.base1 = 40'h1A00000;
+    moved.base2 = 40'h1A40000;
+
+    // B responses at once keep a buffer free for every gapless frame
+    step = "gapless frames";
+    u_axi.b_latency_min = 0;
+    u_axi.b_latency_max = 0;
+    switch_config(gapless, 0, 0);
+    wait_stored_after(u_live.frame, 40.0);
+
+    step = "new set in a gapless stream";
+    apply_config(moved);
+    index = add_config(moved);
+    deadline = $realtime + 40000.0;
+    while (u_axi.frame_config[u_live.frame] != index && $realtime < deadline)
+      @(posedge vid_clk);
+    if (u_axi.frame_config[u_live.frame] != index)
+      fail("no frame of the new set was written within 40 us of its commit");
+
+    // Line 1 of the next frame ends after three of its eight words, and line 2 follows at once.
+    step = "line start in the padding";
+    u_live.short_line = 1;
+    u_live.short_words = 3;
+    u_live.short_idle = 1'b0;
+    cut = u_live.frame + 1;
+    while (u_live.frame != cut)
+      @(posedge vid_clk);
+    u_live.short_line = -1;
+    u_live.short_words = 0;
+    while (u_live.in_frame && u_live.line < 3)
+      @(posedge vid_clk);
+    u_live.short_idle = 1'b1;
+    u_live.running = 1'b0;
+    wait_sent(cut, 10.0);
+    #(3000.0);
+    if (u_axi.aw_address.size() > 0 || u_axi.burst_open)
+      fail($sformatf("a write burst of frame %0d is still open 3 us after its last live word", cut));
+    if (u_axi.complete_ns[cut] != 0.0)
+      fail($sformatf("frame %0d was stored whole although a line start cut its padding", cut));
+
+    step = "after the broken frame";
+    u_axi.b_latency_min = 6;
+    u_axi.b_latency_max = 6;
+    u_live.running = 1'b1;
+    expect_stored(cut + 1, 30.0, "after the broken frame");
   endtask
 
   // Subsampling, ready inputs at random
@@ -1306,6 +1367,15 @@ module quartz_vsb_tb;
                    u_emu.readback_value['h2E], full_rate));
     if (int'(u_emu.readback_value['h2E]) > full_rate + 1 || int'(u_emu.readback_value['h2E]) < full_rate - 1)
       fail("EMU_PERIOD is not the shortest of the last four emulated lines");
+
+    // At 300 MHz a restarted vid side is busy for less than an emu_clk period, so the four
+    // restarts, a quarter period apart, include some that no emu_clk edge can see.
+    vid_period = 3.333;
+    resets_with_vid_stopped(4, 1'b1);
+    expect_status(REG_GEN, 'h0011, "GEN after vid_rst_n pulses with vid_clk stopped");
+
+    // Run start to here holds no other emu_rst_n, so boundaries count from index 0.
+    reset_emu_at_boundary(compact);
   endtask
 
   // Configuration commits
@@ -3136,19 +3206,24 @@ module quartz_vsb_tb;
   // vid_rst_n with vid_clk stopped, restarts spread over an emu_clk period
   task automatic test_vid_reset_stopped();
     vsb_config_t compact;
-    int pulses;
-    int closed;
-    int frame;
-    int line;
-    real length;
-    real deadline;
     watchdog_us = 600.0;
     compact = compact_config();
     start_clocks(3.333, 20.0);
     boot(compact, 1, 2);
     wait_showing_after(0, 100.0);
+    resets_with_vid_stopped(16, 1'b0);
+    expect_status(REG_GEN, 'h0011, "GEN after the last live frame start");
+  endtask
 
-    pulses = 16;
+  // Each pulse falls in an active line, and a live frame must be stored within 20 us of each
+  // restart. GEN is read at the end, and after every pulse when asked, because a later pulse can
+  // reopen a vid status pair that an earlier one left closed.
+  task automatic resets_with_vid_stopped(int pulses, bit gen_each);
+    int closed;
+    int frame;
+    int line;
+    real length;
+    real deadline;
     closed = 0;
     for (int index = 0; index < pulses; index++) begin
       line = 2 + $urandom % 24;
@@ -3169,8 +3244,15 @@ module quartz_vsb_tb;
       deadline = $realtime + 20000.0;
       while (u_axi.newest_complete <= frame && $realtime < deadline)
         #(100.0);
-      if (u_axi.newest_complete > frame)
+      if (u_axi.newest_complete > frame) begin
+        if (gen_each) begin
+          read_status(REG_GEN, REG_GEN);
+          if (u_emu.readback_value[REG_GEN][7:4] != u_emu.readback_value[REG_GEN][3:0])
+            fail($sformatf("GEN reads %04h after a live frame stored, so the vid status pair stayed closed",
+                           u_emu.readback_value[REG_GEN]));
+        end
         continue;
+      end
 
       closed++;
       read_status(REG_GEN, REG_GEN);
@@ -3189,7 +3271,6 @@ module quartz_vsb_tb;
     if (closed > 0)
       fail($sformatf("%0d of %0d vid_rst_n pulses with vid_clk stopped left live video unstored after the restart",
                      closed, pulses));
-    expect_status(REG_GEN, 'h0011, "GEN after the last live frame start");
   endtask
 
   // emu_rst_n with emu_clk stopped, narrow frames replayed
@@ -3236,21 +3317,26 @@ module quartz_vsb_tb;
   // emu_rst_n with emu_clk stopped at a frame start, boundary toggle at 1
   task automatic test_emu_reset_boundary();
     vsb_config_t compact;
-    int first;
-    int counted_before;
-    int counted_after;
-    int boundaries;
     watchdog_us = 400.0;
     compact = compact_config();
     start_clocks(5.0, 20.0);
     boot(compact, 1, 2);
     wait_showing_after(0, 100.0);
+    reset_emu_at_boundary(compact);
+  endtask
+
+  // Boundaries are counted from the emu_rst_n release at the start of the run.
+  task automatic reset_emu_at_boundary(vsb_config_t config_value);
+    int first;
+    int counted_before;
+    int counted_after;
+    int boundaries;
 
     // The boundary toggle stands at 1 once this frame ends.
     step = "counts before the stop";
     do begin
       first = u_emu.shown;
-      wait_emu_position(height(compact) / 2, 0);
+      wait_emu_position(height(config_value) / 2, 0);
     end while (boundaries_from(0) % 2 != 0 || u_emu.shown != first);
     read_choices(counted_before);
 

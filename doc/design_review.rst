@@ -340,8 +340,9 @@ release 1.2's ECO, which stay in its commit (f0073d0).
        reference register that sign-off takes. Before, the tree stage chose it before padding, and
        respin-2's tree stage put 520 buffers on this pair against respin-1's 429. Global route and
        the timing ECO still read it before their branch balance, and respin-4 missed the cap by
-       0.3 um2 after global route. The miss stands in ``signoff/pending``.
-     - the hold-share script's targets on the final layout (missed in respin-4)
+       0.3 um2 after global route. Global route now reads the SDC in a session of its own after
+       its balance, and signoff-11 holds 52.4 um2 on this pair.
+     - the hold-share script's targets on the final layout (met in signoff-11)
    * - S11
      - The plan still said roughly 470 flops a chain, where the design has 10,036 flops and 76
        spare flops, and priced hold buffers at 0.058 um2 where release 1.2 averaged 0.102 um2, which

@@ -7,14 +7,31 @@ video enters on the west edge, the emulator's pixel bus and command channel leav
 toward the pad ring, and clocks, resets and scan enter on the south edge. The chip's fabric bus
 crosses over the block on reserved M7 tracks.
 
-The block is handed off as release 1.3, a new layout of release 1.2's function from synthesis to
-GDS, with the scan chains ordered on the clock tree and spare cells for metal-only changes. Its
-ports, pin shapes, pin order and outline are those of release 1.2, which the sign-off
-configuration holds against a DEF of release 1.2's pins, so the top keeps its floorplan and swaps
-the views. Figures are from run respin-4, the build of release 1.3, unless they name another run.
-Release 1.3 is not yet signed off: respin-4 gave SIGNOFF PASS but missed one of the respin's own
-hold-buffer targets, and its release run is still to come. Until then release 1.2 (commit
-f0073d0) is the signed-off hand-off, with the same pins.
+The block is handed off as release 1.3, a new layout from synthesis to GDS with the scan chains
+ordered on the clock tree and spare cells for metal-only changes. Its function is release 1.2's
+with eleven defects at the ports mended (Changes at the ports, below). Its ports, pin shapes, pin
+order and outline are those of release 1.2, which the sign-off configuration holds against a DEF
+of release 1.2's pins, so the top keeps its floorplan and swaps the views. Figures are from run
+signoff-11, the release run of release 1.3, unless they name another run.
+
+
+Changes at the ports
+--------------------
+
+Release 1.3 keeps every port, register and packet of release 1.2. The interface specification
+states the rules that these mends make true:
+
+- A reset of the vid or emu domain taken while its clock is stopped reopens every crossing once
+  the clock restarts, loads the reset configuration and timing, and shows the core no boundary,
+  line or live line that never happened.
+- A status word is never taken while its source clears it, and RB_DROPPED counts a drop at the
+  edge of the dropping READ.
+- A replayed line whose first pixel was sent as fill is never shown later, and each frame shows
+  the choice of the boundary that ended the frame before it, or fill. Boundaries held by a read
+  stall are merged into one choice.
+- Frames sent back to back without an idle cycle are all stored, a filled line needs no vid_eol at
+  subsample 2 and 4, a line 0 of one word is padded, and the burst of a broken frame is closed
+  within 2.8 us of the fabric taking W beats again.
 
 
 Placement
@@ -94,12 +111,12 @@ drop along a pin between two connections d apart is then about ``5.2e-5 * d^2`` 
 every pin at least every 5 um along its length.
 
 Our 3% IR limit (21 mV at the typical 0.7 V) is counted from our pins down, with the block fed over
-the whole length of every pin. In respin-4 the static drop was 0.30% on the worse rail (2.1 mV),
+the whole length of every pin. In signoff-11 the static drop was 0.30% on the worse rail (2.08 mV),
 about a tenth of the budget (estimate, see Estimates). The drop along our pins and in the top's grid is the top's share of the chip's budget, because the two add.
 
 For the chip's own IR analysis the macros draw 3 mW per 256x128, 1.5 mW per 128x64 and 0.8 mW per
 64x64, 37.6 mW in all. The standard-cell power comes from the workload's activity. The whole block
-drew 41.1 mW in respin-4 (estimate, macro power as specified).
+drew 41.1 mW in signoff-11 (estimate, macro power as specified).
 
 
 Clocks
@@ -136,10 +153,9 @@ emu_clk may stop at any time and without notice. Every high and low phase must s
 multicycle path. The top must therefore balance the pair at our ports, so that the arrival at our
 core_clk pin plus our core_clk mean insertion equals the arrival at our fab_clk pin plus our fab_clk
 mean insertion, at every corner. Any mismatch that the top leaves at our pins comes straight out of
-the 1 ns crossing paths. Inside the block the two means were 1.1 ps apart at SS, 2.3 ps at TT and
-3.9 ps at FF. The clock insertion report of the views gives, for each corner, which of the two
-clocks must arrive first and by how much (core_clk 1.3 ps before fab_clk at SS, fab_clk 2.1 ps
-before core_clk at TT and 3.8 ps at FF).
+the 1 ns crossing paths. Inside the block the two means were 6.3 ps apart at SS, 4.0 ps at TT and
+3.0 ps at FF in signoff-11. The clock insertion report of the views gives, for each corner, which
+of the two clocks must arrive first and by how much.
 
 **Insertion to balance against.** ``quartz_vsb_clock_insertion.rpt`` lists every clock in func and
 scan_clk in shift, at SS, TT and FF. It is measured in the same session as each Liberty view, from
@@ -157,7 +173,7 @@ further work. The maximum is the arrival at our latest sink without the 5% late 
 shows both), and the views give no mean. The top must therefore take the core/fab balance from the
 report and not from the Liberty arcs.
 
-As built in respin-4, measured by ``tests/clock_tree.tcl`` (extracted, 5% late derate, with our
+As built in signoff-11, measured by ``tests/clock_tree.tcl`` (extracted, 5% late derate, with our
 BUFx4 port driver counted, lockup latches and macro clock pins included):
 
 .. list-table::
@@ -167,20 +183,20 @@ BUFx4 port driver counted, lockup latches and macro clock pins included):
      - SS first to last (mean), ps
      - FF first to last (mean), ps
    * - core_clk
-     - 270.8 to 301.4 (285.2)
-     - 173.1 to 213.5 (193.1)
+     - 298.6 to 332.9 (315.4)
+     - 190.2 to 243.5 (218.9)
    * - fab_clk
-     - 273.6 to 300.4 (284.1)
-     - 165.4 to 217.2 (196.9)
+     - 297.7 to 328.7 (309.2)
+     - 191.5 to 231.4 (215.9)
    * - vid_clk
-     - 273.4 to 299.7 (282.6)
-     - 177.1 to 200.2 (188.3)
+     - 300.9 to 329.3 (312.9)
+     - 200.2 to 221.7 (210.0)
    * - emu_clk
-     - 273.0 to 304.1 (288.4)
-     - 174.1 to 201.3 (189.6)
+     - 302.0 to 328.5 (313.8)
+     - 194.6 to 219.3 (207.6)
    * - scan_clk (shift)
-     - 291.3 to 324.7 (305.6)
-     - 180.5 to 229.7 (204.7)
+     - 316.9 to 353.5 (334.3), over the 350 ps limit
+     - 203.2 to 256.5 (227.9)
 
 The SRAM clock pins and the lockup latches lie inside these windows. The top must allow for the
 figures above.
@@ -231,6 +247,8 @@ Port budgets
 Port delays count from the mean clock arrival at our registers, with a BUFx4_ASAP7_75t_R driving
 every input and the loads below on the outputs. The block met every budget at SS, TT and FF in both
 modes in respin-4 (worst setup slack +20.8 ps on core_clk at SS, worst hold slack +6.3 ps at FF).
+In signoff-11 setup misses by 70.7 ps at SS on 28 core_clk endpoints, all of them drain registers
+behind bank 9's read select inside the block, so no port path is among them.
 
 .. list-table::
    :header-rows: 1

@@ -88,7 +88,7 @@ route: global-route
 finish: route
 	$(call stage,6_final,$(FINISH_SCRIPTS),$(RESULTS)/6_route.odb $(FLOW_SDC_FILES),$(RESULTS)/6_final.gds,FINISH_INPUT=6_route FINAL=6_final $(OPENROAD) flow/finish.tcl)
 	$(call stage,6_eco,$(ECO_SCRIPTS),$(RESULTS)/6_final.odb $(RESULTS)/6_final.spef $(RESULTS)/5_scan_chains.txt $(RESULTS)/4_spare_cells.txt $(FLOW_SDC_FILES),$(RESULTS)/6_eco.odb,$(OPENROAD) flow/eco.tcl)
-	$(call stage,7_final,$(FINISH_SCRIPTS),$(RESULTS)/6_eco.odb $(FLOW_SDC_FILES),$(RESULTS)/$(FINAL).gds,FINISH_INPUT=6_eco FINAL=$(FINAL) $(OPENROAD) flow/finish.tcl)
+	$(call stage,7_final,$(FINISH_SCRIPTS),$(RESULTS)/6_eco.odb $(RESULTS)/6_eco_swaps.txt $(FLOW_SDC_FILES),$(RESULTS)/$(FINAL).gds,FINISH_INPUT=6_eco FINISH_SWAPS=$(RESULTS)/6_eco_swaps.txt FINAL=$(FINAL) $(OPENROAD) flow/finish.tcl)
 	$(call stage,7_picture,$(ROUTE_PICTURE_SCRIPTS),$(RESULTS)/$(FINAL).odb $(RESULTS)/4_spare_cells.txt,$(RESULTS)/$(FINAL).png,$(PICTURE) flow/picture_route.tcl)
 
 # HOLD BUFFERS BY CLASS

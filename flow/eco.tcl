@@ -244,11 +244,17 @@ puts "ECO: [llength $changed] new, resized or moved cells ($moved moved),\
 # ROUTE AGAIN
 # With only the touched nets routed again, the router stopped with DRT-1231 four times in three
 # attempts, each on a pin of a cell beside the changed ones whose access the kept wires around it
-# blocked. Every signal and clock wire is therefore taken out, the global route guides are kept,
-# and the whole block is routed again in detail.
+# blocked. Every signal wire is therefore taken out, the global route guides are kept, and the
+# whole block is routed again in detail. Clock nets that the ECO did not touch keep their wires,
+# because the branches were balanced on them. Routed again with the rest in signoff-11, they took
+# scan_clk's insertion from 349.5 ps to 353.5 ps.
 proc destroy_wires {} {
+  global touched_nets
   set destroyed 0
   foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] eq "CLOCK" && ![dict exists $touched_nets [$net getName]]} {
+      continue
+    }
     if {[$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
       odb::dbWire_destroy [$net getWire]
       incr destroyed
@@ -386,6 +392,35 @@ for {set round 0} {1} {incr round} {
   global_route -end_incremental
   route_in_detail
 }
+
+# SETUP ON THE FINAL WIRE
+# The setup repair above timed its new cells and the routes of the touched nets on estimates. The
+# final extracted layout is repaired for setup once more by threshold swaps alone, which keep each
+# cell's footprint and pins, so no wire changes. In signoff-11 two swaps would have taken setup
+# from -70.7 ps to +18.2 ps. The finishing stage makes the swaps, since extraction has dropped the
+# router's patches from the database in memory.
+foreach {layer adjustment} $::env(GRT_ADJUSTMENTS) {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+global_route -start_incremental
+set masters {}
+foreach inst [$block getInsts] {
+  dict set masters [$inst getName] [[$inst getMaster] getName]
+}
+repair_timing -setup -sequence vt_swap -match_cell_footprint -setup_margin $::env(ECO_SWAP_MARGIN_PS) -verbose
+set swaps [open $results/6_eco_swaps.txt w]
+set swapped 0
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  if {[dict get $masters [$inst getName]] ne $master} {
+    puts $swaps "[$inst getName] $master"
+    incr swapped
+  }
+}
+close $swaps
+set setup_slack [sta::format_time [sta::worst_slack_cmd max] 1]
+set hold_slack [sta::format_time [sta::worst_slack_cmd min] 1]
+puts "ECO: $swapped threshold swaps, setup $setup_slack ps, hold $hold_slack ps on the final extracted wire"
 file delete $results/6_eco_check.spef
 
 # REPORT
@@ -402,6 +437,9 @@ puts $report [format "nets changed            %d" [dict size $touched_nets]]
 puts $report [format "nets routed again       %d" $rerouted]
 puts $report [format "pins given new access   %d" [llength $reopened]]
 puts $report [format "drive buffers           %d, in %d rounds on extracted wire" $drive_buffers $round]
+puts $report [format "threshold swaps         %d" $swapped]
+puts $report "setup on final wire     $setup_slack ps"
+puts $report "hold on final wire      $hold_slack ps"
 puts $report [format "DRC violations          %d" $violations]
 puts $report [format "ECO time                %d s" [expr {[clock seconds] - $start}]]
 close $report

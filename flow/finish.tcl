@@ -15,6 +15,27 @@ read_flow_sdc $::env(FLOW_SDC)
 set block [ord::get_db_block]
 set start [clock seconds]
 
+# THRESHOLD SWAPS OF THE ECO
+if {[info exists ::env(FINISH_SWAPS)]} {
+  set file [open $::env(FINISH_SWAPS)]
+  set swapped 0
+  foreach line [split [string trim [read $file]] "\n"] {
+    if {$line eq ""} {
+      continue
+    }
+    lassign $line name master_name
+    set inst [$block findInst $name]
+    set master [[ord::get_db] findMaster $master_name]
+    if {$inst eq "NULL" || $master eq "NULL"} {
+      error "threshold swap $line names no cell or no master"
+    }
+    $inst swapMaster $master
+    incr swapped
+  }
+  close $file
+  puts "FINISH: $swapped threshold swaps of the ECO"
+}
+
 # FILL
 # Plain fillers close every row. Decap cells are left out, because added after routing they can
 # break spacing to the wires.

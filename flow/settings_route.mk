@@ -44,6 +44,8 @@ export ECO_SPLIT_BUFFER    := BUFx4
 # A net still over a limit on the routed wire gets this buffer beside its driver, in a few rounds.
 export ECO_DRIVE_BUFFER    := BUFx6f
 export ECO_EXTRACT_ROUNDS  := 3
+# The threshold swaps on the final wire keep this much setup for the finishing extraction.
+export ECO_SWAP_MARGIN_PS  := 10
 export HOLD_DELAY_CELLS := HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*
 export HOLD_MAX_BUFFER_PCT := 20
 

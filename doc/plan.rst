@@ -325,19 +325,24 @@ is asserted, or after its clock restarts.
      - replay FIFO read side, configuration pair source, both status pair destinations
 
 A side of a crossing (``vsb_crossing_gate``) opens only when its own reset and its far-reset signal
-are clear and the two sides have finished an exchange of busy levels. Each side raises busy with
-its clear and sends back its synchronized copy of the far busy (the echo). The side whose own reset
-began the exchange holds busy until it has seen the far side busy and sees its own busy echoed.
-The other side holds busy until it has seen that busy fall, and a side opens once it is idle and
-the far busy has fallen. Each level stays up until the far side has seen it, so the exchange ends
-at every clock ratio of the plan. The echo matters when a clock is stopped through its own reset.
-That side is then busy for only the three edges of its reset synchronizer after the restart, and
-the far busy that it sees at once was raised before its own, so only the echo shows that the far
-side has seen it. Without the exchange the near side would reopen on the far side's stale
-pointers or toggles, which the far side only clears once its clock runs again. With both clocks
-running the echo arrives well within the minimum reset length. After a crossing reset the stage
-writer discards words up to the next frame header, and the pixel output sends fill pixels up to
-the next emulated frame.
+are clear and the far side has answered a request that this side made after its last clear. Each
+side keeps a request toggle, and answers the far toggle by sending back its synchronized copy,
+which it updates only outside a clear. A clear owes a new toggle. The side makes it once the clear
+has ended and its previous toggle is answered, and opens when the answer matches its toggle and no
+toggle is owed. The far reset reaches a side through a latch and two flops, a path as long as the
+far toggle's synchronizer, so a toggle made after a reset is answered only once the far side has
+taken that reset and left its clear. With one toggle outstanding at a time, only an answer to a
+toggle made after the last clear can open a side, and no sample that a stopped clock left in a
+synchronizer can stand in for it. The toggles have no reset, because resetting one would make a
+toggle that no answer follows, and they start at either value. The Murphi model
+``model/crossing_gate.m`` takes the pair through every order of the two clocks' edges and the
+resets, with either clock stopped anywhere. No side opens before the far side has cleared for
+every reset that it has cleared for, and both sides are open 14 rounds (an edge of each clock)
+after the last release. Without the exchange the near side would reopen on the far side's stale
+pointers or toggles, which the far side only clears once its clock runs again.
+
+After a crossing reset the stage writer discards words up to the next frame header, and the pixel
+output sends fill pixels up to the next emulated frame.
 
 Event toggles into the core domain pass only while the core side of the FIFO from their domain is
 open (the line FIFO for live_line, the replay FIFO for emu_boundary and emu_line). From a far

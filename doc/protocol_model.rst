@@ -246,3 +246,26 @@ Each one is a directed test of ``vsb_frame_mgr``, stated at its ports. Buffers a
    - Raise ``fm_sof_req`` in cycle t and keep it high in cycle t+1, when ``fm_sof_grant`` is
      high, then lower it.
    - Expected: one ``fm_sof_grant`` pulse (cycle t+1) and none in cycle t+2.
+
+Crossing gate
+-------------
+
+``model/crossing_gate.m`` holds the two sides of one ``vsb_crossing_gate`` pair with the reset
+synchronizer and the far-reset latch of each domain, flop for flop. Each clock edge is a rule that
+loads every flop of its side from the values before the edge, so the model visits every ratio of
+the two clocks and every stop. A reset can be asserted on either side at any time while no side
+trails by three uncovered resets, and released at any time, with no minimum length. The start
+state has both resets asserted and each toggle and owed flag at either value.
+
+Two properties are checked:
+
+- No side opens while the far side has cleared for fewer resets than it has, or while the far side
+  is clearing and this side has seen every reset. This is the opening order of the pair check in
+  ``tests/crossing_gate``.
+- After the last release, once each clock has had an edge in each of 14 rounds, both sides are
+  open. With 13 rounds the check fails.
+
+About 2.4 million states are explored in a few seconds. The model fails both properties on release
+1.3's gate, which exchanged busy levels, and fails the opening order on two changed gates: one
+that answers during its clear, and one that opens on any answer that matches its toggle. The pair
+check in ``tests/crossing_gate`` catches the second but not the first.

@@ -1,6 +1,6 @@
 BUILD ?= ../build/model
 THREADS ?= 2
-MODELS := frame_protocol frame_pipeline
+MODELS := frame_protocol frame_pipeline crossing_gate
 
 RUMUR_FLAGS := --threads $(THREADS) --pack-state off
 CFLAGS := -O2 -mcx16

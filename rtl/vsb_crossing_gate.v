@@ -3,73 +3,64 @@ module vsb_crossing_gate (
   input  wire clk,
   input  wire own_reset,
   input  wire far_reset,
-  input  wire peer_busy,
-  input  wire peer_echo,
+  input  wire peer_request,
+  input  wire peer_answer,
   output wire clear,
-  output reg  busy,
-  output wire echo,
+  output reg  request,
+  output reg  answer,
   output reg  open
 );
 
   assign clear = own_reset | far_reset;
 
-  wire peer_busy_sync;
-  wire peer_echo_sync;
+  wire peer_request_sync;
+  wire peer_answer_sync;
 
-  vsb_sync #(.WIDTH(1)) u_peer_sync (
+  vsb_sync #(.WIDTH(1)) u_request_sync (
     .clk (clk),
-    .d   (peer_busy),
-    .q   (peer_busy_sync)
+    .d   (peer_request),
+    .q   (peer_request_sync)
   );
 
-  vsb_sync #(.WIDTH(1)) u_echo_sync (
+  vsb_sync #(.WIDTH(1)) u_answer_sync (
     .clk (clk),
-    .d   (peer_echo),
-    .q   (peer_echo_sync)
+    .d   (peer_answer),
+    .q   (peer_answer_sync)
   );
 
-  // The far busy as this side sees it, sent back
-  assign echo = peer_busy_sync;
-
-  // HANDSHAKE STATE
-  reg clear_q;
-  reg own_episode;
-  reg peer_seen;
-
+  // ANSWER
+  // The far request is answered only outside a clear. The far reset reaches
+  // this side through a latch and two flops, as long as the far request takes
+  // through its synchronizer, so a request made after a reset is answered
+  // only once this side has taken that reset.
   always @(posedge clk) begin
-    clear_q <= clear;
+    if (!clear)
+      answer <= peer_request_sync;
   end
 
-  always @(posedge clk) begin
-    if (own_reset)
-      own_episode <= 1'b1;
-    else if (open)
-      own_episode <= 1'b0;
-  end
-
-  always @(posedge clk) begin
-    peer_seen <= (peer_seen & ~(clear & ~clear_q)) | peer_busy_sync;
-  end
-
-  // Busy is a level that the other side cannot miss, whatever its clock.
-  // The side whose own reset began the exchange holds busy until it has
-  // seen the far side busy and sees its own busy echoed back. The far side,
-  // which only answers, holds busy until it has seen that busy fall. A side
-  // whose clock was stopped through its reset is busy for only three edges
-  // after the restart, so the echo, not the far busy, shows that the far
-  // side has seen it. A side whose clock was stopped shows stale pointers,
-  // so neither side opens before this exchange is over.
-  wire hold = own_episode ? ~(peer_seen & peer_echo_sync) : ~(peer_seen & ~peer_busy_sync);
-
-  always @(posedge clk) begin
-    busy <= clear | (busy & hold);
-  end
+  // REQUEST
+  // Every clear owes a new request toggle, made once the clear has ended and
+  // the previous toggle is answered. Only an answer to a toggle made after the
+  // last clear opens the side, so no sample that a stopped clock left in
+  // either synchronizer can stand in for it. The toggle has no reset, since
+  // a reset of it would be a toggle that nobody answered.
+  reg  owed;
+  wire answered = (peer_answer_sync == request);
 
   always @(posedge clk) begin
     if (clear)
-      open <= 1'b0;
-    else
-      open <= ~busy & peer_seen & ~peer_busy_sync;
+      owed <= 1'b1;
+    else if (answered)
+      owed <= 1'b0;
+  end
+
+  always @(posedge clk) begin
+    if (!clear & owed & answered)
+      request <= ~request;
+  end
+
+  always @(posedge clk) begin
+    open <= ~clear & ~owed & answered;
   end
 
 endmodule

@@ -21,34 +21,34 @@ module vsb_line_fifo (
 
   // CROSSING GATES
   wire wr_clear;
-  wire wr_busy;
-  wire wr_echo;
+  wire wr_request;
+  wire wr_answer;
   wire rd_clear;
-  wire rd_busy;
-  wire rd_echo;
+  wire rd_request;
+  wire rd_answer;
 
   vsb_crossing_gate u_wr_gate (
-    .clk       (wr_clk),
-    .own_reset (~wr_rst_n),
-    .far_reset (wr_xrst),
-    .peer_busy (rd_busy),
-    .peer_echo (rd_echo),
-    .clear     (wr_clear),
-    .busy      (wr_busy),
-    .echo      (wr_echo),
-    .open      (wr_open)
+    .clk          (wr_clk),
+    .own_reset    (~wr_rst_n),
+    .far_reset    (wr_xrst),
+    .peer_request (rd_request),
+    .peer_answer  (rd_answer),
+    .clear        (wr_clear),
+    .request      (wr_request),
+    .answer       (wr_answer),
+    .open         (wr_open)
   );
 
   vsb_crossing_gate u_rd_gate (
-    .clk       (rd_clk),
-    .own_reset (~rd_rst_n),
-    .far_reset (rd_xrst),
-    .peer_busy (wr_busy),
-    .peer_echo (wr_echo),
-    .clear     (rd_clear),
-    .busy      (rd_busy),
-    .echo      (rd_echo),
-    .open      (rd_open)
+    .clk          (rd_clk),
+    .own_reset    (~rd_rst_n),
+    .far_reset    (rd_xrst),
+    .peer_request (wr_request),
+    .peer_answer  (wr_answer),
+    .clear        (rd_clear),
+    .request      (rd_request),
+    .answer       (rd_answer),
+    .open         (rd_open)
   );
 
   // WRITE SIDE

@@ -21,35 +21,35 @@ module vsb_req_ack #(
 
   // CROSSING GATES
   wire src_clear;
-  wire src_busy;
-  wire src_echo;
+  wire src_request;
+  wire src_answer;
   wire dst_clear;
-  wire dst_busy;
-  wire dst_echo;
+  wire dst_request;
+  wire dst_answer;
   wire dst_open;
 
   vsb_crossing_gate u_src_gate (
-    .clk       (src_clk),
-    .own_reset (~src_rst_n),
-    .far_reset (src_xrst),
-    .peer_busy (dst_busy),
-    .peer_echo (dst_echo),
-    .clear     (src_clear),
-    .busy      (src_busy),
-    .echo      (src_echo),
-    .open      (src_open)
+    .clk          (src_clk),
+    .own_reset    (~src_rst_n),
+    .far_reset    (src_xrst),
+    .peer_request (dst_request),
+    .peer_answer  (dst_answer),
+    .clear        (src_clear),
+    .request      (src_request),
+    .answer       (src_answer),
+    .open         (src_open)
   );
 
   vsb_crossing_gate u_dst_gate (
-    .clk       (dst_clk),
-    .own_reset (~dst_rst_n),
-    .far_reset (dst_xrst),
-    .peer_busy (src_busy),
-    .peer_echo (src_echo),
-    .clear     (dst_clear),
-    .busy      (dst_busy),
-    .echo      (dst_echo),
-    .open      (dst_open)
+    .clk          (dst_clk),
+    .own_reset    (~dst_rst_n),
+    .far_reset    (dst_xrst),
+    .peer_request (src_request),
+    .peer_answer  (src_answer),
+    .clear        (dst_clear),
+    .request      (dst_request),
+    .answer       (dst_answer),
+    .open         (dst_open)
   );
 
   // SOURCE SIDE

@@ -108,8 +108,8 @@ reason = "Gray-coded FIFO pointers and emulated boundary and line counts, one bi
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_cfg_sync.*", "u_line_fifo.*", "u_replay_fifo.*", "live_line", "emu_line_toggle"]
-to = ["*.u_req_sync.stage1", "*.u_ack_sync.stage1", "*.u_peer_sync.stage1", "*.u_echo_sync.stage1", "u_*_sync.u_sync.stage1"]
-reason = "request and acknowledge toggles, crossing-gate busy and echo levels and event toggles, each one bit held until the far side has seen it"
+to = ["*.u_req_sync.stage1", "*.u_ack_sync.stage1", "*.u_request_sync.stage1", "*.u_answer_sync.stage1", "u_*_sync.u_sync.stage1"]
+reason = "request and acknowledge toggles, crossing-gate request and answer toggles and event toggles, each one bit held until the far side has seen it"
 
 [[crossing]]
 scheme = "qualified"

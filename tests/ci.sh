@@ -98,10 +98,12 @@ run_step scan_enable_bad 300 env PLACED="$placed" bash tests/scan_enable_bad.sh
 run_step model_check 300 make model-check
 
 # CROSSING GATE PAIR
-# Restarts after resets with a clock stopped, at many phases and clock ratios. run_stops.sh, with
-# stops inside the exchange, still fails and stays out of CI.
+# Restarts after resets with a clock stopped, at many phases and clock ratios, and with stops
+# inside the exchange. The Murphi model takes the pair through every order of edges and resets.
 run_step crossing_gate 900 bash tests/crossing_gate/run.sh
+run_step crossing_gate_stops 900 bash tests/crossing_gate/run_stops.sh
 run_step crossing_gate_bad 900 bash tests/crossing_gate/run_bad.sh
+run_step crossing_gate_model 300 make -C model crossing_gate BUILD="$PWD/build/model"
 
 # DIVIDER AGAINST INTEGER DIVISION
 run_step divider 600 bash tests/divider/run.sh

@@ -47,13 +47,13 @@ module crossing_gate_tb;
   wire first_x_second;
   wire second_x_first;
   wire first_clear;
-  wire first_busy;
+  wire first_request;
   wire first_open;
   wire second_clear;
-  wire second_busy;
+  wire second_request;
   wire second_open;
-  wire first_echo;
-  wire second_echo;
+  wire first_answer;
+  wire second_answer;
 
   vsb_rst_sync u_first_rst_sync (
     .clk       (first_clk),
@@ -84,27 +84,27 @@ module crossing_gate_tb;
   );
 
   vsb_crossing_gate u_first_gate (
-    .clk       (first_clk),
-    .own_reset (~first_domain_rst_n),
-    .far_reset (first_x_second),
-    .peer_busy (second_busy),
-    .peer_echo (second_echo),
-    .clear     (first_clear),
-    .busy      (first_busy),
-    .echo      (first_echo),
-    .open      (first_open)
+    .clk          (first_clk),
+    .own_reset    (~first_domain_rst_n),
+    .far_reset    (first_x_second),
+    .peer_request (second_request),
+    .peer_answer  (second_answer),
+    .clear        (first_clear),
+    .request      (first_request),
+    .answer       (first_answer),
+    .open         (first_open)
   );
 
   vsb_crossing_gate u_second_gate (
-    .clk       (second_clk),
-    .own_reset (~second_domain_rst_n),
-    .far_reset (second_x_first),
-    .peer_busy (first_busy),
-    .peer_echo (first_echo),
-    .clear     (second_clear),
-    .busy      (second_busy),
-    .echo      (second_echo),
-    .open      (second_open)
+    .clk          (second_clk),
+    .own_reset    (~second_domain_rst_n),
+    .far_reset    (second_x_first),
+    .peer_request (first_request),
+    .peer_answer  (first_answer),
+    .clear        (second_clear),
+    .request      (second_request),
+    .answer       (second_answer),
+    .open         (second_open)
   );
 
   // RESET EVENTS
@@ -175,12 +175,12 @@ module crossing_gate_tb;
     void'($value$plusargs("trace_to_ns=%f", trace_to));
   end
 
-  always @(first_rst_n or second_rst_n or first_run or second_run or first_clear or second_clear or first_busy
-           or second_busy or first_open or second_open or u_first_gate.peer_busy_sync or u_second_gate.peer_busy_sync) begin
+  always @(first_rst_n or second_rst_n or first_run or second_run or first_clear or second_clear or first_request
+           or second_request or first_open or second_open or u_first_gate.peer_answer_sync or u_second_gate.peer_answer_sync) begin
     if ($realtime >= trace_from && $realtime <= trace_to)
-      $display("%0.3f rst %b%b run %b%b clear %b%b busy %b%b sync %b%b open %b%b", $realtime, first_rst_n,
-               second_rst_n, first_run, second_run, first_clear, second_clear, first_busy, second_busy,
-               u_first_gate.peer_busy_sync, u_second_gate.peer_busy_sync, first_open, second_open);
+      $display("%0.3f rst %b%b run %b%b clear %b%b request %b%b answer %b%b open %b%b", $realtime, first_rst_n,
+               second_rst_n, first_run, second_run, first_clear, second_clear, first_request, second_request,
+               u_first_gate.peer_answer_sync, u_second_gate.peer_answer_sync, first_open, second_open);
   end
 
   // HELPERS

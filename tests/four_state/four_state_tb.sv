@@ -74,6 +74,32 @@ module four_state_tb;
   wire         emu_cmd_valid = 1'b0;
   wire [15:0]  emu_cmd_data = 16'h0000;
 
+  // GATE TOGGLES AT POWER-UP
+  // The crossing gates' request and answer toggles have no reset and come up at 0 or 1 in
+  // silicon. Left at X here they would stay X, so each takes a random start value.
+  initial begin
+    dut.u_line_fifo.u_wr_gate.request = $random;
+    dut.u_line_fifo.u_wr_gate.answer = $random;
+    dut.u_line_fifo.u_rd_gate.request = $random;
+    dut.u_line_fifo.u_rd_gate.answer = $random;
+    dut.u_replay_fifo.u_wr_gate.request = $random;
+    dut.u_replay_fifo.u_wr_gate.answer = $random;
+    dut.u_replay_fifo.u_rd_gate.request = $random;
+    dut.u_replay_fifo.u_rd_gate.answer = $random;
+    dut.u_cfg_sync.u_held.u_src_gate.request = $random;
+    dut.u_cfg_sync.u_held.u_src_gate.answer = $random;
+    dut.u_cfg_sync.u_held.u_dst_gate.request = $random;
+    dut.u_cfg_sync.u_held.u_dst_gate.answer = $random;
+    dut.u_cfg_sync.u_vid_status.u_src_gate.request = $random;
+    dut.u_cfg_sync.u_vid_status.u_src_gate.answer = $random;
+    dut.u_cfg_sync.u_vid_status.u_dst_gate.request = $random;
+    dut.u_cfg_sync.u_vid_status.u_dst_gate.answer = $random;
+    dut.u_cfg_sync.u_core_status.u_src_gate.request = $random;
+    dut.u_cfg_sync.u_core_status.u_src_gate.answer = $random;
+    dut.u_cfg_sync.u_core_status.u_dst_gate.request = $random;
+    dut.u_cfg_sync.u_core_status.u_dst_gate.answer = $random;
+  end
+
   // OUTPUTS
   wire [15:0]  scan_out;
   wire         axi_awvalid, axi_wvalid, axi_wlast, axi_bready, axi_arvalid, axi_rready;

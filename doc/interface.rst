@@ -603,7 +603,8 @@ counters reach the emu domain as snapshots, refreshed continuously, so a READ re
 emu_clk cycles old (Status snapshots below gives the exact timing of the core values). Every
 status value reads 0 after the reset of its own domain or of the emu domain, until the first
 snapshot arrives. Once the reset that clears a counter (column Cleared by below) has ended, a READ
-returns only what was counted after that reset and never a value from before it.
+returns only what was counted after that reset and never a value from before it, apart from the
+READs that First access after a reset names.
 
 .. list-table::
    :header-rows: 1
@@ -880,7 +881,9 @@ is given in ``plan.rst``.
      - The ingest drops input up to the next vid_sof after its side of the line FIFO reopens.
      - Timing continues. Fill frames are sent until a frame has been stored and chosen. A
        boundary that falls while sys_rst_n is low, or is held when it is asserted, may be lost or
-       acted on after the release, and then counts once.
+       acted on after the release, and then counts once. The first frame that starts after the
+       assertion counts one underrun for a missing header when its boundary was acted on before
+       the assertion or lost with it.
      - Unaffected. Core status reads 0 until the next snapshot.
    * - vid_rst_n
      - Unaffected. The frame being written ends as broken, and an announced burst is closed with

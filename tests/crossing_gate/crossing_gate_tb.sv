@@ -131,10 +131,11 @@ module crossing_gate_tb;
   // cleared for, and is not clearing for one of them now. A side that has not yet seen the latest
   // reset is still open from before it and will close at its own clear.
   // Trial kinds, counted apart
-  localparam int KINDS = 7;
+  localparam int KINDS = 8;
   string kind_name [KINDS] = '{"start-up", "reset, clocks running", "stopped side's reset in the stop",
                                "running side's reset in the stop", "both resets in the stop",
-                               "overlapping resets, clocks running", "overlapping resets and stops"};
+                               "overlapping resets, clocks running", "overlapping resets and stops",
+                               "stop two edges after own release, running side's reset in it"};
   int  kind = 0;
   int  kind_trials [KINDS];
   int  kind_closed [KINDS];
@@ -300,6 +301,47 @@ module crossing_gate_tb;
     expect_open("after the stopped clock restarted");
   endtask
 
+  // A side's own reset at its minimum length, two rising edges of its clock after the release and
+  // then a stop with the clock high. The running side's reset is pulsed inside the stop, after
+  // offset ns, and the stopped clock restarts after restart ns. The running side finishes its own
+  // exchange during the stop, against the busy and echo that the stopped side left behind.
+  task automatic release_stop_trial(input bit stop_first, input real offset, input real restart);
+    real stopped_period;
+    real running_period;
+    stopped_period = stop_first ? first_period : second_period;
+    running_period = stop_first ? second_period : first_period;
+
+    // The release falls a quarter period after a rising edge of the clock that stops.
+    if (stop_first) begin
+      first_rst_n = 1'b0;
+      #(reset_length());
+      @(posedge first_clk);
+      #(stopped_period / 4.0);
+      first_rst_n = 1'b1;
+      repeat (2) @(posedge first_clk);
+      first_restart = restart;
+      first_run = 1'b0;
+    end else begin
+      second_rst_n = 1'b0;
+      #(reset_length());
+      @(posedge second_clk);
+      #(stopped_period / 4.0);
+      second_rst_n = 1'b1;
+      repeat (2) @(posedge second_clk);
+      second_restart = restart;
+      second_run = 1'b0;
+    end
+
+    #(stopped_period / 2.0 + offset);
+    pulse_reset(!stop_first, reset_length());
+    #(20.0 * running_period);
+    if (stop_first)
+      first_run = 1'b1;
+    else
+      second_run = 1'b1;
+    expect_open("after a stop two edges after the release, with the running side reset in it");
+  endtask
+
   // Resets of both sides at random times and lengths, with stops of the clocks that may stop.
   // A stop can then fall inside the exchange that follows a reset.
   task automatic overlap_trial(input bit first_stops, input bit second_stops);
@@ -403,6 +445,16 @@ module crossing_gate_tb;
             period = (stopped == 1) ? first_period : second_period;
             stopped_trial(stopped == 1, resets != 1, resets != 0, period * phase / phases);
           end
+        end
+
+        // Offsets of 2 to 10 periods of the running clock
+        kind = 7;
+        for (int phase = 0; phase < phases; phase++) begin
+          real period;
+          real running;
+          period = (stopped == 1) ? first_period : second_period;
+          running = (stopped == 1) ? second_period : first_period;
+          release_stop_trial(stopped == 1, running * (2 + 2 * (phase % 5)), period * phase / phases);
         end
       end
 

@@ -2916,6 +2916,144 @@ module quartz_vsb_tb;
     expect_stored(frame + 1, 5.0, "the next one");
   endtask
 
+  // 240 frames of two lines of eight words with vid_valid high in every cycle for 13 us, each
+  // vid_sof in the cycle after the last word of the frame before. COMMITs without a WRITE arrive
+  // from 0.5 us into the stream, five 2 us apart and then, in a second stream, ten 1 us apart, so
+  // that frames applying a new set with its header keep coming. Every frame must be stored, and
+  // GEN[7:4] read every 2 us must never go back. Which frame start gets a new set is left open.
+  task automatic test_ingest_gapless_sets();
+    vsb_config_t gapless;
+    logic [15:0] broken;
+    logic [15:0] dropped;
+    int misses;
+    watchdog_us = 300.0;
+    gapless = make_config(64, 2, 1, 1, 1, 40'h1900000, 40'h1940000, 40'h1980000, 2, 2, 2, 1, 1, 1);
+    u_axi.b_latency_min = 0;
+    u_axi.b_latency_max = 0;
+    start_clocks(3.333, 20.0);
+    boot(gapless, 2, 4);
+    wait_showing_after(0, 100.0);
+
+    step = "counts before";
+    u_live.running = 1'b0;
+    wait_live_frame_end();
+    read_status('h25, 'h26);
+    broken = u_emu.readback_value['h25];
+    dropped = u_emu.readback_value['h26];
+
+    misses = 0;
+    stream_with_commits(5, 2000.0, misses);
+    stream_with_commits(10, 1000.0, misses);
+    if (misses > 0)
+      fail($sformatf("%0d frames of two gapless streams with commits were not stored", misses));
+
+    step = "counts after";
+    expect_rise('h25, broken, 0, "BROKEN_FRAMES");
+    expect_rise('h26, dropped, 0, "DROPPED_WORDS");
+  endtask
+
+  task automatic stream_with_commits(int commits, real spacing_ns, inout int misses);
+    int first;
+    int last;
+    int generation;
+    int applied;
+    int previous;
+    int reads;
+    int log_start;
+    int lost;
+    int sent;
+    int words_before;
+    int aw_before;
+    real start_ns;
+    real read_ns;
+    real commit_ns;
+    string frames;
+    step = $sformatf("gapless stream with %0d commits %0.0f ns apart", commits, spacing_ns);
+
+    // Generation in force before the stream
+    wait_run(2000.0);
+    read_status(REG_GEN, REG_GEN);
+    generation = int'(u_emu.readback_value[REG_GEN][3:0]);
+    if (u_emu.readback_value[REG_GEN][7:4] != u_emu.readback_value[REG_GEN][3:0] || u_emu.readback_value[REG_GEN][8])
+      fail($sformatf("GEN reads %04h before the stream, with a set not yet applied", u_emu.readback_value[REG_GEN]));
+    log_start = u_emu.readback_log.size();
+    words_before = u_emu.readback_words;
+    aw_before = u_axi.aw_count;
+
+    u_live.line_gap = 0;
+    u_live.frame_gap = 0;
+    first = u_live.frame + 1;
+    last = first + 239;
+    u_live.running = 1'b1;
+    fork
+      begin
+        while (u_live.frame != last)
+          @(posedge vid_clk);
+        u_live.running = 1'b0;
+      end
+    join_none
+    while (u_live.frame != first)
+      @(posedge vid_clk);
+    start_ns = $realtime;
+
+    // Commits from 0.5 us, GEN reads from 1.0 us every 2 us
+    reads = 0;
+    sent = 0;
+    commit_ns = start_ns + 500.0;
+    read_ns = start_ns + 1000.0;
+    while (sent < commits || read_ns < start_ns + 13000.0) begin
+      if (sent < commits && commit_ns <= read_ns) begin
+        #(commit_ns - $realtime);
+        commit();
+        sent++;
+        commit_ns += spacing_ns;
+      end else begin
+        #(read_ns - $realtime);
+        read_register(REG_GEN);
+        reads++;
+        read_ns += 2000.0;
+      end
+    end
+    wait_sent(last, 20.0);
+    wait_run(3000.0);
+    read_register(REG_GEN);
+    reads++;
+    wait_readback(words_before + reads, 100.0);
+
+    // Generations as read, counted on from the one before the stream
+    previous = 0;
+    for (int index = log_start; index < u_emu.readback_log.size(); index++) begin
+      if (u_emu.readback_log[index][23:16] != REG_GEN)
+        continue;
+      applied = (int'(u_emu.readback_log[index][7:4]) - generation + 16) % 16;
+      if (applied < previous || applied > commits)
+        fail($sformatf("GEN reads %04h in the stream, after generation %0d was applied", u_emu.readback_log[index][15:0],
+                       (generation + previous) % 16));
+      previous = applied;
+    end
+    note($sformatf("%0d commits %0.0f ns apart: GEN went from generation %0d to %04h in %0d reads", commits, spacing_ns,
+                   generation, u_emu.readback_value[REG_GEN], reads));
+    if (u_emu.readback_value[REG_GEN] != 16'((generation + commits) % 16 * 17))
+      fail($sformatf("GEN reads %04h after the stream, expected generation %0d held and applied", u_emu.readback_value[REG_GEN],
+                     (generation + commits) % 16));
+
+    // Every frame, every burst
+    lost = 0;
+    frames = "";
+    for (int frame = first; frame <= last; frame++)
+      if (u_axi.complete_ns[frame] == 0.0) begin
+        lost++;
+        frames = {frames, $sformatf(" %0d (%0d ns after the stream start, %0d of 16 words written, %0d acknowledged)", frame,
+                                    int'(u_live.sof_ns[frame] - start_ns), u_axi.words_written[frame], u_axi.words_acked[frame])};
+      end
+    note($sformatf("%0d of 240 frames stored, %0d AW against 480 for two lines each", 240 - lost, u_axi.aw_count - aw_before));
+    if (lost > 0)
+      note($sformatf("frames not stored:%s", frames));
+    misses += lost;
+    u_live.line_gap = 2;
+    u_live.frame_gap = 4;
+  endtask
+
   // LATE REPLAY LINES, HELD BOUNDARIES AND READBACK DROPS
   // Fill frames may follow a boundary held by a read stall. The run that holds them checks the frames
   // from the stall to the recovery itself.
@@ -3538,6 +3676,8 @@ module quartz_vsb_tb;
       test_ingest_filled_line();
     else if (test_name == "ingest_short_first_line")
       test_ingest_short_first_line();
+    else if (test_name == "ingest_gapless_sets")
+      test_ingest_gapless_sets();
     else if (test_name == "replay_late_line")
       test_replay_late_line();
     else if (test_name == "replay_slow_reads")

@@ -3616,6 +3616,147 @@ module quartz_vsb_tb;
     wait_stored_after(u_live.frame, 100.0);
   endtask
 
+  // emu_rst_n at its minimum length, two emu_clk edges after the release and then emu_clk held
+  // high. sys_rst_n or vid_rst_n is pulsed at its minimum length inside the stop, and the set is
+  // committed again after the restart. A frame must then be stored and replayed. A sequence that
+  // misses is noted and the pairs are reopened by resets of all three domains, so that the sweep
+  // goes on.
+  task automatic test_emu_stop_after_reset();
+    vsb_config_t short_frames;
+    real vid_periods [0:2];
+    real stop_ns;
+    real offset_ns;
+    int kind;
+    int misses;
+    string miss;
+    watchdog_us = 2000.0;
+    short_frames = burst_config();
+    vid_periods[0] = 40.0;
+    vid_periods[1] = 6.667;
+    vid_periods[2] = 3.333;
+    misses = 0;
+    start_clocks(3.333, 20.0);
+    boot(short_frames, 2, 4);
+    wait_showing_after(0, 100.0);
+
+    // Stops of 0.6 to 2.1 us, resets 0.1 to 0.4 us into them
+    for (int index = 0; index < 12; index++) begin
+      kind = index % 2 == 0 ? KIND_SYS : KIND_VID;
+      vid_period = vid_periods[(index / 2) % 3];
+      stop_ns = 600.0 + 500.0 * (index % 4);
+      offset_ns = 100.0 + 100.0 * ((index / 4 + index) % 4);
+      stop_after_emu_reset(short_frames, kind, stop_ns, offset_ns, miss);
+      if (miss != "") begin
+        note(miss);
+        misses++;
+        reopen_pairs(short_frames);
+      end
+    end
+    if (misses > 0)
+      fail($sformatf("%0d of 12 stops two emu_clk edges after emu_rst_n, with another reset in the stop, left frames unstored or unreplayed",
+                     misses));
+  endtask
+
+  task automatic stop_after_emu_reset(vsb_config_t config_value, int kind, real stop_ns, real offset_ns, output string miss);
+    string name;
+    string what;
+    int frame;
+    int stored;
+    int refills;
+    int words;
+    real stopped_ns;
+    real restart_ns;
+    real deadline;
+    miss = "";
+    name = kind == KIND_SYS ? "sys_rst_n" : "vid_rst_n";
+    what = $sformatf("%s %0.0f ns into a %0.0f ns stop at vid_clk %0.0f MHz", name, offset_ns, stop_ns, 1000.0 / vid_period);
+    step = $sformatf("emu_rst_n, then %s", what);
+    wait_shown_frame(frame, 100.0);
+    wait_commands(20000.0);
+    #(random_ns(0.0, 3000.0));
+
+    // Fill frames run at 50 MHz with the other clocks running up to the check of the store.
+    fast_fills = 1'b0;
+    @(posedge emu_clk);
+    #(SKEW / 2.0);
+    pulse_reset(KIND_EMU, min_reset_ns());
+    @(posedge emu_clk);
+    emu_stop_level = 1'b1;
+    emu_stop = 1'b1;
+    @(posedge emu_clk);
+    stopped_ns = $realtime;
+    #(offset_ns);
+    pulse_reset(kind, min_reset_ns());
+    #(stopped_ns + stop_ns - $realtime);
+    emu_shift_ns = random_ns(0.0, emu_period);
+    emu_stop = 1'b0;
+    restart_ns = $realtime;
+
+    step = $sformatf("commit after emu_rst_n and %s", what);
+    wait_command_port();
+    apply_config(config_value);
+    wait_commands(20000.0);
+    frame = u_live.frame;
+    deadline = run_ns() + 30000.0;
+    while (u_axi.newest_complete <= frame && run_ns() < deadline)
+      poll(100.0);
+    if (u_axi.newest_complete <= frame) begin
+      miss = $sformatf("after emu_rst_n and %s no live frame after frame %0d was stored within 30 us of the commit (%0d AW so far)",
+                       what, frame, u_axi.aw_count);
+      fast_fills = 1'b1;
+      return;
+    end
+    stored = u_axi.newest_complete;
+
+    // The rest of the fill frame runs fast, and the stored frame must be chosen at its boundary.
+    step = $sformatf("replay after emu_rst_n and %s", what);
+    refills = u_axi.refills;
+    fast_fills = 1'b1;
+    deadline = run_ns() + 60000.0;
+    while (u_emu.current_tag < stored && run_ns() < deadline)
+      poll(100.0);
+    if (u_emu.current_tag < stored) begin
+      miss = $sformatf("after emu_rst_n and %s frame %0d was stored but no frame from it on was replayed within 60 us (%0d refills since, emulated frame %0d showing %0d)",
+                       what, stored, u_axi.refills - refills, u_emu.shown, u_emu.current_tag);
+      return;
+    end
+
+    // Both status pairs have reopened once GEN and FRAMES_STORED follow the frames stored.
+    words = u_emu.readback_words;
+    read_register(REG_GEN);
+    read_register('h21);
+    deadline = run_ns() + 40000.0;
+    while (u_emu.readback_words < words + 2 && run_ns() < deadline)
+      poll(100.0);
+    if (u_emu.readback_words < words + 2) begin
+      miss = $sformatf("after emu_rst_n and %s GEN and FRAMES_STORED were not read back within 40 us", what);
+      return;
+    end
+    if (u_emu.readback_value[REG_GEN] != 'h0011 || u_emu.readback_value['h21] == 0) begin
+      miss = $sformatf("after emu_rst_n and %s frame %0d was replayed but GEN reads %04h and FRAMES_STORED %0d",
+                       what, u_emu.current_tag, u_emu.readback_value[REG_GEN], u_emu.readback_value['h21]);
+      return;
+    end
+    note($sformatf("emu_rst_n, then %s: frame %0d stored %0.1f ns after the restart and replayed from %0.1f ns after %0d refills",
+                   what, stored, u_axi.complete_ns[stored] - restart_ns, u_emu.start_ns[u_emu.shown], u_axi.refills - refills));
+  endtask
+
+  // Resets of all three domains with every clock running, then the set committed again
+  task automatic reopen_pairs(vsb_config_t config_value);
+    step = "reopening after a miss";
+    assert_reset(KIND_SYS);
+    assert_reset(KIND_VID);
+    assert_reset(KIND_EMU);
+    #(min_reset_ns());
+    release_reset(KIND_SYS);
+    release_reset(KIND_VID);
+    release_reset(KIND_EMU);
+    wait_command_port();
+    apply_config(config_value);
+    wait_commands(20000.0);
+    wait_showing_after(u_live.frame, 200.0);
+  endtask
+
   // MAIN
   initial begin
     real value;
@@ -3696,6 +3837,8 @@ module quartz_vsb_tb;
       test_emu_reset_period();
     else if (test_name == "vid_reset_period")
       test_vid_reset_period();
+    else if (test_name == "emu_stop_after_reset")
+      test_emu_stop_after_reset();
     else
       fail($sformatf("no test named %s", test_name));
     finish_run();

@@ -2916,6 +2916,144 @@ module quartz_vsb_tb;
     expect_stored(frame + 1, 5.0, "the next one");
   endtask
 
+  // 240 frames of two lines of eight words with vid_valid high in every cycle for 13 us, each
+  // vid_sof in the cycle after the last word of the frame before. COMMITs without a WRITE arrive
+  // from 0.5 us into the stream, five 2 us apart and then, in a second stream, ten 1 us apart, so
+  // that frames applying a new set with its header keep coming. Every frame must be stored, and
+  // GEN[7:4] read every 2 us must never go back. Which frame start gets a new set is left open.
+  task automatic test_ingest_gapless_sets();
+    vsb_config_t gapless;
+    logic [15:0] broken;
+    logic [15:0] dropped;
+    int misses;
+    watchdog_us = 300.0;
+    gapless = make_config(64, 2, 1, 1, 1, 40'h1900000, 40'h1940000, 40'h1980000, 2, 2, 2, 1, 1, 1);
+    u_axi.b_latency_min = 0;
+    u_axi.b_latency_max = 0;
+    start_clocks(3.333, 20.0);
+    boot(gapless, 2, 4);
+    wait_showing_after(0, 100.0);
+
+    step = "counts before";
+    u_live.running = 1'b0;
+    wait_live_frame_end();
+    read_status('h25, 'h26);
+    broken = u_emu.readback_value['h25];
+    dropped = u_emu.readback_value['h26];
+
+    misses = 0;
+    stream_with_commits(5, 2000.0, misses);
+    stream_with_commits(10, 1000.0, misses);
+    if (misses > 0)
+      fail($sformatf("%0d frames of two gapless streams with commits were not stored", misses));
+
+    step = "counts after";
+    expect_rise('h25, broken, 0, "BROKEN_FRAMES");
+    expect_rise('h26, dropped, 0, "DROPPED_WORDS");
+  endtask
+
+  task automatic stream_with_commits(int commits, real spacing_ns, inout int misses);
+    int first;
+    int last;
+    int generation;
+    int applied;
+    int previous;
+    int reads;
+    int log_start;
+    int lost;
+    int sent;
+    int words_before;
+    int aw_before;
+    real start_ns;
+    real read_ns;
+    real commit_ns;
+    string frames;
+    step = $sformatf("gapless stream with %0d commits %0.0f ns apart", commits, spacing_ns);
+
+    // Generation in force before the stream
+    wait_run(2000.0);
+    read_status(REG_GEN, REG_GEN);
+    generation = int'(u_emu.readback_value[REG_GEN][3:0]);
+    if (u_emu.readback_value[REG_GEN][7:4] != u_emu.readback_value[REG_GEN][3:0] || u_emu.readback_value[REG_GEN][8])
+      fail($sformatf("GEN reads %04h before the stream, with a set not yet applied", u_emu.readback_value[REG_GEN]));
+    log_start = u_emu.readback_log.size();
+    words_before = u_emu.readback_words;
+    aw_before = u_axi.aw_count;
+
+    u_live.line_gap = 0;
+    u_live.frame_gap = 0;
+    first = u_live.frame + 1;
+    last = first + 239;
+    u_live.running = 1'b1;
+    fork
+      begin
+        while (u_live.frame != last)
+          @(posedge vid_clk);
+        u_live.running = 1'b0;
+      end
+    join_none
+    while (u_live.frame != first)
+      @(posedge vid_clk);
+    start_ns = $realtime;
+
+    // Commits from 0.5 us, GEN reads from 1.0 us every 2 us
+    reads = 0;
+    sent = 0;
+    commit_ns = start_ns + 500.0;
+    read_ns = start_ns + 1000.0;
+    while (sent < commits || read_ns < start_ns + 13000.0) begin
+      if (sent < commits && commit_ns <= read_ns) begin
+        #(commit_ns - $realtime);
+        commit();
+        sent++;
+        commit_ns += spacing_ns;
+      end else begin
+        #(read_ns - $realtime);
+        read_register(REG_GEN);
+        reads++;
+        read_ns += 2000.0;
+      end
+    end
+    wait_sent(last, 20.0);
+    wait_run(3000.0);
+    read_register(REG_GEN);
+    reads++;
+    wait_readback(words_before + reads, 100.0);
+
+    // Generations as read, counted on from the one before the stream
+    previous = 0;
+    for (int index = log_start; index < u_emu.readback_log.size(); index++) begin
+      if (u_emu.readback_log[index][23:16] != REG_GEN)
+        continue;
+      applied = (int'(u_emu.readback_log[index][7:4]) - generation + 16) % 16;
+      if (applied < previous || applied > commits)
+        fail($sformatf("GEN reads %04h in the stream, after generation %0d was applied", u_emu.readback_log[index][15:0],
+                       (generation + previous) % 16));
+      previous = applied;
+    end
+    note($sformatf("%0d commits %0.0f ns apart: GEN went from generation %0d to %04h in %0d reads", commits, spacing_ns,
+                   generation, u_emu.readback_value[REG_GEN], reads));
+    if (u_emu.readback_value[REG_GEN] != 16'((generation + commits) % 16 * 17))
+      fail($sformatf("GEN reads %04h after the stream, expected generation %0d held and applied", u_emu.readback_value[REG_GEN],
+                     (generation + commits) % 16));
+
+    // Every frame, every burst
+    lost = 0;
+    frames = "";
+    for (int frame = first; frame <= last; frame++)
+      if (u_axi.complete_ns[frame] == 0.0) begin
+        lost++;
+        frames = {frames, $sformatf(" %0d (%0d ns after the stream start, %0d of 16 words written, %0d acknowledged)", frame,
+                                    int'(u_live.sof_ns[frame] - start_ns), u_axi.words_written[frame], u_axi.words_acked[frame])};
+      end
+    note($sformatf("%0d of 240 frames stored, %0d AW against 480 for two lines each", 240 - lost, u_axi.aw_count - aw_before));
+    if (lost > 0)
+      note($sformatf("frames not stored:%s", frames));
+    misses += lost;
+    u_live.line_gap = 2;
+    u_live.frame_gap = 4;
+  endtask
+
   // LATE REPLAY LINES, HELD BOUNDARIES AND READBACK DROPS
   // Fill frames may follow a boundary held by a read stall. The run that holds them checks the frames
   // from the stall to the recovery itself.
@@ -3478,6 +3616,147 @@ module quartz_vsb_tb;
     wait_stored_after(u_live.frame, 100.0);
   endtask
 
+  // emu_rst_n at its minimum length, two emu_clk edges after the release and then emu_clk held
+  // high. sys_rst_n or vid_rst_n is pulsed at its minimum length inside the stop, and the set is
+  // committed again after the restart. A frame must then be stored and replayed. A sequence that
+  // misses is noted and the pairs are reopened by resets of all three domains, so that the sweep
+  // goes on.
+  task automatic test_emu_stop_after_reset();
+    vsb_config_t short_frames;
+    real vid_periods [0:2];
+    real stop_ns;
+    real offset_ns;
+    int kind;
+    int misses;
+    string miss;
+    watchdog_us = 2000.0;
+    short_frames = burst_config();
+    vid_periods[0] = 40.0;
+    vid_periods[1] = 6.667;
+    vid_periods[2] = 3.333;
+    misses = 0;
+    start_clocks(3.333, 20.0);
+    boot(short_frames, 2, 4);
+    wait_showing_after(0, 100.0);
+
+    // Stops of 0.6 to 2.1 us, resets 0.1 to 0.4 us into them
+    for (int index = 0; index < 12; index++) begin
+      kind = index % 2 == 0 ? KIND_SYS : KIND_VID;
+      vid_period = vid_periods[(index / 2) % 3];
+      stop_ns = 600.0 + 500.0 * (index % 4);
+      offset_ns = 100.0 + 100.0 * ((index / 4 + index) % 4);
+      stop_after_emu_reset(short_frames, kind, stop_ns, offset_ns, miss);
+      if (miss != "") begin
+        note(miss);
+        misses++;
+        reopen_pairs(short_frames);
+      end
+    end
+    if (misses > 0)
+      fail($sformatf("%0d of 12 stops two emu_clk edges after emu_rst_n, with another reset in the stop, left frames unstored or unreplayed",
+                     misses));
+  endtask
+
+  task automatic stop_after_emu_reset(vsb_config_t config_value, int kind, real stop_ns, real offset_ns, output string miss);
+    string name;
+    string what;
+    int frame;
+    int stored;
+    int refills;
+    int words;
+    real stopped_ns;
+    real restart_ns;
+    real deadline;
+    miss = "";
+    name = kind == KIND_SYS ? "sys_rst_n" : "vid_rst_n";
+    what = $sformatf("%s %0.0f ns into a %0.0f ns stop at vid_clk %0.0f MHz", name, offset_ns, stop_ns, 1000.0 / vid_period);
+    step = $sformatf("emu_rst_n, then %s", what);
+    wait_shown_frame(frame, 100.0);
+    wait_commands(20000.0);
+    #(random_ns(0.0, 3000.0));
+
+    // Fill frames run at 50 MHz with the other clocks running up to the check of the store.
+    fast_fills = 1'b0;
+    @(posedge emu_clk);
+    #(SKEW / 2.0);
+    pulse_reset(KIND_EMU, min_reset_ns());
+    @(posedge emu_clk);
+    emu_stop_level = 1'b1;
+    emu_stop = 1'b1;
+    @(posedge emu_clk);
+    stopped_ns = $realtime;
+    #(offset_ns);
+    pulse_reset(kind, min_reset_ns());
+    #(stopped_ns + stop_ns - $realtime);
+    emu_shift_ns = random_ns(0.0, emu_period);
+    emu_stop = 1'b0;
+    restart_ns = $realtime;
+
+    step = $sformatf("commit after emu_rst_n and %s", what);
+    wait_command_port();
+    apply_config(config_value);
+    wait_commands(20000.0);
+    frame = u_live.frame;
+    deadline = run_ns() + 30000.0;
+    while (u_axi.newest_complete <= frame && run_ns() < deadline)
+      poll(100.0);
+    if (u_axi.newest_complete <= frame) begin
+      miss = $sformatf("after emu_rst_n and %s no live frame after frame %0d was stored within 30 us of the commit (%0d AW so far)",
+                       what, frame, u_axi.aw_count);
+      fast_fills = 1'b1;
+      return;
+    end
+    stored = u_axi.newest_complete;
+
+    // The rest of the fill frame runs fast, and the stored frame must be chosen at its boundary.
+    step = $sformatf("replay after emu_rst_n and %s", what);
+    refills = u_axi.refills;
+    fast_fills = 1'b1;
+    deadline = run_ns() + 60000.0;
+    while (u_emu.current_tag < stored && run_ns() < deadline)
+      poll(100.0);
+    if (u_emu.current_tag < stored) begin
+      miss = $sformatf("after emu_rst_n and %s frame %0d was stored but no frame from it on was replayed within 60 us (%0d refills since, emulated frame %0d showing %0d)",
+                       what, stored, u_axi.refills - refills, u_emu.shown, u_emu.current_tag);
+      return;
+    end
+
+    // Both status pairs have reopened once GEN and FRAMES_STORED follow the frames stored.
+    words = u_emu.readback_words;
+    read_register(REG_GEN);
+    read_register('h21);
+    deadline = run_ns() + 40000.0;
+    while (u_emu.readback_words < words + 2 && run_ns() < deadline)
+      poll(100.0);
+    if (u_emu.readback_words < words + 2) begin
+      miss = $sformatf("after emu_rst_n and %s GEN and FRAMES_STORED were not read back within 40 us", what);
+      return;
+    end
+    if (u_emu.readback_value[REG_GEN] != 'h0011 || u_emu.readback_value['h21] == 0) begin
+      miss = $sformatf("after emu_rst_n and %s frame %0d was replayed but GEN reads %04h and FRAMES_STORED %0d",
+                       what, u_emu.current_tag, u_emu.readback_value[REG_GEN], u_emu.readback_value['h21]);
+      return;
+    end
+    note($sformatf("emu_rst_n, then %s: frame %0d stored %0.1f ns after the restart and replayed from %0.1f ns after %0d refills",
+                   what, stored, u_axi.complete_ns[stored] - restart_ns, u_emu.start_ns[u_emu.shown], u_axi.refills - refills));
+  endtask
+
+  // Resets of all three domains with every clock running, then the set committed again
+  task automatic reopen_pairs(vsb_config_t config_value);
+    step = "reopening after a miss";
+    assert_reset(KIND_SYS);
+    assert_reset(KIND_VID);
+    assert_reset(KIND_EMU);
+    #(min_reset_ns());
+    release_reset(KIND_SYS);
+    release_reset(KIND_VID);
+    release_reset(KIND_EMU);
+    wait_command_port();
+    apply_config(config_value);
+    wait_commands(20000.0);
+    wait_showing_after(u_live.frame, 200.0);
+  endtask
+
   // MAIN
   initial begin
     real value;
@@ -3538,6 +3817,8 @@ module quartz_vsb_tb;
       test_ingest_filled_line();
     else if (test_name == "ingest_short_first_line")
       test_ingest_short_first_line();
+    else if (test_name == "ingest_gapless_sets")
+      test_ingest_gapless_sets();
     else if (test_name == "replay_late_line")
       test_replay_late_line();
     else if (test_name == "replay_slow_reads")
@@ -3556,6 +3837,8 @@ module quartz_vsb_tb;
       test_emu_reset_period();
     else if (test_name == "vid_reset_period")
       test_vid_reset_period();
+    else if (test_name == "emu_stop_after_reset")
+      test_emu_stop_after_reset();
     else
       fail($sformatf("no test named %s", test_name));
     finish_run();

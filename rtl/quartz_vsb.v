@@ -285,6 +285,8 @@ module quartz_vsb #(
   wire         line_rd_ready;
   wire         line_rd_open;
   wire         live_line;
+  wire [212:0] header_hold;
+  wire         header_taken;
 
   vsb_ingest u_ingest (
     .clk           (vid_clk_root),
@@ -302,6 +304,8 @@ module quartz_vsb #(
     .cfg_valid     (cfg_valid),
     .cfg_data      (cfg_data),
     .cfg_gen_taken (cfg_gen_taken),
+    .header_hold   (header_hold),
+    .header_taken  (header_taken),
     .st_drop_word  (st_drop_word),
     .live_line     (live_line)
   );
@@ -425,6 +429,8 @@ module quartz_vsb #(
     .rd_data      (line_rd_data),
     .rd_ready     (line_rd_ready),
     .rd_open      (line_rd_open),
+    .header_hold  (header_hold),
+    .header_taken (header_taken),
     .fm_sof_req   (fm_sof_req),
     .fm_sof_hdr   (fm_sof_hdr),
     .fm_sof_grant (fm_sof_grant),

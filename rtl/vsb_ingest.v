@@ -19,6 +19,9 @@ module vsb_ingest (
   input  wire [202:0] cfg_data,
   output reg  [3:0]   cfg_gen_taken,
 
+  output reg  [212:0] header_hold,
+  input  wire         header_taken,
+
   output reg          st_drop_word,
   output reg          live_line
 );
@@ -70,18 +73,15 @@ module vsb_ingest (
   wire [9:0]  new_width_words = new_width_px[12:3] + {9'd0, new_width_px[2:0] != 3'd0};
 
   // FRAME HEADER
-  wire [255:0] header_word = {
-    4'd0,
+  // The fields of the stage writer's header, without the word type
+  wire [212:0] header_fields = {
     cfg_blanking,
     cfg_base2,
     cfg_base1,
     cfg_base0,
-    29'd0,
     cfg_stride,
     new_height,
     new_width_words,
-    2'b10,
-    8'd0,
     new_width_px,
     cfg_vsub,
     cfg_hsub,
@@ -89,14 +89,35 @@ module vsb_ingest (
     cfg_gen
   };
 
-  // A frame whose set the stage writer already holds sends no header word.
-  // Its first word is tagged instead, so gapless frames need no extra write.
-  // Every new set carries the next generation, so a change of cfg_gen
-  // marks each one.
-  reg  [3:0] gen_seen;
-  reg        header_sent;
+  wire [3:0]  hold_gen         = header_hold[3:0];
+  wire [1:0]  hold_hsub        = header_hold[6:5];
+  wire [1:0]  hold_vsub        = header_hold[8:7];
+  wire [2:0]  hold_width_tail  = header_hold[11:9];
+  wire [9:0]  hold_width_words = header_hold[31:22];
+  wire [12:0] hold_height      = header_hold[44:32];
 
-  wire header_repeat = header_sent & (cfg_gen == gen_seen) & (new_width_words != 10'd0) & (new_height != 13'd0);
+  // HEADER TRACKING
+  // The header reaches the stage writer through header_hold, and the first
+  // word of every stored frame is tagged. Every new set carries the next
+  // generation, so a change of cfg_gen marks each one.
+  reg  [3:0] gen_seen;
+  reg        header_current; // header_hold holds the set in cfg_data
+  reg        header_sent;    // the stage writer holds header_hold or will take it
+  reg        header_busy;    // a tagged word for header_hold is not yet acknowledged
+  reg        emit_new;
+  wire       word_in;
+
+  // A tagged word entering the queue in this cycle already counts, so a
+  // frame start behind a one-word frame sees it.
+  wire tag_in        = word_in & emit_new;
+  wire sent_now      = header_sent | tag_in;
+  wire busy_now      = header_busy | tag_in;
+  wire set_current   = header_current & (cfg_gen == gen_seen);
+
+  // A new set that stores frames is applied only once the register is free.
+  // Until then a frame start applies the held set again.
+  wire set_waits     = busy_now & ~set_current & cfg_enable;
+  wire header_repeat = (sent_now & set_current) | set_waits;
 
   // FRAME AND LINE CONTROL
   reg        storing;
@@ -115,12 +136,20 @@ module vsb_ingest (
   reg [1:0]  hphase;
   reg [9:0]  words_done;
 
-  wire frame_ok   = fifo_wr_open & cfg_valid & cfg_enable;
-  wire start_new  = frame_start & frame_ok;
+  wire frame_ok    = fifo_wr_open & cfg_valid & cfg_enable;
+  wire start_new   = frame_start & frame_ok;
+  wire header_load = start_new & ~header_repeat;
+
+  // Set applied at a frame start
+  wire [1:0]  set_hsub        = set_waits ? hold_hsub : cfg_hsub;
+  wire [1:0]  set_vsub        = set_waits ? hold_vsub : cfg_vsub;
+  wire [2:0]  set_width_tail  = set_waits ? hold_width_tail : new_width_px[2:0];
+  wire [9:0]  set_width_words = set_waits ? hold_width_words : new_width_words;
+  wire [12:0] set_height      = set_waits ? hold_height : new_height;
 
   // Geometry in force for the line that starts in this cycle
-  wire [1:0]  line_vsub    = frame_start ? cfg_vsub : vsub;
-  wire [12:0] line_height  = frame_start ? new_height : height;
+  wire [1:0]  line_vsub    = frame_start ? set_vsub : vsub;
+  wire [12:0] line_height  = frame_start ? set_height : height;
   wire [1:0]  line_vphase  = frame_start ? 2'd0 : vphase;
   wire [12:0] line_count   = frame_start ? 13'd0 : stored_lines;
   wire        line_storing = frame_start ? start_new : storing;
@@ -129,14 +158,15 @@ module vsb_ingest (
   wire [1:0]  vphase_last  = {line_vsub[1], line_vsub[1] | line_vsub[0]};
   wire [1:0]  vphase_next  = (line_vphase == vphase_last) ? 2'd0 : line_vphase + 2'd1;
 
-  wire [1:0]  line_hsub    = frame_start ? cfg_hsub : hsub;
-  wire [9:0]  line_words   = frame_start ? new_width_words : width_words;
+  wire [1:0]  line_hsub    = frame_start ? set_hsub : hsub;
+  wire [9:0]  line_words   = frame_start ? set_width_words : width_words;
   wire [1:0]  hphase_last  = {line_hsub[1], line_hsub[1] | line_hsub[0]};
 
   // Phase of the last stored pixel of a line
-  wire [2:0]  new_last_slot  = new_width_px[2:0] - 3'd1;
-  wire [1:0]  new_last_phase = cfg_hsub[1] ? new_last_slot[2:1] : {1'b0, cfg_hsub[0] & new_last_slot[2]};
-  wire [1:0]  line_last_phase = frame_start ? new_last_phase : last_phase;
+  wire [2:0]  set_last_slot   = set_width_tail - 3'd1;
+  wire [1:0]  set_last_phase  = set_hsub[1] ? set_last_slot[2:1] : {1'b0, set_hsub[0] & set_last_slot[2]};
+  wire [7:0]  set_last_mask   = (set_width_tail == 3'd0) ? 8'hFF : ~(8'hFF << set_width_tail);
+  wire [1:0]  line_last_phase = frame_start ? set_last_phase : last_phase;
 
   // Pixel cycle of a stored line
   wire        take         = pin_valid & (line_select ? (line_words != 10'd0) : (line_on & ~line_start));
@@ -178,12 +208,12 @@ module vsb_ingest (
       end
 
       if (frame_start) begin
-        hsub        <= cfg_hsub;
-        vsub        <= cfg_vsub;
-        width_words <= new_width_words;
-        height      <= new_height;
-        last_mask   <= (new_width_px[2:0] == 3'd0) ? 8'hFF : ~(8'hFF << new_width_px[2:0]);
-        last_phase  <= new_last_phase;
+        hsub        <= set_hsub;
+        vsub        <= set_vsub;
+        width_words <= set_width_words;
+        height      <= set_height;
+        last_mask   <= set_last_mask;
+        last_phase  <= set_last_phase;
       end
 
       if (line_start) begin
@@ -241,7 +271,7 @@ module vsb_ingest (
     if (!rst_n)
       cfg_gen_taken <= 4'd0;
     else if (frame_start & cfg_valid)
-      cfg_gen_taken <= cfg_gen;
+      cfg_gen_taken <= set_waits ? hold_gen : cfg_gen;
   end
 
   // PACKING REGISTER
@@ -286,9 +316,12 @@ module vsb_ingest (
   wire [7:0] fill_by2  = take_phase[0] ? 8'hFF : 8'h0F;
   wire [7:0] fill_by4  = ~(8'hFC << {take_phase, 1'b0});
   wire [7:0] fill_mask = line_hsub[1] ? fill_by4 : (line_hsub[0] ? fill_by2 : 8'hFF);
-  wire [7:0] line_last_mask = frame_start ? ((new_width_px[2:0] == 3'd0) ? 8'hFF : ~(8'hFF << new_width_px[2:0])) : last_mask;
+  wire [7:0] line_last_mask = frame_start ? set_last_mask : last_mask;
 
-  wire      frame_tag = frame_start ? (start_new & header_repeat) : frame_first;
+  // First word of a frame, and whether it brings a new header
+  reg       frame_new;
+  wire      frame_tag = frame_start ? start_new : frame_first;
+  wire      new_tag   = frame_start ? header_load : frame_new;
 
   reg       emit;
   reg       emit_first;
@@ -300,97 +333,101 @@ module vsb_ingest (
       emit       <= 1'b0;
       emit_first <= 1'b0;
       emit_frame <= 1'b0;
+      emit_new   <= 1'b0;
       emit_mask  <= 8'h00;
     end else if (word_out) begin
       emit       <= 1'b1;
       emit_first <= (take_done == 10'd0);
       emit_frame <= frame_tag;
+      emit_new   <= new_tag;
       emit_mask  <= fill_mask & (line_filled ? line_last_mask : 8'hFF);
     end else if (padding & ~pad_clash & ~frame_start) begin
       emit       <= 1'b1;
       emit_first <= 1'b0;
       emit_frame <= 1'b0;
+      emit_new   <= 1'b0;
       emit_mask  <= 8'h00;
     end else begin
       emit       <= 1'b0;
       emit_first <= 1'b0;
       emit_frame <= 1'b0;
+      emit_new   <= 1'b0;
       emit_mask  <= 8'h00;
     end
   end
 
   always @(posedge clk) begin
-    if (!rst_n)
+    if (!rst_n) begin
       frame_first <= 1'b0;
-    else if (word_out)
+      frame_new   <= 1'b0;
+    end else if (word_out) begin
       frame_first <= 1'b0;
-    else if (frame_start)
-      frame_first <= start_new & header_repeat;
+      frame_new   <= 1'b0;
+    end else if (frame_start) begin
+      frame_first <= start_new;
+      frame_new   <= header_load;
+    end
   end
 
   wire [255:0] emit_word;
 
   generate
     for (slot = 0; slot < 8; slot = slot + 1) begin : g_emit
-      wire [1:0] slot_type = (slot == 0) ? {1'b0, emit_first} : ((slot == 1) ? {1'b0, emit_frame} : 2'b00);
+      wire [1:0] slot_type = (slot == 0) ? {1'b0, emit_first} : ((slot == 1) ? {emit_new, emit_frame} : 2'b00);
       assign emit_word[32*slot +: 32] = {slot_type, pack_q[30*slot +: 30] & {30{emit_mask[slot]}}};
     end
   endgenerate
 
   // OUTPUT QUEUE
-  // Three entries, because a header or a break word can be queued in the
-  // same cycle as a pixel word.
+  // One word enters per cycle. A live word and the break word never meet,
+  // because the break is queued only while the lost frame's words are
+  // dropped, or after a frame start that stores nothing.
   reg  [1:0]   queue_count;
   wire [767:0] queue_data;
   reg          break_pending;
 
-  wire         header_push = start_new & ~header_repeat;
-  wire         break_push  = break_pending & ~start_new;
-  wire [255:0] extra_word  = {header_word[255:32], 1'b1, ~header_push, header_word[29:0]};
+  wire [255:0] break_word = {224'd0, 2'b11, 30'd0};
+  wire         break_push = break_pending & ~start_new;
 
-  wire         queue_pop   = (queue_count != 2'd0) & fifo_wr_open & ~fifo_wr_full;
-  wire [1:0]   queue_base  = queue_count - {1'b0, queue_pop};
-  wire         word_push   = emit & ~dropping & fifo_wr_open;
-  wire         word_fits   = (queue_base != 2'd3);
-  wire         word_in     = word_push & word_fits;
-  wire [2:0]   extra_slot  = {1'b0, queue_base} + {2'd0, word_in};
-  wire         extra_fits  = (extra_slot != 3'd3);
-  wire         header_in   = header_push & extra_fits;
-  wire         break_in    = break_push & extra_fits;
-  wire         extra_in    = header_in | break_in;
-  wire         overflow    = word_push & ~word_fits;
-  wire [1:0]   new_count   = word_in ? 2'd1 : 2'd0;
-  wire [255:0] first_new   = word_in ? emit_word : extra_word;
+  wire         queue_pop  = (queue_count != 2'd0) & fifo_wr_open & ~fifo_wr_full;
+  wire [1:0]   queue_base = queue_count - {1'b0, queue_pop};
+  wire         queue_fits = (queue_base != 2'd3);
+  wire         word_push  = emit & ~dropping & fifo_wr_open;
+  wire         break_in   = break_push & queue_fits;
+  wire         overflow   = word_push & ~queue_fits;
+  wire         queue_push = word_in | break_in;
+  wire [255:0] queue_word = word_in ? emit_word : break_word;
+
+  assign word_in = word_push & queue_fits;
 
   always @(posedge clk) begin
     if (!rst_n | ~fifo_wr_open)
       queue_count <= 2'd0;
     else
-      queue_count <= extra_slot[1:0] + {1'b0, extra_in};
+      queue_count <= queue_base + {1'b0, queue_push};
   end
 
   generate
     for (slot = 0; slot < 3; slot = slot + 1) begin : g_queue
-      wire from_next  = queue_pop & (slot < queue_base);
-      wire from_first = (slot == queue_base) & (word_in | extra_in);
-      wire from_extra = (slot == queue_base + {1'b0, new_count}) & word_in & extra_in;
+      wire from_next = queue_pop & (slot < queue_base);
+      wire from_push = queue_push & (slot == queue_base);
       wire entry_clk;
       reg  [255:0] entry_q;
 
       vsb_clk_gate u_queue_gate (
         .clk     (clk),
-        .en      (from_next | from_first | from_extra),
+        .en      (from_next | from_push),
         .scan_en (scan_en),
         .gclk    (entry_clk)
       );
 
       if (slot < 2) begin : g_shift
         always @(posedge entry_clk) begin
-          entry_q <= from_next ? queue_data[256*(slot+1) +: 256] : (from_first ? first_new : extra_word);
+          entry_q <= from_next ? queue_data[256*(slot+1) +: 256] : queue_word;
         end
       end else begin : g_tail
         always @(posedge entry_clk) begin
-          entry_q <= from_first ? first_new : extra_word;
+          entry_q <= queue_word;
         end
       end
 
@@ -401,7 +438,39 @@ module vsb_ingest (
   assign fifo_wr_en   = (queue_count != 2'd0);
   assign fifo_wr_data = queue_data[255:0];
 
-  // HEADER TRACKING
+  // HEADER REGISTER
+  // Loaded at a frame start that applies a new set, and held until the
+  // stage writer has taken it from behind the frame's tagged first word.
+  wire hold_clk;
+
+  vsb_clk_gate u_hold_gate (
+    .clk     (clk),
+    .en      (header_load),
+    .scan_en (scan_en),
+    .gclk    (hold_clk)
+  );
+
+  always @(posedge hold_clk) begin
+    header_hold <= header_fields;
+  end
+
+  // The stage writer toggles header_taken as it takes the register. A toggle
+  // made before a crossing reset arrives while the port is still closed.
+  wire taken_sync;
+  reg  taken_seen;
+
+  vsb_sync #(.WIDTH(1)) u_ack_sync (
+    .clk (clk),
+    .d   (header_taken),
+    .q   (taken_sync)
+  );
+
+  always @(posedge clk) begin
+    taken_seen <= taken_sync;
+  end
+
+  wire header_ack = taken_sync ^ taken_seen;
+
   always @(posedge clk) begin
     if (!rst_n)
       gen_seen <= 4'd0;
@@ -410,25 +479,42 @@ module vsb_ingest (
   end
 
   always @(posedge clk) begin
-    if (!rst_n | ~fifo_wr_open | ~cfg_valid)
-      header_sent <= 1'b0;
-    else if (header_in)
-      header_sent <= 1'b1;
+    if (!rst_n | ~cfg_valid)
+      header_current <= 1'b0;
+    else if (header_load)
+      header_current <= 1'b1;
     else if (cfg_gen != gen_seen)
+      header_current <= 1'b0;
+  end
+
+  always @(posedge clk) begin
+    if (!rst_n | ~fifo_wr_open)
       header_sent <= 1'b0;
+    else if (tag_in)
+      header_sent <= 1'b1;
+    else if (header_load)
+      header_sent <= 1'b0;
+  end
+
+  always @(posedge clk) begin
+    if (!rst_n | ~fifo_wr_open)
+      header_busy <= 1'b0;
+    else if (tag_in)
+      header_busy <= 1'b1;
+    else if (header_ack)
+      header_busy <= 1'b0;
   end
 
   // DROP TO THE NEXT FRAME
   // A break word follows the last word kept of a lost frame, so the stage
   // writer ends that frame without waiting for the next frame start.
-  wire frame_lost  = storing & ~dropping & (overflow | pad_clash | line_cut | ~fifo_wr_open);
-  wire header_lost = header_push & ~header_in;
+  wire frame_lost = storing & ~dropping & (overflow | pad_clash | line_cut | ~fifo_wr_open);
 
   always @(posedge clk) begin
     if (!rst_n)
       dropping <= 1'b0;
     else if (frame_start)
-      dropping <= header_lost;
+      dropping <= 1'b0;
     else if (frame_lost)
       dropping <= 1'b1;
   end
@@ -437,7 +523,7 @@ module vsb_ingest (
     if (!rst_n | ~fifo_wr_open)
       break_pending <= 1'b0;
     else if (start_new)
-      break_pending <= header_lost;
+      break_pending <= 1'b0;
     else if (frame_lost)
       break_pending <= 1'b1;
     else if (break_in)

@@ -12,6 +12,10 @@ module vsb_stage_writer #(
   output wire         rd_ready,
   input  wire         rd_open,
 
+  // INGEST HEADER REGISTER
+  input  wire [212:0] header_hold,
+  output reg          header_taken,
+
   // FRAME MANAGER
   output reg          fm_sof_req,
   output wire [255:0] fm_sof_hdr,
@@ -38,7 +42,6 @@ module vsb_stage_writer #(
   localparam [1:0] MODE_FRAME = 2'd2;
 
   localparam [1:0] TYPE_HEADER = 2'b10;
-  localparam [1:0] TYPE_BREAK  = 2'b11;
   localparam [1:0] TYPE_START  = 2'b10;
   localparam [1:0] TYPE_END    = 2'b11;
 
@@ -49,17 +52,19 @@ module vsb_stage_writer #(
   reg        start_pending;
   reg        close_pending;
   reg        abort_frame;  // crossing reset while waiting for a buffer
-  reg        repeat_taken; // header of the tagged head word already asked for
+  reg        frame_taken;  // frame tag of the head word already acted on
   reg  [1:0] start_buf;
   reg  [11:0] used;
   reg        room;
 
   // HEAD OF THE LINE FIFO
-  // A tagged first word starts a frame with the header held from before.
-  wire head_header = rd_valid & (rd_data[31:30] == TYPE_HEADER);
-  wire head_break  = rd_valid & (rd_data[31:30] == TYPE_BREAK);
-  wire head_repeat = rd_valid & ~rd_data[31] & rd_data[62] & ~repeat_taken;
-  wire head_pixel  = rd_valid & ~rd_data[31] & ~head_repeat;
+  // The first word of a frame is tagged in slot 1. With its upper bit set the
+  // frame brings a new header in the ingest's register, and otherwise it
+  // uses the header held from before.
+  wire head_break  = rd_valid & rd_data[31];
+  wire head_frame  = rd_valid & ~rd_data[31] & rd_data[62] & ~frame_taken;
+  wire head_new    = rd_data[63];
+  wire head_pixel  = rd_valid & ~rd_data[31] & ~head_frame;
 
   // ENTRY SEQUENCER
   // An entry is two ring words, always written back to back.
@@ -72,11 +77,12 @@ module vsb_stage_writer #(
   wire finish_entry = advance & upper_half;
 
   wire head_free    = free_slot & ~start_pending & ~close_pending & (mode != MODE_WAIT);
-  wire take_header  = head_free & (head_header | head_repeat);
+  wire take_header  = head_free & head_frame;
+  wire take_new     = take_header & head_new;
   wire take_break   = head_free & head_break;
   wire drop_pixel   = (mode == MODE_IDLE) & head_pixel;
 
-  assign rd_ready = (finish_entry & ~entry_record) | (take_header & head_header) | take_break | drop_pixel;
+  assign rd_ready = (finish_entry & ~entry_record) | take_break | drop_pixel;
 
   // MODE AND RECORDS
   always @(posedge clk) begin
@@ -88,12 +94,12 @@ module vsb_stage_writer #(
       close_pending <= 1'b0;
       abort_frame   <= 1'b0;
       start_buf     <= 2'd0;
-      repeat_taken  <= 1'b0;
+      frame_taken   <= 1'b0;
     end else begin
       if (rd_ready | ~rd_open)
-        repeat_taken <= 1'b0;
+        frame_taken <= 1'b0;
       else if (take_header)
-        repeat_taken <= 1'b1;
+        frame_taken <= 1'b1;
 
       if (take_header) begin
         mode       <= MODE_WAIT;
@@ -142,17 +148,27 @@ module vsb_stage_writer #(
   reg [251:96] header_high;
   wire        header_clk;
 
+  // The ingest holds header_hold from before the tagged word enters the
+  // line FIFO until header_taken has toggled back, so the FIFO's write
+  // pointer orders this load after the data.
   vsb_clk_gate u_header_gate (
     .clk     (clk),
-    .en      (take_header & head_header),
+    .en      (take_new),
     .scan_en (scan_en),
     .gclk    (header_clk)
   );
 
   always @(posedge header_clk) begin
-    header_low  <= rd_data[21:0];
-    header_mid  <= rd_data[66:32];
-    header_high <= rd_data[251:96];
+    header_low  <= header_hold[21:0];
+    header_mid  <= header_hold[56:22];
+    header_high <= header_hold[212:57];
+  end
+
+  always @(posedge clk) begin
+    if (!rst_n)
+      header_taken <= 1'b0;
+    else if (take_new)
+      header_taken <= ~header_taken;
   end
 
   assign fm_sof_hdr = {4'd0, header_high, 29'd0, header_mid, TYPE_HEADER, 8'd0, header_low};
@@ -190,7 +206,7 @@ module vsb_stage_writer #(
     else if (write_end)
       sw_wdata <= end_word;
     else
-      sw_wdata <= {rd_data[127:63], 1'b0, rd_data[61:0]};
+      sw_wdata <= {rd_data[127:64], 2'b00, rd_data[61:0]};
   end
 
   // The bank pointer is one-hot, so each request leaves a flop per bank.

@@ -37,3 +37,19 @@ set held_words [get_pins -of_objects [get_cells -of_objects [get_fanout -from $w
 set_max_delay 1000 -ignore_clock_latency -from $clocks -to $held_words
 # The word is loaded only after the request has crossed, so it has no hold check.
 set_false_path -hold -to $held_words
+
+# LIVE FRAME HEADER
+# The stage writer's header registers, behind its header gate, take the ingest's header register.
+set header_gate [get_pins u_stage_writer.u_header_gate.u_icg/GCLK]
+if {![llength $header_gate]} {
+  error "no header clock gate under u_stage_writer"
+}
+set header_words [get_pins -of_objects [get_cells -of_objects [get_fanout -from $header_gate -endpoints_only -flat]] \
+  -filter "direction == input && name == D"]
+# The ingest loads its header register two or more vid_clk cycles before the frame's tagged first
+# word moves the line FIFO's write pointer, and holds it until the stage writer's acknowledge
+# returns. The stage writer loads the header with that word at the FIFO's head, after the pointer
+# has crossed. One core period bounds the header against the pointer.
+set_max_delay 1000 -ignore_clock_latency -from $clocks -to $header_words
+# The header is loaded only after the pointer has crossed, so it has no hold check.
+set_false_path -hold -to $header_words

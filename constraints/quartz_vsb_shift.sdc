@@ -54,9 +54,16 @@ if {![llength $word_gates]} {
 }
 set held_words [get_pins -of_objects [get_cells -of_objects [get_fanout -from $word_gates -endpoints_only -flat]] \
   -filter "direction == input && name == D"]
+set header_gate [get_pins u_stage_writer.u_header_gate.u_icg/GCLK]
+if {![llength $header_gate]} {
+  error "no header clock gate under u_stage_writer"
+}
+set header_words [get_pins -of_objects [get_cells -of_objects [get_fanout -from $header_gate -endpoints_only -flat]] \
+  -filter "direction == input && name == D"]
 # Synchronizer first stages are asynchronous captures in func. In shift their D pins take nothing,
 # so a hold check on them would only draw buffers. This false path and the next rest on every scan
 # flop's SE being scan_en through buffers, which tests/scan_enable.tcl shows on the final layout.
 set_false_path -hold -to $first_stages
-# Held words take nothing through D in shift either.
+# Held words and the stage writer's header registers take nothing through D in shift either.
 set_false_path -hold -to $held_words
+set_false_path -hold -to $header_words

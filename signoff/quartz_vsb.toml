@@ -107,15 +107,20 @@ reason = "Gray-coded FIFO pointers and emulated boundary and line counts, one bi
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_cfg_sync.*", "u_line_fifo.*", "u_replay_fifo.*", "live_line", "emu_line_toggle"]
+from = ["u_cfg_sync.*", "u_line_fifo.*", "u_replay_fifo.*", "live_line", "emu_line_toggle", "header_taken"]
 to = ["*.u_req_sync.stage1", "*.u_ack_sync.stage1", "*.u_peer_sync.stage1", "*.u_echo_sync.stage1", "u_*_sync.u_sync.stage1"]
-reason = "request and acknowledge toggles, crossing-gate busy and echo levels and event toggles, each one bit held until the far side has seen it"
+reason = "request and acknowledge toggles, the stage writer's header acknowledge, crossing-gate busy and echo levels and event toggles, each one bit held until the far side has seen it"
 
 [[crossing]]
 scheme = "qualified"
 from = ["held_cfg", "u_cfg_sync.*"]
 to = ["u_cfg_sync.*"]
 reason = "configuration and status words held stable by the source until acknowledged, loaded through a clock gate enabled by the synchronized request. A status word is also kept through a reset of its source until the pair reopens, and a configuration word taken as the emu side enters reset is discarded before the ingest uses it"
+
+[[crossing]]
+scheme = "qualified"
+from = ["header_hold"]
+reason = "the ingest's frame header register, loaded two or more vid_clk cycles before the tagged first word of its frame moves the line FIFO's Gray write pointer and held until the stage writer's acknowledge toggle returns. The stage writer loads it through a clock gate enabled by that word at the FIFO's head, which the synchronized write pointer lets through only after the write"
 
 [[crossing]]
 scheme = "reset"

@@ -390,8 +390,8 @@ There is no backpressure, and gaps with vid_valid low are allowed anywhere.
   Otherwise the whole frame is ignored.
 
 One live word per vid_clk cycle is stored sustained, also with frames sent back to back without an
-idle cycle. A frame that applies a new configuration set takes one extra line FIFO write for its
-header, which the ingest's queue absorbs.
+idle cycle. A frame header passes beside the line FIFO, so a frame takes one line FIFO write per
+stored word and none more.
 
 When a word finds no room (line FIFO and the ingest's queue full), the ingest drops input up to
 the next vid_sof and the frame is broken. A broken frame is never completed or replayed, the next
@@ -747,17 +747,24 @@ COMMIT), held (emu domain, with a generation) and the ingest's copy (vid domain)
   change the pending set.
 - The pending set moves to the held set, with the next generation, when the previous held set's
   transfer to the vid domain has been acknowledged. Its transfer then starts.
-- The ingest applies the newest set it holds at each live frame start, and the frame carries it
-  to DRAM, to the frame manager and back out through the pixel bus. A frame is written and
-  replayed with one set. The pixel bus switches width, height and blanking at the first active
-  line of the first replayed frame that was written with the new set.
-- A commit lands in the first live frame whose vid_sof the ingest sees after it has taken the new
-  set. A COMMIT reaches the ingest within 12 emu_clk and 20 vid_clk cycles, or twice that while an
-  earlier transfer is in flight. The ingest takes a set about four vid_clk cycles after it
-  arrives, so that a capture torn by a reset of the emu side is cancelled first. A frame start
-  inside that window may get either the old or the new set, and a generation that is replaced
-  before any frame start is never seen in a frame. GEN[7:4] shows which generation the last frame
-  start applied.
+- The ingest applies one set at each live frame start, and the frame carries it to DRAM, to the
+  frame manager and back out through the pixel bus. A frame is written and replayed with one set.
+  The pixel bus switches width, height and blanking at the first active line of the first
+  replayed frame that was written with the new set.
+- A commit lands in the first live frame start that applies the new set. A COMMIT reaches the
+  ingest within 12 emu_clk and 20 vid_clk cycles, or twice that while an earlier transfer is in
+  flight. The ingest holds a set about four vid_clk cycles after it arrives, so that a capture
+  torn by a reset of the emu side is cancelled first, and a frame start inside that window may get
+  either the old or the new set. A frame start applies the newest set that the ingest holds,
+  except while a header is outstanding.
+- The first stored frame of a set, and the first stored frame after any reset, passes the set's
+  header to the stage writer. The header is outstanding until the stage writer has taken it with
+  that frame's first word, which it does once the words ahead of that word in the line FIFO are
+  staged, and for about three vid_clk cycles more. Meanwhile a frame start applies the outstanding
+  header's set again in place of a newer set with CTRL[0] set. A newer set with CTRL[0] clear is
+  applied at once.
+- A generation that is replaced before any frame start applies it is never seen in a frame.
+  GEN[7:4] shows which generation the last frame start applied.
 - A fill frame takes the held set that is in force when it starts.
 
 After vid_rst_n or emu_rst_n the emu side sends the held set to the vid domain again. A pending

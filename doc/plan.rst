@@ -31,23 +31,28 @@ Data path
 
 Every pixel is stored in a 32-bit slot, pixel in bits 29:0 and two spare bits above it. A live
 word is 256 bits (8 slots), a bank word 128 bits (4 slots). The spare bits of slot 0 carry the word
-type through the staging path: pixel word, first word of a line, frame header, or break.
+type through the staging path: pixel word, first word of a line, or break. Those of slot 1 mark the
+first word of a frame in the line FIFO.
 
 **Live side.** The ingest registers the video pins, keeps every pixel, every second or every
 fourth pixel of a line and likewise of the lines of a frame, and packs the kept pixels eight to a
 word. A stored line always has ``width_words = ceil(width_px / 8)`` words. At a live frame start that
-applies a configuration set the stage writer does not yet hold, the ingest writes a frame header
-word that carries everything the frame needs downstream: geometry, stride, the three buffer bases,
-the replay blanking and the configuration generation. Any other frame sends no header. Its first
-word carries a frame tag in bit 30 of slot 1 instead, so frames sent back to back still take one
-line FIFO write per live word. Words go into the line FIFO, 128 entries of 256 bits in four two-clock 128x64 macros with Gray
-pointers.
+applies a configuration set the stage writer does not yet hold, the ingest loads a frame header
+register beside the line FIFO with everything the frame needs downstream: geometry, stride, the
+three buffer bases, the replay blanking and the configuration generation. The first word of every
+stored frame carries a frame tag in bit 30 of slot 1, and bit 31 of slot 1 is set as well when the
+frame brings a new header. No header takes a line FIFO write, so frames sent back to back
+take one write per stored word. The register stays as it is until the stage writer has taken it
+and its acknowledge toggle has come back through a synchronizer. Until then a frame start applies
+the register's set again in place of a newer set that stores frames. Words go into the line FIFO,
+128 entries of 256 bits in four two-clock 128x64 macros with Gray pointers.
 
 **Staging.** The stage writer reads the line FIFO and writes each word as two bank words into the
 staging ring, which is rows 0 to 251 of every bank. Ring word i lies in bank i mod STAGE_BANKS, so
-consecutive words go to consecutive banks. On a header or a tagged first word it asks the frame manager for a
-buffer, using the header it holds, and passes what the drain needs (buffer, base, stride, width, height) through the ring in order. The
-drain reads staged words in ring order, forms 256-bit beats and writes each 16-word (512 B)
+consecutive words go to consecutive banks. On a tagged first word it asks the frame manager for a
+buffer, using the header it holds, which it first loads from the ingest's header register when the
+tag says so. It passes what the drain needs (buffer, base, stride, width, height) through the ring
+in order, with the tag bits cleared. The drain reads staged words in ring order, forms 256-bit beats and writes each 16-word (512 B)
 segment of a line as one burst of at most 16 beats, ending at the next 512 B boundary or at the
 line end. A burst starts once half of its beats (8 for a full burst) or the rest of the line are
 staged, and its other beats follow as they are staged. A line is committed when the B response of its last burst
@@ -73,8 +78,8 @@ the emulated timing without pause and sends one pixel per active emu_clk cycle.
      - Job
    * - ``vsb_ingest``
      - vid
-     - pin registers, horizontal and vertical subsampling, packing, frame header, line FIFO write
-       side, overflow detection
+     - pin registers, horizontal and vertical subsampling, packing, frame header register, line
+       FIFO write side, overflow detection
    * - ``vsb_line_fifo``
      - vid to core
      - 128 x 256 FIFO in four ``fakeregfile_128x64``
@@ -209,7 +214,8 @@ has been acknowledged, the pending set becomes the held set with the next genera
 bits, wrapping) and its transfer starts.
 
 Only the vid domain takes the held set. The ingest applies the newest set it holds at a live frame
-start, and sends it in a frame header when the set is new to the stage writer. Nothing downstream
+start, and passes it to the stage writer in its header register when the set is new to the stage
+writer. While that header is not yet taken, a newer set that stores frames waits. Nothing downstream
 keeps configuration of its own. The frame manager keeps each buffer's header, the replay stream
 carries it to the pixel output, and the pixel output switches geometry and blanking only with the first frame of a new generation. Every
 frame is therefore written and replayed with one configuration. Fill frames take their timing from
@@ -226,7 +232,7 @@ Staging overflow
 
 Live video cannot be stalled. At the first live word that cannot enter the line FIFO, the ingest
 drops all input up to the next frame start and queues a break word right behind the last word it
-kept. A line cut, a pad clash or a lost frame header breaks a frame in the same way. On the break
+kept. A line cut or a pad clash breaks a frame in the same way. On the break
 word the stage writer ends the open frame with an end record, the drain pads any burst already
 announced on AW with WSTRB = 0 beats, and the frame manager returns the buffer to EMPTY without
 ever marking it complete. The break follows the words staged ahead of it, at most 2,786 bank words
@@ -278,11 +284,13 @@ changes its crossing registers only in the core cycle that ends on a fab edge. T
 crossing as single-cycle paths of 1 ns in both directions.
 
 The two asynchronous pairs (vid to core, core to emu) cross only through the two FIFOs, the
-request and acknowledge pairs (``vsb_req_ack``), event toggles (``vsb_toggle_sync``) and the pixel
-output's Gray counts of boundaries and line starts (``vsb_count_sync``, ``vsb_sync``). Paths into
-a synchronizer's first stage or a held word are bounded to one core period, the shortest of the
-four, so the bits of a Gray pointer arrive within one cycle of either clock. Only their hold checks
-are dropped, each with a written reason, and there is no blanket false path.
+request and acknowledge pairs (``vsb_req_ack``), the ingest's header register with its acknowledge
+toggle, event toggles (``vsb_toggle_sync``) and the pixel output's Gray counts of boundaries and
+line starts (``vsb_count_sync``, ``vsb_sync``). The header register is a held word, which the
+stage writer loads only with its frame's tagged word, after the line FIFO's write pointer has
+crossed. Paths into a synchronizer's first stage or a held word are bounded to one core period, the
+shortest of the four, so the bits of a Gray pointer arrive within one cycle of either clock. Only
+their hold checks are dropped, each with a written reason, and there is no blanket false path.
 
 
 Resets
@@ -336,8 +344,8 @@ the far busy that it sees at once was raised before its own, so only the echo sh
 side has seen it. Without the exchange the near side would reopen on the far side's stale
 pointers or toggles, which the far side only clears once its clock runs again. With both clocks
 running the echo arrives well within the minimum reset length. After a crossing reset the stage
-writer discards words up to the next frame header, and the pixel output sends fill pixels up to
-the next emulated frame.
+writer discards words up to the next tagged first word of a frame, and the pixel output sends fill
+pixels up to the next emulated frame.
 
 Event toggles into the core domain pass only while the core side of the FIFO from their domain is
 open (the line FIFO for live_line, the replay FIFO for emu_boundary and emu_line). From a far
@@ -350,6 +358,12 @@ A status source keeps its snapshot through its own reset and clears it at the ed
 side of the pair reopens, so the emu side never takes a word that is being cleared. The
 configuration pair instead discards, through its settle, a word taken as the emu side enters
 reset.
+
+The ingest's header register rides on the line FIFO's crossing. While the ingest's side of the FIFO
+is closed, it counts no header as sent or outstanding, and it follows the stage writer's acknowledge
+toggle without acting on it. A toggle made before the reset therefore arrives while the side is
+still closed and never releases a later header. The first frame stored after the side reopens, or
+after the configuration pair is cleared, sends its header anew.
 
 **A reset of one domain alone.**
 

@@ -39,8 +39,15 @@ proc balance_branches {prefix} {
   set block [ord::get_db_block]
   set corner [string tolower $::env(SETUP_CORNER)]
   set arrivals {}
+  set sink_clock {}
+  set latest {}
   foreach clock {core_clk fab_clk vid_clk emu_clk} {
-    set arrivals [dict merge $arrivals [clock_arrivals $clock $corner]]
+    set clock_arrivals [clock_arrivals $clock $corner]
+    set arrivals [dict merge $arrivals $clock_arrivals]
+    dict for {sink time} $clock_arrivals {
+      dict set sink_clock $sink $clock
+    }
+    dict set latest $clock [tcl::mathfunc::max {*}[dict values $clock_arrivals]]
   }
   set step $::env(CTS_PAD_STEP_PS)
   set branches {}
@@ -58,10 +65,13 @@ proc balance_branches {prefix} {
     }
     set total 0.0
     set count 0
+    set room 1e9
     set sinks [branch_sinks [$output getNet]]
     foreach sink $sinks {
       if {[dict exists $arrivals $sink]} {
-        set total [expr {$total + [dict get $arrivals $sink]}]
+        set time [dict get $arrivals $sink]
+        set total [expr {$total + $time}]
+        set room [expr {min($room, [dict get $latest [dict get $sink_clock $sink]] - $time)}]
         incr count
       }
     }
@@ -94,7 +104,7 @@ proc balance_branches {prefix} {
         }
       }
     }
-    lappend branches [list $input $pads $mean [expr {$mean - $chain}] $name $chain]
+    lappend branches [list $input $pads $mean [expr {$mean - $chain}] $name $chain $room]
   }
   if {$missing} {
     error "$missing clock branches have no arrival to balance"
@@ -110,13 +120,16 @@ proc balance_branches {prefix} {
   set report [open $::env(RESULTS)/reports/6_${prefix}_branches.rpt w]
   puts $report [format "%-8s %8s %6s %8s %8s %6s  %s" "mean ps" "pads ps" pads "bare ps" "target" wanted branch]
   foreach branch $branches {
-    lassign $branch input pads mean bare name chain
+    lassign $branch input pads mean bare name chain room
     # Pads are added while they fit below the target, within a quarter step, and taken off a branch
-    # that lies more than a quarter step above it, each at the delay that its pads have here.
+    # that lies more than a quarter step above it, each at the delay that its pads have here. No pad
+    # may take the branch's latest sink past the latest sink of its clock, since the target is a
+    # mean. In signoff-11 pads so added in the ECO raised scan_clk's insertion past 350 ps.
     set pad_delay [expr {[llength $pads] ? $chain / [llength $pads] : $step}]
     set steps [expr {($target - $mean) / $pad_delay}]
     if {$steps >= 0} {
-      set wanted [expr {[llength $pads] + int(floor($steps + 0.25))}]
+      set fits [expr {int(floor($room / $pad_delay))}]
+      set wanted [expr {[llength $pads] + min(int(floor($steps + 0.25)), $fits)}]
     } else {
       set wanted [expr {max(0, [llength $pads] - int(ceil(-$steps - 0.25)))}]
     }

@@ -324,7 +324,7 @@ after that. Area is standard cells and taps.
      - +15.6
      - 0.0
      - +7.0
-     - 0
+     - not measured
      - 0
      - not measured
 

@@ -9,7 +9,7 @@ crosses over the block on reserved M7 tracks.
 
 The block is handed off as release 1.3, a new layout from synthesis to GDS with the scan chains
 ordered on the clock tree and spare cells for metal-only changes. Its function is release 1.2's
-with eleven defects at the ports mended (Changes at the ports, below). Its ports, pin shapes, pin
+with thirteen defects at the ports mended (Changes at the ports, below). Its ports, pin shapes, pin
 order and outline are those of release 1.2, which the sign-off configuration holds against a DEF
 of release 1.2's pins, so the top keeps its floorplan and swaps the views. Figures are from run
 signoff-11, the release run of release 1.3, unless they name another run.
@@ -29,9 +29,14 @@ states the rules that these mends make true:
 - A replayed line whose first pixel was sent as fill is never shown later, and each frame shows
   the choice of the boundary that ended the frame before it, or fill. Boundaries held by a read
   stall are merged into one choice.
-- Frames sent back to back without an idle cycle are all stored, a filled line needs no vid_eol at
-  subsample 2 and 4, a line 0 of one word is padded, and the burst of a broken frame is closed
-  within 2.8 us of the fabric taking W beats again.
+- Every crossing reopens after any reset once both clocks run, with either clock stopped anywhere
+  in the exchange that follows the reset.
+- Frames sent back to back without an idle cycle are all stored, also those that apply a new
+  configuration set, a filled line needs no vid_eol at subsample 2 and 4, a line 0 of one word is
+  padded, and the burst of a broken frame is closed within 2.8 us of the fabric taking W beats
+  again.
+- A new set that stores frames is applied once the stage writer has taken the header of the set
+  before it, so during a fabric stall that holds the line FIFO, frames keep the older set.
 
 
 Placement

@@ -40,10 +40,13 @@ set_false_path -hold -to $held_words
 
 # LIVE FRAME HEADER
 # The stage writer's header registers, behind its header gate, take the ingest's header register.
+# The tree stage clones a gate with more registers than its leaves take, so the header's 213
+# registers also sit behind copies of the gate.
 set header_gate [get_pins u_stage_writer.u_header_gate.u_icg/GCLK]
 if {![llength $header_gate]} {
   error "no header clock gate under u_stage_writer"
 }
+set header_gate [concat $header_gate [get_pins -quiet u_stage_writer_u_header_gate_u_icg_clone_*/GCLK]]
 set header_words [get_pins -of_objects [get_cells -of_objects [get_fanout -from $header_gate -endpoints_only -flat]] \
   -filter "direction == input && name == D"]
 # The ingest loads its header register two or more vid_clk cycles before the frame's tagged first

@@ -54,10 +54,13 @@ if {![llength $word_gates]} {
 }
 set held_words [get_pins -of_objects [get_cells -of_objects [get_fanout -from $word_gates -endpoints_only -flat]] \
   -filter "direction == input && name == D"]
+# The tree stage clones a gate with more registers than its leaves take, so the header's 213
+# registers also sit behind copies of the gate.
 set header_gate [get_pins u_stage_writer.u_header_gate.u_icg/GCLK]
 if {![llength $header_gate]} {
   error "no header clock gate under u_stage_writer"
 }
+set header_gate [concat $header_gate [get_pins -quiet u_stage_writer_u_header_gate_u_icg_clone_*/GCLK]]
 set header_words [get_pins -of_objects [get_cells -of_objects [get_fanout -from $header_gate -endpoints_only -flat]] \
   -filter "direction == input && name == D"]
 # Synchronizer first stages are asynchronous captures in func. In shift their D pins take nothing,

@@ -160,6 +160,36 @@ proc check_reserved_tracks {} {
   puts "M7: $shapes supply shapes clear of the reserved tracks"
 }
 
+# SPARE FLOPS IN DESIGN REPAIR
+# A spare flop drives only the next flop of its chain, and repair_design resized one of them for
+# that net's slew in a run of e0ae8f5's RTL. The unused spare flops are dont-touch while
+# repair_design runs, so that it buffers such a net instead. They are free again afterwards,
+# because hold repair must be able to buffer their scan inputs.
+proc hold_spare_flops {listing hold} {
+  set block [ord::get_db_block]
+  set used {}
+  set used_listing [file rootname $listing]_used.txt
+  if {[file exists $used_listing]} {
+    set file [open $used_listing]
+    foreach name [split [string trim [read $file]] "\n"] {
+      dict set used $name 1
+    }
+    close $file
+  }
+  set file [open $listing]
+  while {[gets $file line] >= 0} {
+    lassign $line name master kind
+    if {$kind eq "flop" && ![dict exists $used $name]} {
+      set inst [$block findInst $name]
+      if {$inst eq "NULL"} {
+        error "spare flop $name was removed"
+      }
+      $inst setDoNotTouch $hold
+    }
+  }
+  close $file
+}
+
 # SPARE CELLS
 # Every spare cell of the placement stage's listing is still there with its master, every spare
 # gate is dont-touch with its inputs on its group's tie, and every spare flop takes D from a tie

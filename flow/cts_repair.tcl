@@ -30,7 +30,9 @@ estimate_parasitics -placement
 # Setup at the slow corner and hold at the fast one, with a hold margin for the step from
 # estimated to extracted parasitics.
 set cells_before [llength [$block getInsts]]
+hold_spare_flops $results/4_spare_cells.txt 1
 repair_design -slew_margin $::env(REPAIR_SLEW_MARGIN_PCT) -cap_margin $::env(REPAIR_CAP_MARGIN_PCT)
+hold_spare_flops $results/4_spare_cells.txt 0
 repair_timing -setup -setup_margin $::env(CTS_SETUP_MARGIN_PS) -repair_tns 100 -verbose
 set cells_setup [llength [$block getInsts]]
 # The platform bars the *xp* cells, the HB delay cells among them. They are freed for hold repair

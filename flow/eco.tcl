@@ -167,6 +167,10 @@ foreach entry [slew_violators] {
   if {$driver eq ""} {
     continue
   }
+  # A spare flop keeps its cell. Its net is left to the drive buffers of the rounds below.
+  if {[string match spare_* [get_name [get_cells -of_objects $driver]]]} {
+    continue
+  }
   if {[get_property $driver slew_max] >= $limit || [llength $groups] < 2} {
     set cell [get_cells -of_objects $driver]
     set better [stronger_cell [get_lib_cells -of_objects $cell]]
@@ -188,7 +192,9 @@ foreach entry [slew_violators] {
 }
 puts "ECO: [dict size $split_nets] nets over the slew limit, $stronger drivers made stronger, $splits split buffers"
 
+hold_spare_flops $results/4_spare_cells.txt 1
 repair_design
+hold_spare_flops $results/4_spare_cells.txt 0
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN_PS) -repair_tns 100 -verbose
 unset_dont_use $::env(HOLD_DELAY_CELLS)
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN_PS) -max_buffer_percent $::env(HOLD_MAX_BUFFER_PCT) \

@@ -68,7 +68,9 @@ write_stage_report $results/reports/6_grt_before_repair.rpt "global route before
 # padded again on the global route's wire, so that the timing repair that follows sees the
 # arrivals that the routed layout will have. The balance destroys routed pad nets, so it runs
 # inside the incremental route: outside it the router crashed at the next legalization.
+hold_spare_flops $results/4_spare_cells.txt 1
 repair_design -slew_margin $::env(REPAIR_SLEW_MARGIN_PCT) -cap_margin $::env(REPAIR_CAP_MARGIN_PCT)
+hold_spare_flops $results/4_spare_cells.txt 0
 global_route -start_incremental
 balance_branches grt
 detailed_placement

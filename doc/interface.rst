@@ -709,12 +709,14 @@ later only delays the next edge.
 
    * - Event
      - Instant
-   * - first word after a reset
-     - arrives at the seventh emu_clk edge after sys_rst_n or emu_rst_n rises and is read from the
-       eighth
+   * - first word after sys_rst_n
+     - arrives at the eighth emu_clk edge after sys_rst_n rises and is read from the ninth
+   * - first word after emu_rst_n
+     - arrives at the seventh emu_clk edge after emu_rst_n rises and is read from the eighth
    * - later words
-     - arrive at every third emu_clk edge after that (the 10th, 13th and so on) and are read from
-       the edge at which they arrive
+     - arrive at every third emu_clk edge after the first (the 11th, 14th and so on after
+       sys_rst_n, the 10th, 13th and so on after emu_rst_n) and are read from the edge at which
+       they arrive
    * - a word is taken
      - at the third core_clk edge after the emu_clk edge at which the previous word arrived, so it
        holds every count change made at or before the second of those core_clk edges, and none
@@ -735,6 +737,11 @@ cleared one, so the core status reads 0 until the second word arrives. After emu
 word is the one taken after the last arrival before the reset, and it can be older than the reset.
 An emu_clk edge within the setup window of a core_clk edge may be counted from the next core_clk
 edge.
+
+The first word arrives one edge after the emu side of the pair opens, which is four edges after
+that side's clear ends. After emu_rst_n the clear ends with the emu_clk reset synchronizer at the
+second edge, and after sys_rst_n it ends with the far-reset latch and its two flops at the third,
+so the first word comes one edge later after sys_rst_n.
 
 
 Configuration commit

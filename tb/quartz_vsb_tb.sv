@@ -1795,12 +1795,14 @@ module quartz_vsb_tb;
   endtask
 
   // STATUS WORD TIMING
-  // Core status words reach the emu domain at the seventh emu_clk edge after a release of sys_rst_n
-  // or emu_rst_n and then at every third edge. A word is taken at the third core_clk edge after the
-  // arrival of the word before it, so it holds the count changes made up to the second of those
-  // edges. FRAMES_STORED counts a frame at the fifth core_clk edge after the fab_clk edge that
-  // accepts the B of its last burst.
-  localparam int STATUS_FIRST = 7;
+  // The first core status word reaches the emu domain at the eighth emu_clk edge after sys_rst_n
+  // rises, or at the seventh after emu_rst_n rises, and later words at every third edge. The emu
+  // side's far reset ends one edge later than its own, so its side of the pair opens one edge later
+  // after sys_rst_n. A word is taken at the third core_clk edge after the arrival of the word before
+  // it, so it holds the count changes made up to the second of those edges. FRAMES_STORED counts a
+  // frame at the fifth core_clk edge after the fab_clk edge that accepts the B of its last burst.
+  localparam int STATUS_FIRST_SYS = 8;
+  localparam int STATUS_FIRST_EMU = 7;
   localparam int STATUS_EVERY = 3;
   localparam int STATUS_TAKEN = 2;
   localparam int STORED_DELAY = 5;
@@ -1829,9 +1831,13 @@ module quartz_vsb_tb;
     return $rtoi($floor((time_ns - fab_rise_ns) / core_period + 0.5)) % 2 == 0;
   endfunction
 
+  function automatic int status_first();
+    return last_release == KIND_SYS ? STATUS_FIRST_SYS : STATUS_FIRST_EMU;
+  endfunction
+
   function automatic int next_arrival(int edges);
     int arrival;
-    arrival = STATUS_FIRST;
+    arrival = status_first();
     while (arrival < edges)
       arrival += STATUS_EVERY;
     return arrival;
@@ -1994,11 +2000,11 @@ module quartz_vsb_tb;
       wait_emu_count(arrival);
       #(35.0 - SKEW);
       pulse_reset(KIND_EMU, min_reset_ns());
-      wait_emu_count(STATUS_FIRST - 1);
+      wait_emu_count(STATUS_FIRST_EMU - 1);
       first = u_emu.readback_log.size();
       repeat (4)
         u_cmd.send_read('h21, 0, 0);
-      wait_emu_count(STATUS_FIRST + 4);
+      wait_emu_count(STATUS_FIRST_EMU + 4);
       fast_fills = 1'b1;
       wait_readback(u_emu.readback_words + 4, 200.0);
       expected[0] = 16'd0;
@@ -2065,6 +2071,7 @@ module quartz_vsb_tb;
     int kind;
     int low;
     int high;
+    int second;
     last = u_cmd.expect_address.size() - 1;
     if (last < 0)
       return;
@@ -2072,9 +2079,10 @@ module quartz_vsb_tb;
     high = error_count(kind, $realtime);
     if (emu_edges <= stale_edge + 4 && stale_errors[kind] > high)
       high = stale_errors[kind];
-    if (emu_since_release < 10 && (last_release == KIND_SYS || emu_since_release < 8))
+    second = status_first() + STATUS_EVERY;
+    if (emu_since_release < second && (last_release == KIND_SYS || emu_since_release <= status_first()))
       low = 0;
-    else if (emu_since_release < 10)
+    else if (emu_since_release < second)
       low = error_count(kind, emu_reset_words_ns);
     else
       low = error_count(kind, emu_edges >= 6 ? emu_edge_ns[(emu_edges - 6) % 16] : 0.0);

@@ -1132,10 +1132,9 @@ module quartz_vsb_tb;
     break_behind_header();
   endtask
 
-  // A frame that applies a new set leaves two words in the ingest's queue for as long as the input
-  // has no idle cycle. A line start in the padding of a later frame then queues the break word
-  // alone behind one word. The frame must end at the break, with its open burst closed and no
-  // pixel word written in place of the padding.
+  // A gapless stream behind a frame that applies a new set. A line start in the padding of a later
+  // frame queues the break word behind the frame's last word. The frame must end at the break,
+  // with its open burst closed and no pixel word written in place of the padding.
   task automatic break_behind_header();
     vsb_config_t gapless;
     vsb_config_t moved;

@@ -12,7 +12,7 @@ ordered on the clock tree and spare cells for metal-only changes. Its function i
 with thirteen defects at the ports mended (Changes at the ports, below). Its ports, pin shapes, pin
 order and outline are those of release 1.2, which the sign-off configuration holds against a DEF
 of release 1.2's pins, so the top keeps its floorplan and swaps the views. Figures are from run
-signoff-11, the release run of release 1.3, unless they name another run.
+signoff-12, the release run of release 1.3, unless they name another run.
 
 
 Changes at the ports
@@ -121,7 +121,7 @@ about a tenth of the budget (estimate, see Estimates). The drop along our pins a
 
 For the chip's own IR analysis the macros draw 3 mW per 256x128, 1.5 mW per 128x64 and 0.8 mW per
 64x64, 37.6 mW in all. The standard-cell power comes from the workload's activity. The whole block
-drew 41.1 mW in signoff-11 (estimate, macro power as specified).
+drew 41.1 mW in signoff-12 (estimate, macro power as specified).
 
 
 Clocks
@@ -158,8 +158,8 @@ emu_clk may stop at any time and without notice. Every high and low phase must s
 multicycle path. The top must therefore balance the pair at our ports, so that the arrival at our
 core_clk pin plus our core_clk mean insertion equals the arrival at our fab_clk pin plus our fab_clk
 mean insertion, at every corner. Any mismatch that the top leaves at our pins comes straight out of
-the 1 ns crossing paths. Inside the block the two means were 6.3 ps apart at SS, 4.0 ps at TT and
-3.0 ps at FF in signoff-11. The clock insertion report of the views gives, for each corner, which
+the 1 ns crossing paths. Inside the block the two means were 10.8 ps apart at SS, 12.7 ps at TT
+and 13.6 ps at FF in signoff-12, fab_clk the later. The clock insertion report of the views gives, for each corner, which
 of the two clocks must arrive first and by how much.
 
 **Insertion to balance against.** ``quartz_vsb_clock_insertion.rpt`` lists every clock in func and
@@ -167,8 +167,8 @@ scan_clk in shift, at SS, TT and FF. It is measured in the same session as each 
 our clock pin to every register and macro clock pin, on the extracted layout, with our 5% late
 derate and without our port driver, as the timing model sees the pin. For each clock it gives the
 first, last and mean arrival. The top balances core_clk and fab_clk on the means and allows for the
-spread between first and last (core_clk 264.1 to 294.7 ps, mean 278.5 ps, and fab_clk 266.6 to
-293.4 ps, mean 277.1 ps, at SS).
+spread between first and last (core_clk 252.4 to 293.4 ps, mean 275.2 ps, and fab_clk 266.5 to
+298.8 ps, mean 285.7 ps, at SS, so fab_clk must reach its pin 10.5 ps before core_clk).
 
 The Liberty views also carry the insertion. ``write_timing_model`` writes a
 ``min_clock_tree_path`` and a ``max_clock_tree_path`` arc on each clock pin, for the rising and the
@@ -178,7 +178,7 @@ further work. The maximum is the arrival at our latest sink without the 5% late 
 shows both), and the views give no mean. The top must therefore take the core/fab balance from the
 report and not from the Liberty arcs.
 
-As built in signoff-11, measured by ``tests/clock_tree.tcl`` (extracted, 5% late derate, with our
+As built in signoff-12, measured by ``tests/clock_tree.tcl`` (extracted, 5% late derate, with our
 BUFx4 port driver counted, lockup latches and macro clock pins included):
 
 .. list-table::
@@ -188,20 +188,20 @@ BUFx4 port driver counted, lockup latches and macro clock pins included):
      - SS first to last (mean), ps
      - FF first to last (mean), ps
    * - core_clk
-     - 298.6 to 332.9 (315.4)
-     - 190.2 to 243.5 (218.9)
+     - 258.9 to 299.7 (281.6)
+     - 172.1 to 222.9 (192.5)
    * - fab_clk
-     - 297.7 to 328.7 (309.2)
-     - 191.5 to 231.4 (215.9)
+     - 273.3 to 305.4 (292.5)
+     - 180.2 to 218.8 (206.1)
    * - vid_clk
-     - 300.9 to 329.3 (312.9)
-     - 200.2 to 221.7 (210.0)
+     - 261.5 to 300.1 (280.1)
+     - 172.7 to 205.6 (189.9)
    * - emu_clk
-     - 302.0 to 328.5 (313.8)
-     - 194.6 to 219.3 (207.6)
+     - 260.4 to 285.6 (274.6)
+     - 174.2 to 192.4 (184.7)
    * - scan_clk (shift)
-     - 316.9 to 353.5 (334.3), over the 350 ps limit
-     - 203.2 to 256.5 (227.9)
+     - 279.4 to 331.6 (301.9)
+     - 184.6 to 238.1 (205.0)
 
 The SRAM clock pins and the lockup latches lie inside these windows. The top must allow for the
 figures above.
@@ -252,8 +252,7 @@ Port budgets
 Port delays count from the mean clock arrival at our registers, with a BUFx4_ASAP7_75t_R driving
 every input and the loads below on the outputs. The block met every budget at SS, TT and FF in both
 modes in respin-4 (worst setup slack +20.8 ps on core_clk at SS, worst hold slack +6.3 ps at FF).
-In signoff-11 setup misses by 70.7 ps at SS on 28 core_clk endpoints, all of them drain registers
-behind bank 9's read select inside the block, so no port path is among them.
+In signoff-12 every path meets, with +11.7 ps of setup at SS and +4.7 ps of hold.
 
 .. list-table::
    :header-rows: 1

@@ -327,13 +327,22 @@ after that. Area is standard cells and taps.
      - not measured
      - 0
      - not measured
+   * - signoff-12
+     - 3bfb59d clean clone, flow from 72ab264, sign-off on 7d71d8c
+     - whole sign-off, SIGNOFF PASS; hold pair target missed
+     - +11.7
+     - 0.0
+     - +4.7
+     - 0
+     - 0
+     - 7,056
 
 Records: ``place-1.rst``, ``place-3.rst``, ``place-6.rst``, ``cts-1.rst``, ``cts-2.rst`` (trials A
 to C and the tree stage of ``make``, cts-3), ``route-1.rst``, ``cts-4.rst``, ``signoff-1.rst``,
 ``signoff-2.rst``, ``signoff-3.rst``, ``signoff-4.rst``, ``cts-5.rst`` (its trials and
 route-2), ``signoff-5.rst``, ``signoff-6.rst`` (with signoff-7), ``cts-6.rst``,
 ``signoff-8.rst``, ``signoff-9.rst``, ``eco-1.rst``, ``eco-2.rst``, ``signoff-10.rst``, ``respin-1.rst`` and
-``respin-2.rst``, ``respin-3.rst``, ``respin-4.rst``, ``respin-5.rst``, ``signoff-11.rst`` and ``eco-3.rst``. place-2 changed only the floorplan
+``respin-2.rst``, ``respin-3.rst``, ``respin-4.rst``, ``respin-5.rst``, ``signoff-11.rst``, ``eco-3.rst`` and ``signoff-12.rst``. place-2 changed only the floorplan
 margin and is covered by place-3. place-4 is described in ``place-3.rst``. place-5 stopped with
 ``u_core_x_vid.held has no scan input`` because the stitch script was read while it was being
 changed; the same inputs passed in place-6. place-7 is the netlist of the last RTL change. Rerun on

@@ -6,19 +6,19 @@ quartz_vsb,bench_live_words_per_cycle,1
 quartz_vsb,bench_staging_banks,10
 quartz_vsb,bench_workload_from_ns,6.63875e+06
 quartz_vsb,bench_workload_to_ns,6.72087e+06
-quartz_vsb,cell_area_um2,7115.65
+quartz_vsb,cell_area_um2,7056.27
 quartz_vsb,core_area_um2,42578.3
 quartz_vsb,die_area_um2,44416.5
-quartz_vsb,excepted_endpoints,21249
-quartz_vsb,exceptions,17
-quartz_vsb,hold_slack_ns,0.002891
+quartz_vsb,excepted_endpoints,22260
+quartz_vsb,exceptions,20
+quartz_vsb,hold_slack_ns,0.004744
 quartz_vsb,max_delays_ns,1
 quartz_vsb,period_ns,1
-quartz_vsb,power_mw,41.1212
-quartz_vsb,setup_slack_ns,-0.070688
-quartz_vsb,synth_cells,40834
-quartz_vsb,timed_endpoints,45770
-quartz_vsb,wire_length_um,518968
+quartz_vsb,power_mw,41.1014
+quartz_vsb,setup_slack_ns,0.01166
+quartz_vsb,synth_cells,39348
+quartz_vsb,timed_endpoints,46531
+quartz_vsb,wire_length_um,489594
 quartz_vsb_eco,absorbed_stall_margin_ns,113.3
 quartz_vsb_eco,bench_absorbed_stall_ns,4613.3
 quartz_vsb_eco,bench_emu_pixels_per_cycle,1

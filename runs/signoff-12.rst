@@ -22,6 +22,20 @@ ran again with ``--record`` on the same build from 7d71d8c, whose RTL and flow a
    PASS clock_tree_shift_SS: CLOCK TREE PASS: shift SS, skew at most 52.2 ps, insertion at most 331.6 ps
    HOLD SHARE FAIL: target missed, largest pair (core_clk -> fab_clk) 59.60 um2 over 53.1 um2
 
+The ``--record`` run on the same build:
+
+.. code-block:: text
+
+   PASS  coverage     3 of 3 items passed, 187 s
+   PASS  bench        19 of 19 items passed, 301 s
+   PASS  slack        45 of 45 items passed, 479 s
+   PASS  ir           2 of 2 items passed, 1362 s
+   PASS  mutants      2 of 2 items passed, 1481 s
+         note: survivor 29 (all): rtl/vsb_clk_mux.v:9: u_core_clk_mux.test_mode stuck at 0 ...
+         note: survivor 98 (control): rtl/vsb_req_ack.v:61: u_cfg_sync.u_core_status.src_open stuck at 1 ...
+   PASS  gatesim      24 of 24 items passed, 1539 s
+   SIGNOFF PASS quartz_vsb: 28 passed; not applicable: lock, antenna, rebuilt, levels, faults, record
+
 Faults on the way
 -----------------
 

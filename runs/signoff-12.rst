@@ -36,6 +36,16 @@ The ``--record`` run on the same build:
    PASS  gatesim      24 of 24 items passed, 1539 s
    SIGNOFF PASS quartz_vsb: 28 passed; not applicable: lock, antenna, rebuilt, levels, faults, record
 
+Last, ``make signoff`` ran again in the same clone at f529ebd, whose RTL and flow are 72ab264's.
+Every stage was up to date, so it ran the command and the project's scripts on the same layout:
+SIGNOFF PASS with 29 checks (record among them, against the figures of the ``--record`` run), and
+every project script passed but the hold share.
+
+.. code-block:: text
+
+   SIGNOFF PASS quartz_vsb: 29 passed; not applicable: lock, antenna, rebuilt, levels, faults
+   FAIL hold_share: exit 1, HOLD SHARE FAIL: target missed, largest pair (core_clk -> fab_clk) 59.60 um2 over 53.1 um2
+
 Faults on the way
 -----------------
 

@@ -409,8 +409,10 @@ and has 1 to 16 beats, so no burst crosses a 512 B boundary and none crosses 4 K
 - **Writes.** Line L of a frame is written as bursts over its 16-word segments in order. Segment s
   starts at ``line_address + 512 * s`` and has ``min(16, width_words - 16 * s)`` beats. W beats
   carry full strobes, except the pad beats (WSTRB = 0) that close a burst already announced when
-  its frame breaks. The pad beats follow the last word staged before the break. W bursts follow
-  the order of AW, and W beats may be offered before their AW is accepted, as AXI4 allows.
+  its frame breaks. The pad beats follow the last word staged before the break. A burst is
+  announced only once its first word is staged, so its first beat always carries data, and a
+  frame that breaks where a burst ends takes no pad beat. W bursts follow the order of AW, and W
+  beats may be offered before their AW is accepted, as AXI4 allows.
 - **Reads.** The refill reads the lines of the chosen frame with the same segments, in order. At
   most two read bursts are outstanding. The refill issues its first read burst within 400 core_clk
   cycles of the choice.

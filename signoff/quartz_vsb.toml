@@ -33,7 +33,7 @@ plusargs = ["+test=vid_reset_stopped", "+test=emu_reset_stopped", "+test=emu_res
             "+test=vid_reset_period", "+test=replay_late_line", "+test=replay_slow_reads", "+test=held_boundary",
             "+test=drop_count_read", "+test=ingest_back_to_back", "+test=ingest_overflow_padding",
             "+test=ingest_filled_line", "+test=ingest_short_first_line", "+test=ingest_gapless_sets",
-            "+test=emu_stop_after_reset"]
+            "+test=emu_stop_after_reset", "+test=ingest_cut_segment"]
 timescale = "1ns/1ps"
 
 # UNREAD INPUTS

@@ -2923,6 +2923,62 @@ module quartz_vsb_tb;
     expect_stored(frame + 1, 5.0, "the next one");
   endtask
 
+  // A frame is cut where a burst has just ended, once after the first half of a 32-word line and
+  // twice at the start of a line of one word, with 2 and 17 idle cycles after each line. No burst
+  // is open at the cut and the segment after it is never staged, so the cut frame writes exactly
+  // the words sent, with no pad beat. The cut frame's record reaches the drain 2 us after the
+  // drain has sent the last of them.
+  task automatic test_ingest_cut_segment();
+    vsb_config_t steps [0:2];
+    int line_gap [0:2];
+    int cut_line [0:2];
+    int kept_words [0:2];
+    int frame;
+    longint pads;
+    watchdog_us = 200.0;
+    steps[0] = make_config(256, 6, 1, 1, 2, 40'h1A00000, 40'h1A40000, 40'h1A80000, 2, 2, 2, 1, 1, 1);
+    steps[1] = make_config(8, 12, 1, 1, 1, 40'h1B00000, 40'h1B40000, 40'h1B80000, 2, 2, 2, 1, 1, 1);
+    steps[2] = steps[1];
+    line_gap = '{2, 2, 17};
+    cut_line = '{3, 5, 9};
+    kept_words = '{3 * 32 + 16, 5, 9};
+    start_clocks(3.333, 20.0);
+    boot(steps[0], 2, 4);
+    wait_stored_after(0, 100.0);
+
+    for (int index = 0; index < 3; index++) begin
+      step = $sformatf("LIVE_WIDTH %0d cut at line %0d", steps[index].live_width, cut_line[index]);
+      if (index == 1)
+        switch_config(steps[index], 2, 4);
+      u_live.running = 1'b0;
+      wait_live_frame_end();
+      u_live.line_gap = line_gap[index];
+      wait_run(2000.0);
+
+      pads = u_axi.pad_beats;
+      frame = u_live.frame + 1;
+      u_live.dropout_line = cut_line[index];
+      u_live.dropout_ns = 2000.0;
+      u_live.running = 1'b1;
+      while (u_live.frame != frame + 1)
+        @(posedge vid_clk);
+      u_live.running = 1'b0;
+      if (u_live.whole[frame] || u_live.lines_sent[frame] != cut_line[index])
+        fail($sformatf("live frame %0d was not cut at line %0d", frame, cut_line[index]));
+      expect_stored(frame + 1, 20.0, "the frame after the cut");
+
+      if (u_axi.complete_ns[frame] != 0.0)
+        fail($sformatf("frame %0d was stored whole although it was cut", frame));
+      if (u_axi.words_written[frame] != kept_words[index])
+        fail($sformatf("frame %0d cut after %0d stored words wrote %0d", frame, kept_words[index],
+                       u_axi.words_written[frame]));
+      if (u_axi.pad_beats != pads)
+        fail($sformatf("a cut where a burst ends took %0d pad beats", u_axi.pad_beats - pads));
+      note($sformatf("frame %0d cut after %0d stored words wrote all of them with no pad beat", frame,
+                     kept_words[index]));
+    end
+  endtask
+
   // 240 frames of two lines of eight words with vid_valid high in every cycle for 13 us, each
   // vid_sof in the cycle after the last word of the frame before. COMMITs without a WRITE arrive
   // from 0.5 us into the stream, five 2 us apart and then, in a second stream, ten 1 us apart, so
@@ -3824,6 +3880,8 @@ module quartz_vsb_tb;
       test_ingest_filled_line();
     else if (test_name == "ingest_short_first_line")
       test_ingest_short_first_line();
+    else if (test_name == "ingest_cut_segment")
+      test_ingest_cut_segment();
     else if (test_name == "ingest_gapless_sets")
       test_ingest_gapless_sets();
     else if (test_name == "replay_late_line")

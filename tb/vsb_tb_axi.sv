@@ -91,6 +91,7 @@ module vsb_tb_axi
   bit     burst_open = 1'b0;
   int     burst_beat = 0;
   int     burst_len = 0;
+  bit     burst_padded = 1'b0;        // a pad beat seen in the open burst
   real    stall_start_ns = 0.0;
   bit     completion_held = 1'b0;     // the B that completes a frame is due and held
 
@@ -783,6 +784,15 @@ module vsb_tb_axi
       if (beat_last != (burst_beat == burst_len))
         quartz_vsb_tb.fail($sformatf("WLAST is %0d on beat %0d of a %0d-beat burst at %s",
                                      beat_last, burst_beat + 1, burst_len + 1, hex40(burst_address)));
+      if (burst_beat == 0)
+        burst_padded = 1'b0;
+      if (beat_strobe == '0 && burst_beat == 0)
+        quartz_vsb_tb.fail($sformatf("the %0d-beat burst at %s starts with a pad beat", burst_len + 1, hex40(burst_address)));
+      else if (beat_strobe != '0 && burst_padded)
+        quartz_vsb_tb.fail($sformatf("beat %0d of the %0d-beat burst at %s carries data after a pad beat",
+                                     burst_beat + 1, burst_len + 1, hex40(burst_address)));
+      if (beat_strobe == '0)
+        burst_padded = 1'b1;
       take_write(burst_address + 40'(32 * burst_beat), beat_data, beat_strobe);
       if (burst_beat == 0 && beat_strobe != '0)
         check_segment("AW", burst_address, burst_len, write_frame);
